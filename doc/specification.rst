@@ -1,0 +1,346 @@
+Lorikeet-FBA specification
+==========================
+
+Lorikeet-FBA accumulates the fail bitmaps of four memory sites under test on a
+fail-capture board. The tester streams one beat per FCLK cycle. A data beat
+carries a 4-bit fail vector for each site. The chip ORs each vector into that
+site's bitmap, counts newly set bits per row and per column, flags rows and
+columns that must be repaired, and raises ABORT when a site can no longer be
+repaired. After the test the bitmaps and counters are read out on RD_D.
+
+The chip is built in IHP SG13G2 with a 155 MHz core and has two levels. The
+top ``fba_top`` holds the stream intake, the clocks, the readout and the APB
+registers. The site partition ``fba_site`` is hardened once and placed four
+times as ``u_site0`` to ``u_site3``. What is seen at the pins and registers is
+given in the Lorikeet-FBA interface document, which this specification does not
+repeat.
+
+Data flow
+---------
+
+A beat enters at the pad registers of ``fail_intake`` on FCLK. In BUF it is
+written to ``beat_fifo`` and read on CORE_CLK, which runs from CLK_REF. In DIR
+CORE_CLK runs from FCLK, the FIFO is bypassed and the beat passes through a
+retiming register on the falling edge of FCLK. ``beat_issue`` decodes the
+header, generates the logical address and sends each enabled non-zero vector
+with its address to the site queues. Each site maps the address, accumulates
+the vector in its bitmap banks and counters, and reports its queue level, its
+idle state and its unrepairable flag to the top. ``flow_ctrl`` drives HOLD and
+runs the operations that need the core drained. ``readout_merge`` takes the
+sites' byte streams in site order and sends them through the RCLK output
+registers.
+
+Units
+-----
+
+============== ======== ===========================================================
+unit           clock    function
+============== ======== ===========================================================
+fail_intake    FCLK     pad registers, burst start detect, falling-edge retiming
+                        register for DIR
+beat_fifo      FCLK,    16 entries of 17 bits (beat and first-of-burst), Gray
+               CORE_CLK pointers, written in BUF only
+beat_issue     CORE_CLK source select, header decode, address generator, site
+                        delivery
+flow_ctrl      CORE_CLK HOLD, the drain sequence for CLEAR, readout and mode switch,
+                        the reset sweep wait
+abort_ctrl     RCLK     ABORT output register
+readout_merge  CORE_CLK site order and byte timing of the readout
+rclk_gen       CORE_CLK RCLK_LAUNCH divider, RCLK register, RD, HOLD and ABORT
+                        output registers
+apb_bridge     PCLK,    APB slave, PCLK registers, soft reset timer, handshake onto
+               CORE_CLK the CORE_CLK register bus
+mode_ctrl      CLK_REF  applied mode and the switch sequence
+clock_mux      mixed    glitch-free CLK_REF/FCLK mux and the test muxes at every
+                        clock root
+site_queue     core     16-entry vector queue, fall-through when empty
+site_map       core     logical to physical row and nibble
+site_bank      core     bank issue, conflict stall, forwarding, OR into the word,
+                        zero sweep
+site_count     core     row counts in the two-port SRAM, column counters, must-
+                        repair flags and totals, unrepairable flag
+site_stream    core     readout of bitmap, row counts and column counts
+site_regs      core     map, spare and status registers
+============== ======== ===========================================================
+
+The SRAMs, clock gates, clock muxes and synchronizers stand behind wrappers:
+``bank_ram`` (RM_IHPSG13_1P_256x32_c2_bm_bist), ``count_ram``
+(RM_IHPSG13_2P_256x16_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1),
+``clock_mux_cell`` (sg13g2_mux2_2), ``sync_cell`` (two flops) and
+``reset_sync`` (two flops with asynchronous assertion). The SRAM wrappers tie
+the BIST inputs inactive, the bit mask to all ones and A_DLY and B_DLY to 1.
+
+Bitmap organisation
+-------------------
+
+A repair region is 256 rows by COLUMNS columns. The physical nibble n (0 to
+31) selects four columns 4n to 4n+3. The bank is n[4:3] and the nibble within
+the 32-bit word is n[2:0], so bank b holds columns 32b to 32b+31 of every row,
+one word a row, and the word address is the row. A word is the pair (row,
+bank). COLUMNS is a multiple of 32 from 32 to 128. With fewer than 128 columns
+the upper banks are unused but still placed.
+
+The two-port SRAM holds one word a row: the row count in bits [7:0] and the
+row must-repair flag in bit 8. Port A reads and port B writes. Column counts
+(9 bits, 0 to 256) and column must-repair flags are flops.
+
+Bank pipeline
+-------------
+
+The site pipeline is counted in core cycle edges from the FCLK edge that
+captures the beat at the pin, in DIR with no conflicts. The tester launched
+the beat at e-1.
+
+====== ================= ===========================================================
+edge   register          content
+====== ================= ===========================================================
+e0     fail_intake       pad register on FCLK rise
+e0.5   fail_intake       retiming register on FCLK fall (DIR)
+e1     beat_issue        vectors, site valid bits and logical address
+e2     site_queue        beat at the partition boundary, queue head
+e3     M stage           physical row, bank, nibble and vector
+e4     R stage           bank read issued (the SRAM latches the address); row count
+                         read issued on port A
+e5     D stage           read word and row count at the SRAM outputs, registered with
+                         no logic between DOUT and the register
+e6     write             merged word written to the bank; new row count and row flag
+                         written on port B and registered; column counters step
+e7     flags             column flags, must-repair totals
+e8     stat_unrepairable registered at the partition boundary
+e9/e10 abort_ctrl        ABORT output register on RCLK_LAUNCH
+====== ================= ===========================================================
+
+The vector in the M stage decides in its cycle whether it can move to the R
+stage. The R and D stages and the write always advance. A vector in the D stage
+writes its bank at the next edge. The words in flight are those of the R and D
+stages.
+
+Forwarding
+  The M vector compares its word with the R and D vectors. If it matches either
+  it does not read the bank. Its old word is then taken in the D stage from the
+  merged word of the matched vector, the R match (the younger) winning. The
+  merged words of the last two vectors to leave the D stage are held in two
+  registers for this.
+
+Conflict
+  A vector that must read stalls in M while the D vector writes its bank, since
+  the write wins the single port. So a read never issues in a cycle in which a
+  write lands in its bank, and a read can slip by two cycles behind two writes.
+
+Superseded write
+  When the vector entering R matches the word of the vector entering D, the D
+  vector's write is dropped, because the R vector will write the same word a
+  cycle later with both vectors' bits. A dropped write does not block a read.
+
+With these rules a run of vectors on one bank and one word issues at one a
+cycle. A run on one bank in which every vector changes word issues two vectors
+in four cycles, one extra cycle a vector. A run such as A, A, B, B, C, C on one
+bank issues at one a cycle, because each pair's first write is superseded.
+
+A bank write lands exactly two cycles after its read, so at most 4 cycles after
+the vector entered M (two slips, the read and the write). The testbench asserts
+this bound.
+
+Newly set bits are ``vector & ~old_nibble``. The row count is read on port A
+when the vector leaves M and forwarded from the R or D vector when the row
+matches, whatever the bank, because the two-port SRAM has no same-address
+protection. The new row count is the old count plus the number of newly set
+bits. The row flag is set when the new count exceeds SPARE_COLS and is written
+with the count at e6. The column counters of the newly set columns step at
+e6. At e7 a column flag is set when its count exceeds SPARE_ROWS, and the
+must-repair totals count rows and columns whose flag went from 0 to 1. At e8
+the unrepairable flag is set when the row total exceeds SPARE_ROWS or the column
+total exceeds SPARE_COLS, and it stays set until a reset or CLEAR.
+
+Zero sweep
+----------
+
+The five SRAMs of a site hold random data at power-up. After every reset and
+on CLEAR the site writes zeros to row r of all four banks and of the count SRAM
+in cycle r, for r from 0 to 255, and clears its counters, flags, totals and
+sticky errors at the start. The queue does not pop during the sweep. The site
+reports idle only when the sweep has ended.
+
+Burst framing and address generator
+-----------------------------------
+
+``fail_intake`` marks the first beat of a burst, a beat whose previous cycle
+had FAIL_V low. The register that holds the previous FAIL_V resets to 1, so a
+burst in progress when a reset ends is not taken as a new one and its data is
+dropped until the next header. ``beat_issue`` counts the beats of a burst: beat
+0 and beat 1 are the header and the rest are data. Header 1 loads the mask, the
+step and the address register with the start address. Each data beat takes the
+address register and adds the step.
+
+Flow control
+------------
+
+The tester reacts to HOLD only through the RCLK sampling edge and may send 4
+more beats after it. The loop is counted in core cycles from the edge at which
+a queue level reaches the threshold.
+
+=============================================== ============== ==============
+step                                            DIR (cycles)   BUF (cycles)
+=============================================== ============== ==============
+level registered, stat_hold at the boundary     1              1
+flow_ctrl HOLD register                         1              1
+RCLK_LAUNCH output register, worst phase        2              2
+next RCLK rising edge after HOLD changes        1.5            1.5
+tester's 4 beats                                4              6.2
+beats already in flight, pin to queue or FIFO   3              4 (sync)
+=============================================== ============== ==============
+
+In DIR about 12.5 beats can arrive after the queue reaches the threshold. With
+HOLD raised at a level of 4, the queue can reach 4 + 12.5, which is at most
+16 entries even when the site drains none of them. So the site queue has 16
+entries and a threshold of 4. In BUF the FIFO level is seen on CORE_CLK after
+the Gray pointer synchronizer, about 1.5 beats late, and beats arrive at
+FCLK's slower rate, so the same depth and threshold of 4 hold with a margin
+of about one beat. In BUF ``beat_issue`` also stops reading the FIFO while any
+enabled site's queue is at or above its threshold, so the site queues cannot
+overflow there.
+
+Drain sequence
+--------------
+
+CLEAR, readout and the mode switch share one sequence in ``flow_ctrl``:
+
+#. raise HOLD;
+#. wait 32 core cycles, which covers the loop above at both rates;
+#. wait until the FIFO is empty, ``beat_issue`` has nothing in flight and every
+   site reports idle;
+#. run the operation (CLEAR pulse to every site, readout, or the switch
+   handshake with ``mode_ctrl``);
+#. wait until the sites report idle again, or the readout has sent its last
+   byte, or ``mode_ctrl`` has dropped its request;
+#. release HOLD.
+
+For a mode switch, ``mode_ctrl`` raises a request that is synchronized into
+CORE_CLK. ``flow_ctrl`` answers with a drained level synchronized into CLK_REF.
+``mode_ctrl`` then turns off the running clock gate, waits 8 CLK_REF cycles,
+changes the mux select, waits 8 cycles, turns on the other gate, holds the
+FIFO clear for 8 cycles, changes the applied mode, waits 8 cycles and drops the
+request. The FCLK-side gate enable passes through a ``sync_cell`` on FCLK. Each
+gate latches its enable while its clock is low, so each side stops and starts on
+its own falling edge, and the select changes only while both gated clocks are
+low.
+
+Clocks
+------
+
+=========== ============================= =========== =========== ===========
+clock       source                        buf         dir         shift
+=========== ============================= =========== =========== ===========
+CLK_REF     port                          6.451 ns    6.451 ns    not used
+FCLK        port                          10 ns       10 ns       not used
+PCLK        port                          40 ns       40 ns       not used
+SCAN_CLK    port                          not used    not used    40 ns
+CORE_CLK    test mux output in clock_mux  CLK_REF     FCLK        not created
+RCLK_LAUNCH launch divider test mux       12.902 ns   20 ns       not created
+RCLK        RCLK port                     12.902 ns   20 ns       not created
+=========== ============================= =========== =========== ===========
+
+The clock structure is built from wrapper instances so that the constraints can
+find it by name:
+
+================================== ===============================================
+instance                           function
+================================== ===============================================
+u_clock_mux/u_gate_ref             clock_gate on CLK_REF, enable from mode_ctrl
+u_clock_mux/u_gate_fast            clock_gate on FCLK, enable from mode_ctrl
+                                   through a sync_cell on FCLK
+u_clock_mux/u_select               clock_mux_cell, 0 selects the CLK_REF side
+u_clock_mux/u_test_core            clock_mux_cell, TEST_MODE selects SCAN_CLK;
+                                   its output is CORE_CLK
+u_clock_mux/u_test_ref             test mux at the CLK_REF root
+u_clock_mux/u_test_fast            test mux at the FCLK root
+u_clock_mux/u_test_pclk            test mux at the PCLK root
+u_rclk_gen/u_test_launch           test mux after the launch divider; its output
+                                   is RCLK_LAUNCH
+================================== ===============================================
+
+The launch divider is a flop on CORE_CLK rise that toggles. The RCLK register is
+a flop on CORE_CLK fall whose D input is the inverse of the launch divider. So
+RCLK rises half a core cycle before RCLK_LAUNCH, in every start state, and the
+RD outputs change a quarter of an RCLK period after RCLK rises at the pin (3.2
+ns in BUF, 5 ns in DIR). The FPGA's window is 1.0 to 7.1 ns in BUF and 1.0
+to 11 ns in DIR. Neither divider is reset. ``readout_merge`` reads the launch
+divider as data to know which core edge the output registers take.
+
+In ``shift`` TEST_MODE selects SCAN_CLK at every clock root and SCAN_EN shifts
+every chain. Every clock gate is a sg13g2_slgcp_1 whose test enable is
+SCAN_EN. Clock gates are used in every mode: the column counters are gated a
+nibble group, the queue and FIFO entries an entry, and the map and spare
+registers a register.
+
+Synchronizers
+-------------
+
+================================================== =========== ===========
+signal                                             from        to
+================================================== =========== ===========
+FIFO write pointer (Gray)                          FCLK        CORE_CLK
+FIFO read pointer (Gray)                           CORE_CLK    FCLK
+register request level                             PCLK        CORE_CLK
+register acknowledge level                         CORE_CLK    PCLK
+core reset state                                   CORE_CLK    PCLK
+mode request toggle                                PCLK        CLK_REF
+switch request                                     CLK_REF     CORE_CLK
+drained                                            CORE_CLK    CLK_REF
+FIFO clear                                         CLK_REF     FCLK, CORE_CLK
+applied mode                                       CLK_REF     CORE_CLK, PCLK
+FCLK gate enable                                   CLK_REF     FCLK
+soft reset                                         PCLK        all reset_sync
+================================================== =========== ===========
+
+Register data (address, write data, read data, requested mode) crosses as held
+data qualified by the synchronized handshake.
+
+Resets
+------
+
+RST_N and the soft reset are combined ahead of the CORE_CLK and FCLK reset
+synchronizers, and RST_N alone drives those of CLK_REF, the clock mux and the
+HOLD register. Each site has its own ``reset_sync`` on ``core_clk``. PRESETn
+drives the PCLK synchronizer alone. The clock mux comes up on CLK_REF with the
+CLK_REF gate on. The RCLK dividers are never reset. The HOLD output register is
+set by RST_N and otherwise takes ``flow_ctrl``'s HOLD, which is high while the
+core is in reset.
+
+Floorplan
+---------
+
+The four sites stand in one row, west to east, with channels of at most 30 um.
+The top's logic fills a band along the south edge, where the fail stream enters
+and the readout leaves. Every site port is on the site's south edge, facing the
+band. FCLK sits near the middle of the south edge, with the FAIL group west of
+it and the RD group east of it. The intake, FIFO and ``beat_issue`` sit above
+the FAIL pins, ``readout_merge`` and ``rclk_gen`` above the RD pins, and
+``clock_mux`` beside FCLK. The APB pins on the north edge reach ``apb_bridge``
+through the channel between sites 1 and 2.
+
+In each site the five SRAMs stand in one column along the east side, unrotated
+(R0 or MX), with their pin edges facing the logic and a 40 um keep-out at every
+pin edge. The logic fills the south part and the west strip. A site is set for
+62% utilization over its core and the top band for 68% over its rows.
+
+The sites use Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
+and TopMetal1 straps, which are also the site's supply pins. The top adds
+TopMetal2 straps over the whole die, joined to the sites' TopMetal1 by a macro
+grid. The 3% static IR limit is shared as 1.5% in a site and 1.5% at the top.
+The outlines and the grid pitches are derived in the floorplan section of the
+integration notes from the placed netlists.
+
+CORE_CLK runs from ``clock_mux`` through a trunk in the band to the four site
+clock pins and to the top's own CORE_CLK registers, which are balanced to the
+sites. The limits are 6.0 ns of insertion from the CLK_REF pin (BUF) or the
+FCLK pin (DIR) to any site flop or SRAM clock pin, and 0.6 ns of skew over
+every CORE_CLK sink of both levels.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement. Each site has two chains and the top two, on
+SCAN_IN[9:0] and SCAN_OUT[9:0]. A lockup latch is placed where a chain changes
+clock domain, and no chain ends on a synchronizer's first stage.
