@@ -78,7 +78,7 @@ A repair region is 256 rows by COLUMNS columns. The physical nibble n (0 to
 the 32-bit word is n[2:0], so bank b holds columns 32b to 32b+31 of every row,
 one word a row, and the word address is the row. A word is the pair (row,
 bank). COLUMNS is a multiple of 32 from 32 to 128. With fewer than 128 columns
-the upper banks are unused but still placed.
+the upper banks are still placed but never enabled, and the sweep skips them.
 
 The two-port SRAM holds one word a row: the row count in bits [7:0] and the
 row must-repair flag in bit 8. Port A reads and port B writes. Column counts
@@ -137,9 +137,11 @@ cycle. A run on one bank in which every vector changes word issues two vectors
 in four cycles, one extra cycle a vector. A run such as A, A, B, B, C, C on one
 bank issues at one a cycle, because each pair's first write is superseded.
 
-A bank write lands exactly two cycles after its read, so at most 4 cycles after
-the vector entered M (two slips, the read and the write). The testbench asserts
-this bound.
+A bank write lands exactly two cycles after its read issues, within the bound
+of 4 cycles that the architecture allows. Counted from the edge that loads a
+vector into M, its write lands at most 5 edges later (two slips, the read and
+the write). Assertions in ``site_bank`` check both figures and that no read
+issues to a bank in which a write that is not superseded lands.
 
 Newly set bits are ``vector & ~old_nibble``. The row count is read on port A
 when the vector leaves M and forwarded from the R or D vector when the row
@@ -159,7 +161,15 @@ The five SRAMs of a site hold random data at power-up. After every reset and
 on CLEAR the site writes zeros to row r of all four banks and of the count SRAM
 in cycle r, for r from 0 to 255, and clears its counters, flags, totals and
 sticky errors at the start. The queue does not pop during the sweep. The site
-reports idle only when the sweep has ended.
+reports idle only when the sweep has ended. A CLEAR or readout pulse that
+arrives while a sweep or readout runs is ignored, and CLEAR wins when both
+arrive together.
+
+The count SRAM's port A skips the read when the vector's row is already in
+flight, so a read never meets a write to the same row. The queue level counts
+stored entries, and ``stat_hold`` is the registered comparison of the level
+with 4. A beat that arrives while 16 entries are held is dropped and sets
+QUEUE_OVERFLOW, even when an entry leaves in the same cycle.
 
 Burst framing and address generator
 -----------------------------------

@@ -1,0 +1,31 @@
+module bank_ram (
+  input  logic        clock,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clock),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h00),
+    .A_BIST_DIN  (32'h0000_0000),
+    .A_BIST_BM   (32'h0000_0000)
+  );
+
+endmodule
