@@ -1,0 +1,21 @@
+module abort_ctrl (
+  input  logic       rclk_launch,
+  input  logic       reset_n,
+  input  logic [3:0] unrepairable,
+  output logic       abort
+);
+
+  logic abort_q;
+
+  // no mask term, because the flags are sticky and a site only sees the beats that its mask enables
+  always_ff @(posedge rclk_launch or negedge reset_n) begin
+    if (!reset_n) begin
+      abort_q <= 1'b0;
+    end else begin
+      abort_q <= |unrepairable;
+    end
+  end
+
+  assign abort = abort_q;
+
+endmodule

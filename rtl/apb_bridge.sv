@@ -1,0 +1,296 @@
+module apb_bridge (
+  input  logic            pclk,
+  input  logic            preset_n,
+  input  logic            psel,
+  input  logic            penable,
+  input  logic            pwrite,
+  input  logic [7:0]      paddr,
+  input  logic [7:0]      pwdata,
+  output logic [7:0]      prdata,
+  output logic            pready,
+  output logic            pslverr,
+  output logic            mode_pulse,
+  output logic            mode_request,
+  input  logic            applied_mode,
+  input  logic            switch_busy,
+  output logic            soft_reset_active,
+  input  logic            core_clock,
+  input  logic            core_reset_n,
+  output logic [3:0]      reg_sel,
+  output logic            reg_write,
+  output logic [4:0]      reg_addr,
+  output logic [7:0]      reg_wdata,
+  input  logic [3:0][7:0] reg_rdata,
+  output logic            cmd_clear,
+  output logic            cmd_readout,
+  input  logic            core_busy,
+  input  logic            fifo_overflow,
+  input  logic            abort,
+  input  logic            hold,
+  input  logic [3:0]      header_mask
+);
+
+  localparam logic [7:0] ID_VALUE = 8'hFB;
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_MODE = 8'h01;
+  localparam logic [7:0] ADDRESS_SOFT_RESET = 8'h02;
+  localparam logic [7:0] ADDRESS_CMD = 8'h10;
+  localparam logic [7:0] ADDRESS_CORE_STATUS = 8'h11;
+  localparam logic [7:0] ADDRESS_HEADER_MASK = 8'h12;
+
+  typedef enum logic [1:0] {
+    BUS_IDLE   = 2'd0,
+    BUS_SELECT = 2'd1,
+    BUS_READ   = 2'd2,
+    BUS_ACK    = 2'd3
+  } bus_step_t;
+
+  logic            setup_phase;
+  logic            transfer_done;
+  logic            pclk_register;
+  logic            core_register;
+  logic [7:0]      pclk_read_data;
+  logic            acknowledge_sync;
+  logic            core_ready_sync;
+  logic            applied_mode_sync;
+  logic            switch_busy_sync;
+  logic            waiting_q;
+  logic            request_q;
+  logic            ready_q;
+  logic            slverr_q;
+  logic [7:0]      rdata_q;
+  logic [7:0]      held_addr_q;
+  logic [7:0]      held_wdata_q;
+  logic            held_write_q;
+  logic            mode_request_q;
+  logic            mode_pulse_q;
+  logic [1:0]      mode_pending_q;
+  logic            soft_active_q;
+  logic [4:0]      soft_count_q;
+
+  logic            request_sync;
+  bus_step_t       bus_step_q;
+  logic            acknowledge_q;
+  logic            core_ready_q;
+  logic [3:0]      reg_sel_q;
+  logic            bus_write_q;
+  logic [7:0]      bus_addr_q;
+  logic [7:0]      bus_wdata_q;
+  logic            cmd_clear_q;
+  logic            cmd_readout_q;
+  logic [7:0]      core_read_data;
+  logic [7:0]      read_data_q;
+
+  // synchronizers into PCLK
+  // the acknowledge synchronizer resets high, and after PRESETn no request is raised until the true level has crossed
+  sync_cell #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
+    .clock    (pclk),
+    .reset_n  (preset_n),
+    .data_in  (acknowledge_q),
+    .data_out (acknowledge_sync)
+  );
+
+  sync_cell u_core_ready_sync (
+    .clock    (pclk),
+    .reset_n  (preset_n),
+    .data_in  (core_ready_q),
+    .data_out (core_ready_sync)
+  );
+
+  // the mode status synchronizers have no reset because they follow CLK_REF state that PRESETn leaves alone.
+  // MODE then reads correctly in the first cycle after PRESETn.
+  sync_cell u_applied_mode_sync (
+    .clock    (pclk),
+    .reset_n  (1'b1),
+    .data_in  (applied_mode),
+    .data_out (applied_mode_sync)
+  );
+
+  sync_cell u_switch_busy_sync (
+    .clock    (pclk),
+    .reset_n  (1'b1),
+    .data_in  (switch_busy),
+    .data_out (switch_busy_sync)
+  );
+
+  // address decode
+  assign setup_phase = psel && !penable;
+  assign transfer_done = psel && penable && ready_q;
+  assign pclk_register = (paddr == ADDRESS_ID) || (paddr == ADDRESS_MODE) || (paddr == ADDRESS_SOFT_RESET);
+  assign core_register = paddr[7] || (paddr == ADDRESS_CMD) || (paddr == ADDRESS_CORE_STATUS) || (paddr == ADDRESS_HEADER_MASK);
+
+  always_comb begin
+    case (paddr)
+      ADDRESS_ID: pclk_read_data = ID_VALUE;
+      ADDRESS_MODE: pclk_read_data = {5'd0, switch_busy_sync || (mode_pending_q != 2'd0), applied_mode_sync, mode_request_q};
+      ADDRESS_SOFT_RESET: pclk_read_data = {7'd0, soft_active_q};
+      default: pclk_read_data = 8'd0;
+    endcase
+  end
+
+  // APB transfers
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      waiting_q <= 1'b0;
+      request_q <= 1'b0;
+      ready_q <= 1'b0;
+      slverr_q <= 1'b0;
+      rdata_q <= 8'd0;
+      held_addr_q <= 8'd0;
+      held_wdata_q <= 8'd0;
+      held_write_q <= 1'b0;
+    end else begin
+      if (transfer_done) begin
+        ready_q <= 1'b0;
+        slverr_q <= 1'b0;
+      end
+      if (setup_phase) begin
+        if (core_register) begin
+          held_addr_q <= paddr;
+          held_wdata_q <= pwdata;
+          held_write_q <= pwrite;
+          waiting_q <= 1'b1;
+        end else begin
+          ready_q <= 1'b1;
+          slverr_q <= !pclk_register;
+          rdata_q <= pwrite ? 8'd0 : pclk_read_data;
+        end
+      end
+      // four-phase handshake
+      // the request waits until the core is out of reset and the last acknowledge has fallen
+      if (waiting_q && !request_q && !acknowledge_sync && core_ready_sync && !soft_active_q) begin
+        request_q <= 1'b1;
+      end
+      if (waiting_q && request_q && acknowledge_sync) begin
+        request_q <= 1'b0;
+        waiting_q <= 1'b0;
+        ready_q <= 1'b1;
+        rdata_q <= held_write_q ? 8'd0 : read_data_q;
+      end
+    end
+  end
+
+  // PCLK registers
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      mode_request_q <= 1'b0;
+      mode_pulse_q <= 1'b0;
+      mode_pending_q <= 2'd0;
+      soft_active_q <= 1'b0;
+      soft_count_q <= 5'd0;
+    end else begin
+      mode_pulse_q <= 1'b0;
+      if (mode_pending_q != 2'd0) begin
+        mode_pending_q <= mode_pending_q - 2'd1;
+      end
+      if (soft_active_q) begin
+        soft_count_q <= soft_count_q + 5'd1;
+        if (soft_count_q == 5'd31) begin
+          soft_active_q <= 1'b0;
+        end
+      end
+      if (transfer_done && pwrite && (paddr == ADDRESS_MODE)) begin
+        mode_request_q <= pwdata[0];
+        mode_pulse_q <= 1'b1;
+        // MODE reads busy until the busy level of mode_ctrl has crossed
+        mode_pending_q <= 2'd3;
+      end
+      if (transfer_done && pwrite && (paddr == ADDRESS_SOFT_RESET) && pwdata[0] && !soft_active_q) begin
+        soft_active_q <= 1'b1;
+        soft_count_q <= 5'd0;
+      end
+    end
+  end
+
+  assign prdata = rdata_q;
+  assign pready = ready_q;
+  assign pslverr = slverr_q;
+  assign mode_pulse = mode_pulse_q;
+  assign mode_request = mode_request_q;
+  assign soft_reset_active = soft_active_q;
+
+  // core side of the handshake
+  sync_cell u_request_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (request_q),
+    .data_out (request_sync)
+  );
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_ready_q <= 1'b0;
+    end else begin
+      core_ready_q <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (bus_addr_q[7]) begin
+      core_read_data = reg_rdata[bus_addr_q[6:5]];
+    end else begin
+      case (bus_addr_q)
+        ADDRESS_CORE_STATUS: core_read_data = {4'd0, hold, abort, fifo_overflow, core_busy};
+        ADDRESS_HEADER_MASK: core_read_data = {4'd0, header_mask};
+        default: core_read_data = 8'd0;
+      endcase
+    end
+  end
+
+  // register bus
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bus_step_q <= BUS_IDLE;
+      acknowledge_q <= 1'b0;
+      reg_sel_q <= 4'd0;
+      bus_write_q <= 1'b0;
+      bus_addr_q <= 8'd0;
+      bus_wdata_q <= 8'd0;
+      cmd_clear_q <= 1'b0;
+      cmd_readout_q <= 1'b0;
+      read_data_q <= 8'd0;
+    end else begin
+      case (bus_step_q)
+        BUS_IDLE: begin
+          if (request_sync) begin
+            bus_addr_q <= held_addr_q;
+            bus_wdata_q <= held_wdata_q;
+            bus_write_q <= held_write_q;
+            for (int site = 0; site < 4; site++) begin
+              reg_sel_q[site] <= held_addr_q[7] && (held_addr_q[6:5] == site[1:0]);
+            end
+            cmd_clear_q <= held_write_q && (held_addr_q == ADDRESS_CMD) && held_wdata_q[0];
+            cmd_readout_q <= held_write_q && (held_addr_q == ADDRESS_CMD) && held_wdata_q[1];
+            bus_step_q <= BUS_SELECT;
+          end
+        end
+        BUS_SELECT: begin
+          reg_sel_q <= 4'd0;
+          cmd_clear_q <= 1'b0;
+          cmd_readout_q <= 1'b0;
+          bus_step_q <= BUS_READ;
+        end
+        BUS_READ: begin
+          // the site drives its read data in the cycle after reg_sel
+          read_data_q <= core_read_data;
+          acknowledge_q <= 1'b1;
+          bus_step_q <= BUS_ACK;
+        end
+        BUS_ACK: begin
+          if (!request_sync) begin
+            acknowledge_q <= 1'b0;
+            bus_step_q <= BUS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign reg_sel = reg_sel_q;
+  assign reg_write = bus_write_q;
+  assign reg_addr = bus_addr_q[4:0];
+  assign reg_wdata = bus_wdata_q;
+  assign cmd_clear = cmd_clear_q;
+  assign cmd_readout = cmd_readout_q;
+
+endmodule

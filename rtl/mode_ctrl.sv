@@ -1,0 +1,166 @@
+module mode_ctrl (
+  input  logic clock,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic mode_pulse,
+  input  logic mode_request,
+  input  logic drained,
+  output logic applied_mode,
+  output logic switch_busy,
+  output logic switch_request,
+  output logic ref_enable,
+  output logic fast_enable,
+  output logic select,
+  output logic fifo_clear
+);
+
+  typedef enum logic [2:0] {
+    IDLE     = 3'd0,
+    DRAIN    = 3'd1,
+    GATE_OFF = 3'd2,
+    SELECT   = 3'd3,
+    CLEAR    = 3'd4,
+    APPLY    = 3'd5,
+    RELEASE  = 3'd6
+  } step_t;
+
+  logic       reset_n;
+  logic       pulse_sync;
+  logic       pulse_seen_q;
+  logic       drained_sync;
+  logic       wanted_q;
+  logic       applied_q;
+  logic       busy_q;
+  logic       request_q;
+  logic       ref_enable_q;
+  logic       fast_enable_q;
+  logic       select_q;
+  logic       fifo_clear_q;
+  step_t      step_q;
+  logic [2:0] wait_q;
+
+  reset_sync u_ref_reset_sync (
+    .clock       (clock),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (reset_n)
+  );
+
+  // mode write from PCLK
+  // a write arrives as a pulse of one PCLK cycle and is taken on its rising edge.
+  // PRESETn can only lower the pulse and is never taken for a write.
+  sync_cell u_request_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (mode_pulse),
+    .data_out (pulse_sync)
+  );
+
+  sync_cell u_drained_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (drained),
+    .data_out (drained_sync)
+  );
+
+  // requested mode
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pulse_seen_q <= 1'b0;
+      wanted_q <= 1'b0;
+      busy_q <= 1'b0;
+    end else begin
+      pulse_seen_q <= pulse_sync;
+      if (pulse_sync && !pulse_seen_q) begin
+        wanted_q <= mode_request;
+      end
+      busy_q <= (step_q != IDLE) || (wanted_q != applied_q);
+    end
+  end
+
+  // switch sequence
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      step_q <= IDLE;
+      wait_q <= 3'd0;
+      applied_q <= 1'b0;
+      request_q <= 1'b0;
+      ref_enable_q <= 1'b1;
+      fast_enable_q <= 1'b0;
+      select_q <= 1'b0;
+      fifo_clear_q <= 1'b0;
+    end else begin
+      if (wait_q != 3'd0) begin
+        wait_q <= wait_q - 3'd1;
+      end
+      case (step_q)
+        IDLE: begin
+          if (wanted_q != applied_q) begin
+            request_q <= 1'b1;
+            step_q <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (drained_sync) begin
+            if (applied_q) begin
+              fast_enable_q <= 1'b0;
+            end else begin
+              ref_enable_q <= 1'b0;
+            end
+            wait_q <= 3'd7;
+            step_q <= GATE_OFF;
+          end
+        end
+        GATE_OFF: begin
+          if (wait_q == 3'd0) begin
+            select_q <= !applied_q;
+            wait_q <= 3'd7;
+            step_q <= SELECT;
+          end
+        end
+        SELECT: begin
+          if (wait_q == 3'd0) begin
+            if (applied_q) begin
+              ref_enable_q <= 1'b1;
+            end else begin
+              fast_enable_q <= 1'b1;
+            end
+            fifo_clear_q <= 1'b1;
+            wait_q <= 3'd7;
+            step_q <= CLEAR;
+          end
+        end
+        CLEAR: begin
+          // the FIFO stays cleared for the whole of DIR and is never written there
+          if (wait_q == 3'd0) begin
+            applied_q <= !applied_q;
+            fifo_clear_q <= !applied_q;
+            wait_q <= 3'd7;
+            step_q <= APPLY;
+          end
+        end
+        APPLY: begin
+          if (wait_q == 3'd0) begin
+            request_q <= 1'b0;
+            step_q <= RELEASE;
+          end
+        end
+        // RELEASE, and the unused code
+        default: begin
+          if (!drained_sync) begin
+            step_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign applied_mode = applied_q;
+  assign switch_busy = busy_q;
+  assign switch_request = request_q;
+  assign ref_enable = ref_enable_q;
+  assign fast_enable = fast_enable_q;
+  assign select = select_q;
+  assign fifo_clear = fifo_clear_q;
+
+endmodule

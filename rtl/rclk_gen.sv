@@ -1,0 +1,83 @@
+module rclk_gen (
+  input  logic       core_clock,
+  input  logic       scan_clock,
+  input  logic       test_mode,
+  input  logic       rst_n,
+  input  logic       core_reset_source_n,
+  input  logic [7:0] byte_data,
+  input  logic       byte_valid,
+  input  logic       hold,
+  output logic       launch_phase,
+  output logic       rclk_launch,
+  output logic       output_reset_n,
+  output logic [7:0] rd_data,
+  output logic       rd_valid,
+  output logic       hold_out,
+  output logic       rclk
+);
+
+  logic       launch_q;
+  logic       rclk_q;
+  logic       hold_reset_n;
+  logic [7:0] rd_data_q;
+  logic       rd_valid_q;
+  logic       hold_out_q;
+
+  // dividers
+  // neither divider is reset, because RCLK must keep running through every reset
+  always_ff @(posedge core_clock) begin
+    launch_q <= !launch_q;
+  end
+
+  clock_mux_cell u_test_launch (
+    .clock0 (launch_q),
+    .clock1 (scan_clock),
+    .select (test_mode),
+    .clock  (rclk_launch)
+  );
+
+  // RCLK rises on the falling core edge half a core cycle before RCLK_LAUNCH
+  always_ff @(negedge core_clock) begin
+    rclk_q <= !launch_q;
+  end
+
+  // output registers
+  reset_sync u_hold_reset_sync (
+    .clock       (rclk_launch),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (hold_reset_n)
+  );
+
+  reset_sync u_output_reset_sync (
+    .clock       (rclk_launch),
+    .reset_n_in  (core_reset_source_n),
+    .test_mode   (test_mode),
+    .reset_n_out (output_reset_n)
+  );
+
+  always_ff @(posedge rclk_launch or negedge hold_reset_n) begin
+    if (!hold_reset_n) begin
+      hold_out_q <= 1'b1;
+    end else begin
+      hold_out_q <= hold;
+    end
+  end
+
+  always_ff @(posedge rclk_launch or negedge output_reset_n) begin
+    if (!output_reset_n) begin
+      rd_data_q <= 8'd0;
+      rd_valid_q <= 1'b0;
+    end else begin
+      rd_data_q <= byte_data;
+      rd_valid_q <= byte_valid;
+    end
+  end
+
+  assign launch_phase = launch_q;
+  assign rd_data = rd_data_q;
+  assign rd_valid = rd_valid_q;
+  assign hold_out = hold_out_q;
+  assign rclk = rclk_q;
+
+endmodule
