@@ -265,17 +265,24 @@ u_clock_mux/u_test_core            clock_mux_cell, TEST_MODE selects SCAN_CLK;
 u_clock_mux/u_test_ref             test mux at the CLK_REF root
 u_clock_mux/u_test_fast            test mux at the FCLK root
 u_clock_mux/u_test_pclk            test mux at the PCLK root
-u_rclk_gen/u_test_launch           test mux after the launch divider; its output
-                                   is RCLK_LAUNCH
+u_rclk_gen/u_launch_gate           clock_gate on CORE_CLK, opened on every other
+                                   rising edge by the launch divider
+u_rclk_gen/u_test_launch           test mux after the launch gate; its output is
+                                   RCLK_LAUNCH
 ================================== ===============================================
 
-The launch divider is a flop on CORE_CLK rise that toggles. The RCLK register is
-a flop on CORE_CLK fall whose D input is the inverse of the launch divider. So
-RCLK rises half a core cycle before RCLK_LAUNCH, in every start state, and the
-RD outputs change a quarter of an RCLK period after RCLK rises at the pin (3.2
-ns in BUF, 5 ns in DIR). The FPGA's window is 1.0 to 7.1 ns in BUF and 1.0
-to 11 ns in DIR. Neither divider is reset. ``readout_merge`` reads the launch
-divider as data to know which core edge the output registers take.
+The launch divider is a flop on CORE_CLK rise that toggles, and it opens the
+launch gate on every other rising edge. RCLK_LAUNCH is therefore CORE_CLK with
+every other pulse removed, which keeps its edges aligned with CORE_CLK in a
+zero-delay simulation as in silicon. The RCLK register is a flop on CORE_CLK
+fall that takes the divider, so RCLK rises half a core cycle before each
+RCLK_LAUNCH edge in every start state, and the RD outputs change a quarter of an
+RCLK period after RCLK rises at the pin (3.2 ns in BUF, 5 ns in DIR). The
+FPGA's window is 1.0 to 7.1 ns in BUF and 1.0 to 11 ns in DIR. The divider is
+never held in reset, so RCLK runs through every reset, but it is loaded once in
+the cycle after RST_N is released, which can stretch one low phase of RCLK by a
+core cycle. ``readout_merge`` and ``flow_ctrl`` read the divider as data to
+know which core edge the output registers take.
 
 In ``shift`` TEST_MODE selects SCAN_CLK at every clock root and SCAN_EN shifts
 every chain. Every clock gate is a sg13g2_slgcp_1 whose test enable is

@@ -257,6 +257,7 @@ module fba_top (
     .core_clock          (core_clock),
     .scan_clock          (SCAN_CLK),
     .test_mode           (TEST_MODE),
+    .scan_en             (SCAN_EN),
     .rst_n               (RST_N),
     .core_reset_source_n (core_reset_source_n),
     .byte_data           (byte_data),

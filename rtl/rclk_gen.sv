@@ -2,6 +2,7 @@ module rclk_gen (
   input  logic       core_clock,
   input  logic       scan_clock,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       rst_n,
   input  logic       core_reset_source_n,
   input  logic [7:0] byte_data,
@@ -16,29 +17,60 @@ module rclk_gen (
   output logic       rclk
 );
 
-  logic       launch_q;
+  logic       phase_q;
+  logic       launch_gated;
   logic       rclk_q;
+  logic       phase_reset_n;
+  logic       phase_released_q;
+  logic       phase_load;
   logic       hold_reset_n;
   logic [7:0] rd_data_q;
   logic       rd_valid_q;
   logic       hold_out_q;
 
-  // dividers
-  // neither divider is reset, because RCLK must keep running through every reset
-  always_ff @(posedge core_clock) begin
-    launch_q <= !launch_q;
+  // launch divider
+  // it is never held in reset, because RCLK must keep running through every reset,
+  // but it is loaded once when RST_N is released, so that its phase is known in four-state simulation
+  reset_sync u_phase_reset_sync (
+    .clock       (core_clock),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (phase_reset_n)
+  );
+
+  always_ff @(posedge core_clock or negedge phase_reset_n) begin
+    if (!phase_reset_n) begin
+      phase_released_q <= 1'b0;
+    end else begin
+      phase_released_q <= 1'b1;
+    end
   end
 
+  assign phase_load = phase_reset_n & !phase_released_q;
+
+  // phase_q is 1 in the core cycle that ends on a launch edge
+  always_ff @(posedge core_clock) begin
+    phase_q <= !phase_q & !phase_load;
+  end
+
+  // RCLK_LAUNCH is CORE_CLK gated on every other rising edge, so that it has no delta-cycle lag in simulation
+  clock_gate u_launch_gate (
+    .clock       (core_clock),
+    .enable      (phase_q),
+    .test_enable (scan_en),
+    .gated_clock (launch_gated)
+  );
+
   clock_mux_cell u_test_launch (
-    .clock0 (launch_q),
+    .clock0 (launch_gated),
     .clock1 (scan_clock),
     .select (test_mode),
     .clock  (rclk_launch)
   );
 
-  // RCLK rises on the falling core edge half a core cycle before RCLK_LAUNCH
+  // RCLK rises on the falling core edge half a core cycle before each launch edge
   always_ff @(negedge core_clock) begin
-    rclk_q <= !launch_q;
+    rclk_q <= phase_q;
   end
 
   // output registers
@@ -74,7 +106,7 @@ module rclk_gen (
     end
   end
 
-  assign launch_phase = launch_q;
+  assign launch_phase = !phase_q;
   assign rd_data = rd_data_q;
   assign rd_valid = rd_valid_q;
   assign hold_out = hold_out_q;

@@ -48,13 +48,14 @@ module site_regs #(
   assign write_access = reg_sel & reg_write;
 
   // map and spare registers, each behind its own clock gate
+  // the gates also open in reset, so that the reset value is taken from any start state in simulation
   for (genvar index = 0; index < 13; index++) begin : g_select
     logic       select_clock;
     logic [3:0] value;
 
     clock_gate u_gate (
       .clock       (clock),
-      .enable      (write_access & (reg_addr == 5'(index))),
+      .enable      ((write_access & (reg_addr == 5'(index))) | !reset_n),
       .test_enable (scan_en),
       .gated_clock (select_clock)
     );
@@ -72,28 +73,28 @@ module site_regs #(
 
   clock_gate u_gate_xor_lo (
     .clock       (clock),
-    .enable      (write_access & (reg_addr == XOR_LO)),
+    .enable      ((write_access & (reg_addr == XOR_LO)) | !reset_n),
     .test_enable (scan_en),
     .gated_clock (xor_lo_clock)
   );
 
   clock_gate u_gate_xor_hi (
     .clock       (clock),
-    .enable      (write_access & (reg_addr == XOR_HI)),
+    .enable      ((write_access & (reg_addr == XOR_HI)) | !reset_n),
     .test_enable (scan_en),
     .gated_clock (xor_hi_clock)
   );
 
   clock_gate u_gate_spare_rows (
     .clock       (clock),
-    .enable      (write_access & (reg_addr == SPARE_ROWS)),
+    .enable      ((write_access & (reg_addr == SPARE_ROWS)) | !reset_n),
     .test_enable (scan_en),
     .gated_clock (spare_rows_clock)
   );
 
   clock_gate u_gate_spare_columns (
     .clock       (clock),
-    .enable      (write_access & (reg_addr == SPARE_COLS)),
+    .enable      ((write_access & (reg_addr == SPARE_COLS)) | !reset_n),
     .test_enable (scan_en),
     .gated_clock (spare_columns_clock)
   );
