@@ -297,8 +297,8 @@ mode and never starts a switch.
 A switch raises HOLD, waits for the tester to stop and the core to drain,
 moves CORE_CLK to the other source, clears the FIFO pointers, changes the beat
 source and releases HOLD. CORE_CLK and therefore RCLK pause for a few cycles
-during the switch, and no pulse of CORE_CLK is shorter than half the period of
-the slower source. In DIR, FCLK must run without a pause.
+during the switch, and no pulse of CORE_CLK is shorter than half a CLK_REF
+period. In DIR, FCLK must run without a pause.
 
 Resets
 ------
@@ -316,7 +316,9 @@ soft core reset  FCLK and CORE_CLK logic, all   mode, clock mux, RCLK, HOLD   se
 ================ ============================== ============================= ==================
 
 Every reset is asserted asynchronously and released through a synchronizer in
-each clock domain and in each site. After RST_N or the soft reset is released
+each clock domain and in each site. At power-up PRESETn must be asserted before
+RST_N is released, because the soft reset timer is PCLK logic and holds a
+random value until PRESETn clears it. After RST_N or the soft reset is released
 the sites sweep their SRAMs, and HOLD falls at most 300 core cycles after the
 release. RCLK keeps running through every reset.
 
