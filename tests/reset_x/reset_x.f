@@ -1,0 +1,1 @@
+tests/reset_x/reset_x_tb.sv

@@ -1,0 +1,1 @@
+tests/scan_shift/scan_shift_tb.sv
