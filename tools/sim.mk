@@ -1,0 +1,169 @@
+SIMULATOR ?= poppy
+BUILD ?= build
+SIM_BUILD ?= /var/cache/lorikeet/sims
+# one thread a run when make runs jobs side by side
+SIM_THREADS ?= $(if $(filter -j%,$(MAKEFLAGS)),1,4)
+SIM_SEED ?= 1
+SIM_WALL_SECONDS ?= 1800
+
+# kit models, read where they lie
+SIM_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_OPTIONS := -DFUNCTIONAL -nospecify --threads $(SIM_THREADS)
+SIM_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fba_top.json 2>/dev/null)
+
+# netlists under test, to be replaced by the final ones once the flow has written them
+MODE_SWITCH_TOP ?= $(BUILD)/fba_top/1_synth.v
+MODE_SWITCH_SITE ?= $(BUILD)/fba_site/1_synth.v
+MODE_SWITCH_SEEDS ?= 1 2 3
+RESET_X_TOP ?= $(BUILD)/fba_top/1_synth.v
+RESET_X_SITE ?= $(BUILD)/fba_site/1_synth.v
+RESET_X_ORDERS ?= rst_n_last presetn_last
+# scan runs on the final netlists, or on netlists written from the placed DEFs before the flow has finished
+scan_netlist = $(if $(wildcard $(BUILD)/$(1)/12_finish.v),$(BUILD)/$(1)/12_finish.v,$(SIM_BUILD)/$(1)/7_detail_place.v)
+SCAN_SITE_NETLIST ?= $(call scan_netlist,fba_site)
+SCAN_TOP_NETLIST ?= $(call scan_netlist,fba_top)
+SCAN_SITE_CHAINS ?=
+SCAN_TOP_CHAINS ?=
+
+# $(call simulate,LOG,CHECK,FILE_LIST,SOURCES,TOP,MORE_OPTIONS)
+# a run passes only with exit status 0 and the check's own PASS line, and a missing input fails it
+define simulate
+	@mkdir -p $(SIM_BUILD)/logs
+	@for file in $(3) $(4); do test -f $$file || { echo "$(2) FAIL: cannot find $$file"; exit 1; }; done
+	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim -f $(3) $(4) $(SIM_OPTIONS) --top $(5) $(6) \
+		> $(SIM_BUILD)/logs/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(chain |readout:|traffic:|pulses:|RST_N released|HOLD fell|  [A-Z_]+ (known|unknown)|ERROR)' \
+		$(SIM_BUILD)/logs/$(1).log | head -40; \
+	if [ $$status -eq 0 ] && grep -q '^$(2) PASS' $(SIM_BUILD)/logs/$(1).log; then \
+		grep '^$(2) PASS' $(SIM_BUILD)/logs/$(1).log; \
+	else \
+		grep '^$(2) FAIL' $(SIM_BUILD)/logs/$(1).log || echo "$(2) FAIL: exit status $$status, no PASS line"; \
+		echo "log: $(SIM_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# $(call expect_failure,LOG,CHECK,FILE_LIST,SOURCES,TOP,MORE_OPTIONS)
+# the check runs on a bad input and must say FAIL and exit non-zero
+define expect_failure
+	@mkdir -p $(SIM_BUILD)/logs
+	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim -f $(3) $(4) $(SIM_OPTIONS) --top $(5) $(6) \
+		> $(SIM_BUILD)/logs/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep '^$(2) FAIL' $(SIM_BUILD)/logs/$(1).log; then \
+		grep -m 3 '^ERROR' $(SIM_BUILD)/logs/$(1).log; \
+		echo "$(1): the bad input is caught"; \
+	else \
+		echo "$(1): the bad input is not caught (exit status $$status), log: $(SIM_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
+.PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
+	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
+sim: sim-mode-switch sim-scan sim-reset-x
+
+# mode switches on the netlist
+sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
+
+sim-mode-switch-seed-%:
+	$(call simulate,mode_switch_$*,MODE SWITCH,tests/mode_switch/mode_switch.f,\
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $* +seed=$*)
+
+sim-mode-switch-rtl:
+	$(call simulate,mode_switch_rtl,MODE SWITCH,tests/mode_switch/mode_switch.f,$(SIM_RTL) $(SIM_MODELS),mode_switch_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED))
+
+# scan shift through every chain
+sim-scan: sim-scan-site sim-scan-top
+
+# the chain description comes from the flow when SCAN_SITE_CHAINS or SCAN_TOP_CHAINS names it, else from the netlist
+SCAN_SITE_DESCRIPTION = $(or $(SCAN_SITE_CHAINS),$(SIM_BUILD)/fba_site/chains.txt)
+SCAN_TOP_DESCRIPTION = $(or $(SCAN_TOP_CHAINS),$(SIM_BUILD)/fba_top/chains.txt)
+
+sim-scan-site: $(SCAN_SITE_NETLIST)
+	$(if $(SCAN_SITE_CHAINS),,mkdir -p $(SIM_BUILD)/fba_site && python3 tests/scan_shift/scan_chains.py \
+		--top fba_site --scan-out scan_out --output $(SCAN_SITE_DESCRIPTION) $(SCAN_SITE_NETLIST))
+	$(call simulate,scan_site,SCAN SHIFT,tests/scan_shift/scan_shift.f,$(SCAN_SITE_NETLIST) $(SIM_MODELS),scan_shift_tb,\
+		-DSCAN_SITE --seed $(SIM_SEED) +chains=$(SCAN_SITE_DESCRIPTION))
+
+sim-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_SITE_NETLIST)
+	$(if $(SCAN_TOP_CHAINS),,mkdir -p $(SIM_BUILD)/fba_top && python3 tests/scan_shift/scan_chains.py \
+		--top fba_top --scan-out SCAN_OUT --output $(SCAN_TOP_DESCRIPTION) $(SCAN_TOP_NETLIST) $(SCAN_SITE_NETLIST))
+	$(call simulate,scan_top,SCAN SHIFT,tests/scan_shift/scan_shift.f,$(SCAN_TOP_NETLIST) $(SCAN_SITE_NETLIST) $(SIM_MODELS),\
+		scan_shift_tb,--seed $(SIM_SEED) +chains=$(SCAN_TOP_DESCRIPTION))
+
+# a stitched netlist written from a placed DEF
+SCAN_SITE_LEFS := $(SIM_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SIM_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+SCAN_TOP_LEFS := $(BUILD)/fba_site/fba_site.lef
+
+$(SIM_BUILD)/fba_site/%.v: $(BUILD)/fba_site/%.def tests/scan_shift/netlist_from_def.tcl
+	@mkdir -p $(@D) $(SIM_BUILD)/logs
+	NETLIST_LEFS="$(SCAN_SITE_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+		openroad -no_init -no_splash -exit tests/scan_shift/netlist_from_def.tcl > $(SIM_BUILD)/logs/netlist_site_$*.log 2>&1 \
+		|| { tail -5 $(SIM_BUILD)/logs/netlist_site_$*.log; exit 1; }
+
+$(SIM_BUILD)/fba_top/%.v: $(BUILD)/fba_top/%.def tests/scan_shift/netlist_from_def.tcl
+	@mkdir -p $(@D) $(SIM_BUILD)/logs
+	NETLIST_LEFS="$(SCAN_TOP_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+		openroad -no_init -no_splash -exit tests/scan_shift/netlist_from_def.tcl > $(SIM_BUILD)/logs/netlist_top_$*.log 2>&1 \
+		|| { tail -5 $(SIM_BUILD)/logs/netlist_top_$*.log; exit 1; }
+
+# four-state resets on the RTL and on the netlist
+sim-reset-x: sim-reset-x-rtl sim-reset-x-netlist
+
+sim-reset-x-rtl: $(addprefix sim-reset-x-rtl-,$(RESET_X_ORDERS))
+sim-reset-x-netlist: $(addprefix sim-reset-x-netlist-,$(RESET_X_ORDERS))
+
+sim-reset-x-rtl-%:
+	$(call simulate,reset_x_rtl_$*,RESET X,tests/reset_x/reset_x.f,$(SIM_RTL) $(SIM_MODELS),reset_x_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$*)
+
+sim-reset-x-netlist-%:
+	$(call simulate,reset_x_netlist_$*,RESET X,tests/reset_x/reset_x.f,$(RESET_X_TOP) $(RESET_X_SITE) $(SIM_MODELS),\
+		reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$*)
+
+# each check on a bad input
+sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
+
+# the CLK_REF gate of the clock mux never shuts, so the select changes under a running clock
+$(SIM_BUILD)/faults/top_open_gate.v: $(MODE_SWITCH_TOP)
+	@mkdir -p $(@D)
+	sed '/^ *sg13g2_slgcp_1 *\\u_clock_mux\.u_gate_ref\.u_cell/,/;/ s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' $< > $@
+	@! cmp -s $< $@ || { echo "no u_clock_mux.u_gate_ref in $<"; exit 1; }
+
+# the launch divider is never loaded, so RCLK keeps its start state
+$(SIM_BUILD)/faults/top_no_phase_load.v: $(RESET_X_TOP)
+	@mkdir -p $(@D)
+	sed '/^ *sg13g2_[a-z0-9_]* *\\u_rclk_gen\.phase_released_q/,/;/ { s/\.D([^)]*)/.D(1'"'"'b1)/; s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/ }' $< > $@
+	@! cmp -s $< $@ || { echo "no u_rclk_gen.phase_released_q in $<"; exit 1; }
+
+# the first scan flop of the site takes a constant instead of its neighbour
+$(SIM_BUILD)/faults/site_cut_chain.v: $(SCAN_SITE_NETLIST)
+	@mkdir -p $(@D)
+	sed '0,/\.SCD([^)]*)/ s//.SCD(1'"'"'b0)/' $< > $@
+	@! cmp -s $< $@ || { echo "no scan flop in $<"; exit 1; }
+
+sim-mode-switch-fault: $(SIM_BUILD)/faults/top_open_gate.v
+	$(call expect_failure,mode_switch_open_gate,MODE SWITCH,tests/mode_switch/mode_switch.f,\
+		$(SIM_BUILD)/faults/top_open_gate.v $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED))
+	$(call expect_failure,mode_switch_ignore_hold,MODE SWITCH,tests/mode_switch/mode_switch.f,\
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=ignore_hold)
+	$(call expect_failure,mode_switch_short_pulse,MODE SWITCH,tests/mode_switch/mode_switch.f,\
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +ref_period=6.451)
+
+# the description of the good netlist, against the cut copy
+sim-scan-fault: sim-scan-site $(SIM_BUILD)/faults/site_cut_chain.v
+	$(call expect_failure,scan_site_cut_chain,SCAN SHIFT,tests/scan_shift/scan_shift.f,\
+		$(SIM_BUILD)/faults/site_cut_chain.v $(SIM_MODELS),scan_shift_tb,-DSCAN_SITE --seed $(SIM_SEED) +chains=$(SCAN_SITE_DESCRIPTION))
+	$(call expect_failure,scan_site_short_description,SCAN SHIFT,tests/scan_shift/scan_shift.f,\
+		$(SCAN_SITE_NETLIST) $(SIM_MODELS),scan_shift_tb,-DSCAN_SITE --seed $(SIM_SEED) +chains=tests/cases/scan_shift/short_chain.txt)
+
+sim-reset-x-fault: $(SIM_BUILD)/faults/top_no_phase_load.v
+	$(call expect_failure,reset_x_rtl_no_rst_n,RESET X,tests/reset_x/reset_x.f,$(SIM_RTL) $(SIM_MODELS),reset_x_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=no_rst_n)
+	$(call expect_failure,reset_x_netlist_no_phase_load,RESET X,tests/reset_x/reset_x.f,\
+		$(SIM_BUILD)/faults/top_no_phase_load.v $(RESET_X_SITE) $(SIM_MODELS),reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED))
