@@ -1,0 +1,141 @@
+BUILD := build
+SUMS := $(BUILD)/sums
+JOBS := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
+THREADS ?= $(if $(JOBS),4,8)
+
+include tools/tools.mk
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_LIBS := $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_LEFS := $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(name).lef)
+
+fba_site_DESIGN ?= designs/fba_site.json
+fba_top_DESIGN ?= designs/fba_top.json
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+fba_site_SDC := constraints/fba_site/func.sdc
+fba_site_CONSTRAINTS := $(wildcard constraints/fba_site/*.sdc)
+fba_site_SYNTH_LIBS := $(SRAM_LIBS)
+fba_site_SYNTH_LEFS := $(SRAM_LEFS)
+fba_site_BLACKBOXES :=
+
+fba_top_SDC := constraints/fba_top/buf.sdc
+fba_top_CONSTRAINTS := $(wildcard constraints/fba_top/*.sdc)
+fba_top_SYNTH_LIBS := $(BUILD)/fba_site/fba_site_slow.lib
+fba_top_SYNTH_LEFS := $(BUILD)/fba_site/fba_site.lef
+fba_top_VIEWS = $(SITE_VIEWS)
+fba_top_BLACKBOXES := fba_site
+
+STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+	8_repair 9_clock 10_global_route 11_detail_route 12_finish
+2_floorplan_SCRIPT := floorplan
+3_power_grid_SCRIPT := power_grid
+4_scan_swap_SCRIPT := scan_swap
+5_global_place_SCRIPT := global_place
+6_scan_stitch_SCRIPT := scan_stitch
+7_detail_place_SCRIPT := detail_place
+8_repair_SCRIPT := repair
+9_clock_SCRIPT := clock
+10_global_route_SCRIPT := global_route
+11_detail_route_SCRIPT := detail_route
+12_finish_SCRIPT := finish
+
+# files that each stage reads beside the block's setup and the one before it
+2_floorplan_READS = flow/$(1)/floorplan.tcl flow/lib/chip.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/pin_order.tcl)
+3_power_grid_READS = flow/$(1)/power_grid.tcl
+4_scan_swap_READS = flow/lib/scan.tcl
+6_scan_stitch_READS = flow/lib/scan.tcl
+9_clock_READS = flow/$(1)/clock.tcl
+10_global_route_READS = flow/$(1)/eco.tcl
+
+.PHONY: all site top clean-site clean-top FORCE
+all: top
+site: $(BUILD)/fba_site/12_finish.odb
+top: $(BUILD)/fba_top/12_finish.odb
+
+# content checksums, so that a stage reruns when what it reads changes and not when a date does
+sums = $(patsubst %,$(SUMS)/%.md5,$(1))
+$(SUMS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+FORCE:
+
+define block_rules
+$(BUILD)/$(1)/1_synth.v: $$(call sums,$$(call design_files,$$($(1)_DESIGN)) $$($(1)_CONSTRAINTS) tools/synth.tcl tools/tools.mk $$($(1)_SYNTH_LIBS) $$($(1)_SYNTH_LEFS))
+	$$(call synthesize,$(1),$$(call design_files,$$($(1)_DESIGN)),$$($(1)_SDC),$$($(1)_SYNTH_LIBS),$$($(1)_SYNTH_LEFS),$$($(1)_BLACKBOXES))
+
+$(1)_PREVIOUS := $(BUILD)/$(1)/1_synth.v
+$$(foreach stage,$$(STAGES),$$(eval $$(call stage_rule,$(1),$$(stage))))
+endef
+
+define stage_rule
+$(BUILD)/$(1)/$(2).odb: $$(call sums,$$($(1)_PREVIOUS) flow/stages/$$($(2)_SCRIPT).tcl flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS) $$(LAYOUT_HOOKS) $$(call $(2)_READS,$(1)) $$($(1)_VIEWS))
+	$$(call layout,$(1),flow/stages/$$($(2)_SCRIPT).tcl,$(2))
+$(1)_PREVIOUS := $(BUILD)/$(1)/$(2).odb
+endef
+
+$(eval $(call block_rules,fba_site))
+
+# the site's abstract and timing views, from the finished site or, for an early top, an earlier stage
+SITE_VIEW_STAGE ?= 12_finish
+SITE_VIEWS := $(BUILD)/fba_site/fba_site.lef $(foreach corner,slow typ fast,$(BUILD)/fba_site/fba_site_$(corner).lib)
+.PHONY: site-views
+site-views: $(SITE_VIEWS)
+
+# one corner a session, so that each view keeps its own clock-to-output
+define view_rule
+$(BUILD)/fba_site/fba_site_$(1).lib: $$(call sums,$(BUILD)/fba_site/$(SITE_VIEW_STAGE).odb flow/stages/views.tcl flow/lib/common.tcl flow/fba_site/setup.tcl $(fba_site_CONSTRAINTS))
+	$$(call layout,fba_site,flow/stages/views.tcl,views_$(1),VIEW_STAGE=$(SITE_VIEW_STAGE) VIEW_CORNER=$(1))
+endef
+$(foreach corner,slow typ fast,$(eval $(call view_rule,$(corner))))
+$(BUILD)/fba_site/fba_site.lef: $(BUILD)/fba_site/fba_site_slow.lib
+
+$(eval $(call block_rules,fba_top))
+
+# GDS, merged from the finished DEF and the cells' and macros' own GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+fba_site_GDS_IN := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(name).gds)
+fba_site_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+fba_top_GDS_IN := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(BUILD)/fba_site/fba_site.gds
+fba_top_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BUILD)/fba_site/fba_site.lef
+
+# the SRAM LEFs name bit-cell placeholders that their GDS leaves empty
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+define gds_rule
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/12_finish.odb $$($(1)_GDS_IN)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/$(1)/$(1).lyt \
+	    --lef-files $$(abspath $$($(1)_LEFS)) --reference-dir $(BUILD)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/12_finish.def -rd in_files="$$($(1)_GDS_IN)" -rd seal_file= \
+	    -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/$(1).lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+$(eval $(call gds_rule,fba_site))
+$(eval $(call gds_rule,fba_top))
+.PHONY: gds
+gds: $(BUILD)/fba_site/fba_site.gds $(BUILD)/fba_top/fba_top.gds
+
+clean-site:
+	rm -rf $(BUILD)/fba_site $(SUMS)/$(BUILD)/fba_site
+clean-top:
+	rm -rf $(BUILD)/fba_top $(SUMS)/$(BUILD)/fba_top
+
+# floorplan and scan targets of the placed (later the routed) layout
+CHECK_STAGE ?= 8_repair
+.PHONY: check-floorplan check-floorplan-site check-floorplan-top check-floorplan-case
+check-floorplan: check-floorplan-site check-floorplan-top check-floorplan-case
+check-floorplan-site: $(BUILD)/fba_site/$(CHECK_STAGE).odb
+	FLOORPLAN_BLOCK=fba_site FLOORPLAN_DEF=$(BUILD)/fba_site/$(CHECK_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan-top: $(BUILD)/fba_top/$(CHECK_STAGE).odb
+	FLOORPLAN_BLOCK=fba_top FLOORPLAN_DEF=$(BUILD)/fba_top/$(CHECK_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan-case:
+	tests/cases/floorplan/run.sh
+
+# constraints and taps of the placed layout against the sign-off limits
+.PHONY: early early-site early-top
+early: early-site early-top
+early-site: $(BUILD)/fba_site/$(CHECK_STAGE).odb
+	signoff run signoff/fba_site.toml --early $(BUILD)/fba_site/$(CHECK_STAGE).def
+early-top: $(BUILD)/fba_top/$(CHECK_STAGE).odb
+	signoff run signoff/fba_top.toml --early $(BUILD)/fba_top/$(CHECK_STAGE).def

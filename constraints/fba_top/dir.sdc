@@ -1,0 +1,47 @@
+source /opt/signoff/sdc.tcl
+
+# board clocks
+create_clock -name CLK_REF -period 6.451 [get_ports CLK_REF]
+create_clock -name FCLK -period 10.0 [get_ports FCLK]
+create_clock -name PCLK -period 40.0 [get_ports PCLK]
+
+# core clock from FCLK
+# DIR selects the FCLK side of the glitch-free mux, so CLK_REF clocks only mode_ctrl and its side of the clock mux
+set_case_analysis 1 [get_pins u_clock_mux.u_select.u_cell/S]
+# CORE_CLK is created at the core test mux output and traced through the gate and mux arcs, not through their enable registers
+create_generated_clock -name CORE_CLK -combinational -source [get_ports FCLK] -master_clock FCLK \
+    [get_pins u_clock_mux.u_test_core.u_cell/X]
+set core_period 10.0
+
+# readout clocks
+# RCLK_LAUNCH is CORE_CLK with every other pulse gated off by the launch divider, created at the launch test mux
+create_generated_clock -name RCLK_LAUNCH -source [get_pins u_clock_mux.u_test_core.u_cell/X] -master_clock CORE_CLK \
+    -edges {1 2 5} [get_pins u_rclk_gen.u_test_launch.u_cell/X]
+# RCLK is forwarded from a register on the falling core edge and rises half a core cycle ahead of RCLK_LAUNCH
+create_generated_clock -name RCLK -source [get_pins u_clock_mux.u_test_core.u_cell/X] -master_clock CORE_CLK \
+    -edges {4 6 8} [get_ports RCLK]
+
+# uncertainty, 3% of each period for setup
+set_clock_uncertainty -setup 0.194 [get_clocks CLK_REF]
+set_clock_uncertainty -setup 0.3 [get_clocks {FCLK CORE_CLK}]
+set_clock_uncertainty -setup 0.6 [get_clocks {RCLK_LAUNCH RCLK}]
+set_clock_uncertainty -setup 1.2 [get_clocks PCLK]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+source [file join [file dirname [info script]] interface.sdc]
+
+# intake to core
+# the FIFO is not written in DIR (the testbench asserts that it stays empty), so nothing that its registers hold reaches the core
+set_false_path -from [get_pins u_beat_fifo.*/CLK] -to [get_clocks CORE_CLK]
+
+# mode_ctrl and the core
+# the switch request, FIFO clear and applied mode pass synchronizers into the core, which runs on FCLK here
+set_max_delay -ignore_clock_latency 6.451 -from [get_clocks CLK_REF] -to [get_clocks CORE_CLK]
+# synchronized on CORE_CLK, so no hold check
+set_false_path -hold -from [get_clocks CLK_REF] -to [get_clocks CORE_CLK]
+# the drained level returns through a synchronizer on CLK_REF
+set_max_delay -ignore_clock_latency 6.451 -from [get_clocks CORE_CLK] -to [get_clocks CLK_REF]
+# synchronized on CLK_REF, so no hold check
+set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks CLK_REF]
+
+source [file join [file dirname [info script]] crossings.sdc]

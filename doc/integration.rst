@@ -1,0 +1,70 @@
+Integration notes
+=================
+
+Lorikeet-FBA is handed to chip integration as the finished top ``fba_top``
+with its four site partitions. These notes give what integration needs beyond
+the specification and the interface document: the views, the constraints by
+mode, the board conditions, and the floorplan sizes with their derivation.
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``.
+
+================================ ==================================================
+view                             content
+================================ ==================================================
+fba_top.gds, fba_site.gds        layout, cells and SRAMs merged
+fba_top.v, fba_site.v            final netlists, scan stitched
+fba_top_CORNER.spef              parasitics of the top, with the sites as
+fba_site_CORNER.spef             blocks, and of the site
+fba_site.lef                     abstract of the site
+fba_site_CORNER.lib              timing view of the site, one corner a file
+fba_top.sdc (buf, dir, shift)    constraints by mode, as signed off
+pin_order.tcl                    the board pin order
+================================ ==================================================
+
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C, minimum RC). Each site timing view is written from its
+own session with one corner loaded, and from constraints without the slow
+library's driving cell, because a view written with several corners loaded
+carries the slow clock-to-output at every corner.
+
+Constraints by mode
+-------------------
+
+======== ========================================== ==================================
+mode     case analysis                              clocks
+======== ========================================== ==================================
+buf      TEST_MODE 0, SCAN_EN 0, mux select 0       CLK_REF, FCLK, PCLK, CORE_CLK from
+                                                    CLK_REF, RCLK_LAUNCH, RCLK
+dir      TEST_MODE 0, SCAN_EN 0, mux select 1       CLK_REF, FCLK, PCLK, CORE_CLK from
+                                                    FCLK, RCLK_LAUNCH, RCLK
+shift    TEST_MODE 1, SCAN_EN 1                     SCAN_CLK at every root
+======== ========================================== ==================================
+
+The asynchronous clocks are bounded by a maximum delay on each crossing and
+have no hold check there. In ``dir`` the paths from the FIFO to the core are
+false, because the FIFO is held clear in DIR, and an RTL assertion checks that
+the FIFO is never written in DIR.
+
+Board conditions
+----------------
+
+* The tester launches FAIL_D and FAIL_V on FCLK rise, 1.0 ns to 4.5 ns before
+  they reach the pins, stops within 4 beats of sampling HOLD high on RCLK and
+  starts every burst with a header.
+* The FPGA samples RD_D, RD_V, HOLD and ABORT on RCLK rise, with a setup of 45%
+  of the RCLK period and a hold of 1.0 ns at its pins.
+* APB timing is 16 ns of input delay, 2 ns of hold and 18 ns of output delay
+  against PCLK.
+* At power-up PRESETn is asserted before RST_N is released. RST_N is held low
+  for at least 100 ns.
+* FCLK runs without a pause whenever DIR is requested or applied.
+
+Floorplan sizes
+---------------
+
+The figures are from the first placed netlists with scan flops in. They are
+given in the runs table with the run that made them.

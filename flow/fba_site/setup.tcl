@@ -1,0 +1,38 @@
+# timing modes, the main one first
+set modes {func constraints/fba_site/func.sdc shift constraints/fba_site/shift.sdc}
+
+set macros {}
+foreach name {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    lappend macros [dict create name $name lef $kit/sg13g2_sram/lef/$name.lef \
+        slow [sram_lib $name slow] typ [sram_lib $name typ] fast [sram_lib $name fast]]
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlh* sg13g2_dll*}
+
+# floorplan
+set utilization 0.62
+set reserve 0.03
+# the first placement's repair grew the synthesized cells, scan flops in, by this factor
+set placement_growth 1.10
+set keep_out 40.0
+set core_margin 7.56
+set min_channel 15.12
+
+# scan
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+# the cell whose output clocks the core; chains start and end on its domain (empty: the largest domain)
+set scan_core_clock ""
+set scan_enable scan_en
+
+# placement
+set place_density 0.70
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# repair
+# extracted parasitics at sign-off ran 0.3 ns worse than the routed estimate on the counter-to-stream path
+set setup_margin 0.35
+set hold_margin 0.10

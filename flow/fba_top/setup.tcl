@@ -1,0 +1,34 @@
+# timing modes, the main one first
+set modes {buf constraints/fba_top/buf.sdc dir constraints/fba_top/dir.sdc shift constraints/fba_top/shift.sdc}
+
+set macros [list [dict create name fba_site lef $out/../fba_site/fba_site.lef \
+    slow $out/../fba_site/fba_site_slow.lib typ $out/../fba_site/fba_site_typ.lib fast $out/../fba_site/fba_site_fast.lib]]
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlh* sg13g2_dll*}
+
+# floorplan
+set utilization 0.68
+set reserve 0.03
+# the first placement's repair grew the synthesized cells, scan flops in, by this factor
+set placement_growth 1.10
+set pin_pitch_south 30.0
+set pin_pitch_north 10.08
+
+# scan
+set scan_chains {{SCAN_IN[8] SCAN_OUT[8]} {SCAN_IN[9] SCAN_OUT[9]}}
+# the cell whose output clocks the core; chains start and end on its domain (empty: the largest domain)
+set scan_core_clock u_clock_mux.u_test_core.u_cell
+set scan_enable SCAN_EN
+
+# placement
+set place_density 0.72
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# repair
+# extracted parasitics at sign-off ran up to 1.1 ns worse than the routed estimate on the FIFO read path
+set setup_margin 0.8
+set hold_margin 0.10

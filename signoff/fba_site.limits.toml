@@ -1,0 +1,25 @@
+# Site partition of Lorikeet-FBA, placed four times in fba_top.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 46000                 # ceiling: twice the planned 23,000 cells
+
+[limits]
+ir_drop_pct = 1.5             # half of the 3% static IR limit; the top takes the other half
+
+[routing]
+top_layer = "Metal5"          # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"
+
+# core clock at 155 MHz; setup uncertainty 3% of the period, hold 50 ps
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 6.451
+uncertainty_ns = [0.05, 0.194]
+
+# scan shift on SCAN_CLK at 25 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]

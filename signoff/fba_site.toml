@@ -1,0 +1,47 @@
+include = "signoff/fba_site.limits.toml"
+design = "designs/fba_site.json"
+
+[files]
+synth = "build/fba_site/1_synth.v"
+def = "build/fba_site/12_finish.def"
+gds = "build/fba_site/fba_site.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fba_site/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fba_site/shift.sdc"]
+
+# port budgets of the site, against the mean core_clk arrival at its registers
+[[timing.port]]
+name = ["*"]
+input_ns = [0.2, 2.58]
+output_ns = [0.0, 3.225]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the site's reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset around reset_sync, and the tester holds it high while shifting"
