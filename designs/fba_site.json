@@ -16,7 +16,26 @@
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 6.451, "target_ns": 6.451}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "fba_tb",
+    "files": ["rtl/clock_mux_cell.sv", "rtl/sync_cell.sv", "rtl/fail_intake.sv", "rtl/beat_fifo.sv", "rtl/beat_issue.sv", "rtl/flow_ctrl.sv", "rtl/abort_ctrl.sv", "rtl/readout_merge.sv", "rtl/rclk_gen.sv", "rtl/apb_bridge.sv", "rtl/mode_ctrl.sv", "rtl/clock_mux.sv", "rtl/fba_top.sv", "tb/fba_model_pkg.sv", "tb/fba_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "instance": "dut.u_site0",
+    "plusargs": [
+      "+test=workload",
+      "+test=abort",
+      "+test=pipeline",
+      "+test=registers",
+      "+test=resets +seed=5 +verilator+rand+reset+2",
+      "+test=switch",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],

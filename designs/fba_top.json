@@ -35,7 +35,25 @@
   ],
   "reset": {"port": "RST_N", "active": "low", "sync": false},
   "more_resets": [{"port": "PRESETn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "fba_tb",
+    "files": ["tb/fba_model_pkg.sv", "tb/fba_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=abort",
+      "+test=pipeline",
+      "+test=registers",
+      "+test=resets +seed=5 +verilator+rand+reset+2",
+      "+test=switch",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "fba_site"],

@@ -1,0 +1,1840 @@
+`timescale 1ns/1ps
+
+module fba_tb;
+
+  import fba_model_pkg::*;
+
+  // register addresses
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_MODE = 8'h01;
+  localparam bit [7:0] ADDR_SOFT_RESET = 8'h02;
+  localparam bit [7:0] ADDR_CMD = 8'h10;
+  localparam bit [7:0] ADDR_CORE_STATUS = 8'h11;
+  localparam bit [7:0] ADDR_HEADER_MASK = 8'h12;
+  localparam bit [7:0] ADDR_SITE = 8'h80;
+
+  localparam bit [7:0] CMD_CLEAR = 8'h01;
+  localparam bit [7:0] CMD_READOUT = 8'h02;
+
+  localparam int APB_TIMEOUT = 1000;
+
+  // pins
+  logic [15:0] FAIL_D = '0;
+  logic FAIL_V = 1'b0;
+  logic FCLK = 1'b0;
+  logic [7:0] RD_D;
+  logic RD_V;
+  logic HOLD;
+  logic ABORT;
+  logic RCLK;
+  logic PCLK = 1'b0;
+  logic PRESETn = 1'b0;
+  logic PSEL = 1'b0;
+  logic PENABLE = 1'b0;
+  logic PWRITE = 1'b0;
+  logic [7:0] PADDR = '0;
+  logic [7:0] PWDATA = '0;
+  logic [7:0] PRDATA;
+  logic PREADY;
+  logic PSLVERR;
+  logic CLK_REF = 1'b0;
+  logic SCAN_CLK = 1'b0;
+  logic RST_N = 1'b0;
+  logic TEST_MODE = 1'b0;
+  logic SCAN_EN = 1'b0;
+  logic [9:0] SCAN_IN = '0;
+  logic [9:0] SCAN_OUT;
+
+  fba_top dut (
+    .FAIL_D    (FAIL_D),
+    .FAIL_V    (FAIL_V),
+    .FCLK      (FCLK),
+    .RD_D      (RD_D),
+    .RD_V      (RD_V),
+    .HOLD      (HOLD),
+    .ABORT     (ABORT),
+    .RCLK      (RCLK),
+    .PCLK      (PCLK),
+    .PRESETn   (PRESETn),
+    .PSEL      (PSEL),
+    .PENABLE   (PENABLE),
+    .PWRITE    (PWRITE),
+    .PADDR     (PADDR),
+    .PWDATA    (PWDATA),
+    .PRDATA    (PRDATA),
+    .PREADY    (PREADY),
+    .PSLVERR   (PSLVERR),
+    .CLK_REF   (CLK_REF),
+    .SCAN_CLK  (SCAN_CLK),
+    .RST_N     (RST_N),
+    .TEST_MODE (TEST_MODE),
+    .SCAN_EN   (SCAN_EN),
+    .SCAN_IN   (SCAN_IN),
+    .SCAN_OUT  (SCAN_OUT)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  bit settings_ready = 1'b0;
+  realtime ref_period = 6.451;
+  realtime fast_period = 10.0;
+  realtime apb_period = 40.0;
+  realtime watchdog_ns = 4.0e6;
+
+  // check accounting
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, what);
+  endfunction
+
+  function automatic void note(bit ok, string what);
+    checks++;
+    if (ok) begin
+      $display("CHECK pass  %s", what);
+    end else begin
+      errors++;
+      $display("CHECK FAIL  %s (at %0.3f ns)", what, $realtime);
+    end
+  endfunction
+
+  function automatic realtime magnitude(realtime value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // what the bench believes of the applied mode
+  bit applied_dir = 1'b0;
+
+  function automatic realtime core_period();
+    return applied_dir ? fast_period : ref_period;
+  endfunction
+
+  // clocks
+  initial begin : reference_clock
+    realtime high;
+    wait (settings_ready);
+    high = $floor(ref_period * 500.0) / 1000.0;
+    #($urandom_range(100, 6000) / 1000.0);
+    forever begin
+      CLK_REF = 1'b1;
+      #(high);
+      CLK_REF = 1'b0;
+      #(ref_period - high);
+    end
+  end
+
+  initial begin : fail_clock
+    wait (settings_ready);
+    #($urandom_range(100, 9900) / 1000.0);
+    forever begin
+      FCLK = 1'b1;
+      #(fast_period / 2.0);
+      FCLK = 1'b0;
+      #(fast_period / 2.0);
+    end
+  end
+
+  initial begin : apb_clock
+    wait (settings_ready);
+    #($urandom_range(100, 39900) / 1000.0);
+    forever begin
+      PCLK = 1'b1;
+      #(apb_period / 2.0);
+      PCLK = 1'b0;
+      #(apb_period / 2.0);
+    end
+  end
+
+  // reference model and the capture at the pins
+  chip_model model;
+  event fclk_tick;
+  event rclk_tick;
+  int fclk_cycle = 0;
+  realtime previous_fclk_rise = 0.0;
+
+  // 0 none, 1 asserted and HOLD not yet seen high, 2 waiting for HOLD to fall
+  int reset_state = 1;
+  int reset_wait = 0;
+  bit reset_was_soft = 1'b0;
+  realtime reset_release = 0.0;
+  realtime hold_fall_time = 0.0;
+  realtime hold_release_worst = 0.0;
+  bit reset_in_switch = 1'b0;
+  bit outputs_live = 1'b0;
+  realtime async_until = 0.0;
+  realtime soft_active_from = 0.0;
+  realtime soft_active_to = 0.0;
+
+  // the monitor owns the counts; the test only raises and drops measuring
+  bit measuring = 1'b0;
+  bit measured = 1'b0;
+  int measure_beats = 0;
+  int measure_first = 0;
+  int measure_last = 0;
+
+  // abort latency
+  bit latency_check = 1'b0;
+  bit abort_pending = 1'b0;
+  realtime abort_launch = 0.0;
+  realtime abort_bound = 0.0;
+  int abort_events = 0;
+  int abort_phase [2] = '{0, 0};
+  bit abort_in_dir = 1'b0;
+  realtime abort_latency_worst [2] = '{0.0, 0.0};
+  realtime abort_grace_until = 0.0;
+
+  always @(posedge FCLK) begin : monitor
+    bit [SITES:0] outcome;
+    bit was_unrepairable;
+    fclk_cycle++;
+    was_unrepairable = model.any_unrepairable();
+    outcome = model.capture(FAIL_V, FAIL_D, reset_state != 0);
+    if (measuring && !measured) begin
+      measure_beats = 0;
+      measure_first = 0;
+      measure_last = 0;
+    end
+    measured = measuring;
+    if (outcome[SITES]) begin
+      if (measuring) begin
+        if (measure_beats == 0)
+          measure_first = fclk_cycle;
+        measure_last = fclk_cycle;
+        measure_beats++;
+      end
+    end
+    if (outcome[SITES-1:0] != 0 && !was_unrepairable && latency_check) begin
+      abort_events++;
+      abort_phase[RCLK]++;
+      abort_pending = 1'b1;
+      abort_launch = previous_fclk_rise;
+      abort_in_dir = applied_dir;
+      // the launch is an FCLK period before the capture in both modes, and BUF adds four core cycles after it
+      abort_bound = applied_dir ? 12.0 * fast_period : fast_period + 15.0 * ref_period;
+    end
+    previous_fclk_rise = $realtime;
+    -> fclk_tick;
+  end
+
+  always @(posedge ABORT) begin
+    realtime latency;
+    if (abort_pending) begin
+      latency = $realtime - abort_launch;
+      if (latency > abort_latency_worst[abort_in_dir])
+        abort_latency_worst[abort_in_dir] = latency;
+      if (latency > abort_bound)
+        fail($sformatf("ABORT rose %0.3f ns after the launch of the beat, bound %0.3f ns", latency, abort_bound));
+      abort_pending = 1'b0;
+    end
+  end
+
+  always @(posedge CLK_REF) begin
+    if (abort_pending && $realtime > abort_launch + abort_bound + 1.0) begin
+      fail($sformatf("ABORT did not rise within %0.3f ns of the beat launched at %0.3f ns", abort_bound, abort_launch));
+      abort_pending = 1'b0;
+    end
+  end
+
+  // tester
+  burst_segment segments [$];
+  burst_segment current = null;
+  int position = 0;
+  int burst_count = 0;
+  int gap_left = 0;
+  bit [12:0] next_address = '0;
+  bit hold_sampled = 1'b1;
+  int hold_credit = 0;
+  bit worst_reaction = 1'b0;
+  bit ignore_hold = 1'b0;
+  bit start_on_hold = 1'b0;
+  int early_starts = 0;
+  int hold_pauses = 0;
+
+  // a class handle compared with null inside a longer logical expression gave wrong results in Verilator 5.046
+  function automatic bit tester_idle();
+    bit loaded;
+    loaded = (current != null);
+    return !loaded && segments.size() == 0 && gap_left == 0;
+  endfunction
+
+  function automatic void finish_segment();
+    gap_left = (current.gap > 1) ? current.gap : 1;
+    current = null;
+    position = 0;
+  endfunction
+
+  function automatic void tester_step(output bit valid, output bit [15:0] data);
+    bit allowed;
+    bit loaded;
+    valid = 1'b0;
+    data = 16'($urandom());
+    allowed = ignore_hold || !hold_sampled || hold_credit > 0;
+    if (hold_sampled && hold_credit > 0)
+      hold_credit--;
+
+    loaded = (current != null);
+    if (!loaded && gap_left == 0 && segments.size() > 0) begin
+      current = segments.pop_front();
+      next_address = current.start;
+      position = 0;
+      burst_count = 0;
+      gap_left = current.lead;
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+      position = 0;
+      return;
+    end
+    loaded = (current != null);
+    if (!loaded)
+      return;
+    if (start_on_hold) begin
+      if (!HOLD) begin
+        position = 0;
+        return;
+      end
+      start_on_hold = 1'b0;
+      if (!hold_sampled)
+        early_starts++;
+    end
+    if (!allowed) begin
+      if (position != 0)
+        hold_pauses++;
+      position = 0;
+      return;
+    end
+
+    valid = 1'b1;
+    if (position == 0) begin
+      data = {3'b000, next_address};
+      position = 1;
+      if (current.headers_only == 1)
+        finish_segment();
+    end else if (position == 1) begin
+      data = {current.mask, current.step[11:0]};
+      position = 2;
+      if (current.headers_only == 2 || current.data.size() == 0)
+        finish_segment();
+    end else begin
+      data = current.data.pop_front();
+      next_address = next_address + current.step;
+      burst_count++;
+      if (current.data.size() == 0) begin
+        finish_segment();
+      end else if (current.burst_limit > 0 && burst_count >= current.burst_limit) begin
+        burst_count = 0;
+        position = 0;
+        gap_left = (current.gap > 1) ? current.gap : 1;
+      end
+    end
+  endfunction
+
+  always @(posedge FCLK) begin : tester
+    bit valid;
+    bit [15:0] data;
+    tester_step(valid, data);
+    #($urandom_range(1000, 4500) / 1000.0);
+    FAIL_V = valid;
+    FAIL_D = data;
+  end
+
+  // FPGA: RCLK sampling, readout capture and the output timing window
+  byte unsigned rd_bytes [$];
+  bit collecting = 1'b0;
+  int stray_bytes = 0;
+  bit hold_watch = 1'b0;
+  int hold_watch_hits = 0;
+  realtime last_rclk_rise = 0.0;
+  realtime last_output_change = 0.0;
+  int phase_ref = 0;
+  int phase_fast = 0;
+  int phase_paused = 0;
+  int phase_errors = 0;
+  int reset_level_errors = 0;
+  int rst_ticks = 0;
+
+  always @(posedge RCLK) begin : fpga
+    bit previous_hold;
+    bit excused;
+    excused = !outputs_live || !RST_N || $realtime < async_until;
+    if (!excused && $realtime - last_output_change < (applied_dir ? 9.0 : 5.806)) begin
+      phase_errors++;
+      if (phase_errors <= 5)
+        fail($sformatf("RD, HOLD or ABORT changed %0.3f ns before an RCLK rise", $realtime - last_output_change));
+    end
+    last_rclk_rise = $realtime;
+
+    if (RD_V === 1'b1 && outputs_live) begin
+      if (collecting)
+        rd_bytes.push_back(RD_D);
+      else
+        stray_bytes++;
+    end
+
+    // levels while a reset is asserted
+    rst_ticks = RST_N ? 0 : rst_ticks + 1;
+    if (rst_ticks >= 2 && (HOLD !== 1'b1 || RD_V !== 1'b0 || ABORT !== 1'b0)) begin
+      reset_level_errors++;
+      if (reset_level_errors <= 5)
+        fail($sformatf("during RST_N: HOLD %b RD_V %b ABORT %b", HOLD, RD_V, ABORT));
+    end
+    if ($realtime > soft_active_from && $realtime < soft_active_to && (RD_V !== 1'b0 || ABORT !== 1'b0)) begin
+      reset_level_errors++;
+      if (reset_level_errors <= 5)
+        fail($sformatf("during the soft reset: RD_V %b ABORT %b", RD_V, ABORT));
+    end
+
+    // ABORT never rises without an unrepairable site
+    if (outputs_live && ABORT === 1'b1 && !model.any_unrepairable() && $realtime > abort_grace_until)
+      fail("ABORT is high while no site is unrepairable");
+
+    previous_hold = hold_sampled;
+    hold_sampled = (HOLD !== 1'b0);
+    if (hold_sampled && !previous_hold)
+      hold_credit = worst_reaction ? 4 : $urandom_range(0, 4);
+    if (hold_watch && hold_sampled)
+      hold_watch_hits++;
+
+    if (reset_state == 1) begin
+      if (hold_sampled) begin
+        reset_state = 2;
+      end else if (++reset_wait > 40) begin
+        fail("HOLD did not rise for a core reset");
+        reset_state = 2;
+      end
+    end else if (reset_state == 2 && !hold_sampled && RST_N) begin
+      realtime bound;
+      realtime taken;
+      reset_state = 0;
+      bound = 300.0 * core_period() + (reset_was_soft ? 4.0 * apb_period : 0.0);
+      // a switch that finishes during the sweep stops the core clock and may leave the sweep on the slower clock
+      if (reset_in_switch)
+        bound = 300.0 * fast_period + 4.0 * apb_period + 200.0 * ref_period;
+      taken = hold_fall_time - reset_release;
+      if (taken > hold_release_worst)
+        hold_release_worst = taken;
+      if (taken > bound)
+        fail($sformatf("HOLD fell %0.1f ns after the reset release, bound %0.1f ns", taken, bound));
+      outputs_live = 1'b1;
+    end
+
+    -> rclk_tick;
+  end
+
+  always @(negedge HOLD)
+    hold_fall_time = $realtime;
+
+  always @(RD_D or RD_V or HOLD or ABORT) begin : output_timing
+    realtime since;
+    since = $realtime - last_rclk_rise;
+    if (outputs_live && RST_N && $realtime >= async_until) begin
+      if (magnitude(since - ref_period / 2.0) < 0.02)
+        phase_ref++;
+      else if (magnitude(since - fast_period / 2.0) < 0.02)
+        phase_fast++;
+      else if (since > 11.0)
+        phase_paused++;
+      else begin
+        phase_errors++;
+        if (phase_errors <= 5)
+          fail($sformatf("RD, HOLD or ABORT changed %0.3f ns after an RCLK rise", since));
+      end
+    end
+    last_output_change = $realtime;
+  end
+
+  // RCLK pulses, away from RST_N
+  realtime rclk_edge_time = 0.0;
+  realtime pulse_excused_until = 1.0e12;
+  realtime rclk_high_min = 1.0e9;
+  realtime rclk_low_min = 1.0e9;
+
+  always @(RCLK) begin
+    realtime width;
+    width = $realtime - rclk_edge_time;
+    if (RST_N && outputs_live && rclk_edge_time > pulse_excused_until) begin
+      if (RCLK === 1'b0 && width < rclk_high_min)
+        rclk_high_min = width;
+      if (RCLK === 1'b1 && width < rclk_low_min)
+        rclk_low_min = width;
+    end
+    rclk_edge_time = $realtime;
+  end
+
+  // APB master; the slave's outputs are taken half a cycle before the rising edge
+  logic apb_ready_seen = 1'b0;
+  logic apb_error_seen = 1'b0;
+  logic [7:0] apb_rdata_seen = '0;
+  int presetn_falls = 0;
+  realtime apb_end_time = 0.0;
+  bit apb_busy = 1'b0;
+
+  always @(negedge PCLK) begin
+    apb_ready_seen = PREADY;
+    apb_error_seen = PSLVERR;
+    apb_rdata_seen = PRDATA;
+  end
+
+  always @(negedge PRESETn)
+    presetn_falls++;
+
+  function automatic realtime apb_skew();
+    return $urandom_range(2000, 16000) / 1000.0;
+  endfunction
+
+  // one process drives the bus and tests post their accesses to it, so that the access code is not copied
+  // into every caller
+  bit apb_post_write = 1'b0;
+  bit [7:0] apb_post_address = '0;
+  bit [7:0] apb_post_wdata = '0;
+  int apb_posted = 0;
+  int apb_served = 0;
+  bit [7:0] apb_result_rdata = '0;
+  bit apb_result_error = 1'b0;
+  int apb_result_waits = 0;
+  bit apb_result_aborted = 1'b0;
+  event apb_served_event;
+
+  initial begin : apb_master
+    wait (settings_ready);
+    forever begin
+      int falls;
+      int waits;
+      bit aborted;
+      wait (apb_posted != apb_served);
+      waits = 0;
+      aborted = 1'b0;
+      while (!PRESETn)
+        @(posedge PCLK);
+      @(posedge PCLK);
+      falls = presetn_falls;
+      #(apb_skew());
+      PSEL = 1'b1;
+      PENABLE = 1'b0;
+      PWRITE = apb_post_write;
+      PADDR = apb_post_address;
+      PWDATA = apb_post_write ? apb_post_wdata : 8'($urandom());
+      @(posedge PCLK);
+      #(apb_skew());
+      PENABLE = 1'b1;
+      forever begin
+        @(posedge PCLK);
+        if (presetn_falls != falls || !PRESETn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_ready_seen === 1'b1)
+          break;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB access to 0x%02h never completed", apb_post_address));
+          break;
+        end
+      end
+      apb_result_rdata = apb_rdata_seen;
+      apb_result_error = apb_error_seen;
+      apb_result_waits = waits;
+      apb_result_aborted = aborted;
+      apb_end_time = $realtime;
+      apb_served++;
+      -> apb_served_event;
+      #(apb_skew());
+      PSEL = 1'b0;
+      PENABLE = 1'b0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input bit [7:0] address, input bit [7:0] wdata,
+                              output bit [7:0] rdata, output bit error, output int waits, output bit aborted);
+    int ticket;
+    while (apb_busy)
+      @(posedge PCLK);
+    apb_busy = 1'b1;
+    apb_post_write = write;
+    apb_post_address = address;
+    apb_post_wdata = wdata;
+    ticket = apb_served;
+    apb_posted++;
+    while (apb_served == ticket)
+      @(apb_served_event);
+    rdata = apb_result_rdata;
+    error = apb_result_error;
+    waits = apb_result_waits;
+    aborted = apb_result_aborted;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(bit [7:0] address, bit [7:0] data);
+    bit [7:0] rdata;
+    bit error;
+    int waits;
+    bit aborted;
+    apb_transfer(1'b1, address, data, rdata, error, waits, aborted);
+    if (error || aborted)
+      fail($sformatf("write of 0x%02h to 0x%02h: PSLVERR %b aborted %b", data, address, error, aborted));
+  endtask
+
+  task automatic apb_read(bit [7:0] address, output bit [7:0] data);
+    bit error;
+    int waits;
+    bit aborted;
+    apb_transfer(1'b0, address, 8'h00, data, error, waits, aborted);
+    if (error || aborted)
+      fail($sformatf("read of 0x%02h: PSLVERR %b aborted %b", address, error, aborted));
+  endtask
+
+  // counts a mismatch instead of printing a summary line, for register sweeps
+  task automatic apb_expect(bit [7:0] address, bit [7:0] expected, string label, inout int mismatches);
+    bit [7:0] value;
+    apb_read(address, value);
+    if (value !== expected) begin
+      mismatches++;
+      fail($sformatf("%s: 0x%02h reads 0x%02h, expected 0x%02h", label, address, value, expected));
+    end
+  endtask
+
+  function automatic bit [7:0] site_address(int site, bit [4:0] offset);
+    return ADDR_SITE + 8'(32 * site) + 8'(offset);
+  endfunction
+
+  // the model takes the write first, because a lower spare value can raise ABORT before the APB access ends
+  task automatic site_write(int site, bit [4:0] offset, bit [7:0] data);
+    model.site[site].write_register(offset, data);
+    apb_write(site_address(site, offset), data);
+  endtask
+
+  function automatic void step(string name);
+    $display("STEP %s at %0.2f us", name, $realtime / 1000.0);
+  endfunction
+
+  // waits
+  task automatic wait_ns(realtime span);
+    #(span);
+  endtask
+
+  task automatic wait_hold_sampled(bit level, int ticks, string label, output bit ok);
+    ok = 1'b1;
+    for (int i = 0; hold_sampled != level; i++) begin
+      if (i >= ticks) begin
+        fail($sformatf("%s: HOLD not %b after %0d RCLK cycles", label, level, ticks));
+        ok = 1'b0;
+        return;
+      end
+      @(rclk_tick);
+    end
+  endtask
+
+  task automatic wait_reset_done(string label);
+    for (int i = 0; reset_state != 0; i++) begin
+      if (i > 4000) begin
+        fail($sformatf("%s: HOLD never fell after the reset", label));
+        reset_state = 0;
+        return;
+      end
+      @(rclk_tick);
+    end
+  endtask
+
+  task automatic wait_tester_idle();
+    while (!tester_idle())
+      @(fclk_tick);
+  endtask
+
+  task automatic wait_quiet();
+    wait_tester_idle();
+    wait_ns(100.0 * core_period());
+    while (hold_sampled)
+      @(rclk_tick);
+  endtask
+
+  // resets
+  function automatic void core_reset_begin(bit from_soft_reset);
+    model.reset();
+    reset_was_soft = from_soft_reset || (reset_state != 0 && reset_was_soft);
+    reset_state = 1;
+    reset_wait = 0;
+    abort_pending = 1'b0;
+    abort_grace_until = $realtime + 12.0 * core_period();
+    collecting = 1'b0;
+    rd_bytes.delete();
+  endfunction
+
+  task automatic pulse_rst_n(realtime length);
+    RST_N = 1'b0;
+    core_reset_begin(1'b0);
+    pulse_excused_until = 1.0e12;
+    wait_ns(length);
+    RST_N = 1'b1;
+    applied_dir = 1'b0;
+    if (reset_release < $realtime)
+      reset_release = $realtime;
+    pulse_excused_until = $realtime + 100.0;
+  endtask
+
+  task automatic pulse_presetn(realtime length);
+    PRESETn = 1'b0;
+    wait_ns(length);
+    PRESETn = 1'b1;
+  endtask
+
+  // RD_V and ABORT may fall asynchronously where the soft reset asserts, at the end of the write
+  task automatic soft_reset_request();
+    async_until = $realtime + 6.0 * apb_period;
+    apb_write(ADDR_SOFT_RESET, 8'h01);
+    core_reset_begin(1'b1);
+    async_until = apb_end_time + 2.0 * apb_period + 1.0;
+    soft_active_from = apb_end_time + 3.0 * apb_period;
+    soft_active_to = apb_end_time + 30.0 * apb_period;
+    reset_release = apb_end_time + 32.0 * apb_period;
+  endtask
+
+  // operations
+  task automatic wait_mode(bit dir, string label);
+    bit [7:0] value;
+    for (int i = 0; ; i++) begin
+      apb_read(ADDR_MODE, value);
+      if (value[2:0] == {1'b0, dir, dir})
+        break;
+      if (i > 800) begin
+        fail($sformatf("%s: MODE stuck at 0x%02h", label, value));
+        break;
+      end
+    end
+    applied_dir = dir;
+  endtask
+
+  task automatic switch_body(bit dir, string label);
+    bit ok;
+    apb_write(ADDR_MODE, 8'(dir));
+    if (dir != applied_dir)
+      wait_hold_sampled(1'b1, 16, {label, " switch"}, ok);
+    wait_mode(dir, label);
+  endtask
+
+  function automatic string describe_byte(int index);
+    int site;
+    int offset;
+    site = index / SITE_BYTES;
+    offset = index % SITE_BYTES;
+    if (offset < BITMAP_BYTES)
+      return $sformatf("site %0d bitmap row %0d byte %0d", site, offset / (COLUMNS / 8), offset % (COLUMNS / 8));
+    offset -= BITMAP_BYTES;
+    if (offset < 2 * ROWS)
+      return $sformatf("site %0d row %0d %s", site, offset / 2, (offset % 2) ? "flags" : "count");
+    offset -= 2 * ROWS;
+    return $sformatf("site %0d column %0d %s", site, offset / 2, (offset % 2) ? "flags" : "count");
+  endfunction
+
+  function automatic void compare_readout(string label);
+    byte unsigned expected [$];
+    int mismatches;
+    int length;
+    mismatches = 0;
+    model.stream(expected);
+    length = (rd_bytes.size() < expected.size()) ? rd_bytes.size() : expected.size();
+    for (int i = 0; i < length; i++) begin
+      if (rd_bytes[i] != expected[i]) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("readout %s: %s is 0x%02h, model 0x%02h", label, describe_byte(i), rd_bytes[i], expected[i]));
+      end
+    end
+    note(mismatches == 0 && rd_bytes.size() == expected.size(),
+         $sformatf("readout %s: %0d of %0d bytes, %0d differ", label, rd_bytes.size(), expected.size(), mismatches));
+    rd_bytes.delete();
+  endfunction
+
+  task automatic command_body(bit [7:0] value, string label);
+    bit ok;
+    rd_bytes.delete();
+    collecting = 1'b1;
+    apb_write(ADDR_CMD, value);
+    wait_hold_sampled(1'b1, 16, label, ok);
+    wait_hold_sampled(1'b0, 30000, label, ok);
+    collecting = 1'b0;
+    if (value[0]) begin
+      model.clear();
+      note(rd_bytes.size() == 0, $sformatf("%s sends no readout bytes", label));
+      rd_bytes.delete();
+    end else if (value[1]) begin
+      compare_readout(label);
+    end
+  endtask
+
+  task automatic readout(string label);
+    run_command(CMD_READOUT, label);
+  endtask
+
+  task automatic clear(string label);
+    run_command(CMD_CLEAR, label);
+  endtask
+
+  task automatic status_body(string label);
+    int mismatches;
+    bit [7:0] value;
+    mismatches = 0;
+    wait_quiet();
+    apb_expect(ADDR_CORE_STATUS, {5'b0, model.any_unrepairable(), 2'b00}, label, mismatches);
+    apb_expect(ADDR_HEADER_MASK, {4'b0, model.mask_in_force()}, label, mismatches);
+    for (int s = 0; s < SITES; s++) begin
+      apb_expect(site_address(s, SITE_STATUS), 8'(model.site[s].read_register(SITE_STATUS)), label, mismatches);
+      apb_expect(site_address(s, SITE_MR_ROWS_LO), 8'(model.site[s].read_register(SITE_MR_ROWS_LO)), label, mismatches);
+      apb_expect(site_address(s, SITE_MR_ROWS_HI), 8'(model.site[s].read_register(SITE_MR_ROWS_HI)), label, mismatches);
+      apb_expect(site_address(s, SITE_MR_COLS), 8'(model.site[s].read_register(SITE_MR_COLS)), label, mismatches);
+      apb_read(site_address(s, SITE_QUEUE_PEAK), value);
+      if (value > 16 || (model.site_vectors(s) == 0 && value != 0)) begin
+        mismatches++;
+        fail($sformatf("%s: site %0d QUEUE_PEAK %0d with %0d vectors", label, s, value, model.site_vectors(s)));
+      end
+    end
+    if (ABORT !== model.any_unrepairable() || HOLD !== 1'b0) begin
+      mismatches++;
+      fail($sformatf("%s: ABORT %b HOLD %b at rest, model unrepairable %b", label, ABORT, HOLD, model.any_unrepairable()));
+    end
+    note(mismatches == 0, $sformatf("status %s", label));
+  endtask
+
+  // the long helpers run in one process, which tests call, so that their code is not copied into every caller
+  typedef enum int {SERVICE_STATUS, SERVICE_COMMAND, SERVICE_SWITCH} service_t;
+  service_t service_kind = SERVICE_STATUS;
+  bit [7:0] service_value = '0;
+  string service_label = "";
+  int service_posted = 0;
+  int service_served = 0;
+  bit service_busy = 1'b0;
+  event service_event;
+
+  initial begin : services
+    wait (settings_ready);
+    forever begin
+      wait (service_posted != service_served);
+      case (service_kind)
+        SERVICE_STATUS:  status_body(service_label);
+        SERVICE_COMMAND: command_body(service_value, service_label);
+        default:         switch_body(service_value[0], service_label);
+      endcase
+      service_served++;
+      -> service_event;
+    end
+  end
+
+  task automatic call_service(service_t kind, bit [7:0] value, string label);
+    int ticket;
+    while (service_busy)
+      @(posedge PCLK);
+    service_busy = 1'b1;
+    service_kind = kind;
+    service_value = value;
+    service_label = label;
+    ticket = service_served;
+    service_posted++;
+    while (service_served == ticket)
+      @(service_event);
+    service_busy = 1'b0;
+  endtask
+
+  task automatic check_status(string label);
+    call_service(SERVICE_STATUS, 8'h00, label);
+  endtask
+
+  task automatic run_command(bit [7:0] value, string label);
+    call_service(SERVICE_COMMAND, value, label);
+  endtask
+
+  task automatic switch_mode(bit dir, string label);
+    call_service(SERVICE_SWITCH, 8'(dir), label);
+  endtask
+
+  // stimulus
+  function automatic bit [15:0] random_beat(int density);
+    bit [15:0] data;
+    data = '0;
+    for (int s = 0; s < SITES; s++)
+      if ($urandom_range(0, 99) < density)
+        data[4*s +: 4] = 4'($urandom_range(1, 15));
+    return data;
+  endfunction
+
+  function automatic burst_segment make_segment(bit [3:0] mask, bit [12:0] start, bit [12:0] stride, int beats, int density);
+    burst_segment segment;
+    segment = new();
+    segment.mask = mask;
+    segment.start = start;
+    segment.step = stride;
+    for (int i = 0; i < beats; i++)
+      segment.data.push_back(random_beat(density));
+    segment.headers_only = 0;
+    segment.burst_limit = 0;
+    segment.gap = 1;
+    segment.lead = 0;
+    return segment;
+  endfunction
+
+  function automatic bit [12:0] random_step();
+    case ($urandom_range(0, 9))
+      0: return 13'd0;
+      1: return 13'd1;
+      2: return -13'sd1;
+      3: return 13'd8;
+      4: return 13'd32;
+      5: return -13'sd32;
+      6: return 13'd9;
+      7: return 13'd40;
+      default: begin
+        bit [11:0] raw;
+        raw = 12'($urandom());
+        return {raw[11], raw};
+      end
+    endcase
+  endfunction
+
+  // a step whose consecutive vectors never meet in one bank within three beats
+  function automatic bit [12:0] conflict_free_step();
+    case ($urandom_range(0, 4))
+      0: return 13'd8;
+      1: return 13'd9;
+      2: return 13'd24;
+      3: return 13'd40;
+      default: return -13'sd8;
+    endcase
+  endfunction
+
+  function automatic burst_segment random_segment();
+    burst_segment segment;
+    bit [3:0] mask;
+    mask = 4'($urandom_range(1, 15));
+    if ($urandom_range(0, 9) == 0)
+      mask = 4'($urandom());
+    segment = make_segment(mask, 13'($urandom()), random_step(), $urandom_range(20, 300), $urandom_range(10, 90));
+    if ($urandom_range(0, 2) == 0)
+      segment.burst_limit = $urandom_range(3, 80);
+    segment.gap = $urandom_range(1, 5);
+    segment.lead = $urandom_range(0, 3);
+    if ($urandom_range(0, 19) == 0)
+      segment.headers_only = $urandom_range(1, 2);
+    return segment;
+  endfunction
+
+  task automatic push_and_wait(burst_segment segment);
+    segments.push_back(segment);
+    wait_tester_idle();
+  endtask
+
+  task automatic random_spares(int site, int top);
+    site_write(site, SITE_SPARE_ROWS, 8'($urandom_range(0, top)));
+    site_write(site, SITE_SPARE_COLS, 8'($urandom_range(0, top)));
+  endtask
+
+  task automatic random_map(int site);
+    for (int i = 0; i < 13; i++) begin
+      if ($urandom_range(0, 2) == 0)
+        site_write(site, 5'(i), 8'($urandom_range(0, 15)));
+      else
+        site_write(site, 5'(i), 8'(i));
+    end
+    site_write(site, SITE_XOR_LO, 8'($urandom()));
+    site_write(site, SITE_XOR_HI, 8'($urandom()));
+  endtask
+
+  task automatic set_map(int site, int select [13], bit [12:0] invert);
+    for (int i = 0; i < 13; i++)
+      site_write(site, 5'(i), 8'(select[i]));
+    site_write(site, SITE_XOR_LO, invert[7:0]);
+    site_write(site, SITE_XOR_HI, {3'b0, invert[12:8]});
+  endtask
+
+  task automatic identity_map(int site);
+    int select [13];
+    for (int i = 0; i < 13; i++)
+      select[i] = i;
+    set_map(site, select, '0);
+  endtask
+
+  task automatic measure_begin();
+    measuring = 1'b1;
+    @(fclk_tick);
+  endtask
+
+  function automatic int measure_end();
+    measuring = 1'b0;
+    if (measure_beats == 0)
+      return 0;
+    return (1000 * measure_beats) / (measure_last - measure_first + 1);
+  endfunction
+
+  // background traffic for the switch and reset cases
+  bit traffic_run = 1'b0;
+
+  task automatic traffic_begin();
+    traffic_run = 1'b1;
+    fork
+      begin
+        while (traffic_run) begin
+          if (segments.size() < 2)
+            segments.push_back(random_segment());
+          @(fclk_tick);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic traffic_end();
+    traffic_run = 1'b0;
+    @(fclk_tick);
+    wait_quiet();
+  endtask
+
+  // start of every run
+  task automatic start_up();
+    int mismatches;
+    mismatches = 0;
+    wait_ns($urandom_range(150, 300));
+    PRESETn = 1'b1;
+    wait_ns($urandom_range(1, 20) + 0.123);
+    RST_N = 1'b1;
+    reset_release = $realtime;
+    pulse_excused_until = $realtime + 100.0;
+    wait_reset_done("start");
+    apb_expect(ADDR_ID, 8'hFB, "start", mismatches);
+    apb_expect(ADDR_MODE, 8'h00, "start", mismatches);
+    apb_expect(ADDR_SOFT_RESET, 8'h00, "start", mismatches);
+    note(mismatches == 0, "start: ID, MODE and SOFT_RESET after reset");
+  endtask
+
+  // workload: throughput in DIR, then activity in BUF at the real clocks
+  task automatic test_workload();
+    int figure;
+    int hits;
+    burst_segment segment;
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'(12 + 10 * s));
+      site_write(s, SITE_SPARE_COLS, 8'(6 + 4 * s));
+    end
+    switch_mode(1'b1, "workload");
+
+    step("DIR: a conflict-free stream of 4200 data beats in one burst");
+    latency_check = 1'b1;
+    hits = hold_watch_hits;
+    hold_watch = 1'b1;
+    measure_begin();
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd8, 4200, 70));
+    wait_quiet();
+    figure = measure_end();
+    hold_watch = 1'b0;
+    latency_check = 1'b0;
+    $display("FIGURE site_vectors_per_kcycle %0d", figure);
+    note(figure >= 1000 && measure_beats == 4200,
+         $sformatf("DIR throughput: %0d data beats in %0d FCLK cycles", measure_beats, measure_last - measure_first + 1));
+    note(hold_watch_hits == hits, "DIR conflict-free stream never raises HOLD");
+    check_status("after the DIR stream");
+
+    switch_mode(1'b0, "workload");
+    step("BUF: every word of every site, in bursts");
+    $display("FIGURE buf_phase_start_ns %0d", int'($realtime));
+    segment = make_segment(4'hF, 13'($urandom()), 13'd1, 8192, 100);
+    for (int i = 0; i < 8192; i++)
+      for (int s = 0; s < SITES; s++)
+        if ($urandom_range(0, 99) < 70)
+          segment.data[i][4*s +: 4] = 4'hF;
+    segment.burst_limit = $urandom_range(40, 200);
+    segment.gap = $urandom_range(1, 4);
+    push_and_wait(segment);
+    $display("FIGURE buf_phase_end_ns %0d", int'($realtime));
+    check_status("after the BUF stream");
+    readout("workload");
+  endtask
+
+  // ABORT: DR-1, latency on each unrepairable event, two tests separated by CLEAR
+  task automatic test_abort();
+    int events;
+    int phase_low;
+    int phase_high;
+    burst_segment first;
+    burst_segment second;
+    burst_segment repeat_test;
+
+    for (int dir = 0; dir < 2; dir++) begin
+      if (dir == 1)
+        switch_mode(1'b1, "abort");
+      site_write(0, SITE_SPARE_ROWS, 8'd0);
+      site_write(0, SITE_SPARE_COLS, 8'd0);
+      for (int s = 1; s < SITES; s++) begin
+        site_write(s, SITE_SPARE_ROWS, 8'd255);
+        site_write(s, SITE_SPARE_COLS, 8'd255);
+      end
+      latency_check = 1'b1;
+      events = abort_events;
+      first = make_segment(4'hF, 13'($urandom()), 13'd8, 24 + dir, 60);
+      for (int i = 0; i < first.data.size(); i++)
+        first.data[i][3:0] = 4'h0;
+      first.data[first.data.size() - 1][3:0] = 4'($urandom_range(1, 15));
+      first.gap = 1;
+      second = make_segment(4'hE, 13'($urandom()), 13'd8, 40, 60);
+      segments.push_back(first);
+      segments.push_back(second);
+      wait_tester_idle();
+      wait_quiet();
+      latency_check = 1'b0;
+      note(ABORT === 1'b1 && model.site_unrepairable(0) && abort_events > events,
+           $sformatf("DR-1 in %s: ABORT after the last beat of a burst, next header masks site 0", dir ? "DIR" : "BUF"));
+      check_status("DR-1");
+      clear("DR-1 clear");
+      note(ABORT === 1'b0, "ABORT low after CLEAR");
+    end
+
+    step("each unrepairable event in DIR, launched in both RCLK phases");
+    events = abort_events;
+    phase_low = abort_phase[0];
+    phase_high = abort_phase[1];
+    for (int k = 0; k < 24 && abort_events - events < 10; k++) begin
+      burst_segment segment;
+      for (int s = 0; s < SITES; s++) begin
+        site_write(s, SITE_SPARE_ROWS, 8'($urandom_range(0, 6)));
+        site_write(s, SITE_SPARE_COLS, 8'($urandom_range(0, 6)));
+      end
+      latency_check = 1'b1;
+      segment = make_segment(4'hF, 13'($urandom()), conflict_free_step(), $urandom_range(30, 90), $urandom_range(5, 30));
+      segment.lead = $urandom_range(0, 3);
+      push_and_wait(segment);
+      wait_quiet();
+      latency_check = 1'b0;
+      clear("latency clear");
+    end
+    note(abort_events - events >= 10 && abort_phase[0] > phase_low && abort_phase[1] > phase_high,
+         $sformatf("ABORT latency: %0d events (%0d and %0d by RCLK phase), worst %0.2f cycles, bound 12",
+                   abort_events - events, abort_phase[0] - phase_low, abort_phase[1] - phase_high,
+                   abort_latency_worst[1] / fast_period));
+
+    step("two tests separated by CLEAR, the second repeating the fails of the first");
+    switch_mode(1'b0, "abort");
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'(20 + s));
+      site_write(s, SITE_SPARE_COLS, 8'(8 + s));
+    end
+    first = make_segment(4'hF, 13'($urandom()), 13'd9, 600, 60);
+    repeat_test = new();
+    repeat_test.mask = first.mask;
+    repeat_test.start = first.start;
+    repeat_test.step = first.step;
+    repeat_test.data = first.data;
+    repeat_test.burst_limit = 50;
+    repeat_test.gap = 2;
+    push_and_wait(first);
+    check_status("DR-3 first test");
+    readout("DR-3 first test");
+    clear("DR-3 clear");
+    check_status("DR-3 after CLEAR");
+    push_and_wait(repeat_test);
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd1, 300, 80));
+    check_status("DR-3 second test");
+    readout("DR-3 second test");
+  endtask
+
+  // bank pipeline: conflicts, forwarding, same-row counts and HOLD pauses
+  task automatic test_pipeline();
+    int figure;
+    int hits;
+    int pauses;
+    int select [13];
+    bit [7:0] value;
+    burst_segment segment;
+
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd40);
+      site_write(s, SITE_SPARE_COLS, 8'd40);
+    end
+
+    step("site 1 sees A,B,A,B, site 2 A,A,B,B and site 3 one word, all on one bank, for a step of one row");
+    for (int i = 0; i < 13; i++)
+      select[i] = i;
+    for (int i = 5; i < 13; i++)
+      select[i] = 15;
+    select[6] = 5;
+    set_map(1, select, '0);
+    for (int i = 5; i < 12; i++)
+      select[i] = i + 1;
+    select[12] = 15;
+    set_map(2, select, '0);
+    for (int i = 5; i < 13; i++)
+      select[i] = 15;
+    set_map(3, select, 13'h0A0);
+
+    switch_mode(1'b1, "pipeline");
+
+    step("three same-bank vectors on different words, in every bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      segment = make_segment(4'hF, {8'($urandom()), 2'(bank), 3'($urandom())}, 13'd32, 3, 100);
+      segment.lead = 2;
+      push_and_wait(segment);
+      segment = make_segment(4'h1, {8'($urandom()), 2'(bank), 3'($urandom())}, -13'sd32, 4, 100);
+      push_and_wait(segment);
+    end
+    wait_quiet();
+    check_status("three same-bank vectors");
+
+    step("a long same-bank run on site 0: one extra cycle a vector");
+    measure_begin();
+    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd32, 600, 100));
+    wait_quiet();
+    figure = measure_end();
+    $display("FIGURE same_bank_vectors_per_kcycle %0d", figure);
+    note(figure >= 400 && figure <= 560, $sformatf("same-bank run: %0d vectors per 1000 cycles, near 500", figure));
+    apb_read(site_address(0, SITE_QUEUE_PEAK), value);
+    note(value >= 4 && value <= 16, $sformatf("site 0 QUEUE_PEAK %0d after the same-bank run", value));
+    note(hold_pauses > 0, $sformatf("HOLD paused the tester %0d times", hold_pauses));
+    pauses = hold_pauses;
+
+    step("one a cycle: same word, A,A,B,B,C,C and one row across banks");
+    hits = hold_watch_hits;
+    hold_watch = 1'b1;
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd0, 300, 100));
+    push_and_wait(make_segment(4'hC, 13'($urandom()), 13'd32, 300, 100));
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd8, 300, 100));
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd9, 300, 100));
+    wait_quiet();
+    hold_watch = 1'b0;
+    note(hold_watch_hits == hits, "same word, A,A,B,B,C,C and same-row runs never raise HOLD in DIR");
+    check_status("one-a-cycle runs");
+
+    step("same-row fails across the spare-column threshold, back to back");
+    identity_map(1);
+    site_write(0, SITE_SPARE_COLS, 8'd6);
+    site_write(1, SITE_SPARE_COLS, 8'd3);
+    site_write(2, SITE_SPARE_COLS, 8'd9);
+    site_write(3, SITE_SPARE_COLS, 8'd1);
+    push_and_wait(make_segment(4'hF, {8'($urandom()), 5'd0}, 13'd1, 96, 70));
+    push_and_wait(make_segment(4'hF, {8'($urandom()), 5'd0}, 13'd8, 64, 70));
+    push_and_wait(make_segment(4'hF, {8'($urandom()), 5'd3}, 13'd4, 64, 90));
+    check_status("same-row threshold");
+
+    step("bursts broken by HOLD pauses in DIR");
+    identity_map(2);
+    pauses = hold_pauses;
+    segment = make_segment(4'h3, 13'($urandom()), 13'd32, 400, 80);
+    push_and_wait(segment);
+    segment = make_segment(4'h7, 13'($urandom()), 13'd16, 300, 80);
+    segment.burst_limit = 37;
+    push_and_wait(segment);
+    note(hold_pauses > pauses, $sformatf("DIR: HOLD broke bursts %0d times", hold_pauses - pauses));
+
+    step("readout and CLEAR against a running stream");
+    segments.push_back(make_segment(4'hB, 13'($urandom()), random_step(), 800, 60));
+    wait_ns(1500.0);
+    readout("readout in mid-traffic, DIR");
+    wait_tester_idle();
+    segment = make_segment(4'hF, 13'($urandom()), 13'd32, 1500, 60);
+    segments.push_back(segment);
+    wait_ns(2000.0);
+    clear("CLEAR in mid-traffic");
+    wait_tester_idle();
+
+    step("bursts broken by HOLD pauses in BUF");
+    switch_mode(1'b0, "pipeline");
+    pauses = hold_pauses;
+    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd32, 500, 100));
+    segment = make_segment(4'hF, 13'($urandom()), 13'd32, 400, 60);
+    segment.burst_limit = 23;
+    push_and_wait(segment);
+    note(hold_pauses > pauses, $sformatf("BUF: HOLD broke bursts %0d times", hold_pauses - pauses));
+    check_status("pipeline end");
+    readout("pipeline end, BUF");
+  endtask
+
+  // APB registers, commands, MODE and the soft reset
+  task automatic test_registers();
+    int mismatches;
+    bit [7:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    int errors_seen;
+    realtime begun;
+    bit dir_seen;
+    burst_segment segment;
+
+    step("PCLK registers answer at once");
+    mismatches = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      apb_transfer(1'b0, ADDR_ID, 8'h00, value, error, waits, aborted);
+      if (value != 8'hFB || error || waits != 0)
+        mismatches++;
+      apb_transfer(1'b0, ADDR_MODE, 8'h00, value, error, waits, aborted);
+      if (value != 8'h00 || error || waits != 0)
+        mismatches++;
+      apb_transfer(1'b0, ADDR_SOFT_RESET, 8'h00, value, error, waits, aborted);
+      if (value != 8'h00 || error || waits != 0)
+        mismatches++;
+      apb_transfer(1'b1, ADDR_ID, 8'h5A, value, error, waits, aborted);
+      if (error || waits != 0)
+        mismatches++;
+    end
+    note(mismatches == 0, "ID, MODE and SOFT_RESET answer with no wait state, ID is read-only");
+
+    step("core registers at reset");
+    mismatches = 0;
+    apb_expect(ADDR_CMD, 8'h00, "CMD", mismatches);
+    apb_expect(ADDR_CORE_STATUS, 8'h00, "CORE_STATUS", mismatches);
+    apb_expect(ADDR_HEADER_MASK, 8'h00, "HEADER_MASK", mismatches);
+    for (int s = 0; s < SITES; s++)
+      for (int o = 0; o < 32; o++) begin
+        int expected;
+        expected = model.site[s].read_register(5'(o));
+        if (o == SITE_QUEUE_PEAK)
+          expected = 0;
+        apb_expect(site_address(s, 5'(o)), 8'(expected), "site register at reset", mismatches);
+      end
+    note(mismatches == 0, "core and site registers hold their reset values");
+
+    step("unmapped addresses");
+    errors_seen = 0;
+    mismatches = 0;
+    for (int a = 0; a < 128; a++) begin
+      if (a <= 2 || (a >= 16 && a <= 18))
+        continue;
+      apb_transfer(1'b0, 8'(a), 8'h00, value, error, waits, aborted);
+      if (!error || value != 0)
+        mismatches++;
+      apb_transfer(1'b1, 8'(a), 8'($urandom()), value, error, waits, aborted);
+      if (!error)
+        mismatches++;
+      errors_seen++;
+    end
+    note(mismatches == 0, $sformatf("%0d unmapped addresses complete with PSLVERR and read 0", errors_seen));
+
+    step("every site register written and read back, read-only ones ignore writes");
+    mismatches = 0;
+    for (int s = 0; s < SITES; s++)
+      for (int o = 0; o < 32; o++)
+        if (o != SITE_SPARE_ROWS && o != SITE_SPARE_COLS) begin
+          bit [7:0] data;
+          data = 8'($urandom());
+          model.site[s].write_register(5'(o), data);
+          apb_transfer(1'b1, site_address(s, 5'(o)), data, value, error, waits, aborted);
+          if (error)
+            mismatches++;
+        end
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'($urandom_range(100, 255)));
+      site_write(s, SITE_SPARE_COLS, 8'($urandom_range(100, 255)));
+    end
+    for (int s = 0; s < SITES; s++)
+      for (int o = 0; o < 32; o++) begin
+        int expected;
+        expected = model.site[s].read_register(5'(o));
+        if (o == SITE_QUEUE_PEAK)
+          expected = 0;
+        apb_expect(site_address(s, 5'(o)), 8'(expected), "site register readback", mismatches);
+      end
+    apb_transfer(1'b1, ADDR_CORE_STATUS, 8'hFF, value, error, waits, aborted);
+    if (error)
+      mismatches++;
+    apb_transfer(1'b1, ADDR_HEADER_MASK, 8'hFF, value, error, waits, aborted);
+    if (error)
+      mismatches++;
+    apb_expect(ADDR_CORE_STATUS, 8'h00, "CORE_STATUS after a write", mismatches);
+    apb_expect(ADDR_HEADER_MASK, 8'h00, "HEADER_MASK after a write", mismatches);
+    note(mismatches == 0, "site registers read back, read-only and unused offsets ignore writes");
+
+    step("traffic through the maps just written, then back to plain maps");
+    push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 200, 70));
+    check_status("random maps");
+    for (int s = 0; s < SITES; s++) begin
+      identity_map(s);
+      random_spares(s, 20);
+    end
+
+    step("header in force: a full header alone, then a lone first header beat");
+    segment = make_segment(4'hA, 13'($urandom()), 13'd5, 0, 0);
+    segment.headers_only = 2;
+    push_and_wait(segment);
+    segment = make_segment(4'h5, 13'($urandom()), 13'd5, 0, 0);
+    segment.headers_only = 1;
+    push_and_wait(segment);
+    wait_quiet();
+    mismatches = 0;
+    apb_expect(ADDR_HEADER_MASK, 8'h0A, "HEADER_MASK", mismatches);
+    note(mismatches == 0 && model.mask_in_force() == 4'hA, "header in force after a header-only burst and a lone header beat");
+
+    step("CLEAR keeps the maps, the spares and the header");
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd9, 300, 70));
+    clear("CLEAR");
+    mismatches = 0;
+    for (int s = 0; s < SITES; s++)
+      for (int o = 0; o <= 5'h17; o++)
+        if (o != SITE_QUEUE_PEAK)
+          apb_expect(site_address(s, 5'(o)), 8'(model.site[s].read_register(5'(o))), "after CLEAR", mismatches);
+    for (int s = 0; s < SITES; s++)
+      apb_expect(site_address(s, SITE_QUEUE_PEAK), 8'h00, "QUEUE_PEAK after CLEAR", mismatches);
+    apb_expect(ADDR_HEADER_MASK, {4'b0, model.mask_in_force()}, "HEADER_MASK after CLEAR", mismatches);
+    note(mismatches == 0, "CLEAR keeps maps, spares and header and zeroes the counters");
+
+    step("CMD during a CLEAR is ignored, BUSY and HOLD show in CORE_STATUS");
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd9, 300, 70));
+    wait_quiet();
+    collecting = 1'b1;
+    rd_bytes.delete();
+    apb_write(ADDR_CMD, CMD_CLEAR);
+    apb_write(ADDR_CMD, CMD_READOUT);
+    apb_read(ADDR_CORE_STATUS, value);
+    note(value[0] == 1'b1 && value[3] == 1'b1, $sformatf("CORE_STATUS 0x%02h shows BUSY and HOLD during CLEAR", value));
+    apb_read(site_address(2, SITE_STATUS), value);
+    note(value[3] == 1'b1, $sformatf("site STATUS 0x%02h shows BUSY during the sweep", value));
+    begin
+      bit ok;
+      wait_hold_sampled(1'b0, 30000, "CLEAR", ok);
+    end
+    model.clear();
+    wait_ns(2000.0);
+    collecting = 1'b0;
+    note(rd_bytes.size() == 0, $sformatf("READOUT written during CLEAR is ignored (%0d bytes)", rd_bytes.size()));
+    rd_bytes.delete();
+    check_status("after CMD during CLEAR");
+
+    step("both command bits: CLEAR runs, READOUT is ignored");
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd9, 300, 70));
+    run_command(CMD_CLEAR | CMD_READOUT, "CLEAR with READOUT");
+    check_status("after both command bits");
+
+    step("MODE written during a switch is taken after it");
+    apb_write(ADDR_MODE, 8'h01);
+    apb_read(ADDR_MODE, value);
+    note(value[0] == 1'b1 && value[2] == 1'b1, $sformatf("MODE 0x%02h shows the request and busy during a switch", value));
+    apb_write(ADDR_MODE, 8'h00);
+    dir_seen = 1'b0;
+    begun = $realtime;
+    for (int i = 0; i < 2000; i++) begin
+      apb_read(ADDR_MODE, value);
+      if (value[1])
+        dir_seen = 1'b1;
+      if (value[2:0] == 3'b000 && dir_seen)
+        break;
+    end
+    applied_dir = 1'b0;
+    note(dir_seen && value[2:0] == 3'b000, $sformatf("MODE 0 written during a switch to DIR: back in BUF after %0.0f ns", $realtime - begun));
+    apb_write(ADDR_MODE, 8'h01);
+    apb_write(ADDR_MODE, 8'h00);
+    apb_write(ADDR_MODE, 8'h01);
+    wait_mode(1'b1, "MODE rewritten");
+    wait_ns(3000.0);
+    apb_read(ADDR_MODE, value);
+    note(value[2:0] == 3'b011, $sformatf("MODE 0x%02h after 1, 0, 1 written during a switch", value));
+
+    step("an access during a switch completes after CORE_CLK runs again");
+    apb_write(ADDR_MODE, 8'h00);
+    apb_transfer(1'b0, site_address(1, SITE_COLUMNS), 8'h00, value, error, waits, aborted);
+    note(value == COLUMNS && !error, $sformatf("COLUMNS read during a switch: 0x%02h after %0d wait states", value, waits));
+    wait_mode(1'b0, "switch with access");
+
+    step("queue overflow in DIR with a tester that ignores HOLD");
+    switch_mode(1'b1, "overflow");
+    ignore_hold = 1'b1;
+    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd32, 120, 100));
+    ignore_hold = 1'b0;
+    wait_quiet();
+    apb_read(site_address(0, SITE_STATUS), value);
+    note(value[1] == 1'b1, $sformatf("site 0 STATUS 0x%02h shows QUEUE_OVERFLOW", value));
+    apb_read(site_address(1, SITE_STATUS), value);
+    note(value[1] == 1'b0, $sformatf("site 1 STATUS 0x%02h shows no QUEUE_OVERFLOW", value));
+    clear("CLEAR after overflow");
+    apb_read(site_address(0, SITE_STATUS), value);
+    note(value[1] == 1'b0, $sformatf("CLEAR drops QUEUE_OVERFLOW (STATUS 0x%02h)", value));
+
+    step("FIFO overflow in BUF, then a soft reset with an access that waits for it");
+    switch_mode(1'b0, "overflow");
+    ignore_hold = 1'b1;
+    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd32, 500, 100));
+    ignore_hold = 1'b0;
+    wait_quiet();
+    apb_read(ADDR_CORE_STATUS, value);
+    note(value[1] == 1'b1, $sformatf("CORE_STATUS 0x%02h shows FIFO_OVERFLOW", value));
+    switch_mode(1'b1, "soft reset");
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 30);
+    soft_reset_request();
+    apb_transfer(1'b0, ADDR_SOFT_RESET, 8'h00, value, error, waits, aborted);
+    note(value[0] == 1'b1 && waits == 0, $sformatf("SOFT_RESET reads 0x%02h while active", value));
+    begun = $realtime;
+    apb_transfer(1'b0, site_address(0, SITE_SPARE_ROWS), 8'h00, value, error, waits, aborted);
+    note(value == 8'h00 && !error && waits >= 20,
+         $sformatf("access during the soft reset waits %0d PCLK cycles and reads the reset value 0x%02h", waits, value));
+    for (int i = 0; i < 100; i++) begin
+      apb_read(ADDR_SOFT_RESET, value);
+      if (value[0] == 1'b0)
+        break;
+    end
+    note(value[0] == 1'b0, "SOFT_RESET clears itself");
+    wait_reset_done("soft reset");
+    mismatches = 0;
+    apb_expect(ADDR_MODE, 8'h03, "MODE after the soft reset", mismatches);
+    apb_expect(ADDR_CORE_STATUS, 8'h00, "CORE_STATUS after the soft reset", mismatches);
+    apb_expect(site_address(3, SITE_SPARE_COLS), 8'h00, "spares after the soft reset", mismatches);
+    note(mismatches == 0, "soft reset keeps the mode and clears FIFO_OVERFLOW and the site registers");
+
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 30);
+    push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 400, 60));
+    check_status("registers end");
+  endtask
+
+  // resets alone, together, at their minimum length and in every cycle of a transfer
+  task automatic test_resets();
+    bit [7:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    int mismatches;
+    int failures;
+    bit target;
+
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 30);
+    switch_mode(1'b1, "resets");
+
+    step("RST_N alone in mid-traffic; the PCLK side keeps the MODE request");
+    traffic_begin();
+    wait_ns($urandom_range(2000, 4000));
+    pulse_rst_n(100.0);
+    apb_transfer(1'b0, site_address(0, SITE_SPARE_ROWS), 8'h00, value, error, waits, aborted);
+    note(value == 8'h00 && !error && !aborted, $sformatf("first access after RST_N reads the reset spare value after %0d waits", waits));
+    wait_reset_done("RST_N");
+    apb_transfer(1'b0, ADDR_MODE, 8'h00, value, error, waits, aborted);
+    note(value[2:0] == 3'b001 && waits == 0, $sformatf("MODE 0x%02h after RST_N alone: request kept, BUF applied", value));
+    wait_ns(3000.0);
+    apb_read(ADDR_MODE, value);
+    note(value[2:0] == 3'b001, $sformatf("MODE 0x%02h: no switch starts after RST_N", value));
+    traffic_end();
+    check_status("after RST_N alone");
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 30);
+
+    step("PRESETn alone in DIR mid-traffic: no switch and no data lost");
+    switch_mode(1'b1, "PRESETn");
+    traffic_begin();
+    wait_ns($urandom_range(1500, 3000) + 0.37);
+    pulse_presetn(2.0 * apb_period);
+    apb_transfer(1'b0, ADDR_MODE, 8'h00, value, error, waits, aborted);
+    note(value[2:0] == 3'b010 && !error && !aborted && waits <= 3,
+         $sformatf("MODE 0x%02h in the first access after PRESETn alone: request cleared, DIR kept", value));
+    wait_ns(3000.0);
+    apb_read(ADDR_MODE, value);
+    note(value[2:0] == 3'b010, $sformatf("MODE 0x%02h: no switch starts after PRESETn", value));
+    traffic_end();
+    check_status("after PRESETn alone");
+    readout("after RST_N and PRESETn alone");
+
+    step("soft reset alone in mid-traffic, in DIR");
+    traffic_begin();
+    wait_ns($urandom_range(1500, 3000));
+    soft_reset_request();
+    apb_transfer(1'b0, site_address(1, SITE_SPARE_COLS), 8'h00, value, error, waits, aborted);
+    note(value == 8'h00 && !error && waits >= 20, $sformatf("access during the soft reset completes after it (%0d waits)", waits));
+    for (int i = 0; i < 100; i++) begin
+      apb_read(ADDR_SOFT_RESET, value);
+      if (value[0] == 1'b0)
+        break;
+    end
+    apb_transfer(1'b0, site_address(2, SITE_SPARE_ROWS), 8'h00, value, error, waits, aborted);
+    note(value == 8'h00 && !error && !aborted, $sformatf("first access after the soft reset ends reads 0x%02h", value));
+    wait_reset_done("soft reset");
+    apb_read(ADDR_MODE, value);
+    note(value[2:0] == 3'b010, $sformatf("MODE 0x%02h after the soft reset in DIR", value));
+    traffic_end();
+    check_status("after the soft reset alone");
+
+    step("PRESETn in each PCLK cycle of a core register read");
+    failures = 0;
+    for (int k = 0; k < 8; k++) begin
+      fork
+        apb_transfer(1'b0, site_address(k % 4, SITE_COLUMNS), 8'h00, value, error, waits, aborted);
+        begin
+          @(posedge PCLK);
+          wait_ns(k * apb_period + 5.0 + $urandom_range(0, 30));
+          pulse_presetn(2.0 * apb_period);
+        end
+      join
+      mismatches = 0;
+      apb_expect(site_address((k + 1) % 4, SITE_COLUMNS), 8'(COLUMNS), "after PRESETn in a transfer", mismatches);
+      apb_expect(ADDR_MODE, 8'h02, "MODE after PRESETn in a transfer", mismatches);
+      if (mismatches != 0 || (!aborted && value != COLUMNS))
+        failures++;
+    end
+    note(failures == 0, "PRESETn in each cycle of a core register read: the next accesses are correct");
+
+    step("RST_N in each core cycle of a core register read");
+    failures = 0;
+    for (int k = 0; k < 40; k++) begin
+      fork
+        apb_transfer(1'b0, site_address(k % 4, SITE_COLUMNS), 8'h00, value, error, waits, aborted);
+        begin
+          @(posedge PCLK);
+          wait_ns(k * ref_period + 0.011 * $urandom_range(0, 300));
+          pulse_rst_n(100.0);
+        end
+      join
+      if (value != COLUMNS || error || aborted) begin
+        failures++;
+        fail($sformatf("RST_N %0d core cycles into a read: 0x%02h error %b aborted %b", k, value, error, aborted));
+      end
+      wait_reset_done("RST_N in a transfer");
+    end
+    mismatches = 0;
+    apb_expect(ADDR_MODE, 8'h00, "MODE after RST_N in transfers", mismatches);
+    note(failures == 0 && mismatches == 0, "RST_N in each cycle of a core register read: the read completes after the reset");
+
+    step("RST_N in each stage of a mode switch, both ways");
+    failures = 0;
+    apb_write(ADDR_MODE, 8'h00);
+    for (int k = 0; k < 24; k++) begin
+      target = k[0];
+      if (!target)
+        switch_mode(1'b1, "before RST_N");
+      traffic_begin();
+      apb_write(ADDR_MODE, 8'(target));
+      wait_ns(k * 3.0 * ref_period + 0.013 * $urandom_range(0, 300));
+      pulse_rst_n(100.0);
+      traffic_end();
+      wait_reset_done("RST_N in a switch");
+      apb_read(ADDR_MODE, value);
+      if (value[2:0] != {2'b00, target}) begin
+        failures++;
+        fail($sformatf("RST_N %0d steps into a switch to %0d: MODE 0x%02h", k, target, value));
+      end
+      apb_write(ADDR_MODE, 8'h00);
+    end
+    note(failures == 0, "RST_N at each stage of a mode switch: BUF applied, request kept");
+    check_status("after RST_N in switches");
+
+    step("PRESETn and the soft reset in each stage of a mode switch: the switch finishes");
+    failures = 0;
+    reset_in_switch = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      target = !applied_dir;
+      traffic_begin();
+      apb_write(ADDR_MODE, 8'(target));
+      wait_ns(k * 3.0 * ref_period + 0.017 * $urandom_range(0, 300));
+      if (k % 3 == 2)
+        soft_reset_request();
+      else
+        pulse_presetn(2.0 * apb_period);
+      traffic_end();
+      wait_reset_done("reset in a switch");
+      for (int i = 0; i < 400; i++) begin
+        apb_read(ADDR_MODE, value);
+        if (!value[2])
+          break;
+      end
+      if (value[1] != target || value[2]) begin
+        string which;
+        failures++;
+        which = (k % 3 == 2) ? "soft reset" : "PRESETn";
+        fail($sformatf("%s %0d steps into a switch to %0d: MODE 0x%02h", which, k, target, value));
+      end
+      applied_dir = target;
+      if (k % 3 != 2 && value[0]) begin
+        failures++;
+        fail("the MODE request survived PRESETn");
+      end
+      apb_write(ADDR_MODE, 8'(target));
+    end
+    reset_in_switch = 1'b0;
+    note(failures == 0, "PRESETn and soft reset at each stage of a mode switch: the switch finishes");
+    check_status("after resets in switches");
+
+    step("resets together at their minimum length");
+    traffic_begin();
+    wait_ns($urandom_range(1000, 2000));
+    fork
+      pulse_rst_n(100.0);
+      begin
+        wait_ns($urandom_range(0, 20));
+        pulse_presetn(2.0 * apb_period);
+      end
+    join
+    apb_transfer(1'b0, ADDR_MODE, 8'h00, value, error, waits, aborted);
+    note(value == 8'h00 && !error, $sformatf("MODE 0x%02h after RST_N and PRESETn together", value));
+    wait_reset_done("RST_N and PRESETn");
+    switch_mode(1'b1, "resets together");
+    soft_reset_request();
+    wait_ns($urandom_range(100, 800));
+    pulse_rst_n(100.0);
+    wait_reset_done("soft reset and RST_N");
+    mismatches = 0;
+    apb_expect(ADDR_MODE, 8'h01, "MODE after soft reset and RST_N", mismatches);
+    apb_expect(ADDR_SOFT_RESET, 8'h00, "SOFT_RESET after soft reset and RST_N", mismatches);
+    note(mismatches == 0, "soft reset and RST_N together: BUF applied, request kept");
+    soft_reset_request();
+    wait_ns($urandom_range(80, 800));
+    pulse_presetn(2.0 * apb_period);
+    wait_reset_done("soft reset and PRESETn");
+    mismatches = 0;
+    apb_expect(ADDR_MODE, 8'h00, "MODE after soft reset and PRESETn", mismatches);
+    apb_expect(ADDR_SOFT_RESET, 8'h00, "SOFT_RESET after soft reset and PRESETn", mismatches);
+    apb_expect(site_address(1, SITE_COLUMNS), 8'(COLUMNS), "core access after soft reset and PRESETn", mismatches);
+    note(mismatches == 0, "PRESETn during a soft reset: the core comes out of reset and the bus works");
+    traffic_end();
+
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 30);
+    push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 600, 60));
+    check_status("resets end");
+    readout("resets end");
+  endtask
+
+  // mode switches under traffic, and a switch against the tester's worst reaction
+  task automatic test_switch();
+    int starts;
+    bit [7:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    int switches;
+
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 40);
+    traffic_begin();
+    switches = 0;
+    for (int i = 0; i < 10; i++) begin
+      wait_ns($urandom_range(1000, 3000));
+      if (i % 3 == 1) begin
+        fork
+          switch_mode(!applied_dir, "switch under traffic");
+          begin
+            wait_ns($urandom_range(50, 400));
+            apb_transfer(1'b0, ADDR_HEADER_MASK, 8'h00, value, error, waits, aborted);
+          end
+        join
+      end else begin
+        switch_mode(!applied_dir, "switch under traffic");
+      end
+      switches++;
+    end
+    traffic_end();
+    check_status("ten switches");
+    note(switches == 10 && applied_dir == 1'b0, "ten switches under traffic");
+
+    step("a burst that starts the cycle before the tester samples HOLD, with four beats after it");
+    starts = early_starts;
+    for (int pass = 0; pass < 4; pass++) begin
+      burst_segment segment;
+      segment = make_segment(4'hF, 13'($urandom()), random_step(), 24, 80);
+      worst_reaction = 1'b1;
+      start_on_hold = 1'b1;
+      segments.push_back(segment);
+      switch_mode(!applied_dir, "worst reaction");
+      worst_reaction = 1'b0;
+      start_on_hold = 1'b0;
+      wait_tester_idle();
+    end
+    note(early_starts - starts == 4, $sformatf("%0d of 4 switch bursts started before the tester sampled HOLD", early_starts - starts));
+    check_status("worst reaction");
+    readout("mode switches");
+
+    $display("FIGURE rclk_min_pulse_ps %0d", int'(1000.0 * ((rclk_high_min < rclk_low_min) ? rclk_high_min : rclk_low_min)));
+    note(rclk_high_min >= ref_period - 0.01 && rclk_low_min >= ref_period - 0.01,
+         $sformatf("narrowest RCLK pulses %0.3f ns high and %0.3f ns low", rclk_high_min, rclk_low_min));
+  endtask
+
+  // random traffic, maps, spares and operations
+  task automatic test_random();
+    int readouts;
+    readouts = 0;
+    for (int s = 0; s < SITES; s++) begin
+      random_spares(s, 60);
+      if ($urandom_range(0, 1))
+        random_map(s);
+    end
+    if ($urandom_range(0, 1))
+      switch_mode(1'b1, "random");
+
+    for (int action = 0; action < 28; action++) begin
+      int pick;
+      pick = $urandom_range(0, 99);
+      if (pick < 45) begin
+        segments.push_back(random_segment());
+        if ($urandom_range(0, 1))
+          segments.push_back(random_segment());
+        wait_ns($urandom_range(200, 2000));
+      end else if (pick < 55) begin
+        wait_quiet();
+        random_map($urandom_range(0, 3));
+      end else if (pick < 65) begin
+        wait_quiet();
+        random_spares($urandom_range(0, 3), 60);
+      end else if (pick < 72) begin
+        clear("random CLEAR");
+      end else if (pick < 76 && readouts == 0) begin
+        readout("random mid-traffic");
+        readouts++;
+      end else if (pick < 86) begin
+        switch_mode(!applied_dir, "random");
+      end else if (pick < 92) begin
+        check_status("random");
+      end else begin
+        wait_ns($urandom_range(500, 3000));
+      end
+    end
+    check_status("random end");
+    readout("random end");
+  endtask
+
+  // summary
+  task automatic finish_run();
+    $display("CHECK %s  RCLK phase: %0d output changes at half a BUF cycle, %0d at half a DIR cycle, %0d after a pause, %0d outside",
+             (phase_errors == 0) ? "pass" : "FAIL", phase_ref, phase_fast, phase_paused, phase_errors);
+    $display("CHECK %s  levels during resets: %0d errors", (reset_level_errors == 0) ? "pass" : "FAIL", reset_level_errors);
+    $display("CHECK pass  HOLD fell at most %0.1f ns after a reset release", hold_release_worst);
+    if (abort_latency_worst[0] > 0.0 || abort_latency_worst[1] > 0.0)
+      $display("CHECK pass  worst ABORT latency %0.2f BUF cycles, %0.2f DIR cycles", abort_latency_worst[0] / ref_period,
+               abort_latency_worst[1] / fast_period);
+    note(stray_bytes == 0, $sformatf("no readout bytes outside a readout (%0d)", stray_bytes));
+    note(phase_ref + phase_fast > 0, "RD, HOLD and ABORT changed at least once");
+    if (phase_errors != 0 || reset_level_errors != 0)
+      errors++;
+    $display("SUMMARY %s: %0d checks, %0d errors, %0d data beats, %0.1f us", test_name, checks, errors,
+             model.beats(), $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    RST_N = 1'b0;
+    PRESETn = 1'b0;
+    settings_ready = 1'b1;
+    $display("RUN %s seed %0d", test_name, seed);
+
+    start_up();
+    case (test_name)
+      "workload":  test_workload();
+      "abort":     test_abort();
+      "pipeline":  test_pipeline();
+      "registers": test_registers();
+      "resets":    test_resets();
+      "switch":    test_switch();
+      "random":    test_random();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (settings_ready);
+    #(watchdog_ns);
+    $display("ERROR watchdog: %s did not finish in %0.0f us", test_name, watchdog_ns / 1000.0);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
