@@ -189,8 +189,9 @@ ABORT latency
 
 In DIR, with no bank conflict and an empty site queue, ABORT is high at its pin
 within 12 core cycles after the FCLK edge at which the tester launched the
-beat that made a site unrepairable. In BUF the FIFO crossing adds up to 4
-core cycles and bank conflicts add up to 2 cycles a queued vector.
+beat that made a site unrepairable. In BUF, with no bank conflict, the bound is
+one FCLK period plus 15 core cycles (106.8 ns), because the beat crosses the
+FIFO. Bank conflicts add up to 2 cycles a queued vector in either mode.
 
 Readout
 -------
@@ -243,7 +244,14 @@ address  name         access content
 ======== ============ ====== ==================================================
 
 Addresses 0x10 and up are CORE_CLK registers. Writes to read-only registers
-are ignored and complete without error.
+are ignored and complete without error. Bits that a register does not define
+read 0. HEADER_MASK reads 0 after RST_N or the soft reset, until a header
+arrives.
+
+A MODE write completes only when ``mode_ctrl`` has taken the written value, so
+it has wait states, and a completed MODE write always starts its switch when the
+value differs from the applied mode. MODE bit 2 reads 1 from the first read
+after such a write until the switch ends.
 
 Site registers
 --------------
@@ -282,7 +290,7 @@ CLEAR
 
 Writing CLEAR in CMD raises HOLD, drains the core and then zeroes the bitmap,
 row counts, column counts, flags, totals, QUEUE_PEAK and the sticky error bits
-of every site in 256 cycles. HOLD falls when every site has finished. The
+of every site in 256 cycles, and clears FIFO_OVERFLOW. HOLD falls when every site has finished. The
 header in force is kept.
 
 Modes
@@ -331,8 +339,15 @@ While a reset is asserted:
   when the core has left reset, against the reset state. An access to a PCLK
   register completes at once.
 
-PRESETn ends an APB transfer in progress without a response. RST_N during
-a CORE_CLK register access completes that access after the reset, as above.
+PRESETn ends an APB transfer in progress without a response, and a write in
+progress may or may not take effect. After PRESETn alone the MODE request
+reads 0, the applied mode is kept and no switch starts. After RST_N alone the
+MODE request keeps its value, the applied mode is BUF and no switch starts
+until MODE is written. An access to a CORE_CLK register that RST_N meets
+completes with the value read before the reset if its acknowledge has reached
+the PCLK side, and is otherwise performed after the reset against the reset
+state. A transfer that starts while the bridge leaves PRESETn completes, with
+wait states.
 The soft reset starts only at the end of the APB write that requests it, so
 no handshake is in flight when it asserts.
 

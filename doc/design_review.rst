@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by reading, in three
+passes: ordinary operation, limits and mode changes, and budgets. A second
+reading of the plan added four cases (R2 rows). Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. A cover marked open or failing has no passing test or run
+yet, and the item stands in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - cover
+   * - DR-1
+     - serious
+     - The last beat of a burst makes site 0 unrepairable and the next header masks site 0 off before the flag reaches the top, so a masked OR never raises ABORT.
+     - The unrepairable flag is sticky in the site and ABORT is the OR of the four flags with no mask term.
+     - bench run abort, check DR-1 in BUF and DIR
+   * - DR-2
+     - serious
+     - ABORT reached its pin 12.3 to 12.4 cycles after the launch edge, with no cycle in hand.
+     - The ABORT register takes the sites' registered flags directly and the bound is counted from the launch edge e-1 (11.4 cycles at slow).
+     - bench run abort, ABORT latency in both RCLK phases; flat timing open
+   * - DR-3
+     - serious
+     - SRAMs hold random data at power-up, so counts undercount and the readout shows fails never sent.
+     - Zero sweep of all five SRAMs after every reset and on CLEAR, HOLD high until it ends.
+     - bench run abort, two tests around CLEAR; gate simulation from random memories
+   * - DR-4
+     - serious
+     - A mode switch can finish its drain before the tester's last beats arrive.
+     - The switch waits a fixed 32 cycles after HOLD, the FIFO is not written in DIR and its pointers are cleared before BUF.
+     - bench run switch; mode-switch netlist check, bursts started a beat before HOLD
+   * - DR-5
+     - serious
+     - PRESETn alone changed the clock mode with no HOLD and no drain.
+     - The applied mode lives in mode_ctrl on CLK_REF, reset by RST_N alone, and a switch starts only on a write of MODE.
+     - bench run resets (fails, listed in signoff/pending)
+   * - DR-6
+     - serious
+     - HOLD was invisible during a reset, because RCLK stopped.
+     - RCLK runs through every reset, HOLD is high in any reset, data is dropped until the next header.
+     - bench run resets (fails, listed in signoff/pending); reset check from unknown
+   * - DR-7
+     - serious
+     - Vectors k-2, k-1 and k in one bank, other words: k's read slipped into k-1's write and wrote the wrong word.
+     - A read issues only in a cycle with no write landing in its bank, so a read slips up to two cycles.
+     - bench run pipeline, three and long same-bank runs; 478 vectors a kilocycle
+   * - DR-8
+     - serious
+     - Utilization was set before scan and hold cells, taking a site from 62% to 69%.
+     - Outlines come from the first placed netlist with scan flops and a 3% reserve.
+     - first placement of both levels with scan flops; floorplan check
+   * - DR-9
+     - serious
+     - Half of 6.451 ns is already below half a 155 MHz period.
+     - The pulse check runs on the zero-delay netlist with CLK_REF at 6.452 ns, and the tree's duty-cycle distortion is reported from static timing.
+     - mode-switch netlist check at 6.452 ns, narrowest pulse 3.226 ns; distortion report open
+   * - DR-10
+     - minor
+     - The row must-repair flag had no write port at e7.
+     - The flag is computed from the new count and written with it at e6.
+     - bench run pipeline, same-row fails across the spare-column threshold
+   * - DR-11
+     - minor
+     - A HOLD pause could be decoded as a header.
+     - Any cycle with FAIL_V low ends a burst and every burst starts with a header.
+     - bench run pipeline, bursts broken by HOLD in BUF and DIR
+   * - DR-12
+     - minor
+     - SRAM enable setup is positive (+0.3 to +1.0 ns), not negative.
+     - Enables are driven from shallow logic after the M stage.
+     - placed timing of the site, enables at the SRAM pins with positive slack
+   * - DR-13
+     - minor
+     - In DIR the FIFO paths become synchronous and hold repair would pad BUF paths.
+     - The FIFO is not written in DIR and its paths are false in the dir constraints.
+     - assertion in beat_fifo that DIR never writes the FIFO; dir constraints
+   * - DR-14
+     - minor
+     - 68% over the band measures 47% over the whole free core.
+     - Top utilization is measured over the band rows.
+     - floorplan check, utilization over the band rows
+   * - R2-1
+     - serious
+     - RCLK and RCLK_LAUNCH were separate unreset dividers, so in half the start states RD changed 1.5 core cycles after RCLK rose and missed the FPGA's setup.
+     - One launch divider opens a clock gate on every other CORE_CLK edge for RCLK_LAUNCH, and the RCLK register takes the divider on CORE_CLK fall, so the phase is fixed in every start state.
+     - RCLK phase check of the FPGA model in every bench run
+   * - R2-2
+     - serious
+     - CLEAR or readout started with beats in flight: a write landed after the sweep, and a readout saw counts change mid-stream.
+     - CLEAR and readout run the drain sequence of the mode switch first.
+     - bench run pipeline, CLEAR and readout against a running stream
+   * - R2-3
+     - serious
+     - A, A, B, B, C, C on one bank cost two extra cycles a word change, over the requirement's one.
+     - The superseded-write rule drops a write whose word the next vector rewrites, so such a run issues at one a cycle.
+     - bench run pipeline, A, A, B, B on one bank never raises HOLD in DIR
+   * - R2-4
+     - serious
+     - A soft reset bit set by software blocked the register bus, so the write that clears it could never complete.
+     - The soft reset is a self-timed pulse of 32 PCLK cycles, and an access waiting on the core completes after it.
+     - bench runs registers and resets, an access during the soft reset
+
