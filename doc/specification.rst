@@ -301,7 +301,8 @@ FIFO read pointer (Gray)                           CORE_CLK    FCLK
 register request level                             PCLK        CORE_CLK
 register acknowledge level                         CORE_CLK    PCLK
 core reset state                                   CORE_CLK    PCLK
-mode request toggle                                PCLK        CLK_REF
+mode write request                                 PCLK        CLK_REF
+mode write acknowledge                             CLK_REF     PCLK
 switch request                                     CLK_REF     CORE_CLK
 drained                                            CORE_CLK    CLK_REF
 FIFO clear                                         CLK_REF     FCLK, CORE_CLK
@@ -310,8 +311,10 @@ FCLK gate enable                                   CLK_REF     FCLK
 soft reset                                         PCLK        all reset_sync
 ================================================== =========== ===========
 
-Register data (address, write data, read data, requested mode) crosses as held
-data qualified by the synchronized handshake.
+Register data (address, write data, read data, written mode) crosses as held
+data qualified by the synchronized handshake. The read data register and the
+held mode value have no reset, so that a reset on the far side cannot change
+them while an acknowledge crosses.
 
 Resets
 ------

@@ -9,8 +9,9 @@ module apb_bridge (
   output logic [7:0]      prdata,
   output logic            pready,
   output logic            pslverr,
-  output logic            mode_pulse,
-  output logic            mode_request,
+  output logic            mode_write_request,
+  output logic            mode_write_value,
+  input  logic            mode_write_acknowledge,
   input  logic            applied_mode,
   input  logic            switch_busy,
   output logic            soft_reset_active,
@@ -45,8 +46,10 @@ module apb_bridge (
     BUS_ACK    = 2'd3
   } bus_step_t;
 
-  logic            setup_phase;
+  logic            transfer_start;
   logic            transfer_done;
+  logic            mode_write;
+  logic            mode_raise;
   logic            pclk_register;
   logic            core_register;
   logic [7:0]      pclk_read_data;
@@ -54,6 +57,8 @@ module apb_bridge (
   logic            core_ready_sync;
   logic            applied_mode_sync;
   logic            switch_busy_sync;
+  logic            mode_acknowledge_sync;
+  logic            started_q;
   logic            waiting_q;
   logic            request_q;
   logic            ready_q;
@@ -63,7 +68,9 @@ module apb_bridge (
   logic [7:0]      held_wdata_q;
   logic            held_write_q;
   logic            mode_request_q;
-  logic            mode_pulse_q;
+  logic            mode_write_waiting_q;
+  logic            mode_write_request_q;
+  logic            mode_write_value_q;
   logic [1:0]      mode_pending_q;
   logic            soft_active_q;
   logic [4:0]      soft_count_q;
@@ -82,12 +89,19 @@ module apb_bridge (
   logic [7:0]      read_data_q;
 
   // synchronizers into PCLK
-  // the acknowledge synchronizer resets high, and after PRESETn no request is raised until the true level has crossed
+  // the acknowledge synchronizers reset high, and after PRESETn no request is raised until the true level has crossed
   sync_cell #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clock    (pclk),
     .reset_n  (preset_n),
     .data_in  (acknowledge_q),
     .data_out (acknowledge_sync)
+  );
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_mode_acknowledge_sync (
+    .clock    (pclk),
+    .reset_n  (preset_n),
+    .data_in  (mode_write_acknowledge),
+    .data_out (mode_acknowledge_sync)
   );
 
   sync_cell u_core_ready_sync (
@@ -114,8 +128,12 @@ module apb_bridge (
   );
 
   // address decode
-  assign setup_phase = psel && !penable;
+  // a transfer starts on PSEL rather than on its setup phase, because the setup phase can fall in the last
+  // cycles of the bridge reset and the master then waits in the access phase
+  assign transfer_start = psel && !started_q;
   assign transfer_done = psel && penable && ready_q;
+  assign mode_write = pwrite && (paddr == ADDRESS_MODE);
+  assign mode_raise = mode_write_waiting_q && !mode_write_request_q && !mode_acknowledge_sync;
   assign pclk_register = (paddr == ADDRESS_ID) || (paddr == ADDRESS_MODE) || (paddr == ADDRESS_SOFT_RESET);
   assign core_register = paddr[7] || (paddr == ADDRESS_CMD) || (paddr == ADDRESS_CORE_STATUS) || (paddr == ADDRESS_HEADER_MASK);
 
@@ -131,6 +149,7 @@ module apb_bridge (
   // APB transfers
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
+      started_q <= 1'b0;
       waiting_q <= 1'b0;
       request_q <= 1'b0;
       ready_q <= 1'b0;
@@ -139,17 +158,23 @@ module apb_bridge (
       held_addr_q <= 8'd0;
       held_wdata_q <= 8'd0;
       held_write_q <= 1'b0;
+      mode_write_waiting_q <= 1'b0;
+      mode_write_request_q <= 1'b0;
     end else begin
       if (transfer_done) begin
+        started_q <= 1'b0;
         ready_q <= 1'b0;
         slverr_q <= 1'b0;
       end
-      if (setup_phase) begin
+      if (transfer_start) begin
+        started_q <= 1'b1;
         if (core_register) begin
           held_addr_q <= paddr;
           held_wdata_q <= pwdata;
           held_write_q <= pwrite;
           waiting_q <= 1'b1;
+        end else if (mode_write) begin
+          mode_write_waiting_q <= 1'b1;
         end else begin
           ready_q <= 1'b1;
           slverr_q <= !pclk_register;
@@ -167,6 +192,26 @@ module apb_bridge (
         ready_q <= 1'b1;
         rdata_q <= held_write_q ? 8'd0 : read_data_q;
       end
+
+      // MODE write handshake
+      // the write completes once mode_ctrl has taken the value
+      if (mode_raise) begin
+        mode_write_request_q <= 1'b1;
+      end
+      if (mode_write_waiting_q && mode_write_request_q && mode_acknowledge_sync) begin
+        mode_write_request_q <= 1'b0;
+        mode_write_waiting_q <= 1'b0;
+        ready_q <= 1'b1;
+        rdata_q <= 8'd0;
+      end
+    end
+  end
+
+  // held mode value
+  // no reset, so that PRESETn cannot change the value while a request that it cut short is still crossing
+  always_ff @(posedge pclk) begin
+    if (mode_raise) begin
+      mode_write_value_q <= pwdata[0];
     end
   end
 
@@ -174,12 +219,10 @@ module apb_bridge (
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       mode_request_q <= 1'b0;
-      mode_pulse_q <= 1'b0;
       mode_pending_q <= 2'd0;
       soft_active_q <= 1'b0;
       soft_count_q <= 5'd0;
     end else begin
-      mode_pulse_q <= 1'b0;
       if (mode_pending_q != 2'd0) begin
         mode_pending_q <= mode_pending_q - 2'd1;
       end
@@ -189,9 +232,8 @@ module apb_bridge (
           soft_active_q <= 1'b0;
         end
       end
-      if (transfer_done && pwrite && (paddr == ADDRESS_MODE)) begin
+      if (transfer_done && mode_write) begin
         mode_request_q <= pwdata[0];
-        mode_pulse_q <= 1'b1;
         // MODE reads busy until the busy level of mode_ctrl has crossed
         mode_pending_q <= 2'd3;
       end
@@ -205,8 +247,8 @@ module apb_bridge (
   assign prdata = rdata_q;
   assign pready = ready_q;
   assign pslverr = slverr_q;
-  assign mode_pulse = mode_pulse_q;
-  assign mode_request = mode_request_q;
+  assign mode_write_request = mode_write_request_q;
+  assign mode_write_value = mode_write_value_q;
   assign soft_reset_active = soft_active_q;
 
   // core side of the handshake
@@ -248,7 +290,6 @@ module apb_bridge (
       bus_wdata_q <= 8'd0;
       cmd_clear_q <= 1'b0;
       cmd_readout_q <= 1'b0;
-      read_data_q <= 8'd0;
     end else begin
       case (bus_step_q)
         BUS_IDLE: begin
@@ -271,8 +312,6 @@ module apb_bridge (
           bus_step_q <= BUS_READ;
         end
         BUS_READ: begin
-          // the site drives its read data in the cycle after reg_sel
-          read_data_q <= core_read_data;
           acknowledge_q <= 1'b1;
           bus_step_q <= BUS_ACK;
         end
@@ -283,6 +322,15 @@ module apb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // read data
+  // the site drives its read data in the cycle after reg_sel.
+  // the register has no reset because the PCLK side can still take it after the core reset has cleared the acknowledge.
+  always_ff @(posedge core_clock) begin
+    if (bus_step_q == BUS_READ) begin
+      read_data_q <= core_read_data;
     end
   end
 

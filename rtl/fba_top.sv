@@ -44,8 +44,9 @@ module fba_top (
   logic            output_reset_n;
 
   // mode control
-  logic            mode_pulse;
-  logic            mode_request;
+  logic            mode_write_request;
+  logic            mode_write_value;
+  logic            mode_write_acknowledge;
   logic            applied_mode;
   logic            switch_busy;
   logic            switch_request;
@@ -146,19 +147,20 @@ module fba_top (
 
   // mode
   mode_ctrl u_mode_ctrl (
-    .clock          (ref_clock),
-    .rst_n          (RST_N),
-    .test_mode      (TEST_MODE),
-    .mode_pulse     (mode_pulse),
-    .mode_request   (mode_request),
-    .drained        (drained),
-    .applied_mode   (applied_mode),
-    .switch_busy    (switch_busy),
-    .switch_request (switch_request),
-    .ref_enable     (ref_enable),
-    .fast_enable    (fast_enable),
-    .select         (clock_select),
-    .fifo_clear     (fifo_clear)
+    .clock                  (ref_clock),
+    .rst_n                  (RST_N),
+    .test_mode              (TEST_MODE),
+    .mode_write_request     (mode_write_request),
+    .mode_write_value       (mode_write_value),
+    .mode_write_acknowledge (mode_write_acknowledge),
+    .drained                (drained),
+    .applied_mode           (applied_mode),
+    .switch_busy            (switch_busy),
+    .switch_request         (switch_request),
+    .ref_enable             (ref_enable),
+    .fast_enable            (fast_enable),
+    .select                 (clock_select),
+    .fifo_clear             (fifo_clear)
   );
 
   // fail stream
@@ -281,35 +283,36 @@ module fba_top (
 
   // registers
   apb_bridge u_apb_bridge (
-    .pclk              (pclk),
-    .preset_n          (pclk_reset_n),
-    .psel              (PSEL),
-    .penable           (PENABLE),
-    .pwrite            (PWRITE),
-    .paddr             (PADDR),
-    .pwdata            (PWDATA),
-    .prdata            (PRDATA),
-    .pready            (PREADY),
-    .pslverr           (PSLVERR),
-    .mode_pulse        (mode_pulse),
-    .mode_request      (mode_request),
-    .applied_mode      (applied_mode),
-    .switch_busy       (switch_busy),
-    .soft_reset_active (soft_reset_active),
-    .core_clock        (core_clock),
-    .core_reset_n      (core_reset_n),
-    .reg_sel           (reg_sel),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_rdata         (reg_rdata),
-    .cmd_clear         (cmd_clear),
-    .cmd_readout       (cmd_readout),
-    .core_busy         (core_busy),
-    .fifo_overflow     (fifo_overflow),
-    .abort             (ABORT),
-    .hold              (HOLD),
-    .header_mask       (header_mask)
+    .pclk                   (pclk),
+    .preset_n               (pclk_reset_n),
+    .psel                   (PSEL),
+    .penable                (PENABLE),
+    .pwrite                 (PWRITE),
+    .paddr                  (PADDR),
+    .pwdata                 (PWDATA),
+    .prdata                 (PRDATA),
+    .pready                 (PREADY),
+    .pslverr                (PSLVERR),
+    .mode_write_request     (mode_write_request),
+    .mode_write_value       (mode_write_value),
+    .mode_write_acknowledge (mode_write_acknowledge),
+    .applied_mode           (applied_mode),
+    .switch_busy            (switch_busy),
+    .soft_reset_active      (soft_reset_active),
+    .core_clock             (core_clock),
+    .core_reset_n           (core_reset_n),
+    .reg_sel                (reg_sel),
+    .reg_write              (reg_write),
+    .reg_addr               (reg_addr),
+    .reg_wdata              (reg_wdata),
+    .reg_rdata              (reg_rdata),
+    .cmd_clear              (cmd_clear),
+    .cmd_readout            (cmd_readout),
+    .core_busy              (core_busy),
+    .fifo_overflow          (fifo_overflow),
+    .abort                  (ABORT),
+    .hold                   (HOLD),
+    .header_mask            (header_mask)
   );
 
   // sites

@@ -2,8 +2,9 @@ module mode_ctrl (
   input  logic clock,
   input  logic rst_n,
   input  logic test_mode,
-  input  logic mode_pulse,
-  input  logic mode_request,
+  input  logic mode_write_request,
+  input  logic mode_write_value,
+  output logic mode_write_acknowledge,
   input  logic drained,
   output logic applied_mode,
   output logic switch_busy,
@@ -25,8 +26,8 @@ module mode_ctrl (
   } step_t;
 
   logic       reset_n;
-  logic       pulse_sync;
-  logic       pulse_seen_q;
+  logic       request_sync;
+  logic       acknowledge_q;
   logic       drained_sync;
   logic       wanted_q;
   logic       applied_q;
@@ -47,13 +48,11 @@ module mode_ctrl (
   );
 
   // mode write from PCLK
-  // a write arrives as a pulse of one PCLK cycle and is taken on its rising edge.
-  // PRESETn can only lower the pulse and is never taken for a write.
   sync_cell u_request_sync (
     .clock    (clock),
     .reset_n  (reset_n),
-    .data_in  (mode_pulse),
-    .data_out (pulse_sync)
+    .data_in  (mode_write_request),
+    .data_out (request_sync)
   );
 
   sync_cell u_drained_sync (
@@ -64,15 +63,19 @@ module mode_ctrl (
   );
 
   // requested mode
+  // the value is held in PCLK for as long as the request is high, and is taken once per request
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pulse_seen_q <= 1'b0;
+      acknowledge_q <= 1'b0;
       wanted_q <= 1'b0;
       busy_q <= 1'b0;
     end else begin
-      pulse_seen_q <= pulse_sync;
-      if (pulse_sync && !pulse_seen_q) begin
-        wanted_q <= mode_request;
+      if (request_sync && !acknowledge_q) begin
+        wanted_q <= mode_write_value;
+        acknowledge_q <= 1'b1;
+      end
+      if (!request_sync) begin
+        acknowledge_q <= 1'b0;
       end
       busy_q <= (step_q != IDLE) || (wanted_q != applied_q);
     end
@@ -155,6 +158,7 @@ module mode_ctrl (
     end
   end
 
+  assign mode_write_acknowledge = acknowledge_q;
   assign applied_mode = applied_q;
   assign switch_busy = busy_q;
   assign switch_request = request_q;
