@@ -97,17 +97,17 @@ reason = "RST_N, PRESETn and the soft reset assert asynchronously and are releas
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_apb_bridge.core_ready_q", "u_apb_bridge.mode_pulse_q",
+from = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_apb_bridge.core_ready_q", "u_apb_bridge.mode_write_request_q", "u_mode_ctrl.acknowledge_q",
         "u_beat_fifo.write_gray_q", "u_beat_fifo.read_gray_q", "u_beat_fifo.overflow_toggle_q",
         "u_mode_ctrl.request_q", "u_mode_ctrl.applied_q", "u_mode_ctrl.busy_q", "u_mode_ctrl.fast_enable_q",
         "u_mode_ctrl.fifo_clear_q", "u_flow_ctrl.drained_q"]
-reason = "register request and acknowledge, core reset state, mode request toggle, FIFO Gray pointers and overflow toggle, switch request, applied mode, switch busy, FCLK gate enable, FIFO clear and drained level, each through a two-flop sync_cell"
+reason = "register request and acknowledge, core reset state, mode write request and acknowledge, FIFO Gray pointers and overflow toggle, switch request, applied mode, switch busy, FCLK gate enable, FIFO clear and drained level, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_addr_q", "u_apb_bridge.held_wdata_q", "u_apb_bridge.held_write_q", "u_apb_bridge.read_data_q",
-        "u_apb_bridge.mode_request_q", "u_beat_fifo.g_entry[*].word_q"]
-reason = "register address, write data and read data are held behind the request and acknowledge handshake, the requested mode behind the mode request toggle, and FIFO entries behind the Gray write pointer"
+        "u_apb_bridge.mode_write_value_q", "u_beat_fifo.g_entry[*].word_q"]
+reason = "register address, write data and read data are held behind the request and acknowledge handshake, the written mode behind the mode write request, and FIFO entries behind the Gray write pointer"
 
 [[crossing]]
 scheme = "static"

@@ -9,7 +9,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks CORE_CLK] -to
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks PCLK]
 
 # mode request and applied mode between apb_bridge and mode_ctrl
-# the mode request toggle passes a synchronizer on CLK_REF
+# the mode write request and its acknowledge pass synchronizers between PCLK and CLK_REF
 set_max_delay -ignore_clock_latency 6.451 -from [get_clocks PCLK] -to [get_clocks CLK_REF]
 # synchronized on CLK_REF, so no hold check
 set_false_path -hold -from [get_clocks PCLK] -to [get_clocks CLK_REF]
