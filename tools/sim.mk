@@ -1,6 +1,6 @@
 SIMULATOR ?= poppy
 BUILD ?= build
-SIM_BUILD ?= /var/cache/lorikeet/sims
+SIM_BUILD ?= $(BUILD)/sims
 # one thread a run when make runs jobs side by side
 SIM_THREADS ?= $(if $(filter -j%,$(MAKEFLAGS)),1,4)
 SIM_SEED ?= 1
@@ -17,8 +17,8 @@ SIM_OPTIONS := -DFUNCTIONAL -nospecify --threads $(SIM_THREADS)
 SIM_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fba_top.json 2>/dev/null)
 
 # netlists under test, to be replaced by the final ones once the flow has written them
-MODE_SWITCH_TOP ?= $(BUILD)/fba_top/1_synth.v
-MODE_SWITCH_SITE ?= $(BUILD)/fba_site/1_synth.v
+MODE_SWITCH_TOP ?= $(BUILD)/fba_top/12_finish.v
+MODE_SWITCH_SITE ?= $(BUILD)/fba_site/12_finish.v
 MODE_SWITCH_SEEDS ?= 1 2 3
 RESET_X_TOP ?= $(BUILD)/fba_top/1_synth.v
 RESET_X_SITE ?= $(BUILD)/fba_site/1_synth.v
