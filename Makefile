@@ -139,3 +139,45 @@ early-site: $(BUILD)/fba_site/$(CHECK_STAGE).odb
 	signoff run signoff/fba_site.toml --early $(BUILD)/fba_site/$(CHECK_STAGE).def
 early-top: $(BUILD)/fba_top/$(CHECK_STAGE).odb
 	signoff run signoff/fba_top.toml --early $(BUILD)/fba_top/$(CHECK_STAGE).def
+
+include tools/sim.mk
+include tools/equivalence.mk
+
+# checks of every landing: lock, testbench and mutants, the flow at full size, its constraints,
+# floorplan, equivalence and the netlist simulations
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-early-top \
+	ci-layout-site ci-layout-top check-floorplan equivalence sim sim-faults
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+ci-function-site:
+	signoff run signoff/fba_site.toml --only lock,design,bench,mutants --out $(CI_OUT)/fba_site.function -j 8
+
+ci-function-top:
+	signoff run signoff/fba_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fba_top.function -j 8
+
+ci-flow: site site-views top gds
+
+ci-early-site:
+	signoff run signoff/fba_site.toml --early $(BUILD)/fba_site/$(CHECK_STAGE).def --out $(CI_OUT)/fba_site.early
+
+ci-early-top:
+	signoff run signoff/fba_top.toml --early $(BUILD)/fba_top/$(CHECK_STAGE).def --out $(CI_OUT)/fba_top.early
+
+# routed layout: unconstrained endpoints, unmatched constraints, macros, supplies, routing and slack,
+# each failing unless signoff/pending lists it
+ci-layout-site:
+	signoff run signoff/fba_site.toml --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_OUT)/fba_site.layout -j 8
+
+ci-layout-top:
+	signoff run signoff/fba_top.toml --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_OUT)/fba_top.layout -j 8
