@@ -1718,7 +1718,8 @@ module fba_tb;
 
     step("a burst that starts the cycle before the tester samples HOLD, with four beats after it");
     starts = early_starts;
-    for (int pass = 0; pass < 4; pass++) begin
+    // in BUF HOLD reaches the RCLK sample 9.7 ns after it changes, so an FCLK step can miss the window: retry until four bursts hit it
+    for (int pass = 0; pass < 24 && early_starts - starts < 4; pass++) begin
       burst_segment segment;
       segment = make_segment(4'hF, 13'($urandom()), random_step(), 24, 80);
       worst_reaction = 1'b1;
