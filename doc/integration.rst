@@ -66,5 +66,20 @@ Board conditions
 Floorplan sizes
 ---------------
 
-The figures are from the first placed netlists with scan flops in. They are
-given in the runs table with the run that made them.
+The figures are from the first placed netlists with scan flops in (run R1 of
+the runs table) and the routed layouts of run R3.
+
+A site's cells place as about 222,000 um2 after repair, and the flow allows
+a growth of 1.10 for the tree and hold cells and a 3% reserve. With the five
+SRAMs (255,475 um2) at 62% this asks for a core of about 788,000 um2. The SRAM
+column needs 612 um of macro height plus a 40 um keep-out and a logic channel
+at each pin edge. The core width is then solved so that four sites, three 30 um
+channels, the margins and the top's band meet the 5:3 die, which gives a site
+die of 583.20 x 1402.38 um. The routed site holds 12,961 cells at 63.3% of its
+core (cells and SRAMs).
+
+The top's own logic places as about 56,000 um2, which at 68% fills a band of
+37.8 um along the south edge under the sites. The die is 2463.36 x 1485.54 um
+(3.659 mm2, aspect 1.658). The planned 200 um band and 2,820 x 1,705 um die
+assumed 20,000 cells at the top and 23,000 a site, which the design does not
+have.

@@ -364,3 +364,12 @@ Flops are swapped for scan flops after the floorplan and stitched by location
 after the first global placement. Each site has two chains and the top two, on
 SCAN_IN[9:0] and SCAN_OUT[9:0]. A lockup latch is placed where a chain changes
 clock domain, and no chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The planned size was 23,000 cells a site and 20,000 at the top. At the largest
+accepted COLUMNS of 128 the RTL synthesizes to 9,658 cells a site and 1,761 at
+the top, and places as 11,837 and 2,373 cells. COLUMNS is set to 128, the
+nearest to the plan, and the plan's sizes are corrected to these figures. The
+outlines are derived from them in the integration notes.

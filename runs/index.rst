@@ -1,0 +1,71 @@
+Runs
+====
+
+One row a run that decided something. WNS and hold are the worst over modes
+and corners at the stage reached, in ns. Area is standard-cell area of the
+level in um2 (SRAMs and sites excluded). Records of each run follow the table.
+
+===== ================================ ======== ============ ========= ========= ======== ====== ==========
+run   level, input                     stage    WNS          TNS       hold      overflow DRC    area
+===== ================================ ======== ============ ========= ========= ======== ====== ==========
+R1    fba_site, first real RTL         placed   +0.253       0         -0.038    n/a      n/a    222,475
+R1    fba_top, first real RTL          placed   +1.403       0         +0.322    n/a      n/a    55,998
+R2    fba_site, full pass              signoff  +0.140       0         +0.071    0        0      243,122
+R2    fba_top, full pass               signoff  (see R2)     (see R2)  (see R2)  0        8,192  65,719
+R3    fba_site, CI from a clean clone  routed   +0.140       0         +0.071    0        0      243,122
+R3    fba_top, CI from a clean clone   routed   +0.044       0         +0.095    0        0      65,719
+===== ================================ ======== ============ ========= ========= ======== ====== ==========
+
+R1: first placement of both levels at full size
+-----------------------------------------------
+
+Synthesis of the real RTL gave 9,658 cells a site (2,109 registers, five
+SRAMs) and 1,761 at the top (621 registers). COLUMNS is at its largest
+accepted value of 128, so the plan's 23,000 cells a site cannot be reached and
+the plan's figure was corrected instead. With scan flops swapped in, the site
+placed as 11,837 cells after repair. The outline was solved from that area at
+62% and the die aspect of 5:3, with the SRAM column on the east side: die
+583.20 x 1402.38 um, 60.7% over the core. The top placed four sites in a row
+with 30 um channels over a 37.8 um band: die 2463.36 x 1485.54 um (3.659 mm2,
+aspect 1.658), 66.6% over the band rows.
+
+Before repair the site read -9.7 ns at placement with ideal clocks, from long
+unbuffered nets across the SRAM column. Repair took it to +0.253 ns, and the
+hold misses of -0.038 ns into the SRAMs were closed after the clock tree.
+
+R2: first full pass and sign-off
+--------------------------------
+
+Both levels were routed with no router violation and streamed to GDS. The
+site's whole sign-off run left only the testbench checks open (the resets run
+then failed), with DRC, LVS, equivalence, crossings, antennas, slack and the
+grid passing. The first top run failed crossings, antennas, slack, electrical
+and exceptions. The causes were: scan-data timing checks in functional modes
+(disabled with a commented ``set_disable_timing``), long nets from the site
+pins without antenna protection (a diode is now placed beside every site pin),
+and a lockup latch at an edge change that made a hold race (removed). After
+those, every top check outside the pending list passed except DRC, which shows
+8,192 ``metal1_pin_Offgrid`` markers. They lie inside the SRAMs of the site's
+GDS: the kit's own SRAM layout has 385 (1P 256x32) and 314 (2P 256x16) Metal1
+pin shapes off the 5 nm grid, which the site run leaves out as kit black boxes
+and the top run reads through the site's GDS. The item stands as a tool row.
+
+The static IR drop read 0.04% in a site and 0.05% at the top, with the grid fed
+over all its top straps. The chip has no pad ring here, so the figure is
+optimistic against real bumps.
+
+R3: CI from a clean clone
+-------------------------
+
+``bash .ci/run`` in a fresh clone of commit 270f712 took about seven minutes
+and closed with ``12 passed, 0 failed``. The flow rebuilt both levels from RTL
+to GDS, the layout checks passed placement, grid, macros, routing, constraints,
+exceptions and slack at both levels, and the early checks passed on both
+placed layouts. The testbench passed 11 of 12 items at the site and 14 of 15 at
+the top. The miss was the switch run, which failed its own stimulus check (a
+burst meant to start the beat before HOLD missed the window in BUF), so
+mutants did not run. The bench was mended in commit 49c1813 and the run passes
+there (all 16 bench items of the top).
+
+Not run in R3: coverage, gate simulation, power, IR, DRC and LVS, and the
+project's flat timing and clock-tree scripts, which do not exist yet.
