@@ -142,12 +142,13 @@ early-top: $(BUILD)/fba_top/$(CHECK_STAGE).odb
 
 include tools/sim.mk
 include tools/equivalence.mk
+include tools/timing.mk
 
 # checks of every landing: lock, testbench and mutants, the flow at full size, its constraints,
 # floorplan, equivalence and the netlist simulations
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-early-top \
-	ci-layout-site ci-layout-top check-floorplan equivalence sim sim-faults
+	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \

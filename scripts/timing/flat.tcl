@@ -1,0 +1,38 @@
+# any error fails the check
+if {[catch {
+    source [file join [file dirname [info script]] design.tcl]
+
+    set slack_limit [setting TIMING_SLACK_LIMIT]
+
+    # scan checks inside the sites
+    # the mode's constraints disable the unused data check of the scan flops at their own level only, so the arc that the sites' own constraints disable in this mode is disabled here on the sites' scan flops
+    set unused_data [dict get {buf SCD dir SCD shift D} $mode]
+    foreach site $sites {
+        set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" $site/*]
+        if {![llength $scan_flops]} {
+            give_up "no scan flops in $site"
+        }
+        set_disable_timing -from CLK -to $unused_data $scan_flops
+    }
+
+    proc figure {command pattern} {
+        with_output_to_variable text $command
+        if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+            give_up "cannot read the figure of '$command' from '[string trim $text]'"
+        }
+        return $value
+    }
+
+    foreach {check side} {setup max hold min} {
+        set wns [figure [list report_worst_slack -$side -digits 3] {worst slack \S+ (\S+)}]
+        set tns [figure [list report_tns -$side -digits 3] {tns \S+ (\S+)}]
+        puts "$check $case: wns $wns ns, tns $tns ns"
+        verdict [expr {$wns >= $slack_limit}] "$check $case" "wns $wns ns against at least $slack_limit ns"
+        report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/flat_${mode}_${corner}_$check.rpt
+    }
+} message]} {
+    puts "FAIL error: [string trim $message]"
+    exit 1
+}
+
+exit [expr {$::failures > 0}]

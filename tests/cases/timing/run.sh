@@ -1,0 +1,35 @@
+#!/bin/sh
+# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, and limits tightened below the layout's figures.
+cd "$(dirname "$0")/../../.."
+make="${MAKE:-make} --no-print-directory -f tools/timing.mk TIMING_MODES=buf TIMING_CLOCK_MODES=buf TIMING_CORNERS=slow"
+site_spef=$($make -s -p -n timing-flat 2>/dev/null | sed -n 's/^TIMING_SPEF_fba_site_slow = //p')
+passed=0
+failed=0
+
+expect_failure() {
+    name=$1
+    pattern=$2
+    shift 2
+    log=$($make "$@" 2>&1)
+    status=$?
+    echo "$log" | grep -E '^(PASS|FAIL) ' | head -3
+    if [ $status -ne 0 ] && echo "$log" | grep -q "$pattern"; then
+        echo "$name: the bad input is caught"
+        passed=$((passed + 1))
+    else
+        echo "$name: the bad input is not caught (exit status $status)"
+        failed=$((failed + 1))
+    fi
+}
+
+expect_failure missing_spef '^FAIL read: cannot read .*missing.spef' \
+    timing-flat TIMING_SPEF_fba_top_slow=tests/cases/timing/missing.spef
+expect_failure wrong_level_spef '^FAIL read: .* have no parasitics' \
+    timing-flat TIMING_SPEF_fba_top_slow="$site_spef"
+expect_failure tight_skew '^FAIL skew buf slow' \
+    timing-clock-tree TIMING_SKEW_LIMIT=0.2
+expect_failure tight_pulse '^FAIL pulse width u_site0 buf slow' \
+    timing-duty-cycle TIMING_PULSE_MARGIN=3.0
+
+echo "timing cases: $passed passed, $failed failed"
+[ $failed -eq 0 ]
