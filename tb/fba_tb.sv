@@ -1126,6 +1126,19 @@ module fba_tb;
     push_and_wait(first);
     check_status("DR-3 first test");
     readout("DR-3 first test");
+
+    step("the unrepairable flag stays set when the spares are raised again");
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd0);
+      site_write(s, SITE_SPARE_COLS, 8'd0);
+    end
+    check_status("spares lowered to 0");
+    note(model.any_unrepairable(), "a site is unrepairable with no spares");
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd255);
+      site_write(s, SITE_SPARE_COLS, 8'd255);
+    end
+    check_status("spares raised after the flag set");
     clear("DR-3 clear");
     check_status("DR-3 after CLEAR");
     push_and_wait(repeat_test);
