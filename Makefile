@@ -182,3 +182,17 @@ ci-layout-site:
 
 ci-layout-top:
 	signoff run signoff/fba_top.toml --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_OUT)/fba_top.layout -j 8
+
+# the whole sign-off from a clean checkout: both levels to GDS, the command at each level, then the
+# project's own checks; the site runs first because the top's levels check reads its report
+.PHONY: signoff signoff-site signoff-top
+signoff: ci-flow
+	$(MAKE) --no-print-directory signoff-site
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory check-floorplan equivalence timing sim
+
+signoff-site:
+	signoff run signoff/fba_site.toml -j 8
+
+signoff-top:
+	signoff run signoff/fba_top.toml -j 8
