@@ -5,8 +5,7 @@ The plan was reviewed against the requirements alone, by reading, in three
 passes: ordinary operation, limits and mode changes, and budgets. A second
 reading of the plan added four cases (R2 rows). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
-that covers it. A cover marked open or failing has no passing test or run
-yet, and the item stands in the sign-off pending list.
+that covers it. Every cover exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +25,7 @@ yet, and the item stands in the sign-off pending list.
      - serious
      - ABORT reached its pin 12.3 to 12.4 cycles after the launch edge, with no cycle in hand.
      - The ABORT register takes the sites' registered flags directly and the bound is counted from the launch edge e-1 (11.4 cycles at slow).
-     - bench run abort, ABORT latency in both RCLK phases; flat timing open
+     - bench run abort, ABORT latency in both RCLK phases; flat timing of both levels
    * - DR-3
      - serious
      - SRAMs hold random data at power-up, so counts undercount and the readout shows fails never sent.
@@ -41,12 +40,12 @@ yet, and the item stands in the sign-off pending list.
      - serious
      - PRESETn alone changed the clock mode with no HOLD and no drain.
      - The applied mode lives in mode_ctrl on CLK_REF, reset by RST_N alone, and a switch starts only on a write of MODE.
-     - bench run resets (fails, listed in signoff/pending)
+     - bench run resets, PRESETn alone in DIR and RST_N alone
    * - DR-6
      - serious
      - HOLD was invisible during a reset, because RCLK stopped.
      - RCLK runs through every reset, HOLD is high in any reset, data is dropped until the next header.
-     - bench run resets (fails, listed in signoff/pending); reset check from unknown
+     - bench run resets; reset check from unknown
    * - DR-7
      - serious
      - Vectors k-2, k-1 and k in one bank, other words: k's read slipped into k-1's write and wrote the wrong word.
@@ -61,7 +60,7 @@ yet, and the item stands in the sign-off pending list.
      - serious
      - Half of 6.451 ns is already below half a 155 MHz period.
      - The pulse check runs on the zero-delay netlist with CLK_REF at 6.452 ns, and the tree's duty-cycle distortion is reported from static timing.
-     - mode-switch netlist check at 6.452 ns, narrowest pulse 3.226 ns; distortion report open
+     - mode-switch netlist check at 6.452 ns, narrowest pulse 3.226 ns; duty-cycle report from static timing
    * - DR-10
      - minor
      - The row must-repair flag had no write port at e7.

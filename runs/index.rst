@@ -14,6 +14,8 @@ R2    fba_site, full pass              signoff  +0.140       0         +0.071   
 R2    fba_top, full pass               signoff  (see R2)     (see R2)  (see R2)  0        8,192  65,719
 R3    fba_site, CI from a clean clone  routed   +0.140       0         +0.071    0        0      243,122
 R3    fba_top, CI from a clean clone   routed   +0.044       0         +0.095    0        0      65,719
+R4    fba_site, whole sign-off         signoff  +0.140       0         +0.071    0        0      243,122
+R4    fba_top, whole sign-off          signoff  +0.044       0         +0.095    0        0      65,719
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -69,3 +71,42 @@ there (all 16 bench items of the top).
 
 Not run in R3: coverage, gate simulation, power, IR, DRC and LVS, and the
 project's flat timing and clock-tree scripts, which do not exist yet.
+
+R4: whole sign-off of both levels
+---------------------------------
+
+``make signoff-site`` and then ``make signoff-top`` on commit 440da18, after the
+switch run's stimulus was mended and the abort run given a test for the sticky
+flag, closed with::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The site reached 100% of lines and 99.3% of branches, and its testbench caught
+96.7% of the drawn mutants and 100% of the control mutants. The top's figures
+were recorded in ``runs/signoff.csv``: setup +0.044 ns (buf, slow), hold
++0.095 ns, 1,787 synthesized cells, 3.659 mm2 of die, 34.4 mW in the BUF
+workload. The top's DRC ran the kit's main rules without the extra rules, as a
+release does above 10,000 cells; an earlier run with the extra rules found
+8,192 off-grid Metal1 pin shapes, all inside the kit's SRAM layout.
+
+The project's own checks passed on the same layouts: the floorplan check at
+both levels (and its bad-input case), equivalence of both final netlists with
+the RTL (and the swapped-gate case), flat timing in every mode and corner
+(worst setup +0.043 ns, worst hold +0.038 ns, both in buf), CORE_CLK insertion
+of 3.890 ns at most and skew of 0.514 ns over 8,662 sinks, the mode-switch
+netlist simulation on three seeds (narrowest site clock pulse 3.226 ns), the
+scan shift through all 2 site chains and 10 top chains, and the four-state
+reset simulation in both orders of release.
+
+Survivors, each still waiting for a better test:
+
+======== ================================================================
+run      mutant
+======== ================================================================
+site     ``site_stream``: ``item_end`` stuck at 0 as the condition of the
+         offset step
+top      ``u_rclk_gen.u_phase_reset_sync`` first stage stuck at 1
+top      ``site_bank``: ``busy`` stuck at 0 in ``head_ready``
+top      ``site_stream``: ``count_read`` inverted
+======== ================================================================
