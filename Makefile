@@ -123,12 +123,14 @@ clean-top:
 
 # floorplan and scan targets of the placed (later the routed) layout
 CHECK_STAGE ?= 8_repair
+# the floorplan targets are judged on the placed layout; FLOORPLAN_STAGE=12_finish judges the routed one
+FLOORPLAN_STAGE ?= $(CHECK_STAGE)
 .PHONY: check-floorplan check-floorplan-site check-floorplan-top check-floorplan-case
 check-floorplan: check-floorplan-site check-floorplan-top check-floorplan-case
-check-floorplan-site: $(BUILD)/fba_site/$(CHECK_STAGE).odb
-	FLOORPLAN_BLOCK=fba_site FLOORPLAN_DEF=$(BUILD)/fba_site/$(CHECK_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
-check-floorplan-top: $(BUILD)/fba_top/$(CHECK_STAGE).odb
-	FLOORPLAN_BLOCK=fba_top FLOORPLAN_DEF=$(BUILD)/fba_top/$(CHECK_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan-site: $(BUILD)/fba_site/$(FLOORPLAN_STAGE).odb
+	FLOORPLAN_BLOCK=fba_site FLOORPLAN_DEF=$(BUILD)/fba_site/$(FLOORPLAN_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan-top: $(BUILD)/fba_top/$(FLOORPLAN_STAGE).odb
+	FLOORPLAN_BLOCK=fba_top FLOORPLAN_DEF=$(BUILD)/fba_top/$(FLOORPLAN_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
 check-floorplan-case:
 	tests/cases/floorplan/run.sh
 

@@ -110,3 +110,36 @@ top      ``u_rclk_gen.u_phase_reset_sync`` first stage stuck at 1
 top      ``site_bank``: ``busy`` stuck at 0 in ``head_ready``
 top      ``site_stream``: ``count_read`` inverted
 ======== ================================================================
+
+R5: the top's band on the routed layout
+---------------------------------------
+
+The floorplan check on the routed top found the band rows 78.0% full against
+68%::
+
+    FAIL band utilization       78.0% of 82720 um2 of band rows, target 68%, 81 cells above the band
+
+The band had been sized from the placed cells (66.6%), and the clock tree, hold
+cells and antenna diodes beside the site pins added 28% of cell area by the end
+of routing. A growth factor of 1.26 in place of 1.10 raised the band to 45.36
+um and gave 68.4% routed, with the top's own sign-off still passing except for
+the recorded figures. Flat timing across both levels then showed a hold miss
+that the site's timing view hides:
+
+    FAIL hold buf fast: wns -0.001 ns against at least 0.0 ns
+    (u_beat_issue.beat_vector_q[8] to u_site2/u_site_queue.g_entry[1].vector[0])
+
+A hold margin of 0.15 ns in place of 0.10 ns made it -0.005 ns, since the top's
+repair sees the site only through its view. Both changes were taken back, and
+the layout is again the signed-off one of R4 (flat hold +0.038 ns). The miss
+stands in ``signoff/pending``. The fix is a hold margin on the site's input
+paths inside the site, or a top repair that reads the site's own netlist.
+
+========================== ================= ================= =================
+figure                     R4 layout         band 45.36 um     and hold 0.15 ns
+========================== ================= ================= =================
+band rows, routed          78.0%             68.4%             68.4%
+die                        3.659 mm2, 1.658  3.669 mm2, 1.654  3.669 mm2, 1.654
+setup, top sign-off        +0.044 ns         +1.021 ns         not run
+hold, flat, fast           +0.038 ns         -0.001 ns         -0.005 ns
+========================== ================= ================= =================
