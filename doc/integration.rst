@@ -83,3 +83,9 @@ The top's own logic places as about 56,000 um2, which at 68% fills a band of
 (3.659 mm2, aspect 1.658). The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
+
+.. image:: images/fba_site.png
+   :width: 200
+
+The routed site, made by ``scripts/picture.py`` from its GDS: the SRAM column
+with its keep-outs at the pin edges, and the logic below and beside it.
