@@ -12,8 +12,12 @@ read_db $out/$stage.odb
 # the top times these pins from its own drivers
 set ::no_port_drivers 1
 read_constraints $tree_built 0
+# the timer takes the extracted wires only from a SPEF, so the extraction is written and read back
+# one extraction serves every corner, where sign-off scales the capacitance by 1.12 (slow) and 0.88 (fast)
 if {[scan $stage %d] >= 11} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/${block}_$corner.spef
+    read_spef $out/${block}_$corner.spef
 } elseif {[scan $stage %d] == 10} {
     estimate_parasitics -global_routing
 } else {
