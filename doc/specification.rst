@@ -353,7 +353,13 @@ integration notes from the placed netlists.
 
 CORE_CLK runs from ``clock_mux`` through a trunk in the band to the four site
 clock pins and to the top's own CORE_CLK registers, which are balanced to the
-sites. The limits are 6.0 ns of insertion from the CLK_REF pin (BUF) or the
+sites. The CLK_REF and PCLK registers of the top are balanced with the core as
+well, because BUF times CLK_REF against CORE_CLK as one clock. The FCLK pad
+registers, the FIFO write side and the DIR retiming register are not: their
+tree stays near the FCLK root, because the FAIL inputs have only 1.0 ns of hold
+against FCLK at its pin. The DIR transfer into the core leaves the retiming
+register on the falling FCLK edge, so the core's later insertion costs no hold
+there. The limits are 6.0 ns of insertion from the CLK_REF pin (BUF) or the
 FCLK pin (DIR) to any site flop or SRAM clock pin, and 0.6 ns of skew over
 every CORE_CLK sink of both levels.
 

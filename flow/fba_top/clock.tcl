@@ -1,4 +1,59 @@
+set block_db [ord::get_db_block]
+
+# clock nets from a net down to the registers, through the clock cells alone
+proc clock_cone {start stop} {
+    set found {}
+    set queue [list $start]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set name [$net getName]
+        if {$name in $found || $name in $stop} {
+            continue
+        }
+        lappend found $name
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set cell [$master getName]
+            if {[$master isBlock] || [string match sg13g2_*df* $cell] || [string match sg13g2_dl* $cell]} {
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|inv|mux2|slgcp|lgcp)_} $cell]} {
+                error "clock: $cell [$inst getName] on clock net $name"
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# the pad registers' nets, apart from the core and from the clocks balanced with it
+set late_nets [clock_cone [[[$block_db findInst $core_clock_cell] findITerm X] getNet] {}]
+foreach port $late_clock_ports {
+    lappend late_nets {*}[clock_cone [[$block_db findBTerm $port] getNet] $late_nets]
+}
+set early_nets {}
+foreach port $early_clock_ports {
+    lappend early_nets {*}[clock_cone [[$block_db findBTerm $port] getNet] [concat $late_nets $early_nets]]
+}
+
 # CORE_CLK runs from the mux beside FCLK to the four site pins and the band's registers, balanced against the sites' own insertion
+# the kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    {*}[tool_options clock_tree_synthesis]
+
+# the pad registers stay near the FCLK root, as the FAIL inputs' 1.0 ns of hold allows no more insertion there
+# their trees are built again without waiting for the core tree behind the mux, which the DIR retiming register on the falling edge covers
+puts "clock: [llength $early_nets] nets of the pad registers' trees built again"
+clock_tree_synthesis -clk_nets $early_nets -no_insertion_delay -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     {*}[tool_options clock_tree_synthesis]

@@ -9,8 +9,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_
 # floorplan
 set utilization 0.68
 set reserve 0.03
-# the first placement's repair grew the synthesized cells, scan flops in, by this factor
-set placement_growth 1.10
+# the routed cells over the synthesized ones, scan flops in: the clock tree, hold cells and antenna diodes
+set placement_growth 1.23
 set pin_pitch_south 30.0
 set pin_pitch_north 10.08
 
@@ -20,6 +20,12 @@ set scan_chains {{SCAN_IN[8] SCAN_OUT[8]} {SCAN_IN[9] SCAN_OUT[9]}}
 set scan_core_clock u_clock_mux.u_test_core.u_cell
 set scan_enable SCAN_EN
 
+# clock trees
+set core_clock_cell u_clock_mux.u_test_core.u_cell
+# board clocks whose registers are balanced with the core, and those whose pad registers stay early
+set late_clock_ports {CLK_REF PCLK}
+set early_clock_ports {FCLK SCAN_CLK}
+
 # placement
 set place_density 0.72
 
@@ -27,6 +33,10 @@ set place_density 0.72
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# wire estimates
+# the extracted top reads 0.207 fF/um on Metal5 against the platform's 0.086, as the sites' buses run side by side along the band, so repair takes the extracted figure
+set layer_rc {Metal5 {6.84051E-04 2.07E-04}}
 
 # repair
 # extracted parasitics at sign-off ran up to 1.1 ns worse than the routed estimate on the FIFO read path

@@ -73,6 +73,11 @@ proc read_constraints {{tree_built 0} {all_modes 1}} {
     }
     set_mode [lindex $names 0]
     source $::platform/setRC.tcl
+    if {[info exists ::layer_rc]} {
+        dict for {layer values} $::layer_rc {
+            set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+        }
+    }
     set_dont_use $::dont_use
 }
 
