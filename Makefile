@@ -123,8 +123,8 @@ clean-top:
 
 # floorplan and scan targets of the placed (later the routed) layout
 CHECK_STAGE ?= 8_repair
-# the floorplan targets are judged on the placed layout; FLOORPLAN_STAGE=12_finish judges the routed one
-FLOORPLAN_STAGE ?= $(CHECK_STAGE)
+# the floorplan targets are judged on the routed layout, for which the top's band is sized; FLOORPLAN_STAGE=8_repair judges the placed one
+FLOORPLAN_STAGE ?= 12_finish
 .PHONY: check-floorplan check-floorplan-site check-floorplan-top check-floorplan-case
 check-floorplan: check-floorplan-site check-floorplan-top check-floorplan-case
 check-floorplan-site: $(BUILD)/fba_site/$(FLOORPLAN_STAGE).odb
@@ -133,6 +133,11 @@ check-floorplan-top: $(BUILD)/fba_top/$(FLOORPLAN_STAGE).odb
 	FLOORPLAN_BLOCK=fba_top FLOORPLAN_DEF=$(BUILD)/fba_top/$(FLOORPLAN_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
 check-floorplan-case:
 	tests/cases/floorplan/run.sh
+
+# feed points of the top's grid for the IR check, written from the routed top into the sign-off configuration
+.PHONY: power-sources
+power-sources: $(BUILD)/fba_top/12_finish.odb
+	python3 scripts/power_sources.py $(BUILD)/fba_top/12_finish.def > signoff/fba_top.power.toml
 
 # constraints and taps of the placed layout against the sign-off limits
 .PHONY: early early-site early-top

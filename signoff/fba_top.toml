@@ -1,4 +1,4 @@
-include = "signoff/fba_top.limits.toml"
+include = ["signoff/fba_top.limits.toml", "signoff/fba_top.power.toml"]
 design = "designs/fba_top.json"
 
 [files]
@@ -50,6 +50,11 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [5.0, 16.0]
 output_ns = [2.0, 10.0]
+
+# the FAIL pad registers are clocked near the FCLK root, ahead of the FIFO entries behind their gates, because the FAIL inputs have 1.0 ns of hold against FCLK at its pin
+[[timing.offset]]
+name = ["u_fail_intake.data_q*", "u_fail_intake.valid_q*"]
+reason = "FAIL pad registers kept near the FCLK root for the 1.0 ns input hold at the pins; the FIFO entries behind their clock gates are later"
 
 # drivers and loads of the board pins
 [[timing.port]]
