@@ -16,6 +16,8 @@ R3    fba_site, CI from a clean clone  routed   +0.140       0         +0.071   
 R3    fba_top, CI from a clean clone   routed   +0.044       0         +0.095    0        0      65,719
 R4    fba_site, whole sign-off         signoff  +0.140       0         +0.071    0        0      243,122
 R4    fba_top, whole sign-off          signoff  +0.044       0         +0.095    0        0      65,719
+R5    fba_top, band for routed cells   signoff  +1.021       0         -0.001    0        0      n/a
+R6    fba_top, views, estimate, trees  signoff  +0.683       0         +0.100    0        0      63,029
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -143,3 +145,69 @@ die                        3.659 mm2, 1.658  3.669 mm2, 1.654  3.669 mm2, 1.654
 setup, top sign-off        +0.044 ns         +1.021 ns         not run
 hold, flat, fast           +0.038 ns         -0.001 ns         -0.005 ns
 ========================== ================= ================= =================
+
+R6: site views with wires, a calibrated estimate and early pad registers
+------------------------------------------------------------------------
+
+The 1 ps flat hold miss of R5 came from the site's timing views. The view
+session extracted the routed site but never timed it: the timer takes an
+extraction only from a SPEF, so the views were written with no wire delay at
+all. Against the same extraction read back, the fast view had moved::
+
+    beat_vector[0] hold, fast    0.313 ns    now 0.459 ns
+    rd_valid clock to output     0.639 ns    now 0.882 ns
+
+The session now writes the extraction as a SPEF and reads it back before
+``write_timing_model``. One extraction serves all three corners, where sign-off
+scales capacitance by 1.12 (slow) and 0.88 (fast).
+
+With true views and the band resized for the routed cells, flat timing failed
+setup by 0.338 ns on the FIFO read mux into ``beat_issue.fetched_word_q``. The
+flow had seen +0.889 ns on the same path at global route. Its nets run along
+the band on Metal5, which the platform estimates at 0.086 fF/um; a least-squares
+fit of the extracted top against the routed lengths gave::
+
+    signal wires, fF/um     Metal2  Metal3  Metal4  Metal5
+    top, extracted          0.112   0.185   0.178   0.207
+    site, extracted         0.166   0.161   0.180   0.123
+    platform estimate       0.169   0.183   0.166   0.086
+
+The top now estimates Metal5 at 0.207 fF/um, and repair met flat setup at
++0.141 ns.
+
+The clock trees then still spent area. The tree builder balanced every FCLK,
+CLK_REF and SCAN_CLK register against the core tree behind the clock mux, so
+the FCLK pad registers sat behind a chain of 16 buffers at about 2.2 ns, and the
+FAIL inputs, whose hold is 1.0 ns at the pins, took up to eleven delay cells
+each. The FCLK and SCAN_CLK trees are now built again without waiting for the
+core tree behind the mux (the DIR retiming register on the falling edge covers
+that transfer), while CLK_REF and PCLK stay balanced with the core. The pad
+registers now see 0.89 ns of FCLK at slow, the FAIL hold slack is +0.56 ns
+with no delay cell, and the top's hold cells fell from 164 to 52.
+
+Sign-off's port-skew rule then reported the 17 FAIL registers 0.50 ns ahead of
+the mean FCLK arrival, which the FIFO entries behind their clock gates set.
+They are listed under ``[[timing.offset]]`` with that reason. The IR check now
+feeds the top's grid at both ends of every TopMetal2 strap, where a core ring
+would join it, instead of over the whole strap (``signoff/fba_top.power.toml``,
+written by ``scripts/power_sources.py``).
+
+=================================== ================== ================== ==================
+figure                              R4                 R6, first trees    R6
+=================================== ================== ================== ==================
+band rows, placed / routed          66.6% / 78.0%      59.8% / 71.3%      59.8% / 67.4%
+die                                 3.659 mm2, 1.658   3.669 mm2, 1.654   3.669 mm2, 1.654
+top clock cells / hold cells        n/a                338 / 164          272 / 52
+FCLK at the pad registers, slow     n/a                about 2.2 ns       0.89 ns
+setup, top sign-off (views)         +0.044 ns          not run            +0.683 ns
+hold, top sign-off (views)          +0.095 ns          not run            +0.100 ns
+setup, flat                         +0.043 ns          +0.141 ns          +0.141 ns
+hold, flat                          +0.038 ns          +0.065 ns          +0.071 ns
+CORE_CLK insertion, buf, slow       3.890 ns           3.832 ns           3.797 ns
+CORE_CLK skew, slow                 0.514 ns           0.550 ns           0.529 ns
+static IR, top                      0.05% (all straps) not run            0.28% (strap ends)
+=================================== ================== ================== ==================
+
+The band is judged on the routed layout, for which it is sized. The placed
+band reads 59.8%, outside the check's 4-point window around 68%, because the
+clock trees, hold cells and antenna diodes come after placement.
