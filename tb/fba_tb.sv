@@ -465,6 +465,48 @@ module fba_tb;
     rclk_edge_time = $realtime;
   end
 
+  // RCLK phase after RST_N
+  // the divider's reset_sync lets it go at the second CLK_REF edge after RST_N rises and the load is taken
+  // at the third, so RCLK rises after an even number of CLK_REF edges from the second edge on.
+  // A release on the very edge of CLK_REF is a race, and that release is not checked.
+  int ref_edges = -1;
+  realtime ref_rise_time = -1.0;
+  realtime rst_rise_time = -1.0;
+  int phase_releases = 0;
+  int phase_rises = 0;
+  int phase_load_errors = 0;
+
+  always @(posedge RST_N) begin
+    rst_rise_time = $realtime;
+    ref_edges = ($realtime == ref_rise_time) ? -1 : 0;
+    if (ref_edges == 0)
+      phase_releases++;
+  end
+
+  always @(negedge RST_N)
+    ref_edges = -1;
+
+  always @(posedge CLK_REF) begin
+    ref_rise_time = $realtime;
+    if (ref_edges >= 0 && $realtime == rst_rise_time) begin
+      ref_edges = -1;
+      phase_releases--;
+    end else if (ref_edges >= 0 && ref_edges < 64) begin
+      ref_edges++;
+    end
+  end
+
+  always @(posedge RCLK) begin
+    if (ref_edges >= 2 && ref_edges < 64) begin
+      phase_rises++;
+      if (ref_edges % 2 != 0) begin
+        phase_load_errors++;
+        if (phase_load_errors <= 5)
+          fail($sformatf("RCLK rose after %0d CLK_REF edges from the RST_N release, expected an even count", ref_edges));
+      end
+    end
+  end
+
   // APB master; the slave's outputs are taken half a cycle before the rising edge
   logic apb_ready_seen = 1'b0;
   logic apb_error_seen = 1'b0;
@@ -699,6 +741,10 @@ module fba_tb;
       apb_read(ADDR_MODE, value);
       if (value[2:0] == {1'b0, dir, dir})
         break;
+      if (!value[2] && value[1] != dir) begin
+        fail($sformatf("%s: MODE 0x%02h drops busy before the switch to %0d has applied", label, value, dir));
+        break;
+      end
       if (i > 800) begin
         fail($sformatf("%s: MODE stuck at 0x%02h", label, value));
         break;
@@ -1224,6 +1270,21 @@ module fba_tb;
     push_and_wait(make_segment(4'hF, {8'($urandom()), 5'd3}, 13'd4, 64, 90));
     check_status("same-row threshold");
 
+    step("same row in another bank behind a stall, against spares with their upper bits set");
+    // with p[3] = l[0] and p[5] = l[1] the vectors ..01, ..10 and ..11 of a step of one fall on the words (r, b),
+    // (r', b^1) and (r', b), so the third stalls behind the write of the first while its row moves from R to D
+    select = '{2, 3, 4, 0, 5, 1, 6, 7, 8, 9, 10, 11, 12};
+    for (int s = 0; s < SITES; s++)
+      set_map(s, select, '0);
+    site_write(0, SITE_SPARE_COLS, 8'd70);
+    site_write(1, SITE_SPARE_COLS, 8'd134);
+    site_write(2, SITE_SPARE_COLS, 8'd100);
+    site_write(3, SITE_SPARE_COLS, 8'd200);
+    push_and_wait(make_segment(4'hF, {8'($urandom()), 5'd1}, 13'd1, 128, 100));
+    check_status("same row behind a stall");
+    for (int s = 0; s < SITES; s++)
+      identity_map(s);
+
     step("bursts broken by HOLD pauses in DIR");
     identity_map(2);
     pauses = hold_pauses;
@@ -1257,6 +1318,29 @@ module fba_tb;
     readout("pipeline end, BUF");
   endtask
 
+  // a CLEAR with one burst sent while its sweep runs, by a tester that ignores HOLD; the site 0 STATUS read
+  // after the burst tells whether the sweep outlasted it
+  task automatic sweep_burst(int beats, bit last_empty, string label, output bit [7:0] status);
+    burst_segment segment;
+    apb_write(ADDR_CMD, CMD_CLEAR);
+    for (int i = 0; i < 100; i++) begin
+      apb_read(site_address(0, SITE_STATUS), status);
+      if (status[3])
+        break;
+    end
+    if (!status[3])
+      fail($sformatf("%s: the sweep of the CLEAR was not seen in site 0 STATUS", label));
+    model.clear();
+    abort_grace_until = $realtime + 12.0 * core_period();
+    segment = make_segment(4'hF, 13'($urandom()), 13'd1, beats, 100);
+    if (last_empty)
+      segment.data[beats - 1] = 16'h0000;
+    ignore_hold = 1'b1;
+    push_and_wait(segment);
+    ignore_hold = 1'b0;
+    apb_read(site_address(0, SITE_STATUS), status);
+  endtask
+
   // APB registers, commands, MODE and the soft reset
   task automatic test_registers();
     int mismatches;
@@ -1267,6 +1351,8 @@ module fba_tb;
     int errors_seen;
     realtime begun;
     bit dir_seen;
+    bit sweep_busy;
+    int select [13];
     burst_segment segment;
 
     step("PCLK registers answer at once");
@@ -1352,9 +1438,19 @@ module fba_tb;
     apb_expect(ADDR_HEADER_MASK, 8'h00, "HEADER_MASK after a write", mismatches);
     note(mismatches == 0, "site registers read back, read-only and unused offsets ignore writes");
 
-    step("traffic through the maps just written, then back to plain maps");
+    step("traffic through the maps just written, through every rotation of the selects and through the zero bits");
     push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 200, 70));
     check_status("random maps");
+    for (int rotation = 1; rotation <= 13; rotation++) begin
+      wait_quiet();
+      for (int i = 0; i < 13; i++)
+        select[i] = (rotation < 13) ? (i + rotation) % 13 : 13 + i % 3;
+      for (int s = 0; s < SITES; s++)
+        set_map(s, select, 13'($urandom()));
+      push_and_wait(make_segment(4'hF, 13'($urandom()), 13'($urandom()) | 13'd1, 40, 70));
+    end
+    wait_quiet();
+    readout("select rotations");
     for (int s = 0; s < SITES; s++) begin
       identity_map(s);
       random_spares(s, 20);
@@ -1456,8 +1552,32 @@ module fba_tb;
     apb_read(site_address(0, SITE_STATUS), value);
     note(value[1] == 1'b0, $sformatf("CLEAR drops QUEUE_OVERFLOW (STATUS 0x%02h)", value));
 
+    step("vectors sent during a CLEAR sweep wait in the queues until the sweep ends");
+    sweep_burst(6, 1'b0, "DIR", value);
+    sweep_busy = value[3];
+    mismatches = 0;
+    wait_quiet();
+    for (int s = 0; s < SITES; s++)
+      apb_expect(site_address(s, SITE_QUEUE_PEAK), 8'd6, "QUEUE_PEAK after six vectors during the sweep", mismatches);
+    note(sweep_busy && mismatches == 0, "six vectors sent during the sweep: every QUEUE_PEAK reads 6, no pop before the sweep ends");
+    check_status("vectors held through the sweep");
+
     step("FIFO overflow in BUF, then a soft reset with an access that waits for it");
     switch_mode(1'b0, "overflow");
+    sweep_burst(14, 1'b0, "BUF", value);
+    sweep_busy = value[3];
+    wait_quiet();
+    apb_read(ADDR_CORE_STATUS, value);
+    note(sweep_busy && value[1] == 1'b0,
+         $sformatf("sixteen beats sent during the sweep fill the FIFO without FIFO_OVERFLOW (CORE_STATUS 0x%02h)", value));
+    check_status("sixteen beats held in the FIFO through the sweep");
+    // the seventeenth beat carries no vector, so the model holds whether it is dropped or not
+    sweep_burst(15, 1'b1, "BUF", value);
+    sweep_busy = value[3];
+    wait_quiet();
+    apb_read(ADDR_CORE_STATUS, value);
+    note(sweep_busy && value[1] == 1'b1,
+         $sformatf("a seventeenth beat sent during the sweep sets FIFO_OVERFLOW (CORE_STATUS 0x%02h)", value));
     ignore_hold = 1'b1;
     push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd32, 500, 100));
     ignore_hold = 1'b0;
@@ -1805,6 +1925,9 @@ module fba_tb;
       $display("CHECK pass  worst ABORT latency %0.2f BUF cycles, %0.2f DIR cycles", abort_latency_worst[0] / ref_period,
                abort_latency_worst[1] / fast_period);
     note(stray_bytes == 0, $sformatf("no readout bytes outside a readout (%0d)", stray_bytes));
+    note(phase_rises > 0 && phase_load_errors == 0,
+         $sformatf("RCLK phase after %0d RST_N releases: %0d rises checked, %0d at an odd CLK_REF count",
+                   phase_releases, phase_rises, phase_load_errors));
     note(phase_ref + phase_fast > 0, "RD, HOLD and ABORT changed at least once");
     if (phase_errors != 0 || reset_level_errors != 0)
       errors++;
