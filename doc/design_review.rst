@@ -50,7 +50,7 @@ that covers it. Every cover exists and passes.
      - serious
      - Vectors k-2, k-1 and k in one bank, other words: k's read slipped into k-1's write and wrote the wrong word.
      - A read issues only in a cycle with no write landing in its bank, so a read slips up to two cycles.
-     - bench run pipeline, three and long same-bank runs; 478 vectors a kilocycle
+     - bench run pipeline, three and long same-bank runs; 481 vectors a kilocycle
    * - DR-8
      - serious
      - Utilization was set before scan and hold cells, taking a site from 62% to 69%.

@@ -22,16 +22,16 @@ fba_top,bench_buf_phase_start_ns,57499
 fba_top,bench_rclk_min_pulse_ps,6451
 fba_top,bench_same_bank_vectors_per_kcycle,481
 fba_top,bench_site_vectors_per_kcycle,1000
-fba_top,cell_area_um2,65719.4
-fba_top,core_area_um2,3.48961e+06
-fba_top,die_area_um2,3.65942e+06
+fba_top,cell_area_um2,63028.6
+fba_top,core_area_um2,3.49877e+06
+fba_top,die_area_um2,3.66873e+06
 fba_top,excepted_endpoints,1142
 fba_top,exceptions,36
-fba_top,hold_slack_ns,0.094906
+fba_top,hold_slack_ns,0.100358
 fba_top,max_delays_ns,56.451
 fba_top,period_ns,6.451
-fba_top,power_mw,34.4063
-fba_top,setup_slack_ns,0.043946
-fba_top,synth_cells,1787
+fba_top,power_mw,34.2609
+fba_top,setup_slack_ns,0.683067
+fba_top,synth_cells,1810
 fba_top,timed_endpoints,3267
-fba_top,wire_length_um,455950
+fba_top,wire_length_um,427817
