@@ -45,3 +45,9 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset around reset_sync, and the tester holds it high while shifting"
+
+# the site alone, with rd_ready high through a readout, which the top never gives it
+[[extra_bench]]
+top = "site_tb"
+files = ["tb/fba_model_pkg.sv", "tb/site_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2"]
