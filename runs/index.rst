@@ -18,6 +18,8 @@ R4    fba_site, whole sign-off         signoff  +0.140       0         +0.071   
 R4    fba_top, whole sign-off          signoff  +0.044       0         +0.095    0        0      65,719
 R5    fba_top, band for routed cells   signoff  +1.021       0         -0.001    0        0      n/a
 R6    fba_top, views, estimate, trees  signoff  +0.683       0         +0.100    0        0      63,029
+R7    fba_site, RTL freeze sign-off    signoff  +0.140       0         +0.071    0        0      243,122
+R7    fba_top, RTL freeze sign-off     signoff  +0.683       0         +0.100    0        0      63,029
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -211,3 +213,54 @@ static IR, top                      0.05% (all straps) not run            0.28% 
 The band is judged on the routed layout, for which it is sized. The placed
 band reads 59.8%, outside the check's 4-point window around 68%, because the
 clock trees, hold cells and antenna diodes come after placement.
+
+R7: sign-off at RTL freeze
+--------------------------
+
+The testbench gained checks for the mutants that survived R4 and the reruns
+of seeds 1 to 3, and the site gained a testbench of its own (``site_tb``)
+whose readout takes a byte every cycle. Each new check was seen to fail on its
+mutant, applied by hand to a copy of the RTL::
+
+    RCLK rose after 3 CLK_REF edges from the RST_N release, expected an even count
+    QUEUE_PEAK after six vectors during the sweep: 0x96 reads 0x05, expected 0x06
+    readout ready high: row counts byte 2 (row 1 count) is 0x1f, expected 0x1d
+
+The offset step of ``site_stream`` with ``item_end`` stuck at 0 was proved
+equal to the original at every port of ``site_stream`` by induction, since
+each readout section holds a multiple of 16 bytes. The other survivors are
+listed in the README with their reasons.
+
+===================== ====================== ======================
+draw                  before (R4 testbench)  after
+===================== ====================== ======================
+site, default         96.7% / 100%           96.7% / 100%
+site, seed 1          90.0% / 90%            100% / 95%
+site, seed 2          93.3% / 90%            96.7% / 100%
+site, seed 3          93.3% / 95%            93.3% / 95%
+top, default          93.3% / 95%            100% / 95%
+top, seed 1           86.7% / 75%            86.7% / 80%
+top, seed 2           76.7% / 85% (fails)    93.3% / 90%
+top, seed 3           83.3% / 95% (fails)    86.7% / 95%
+===================== ====================== ======================
+
+The bars are 85% of all and 70% of the control mutants. Site seeds 1 and 2
+include ``site_tb``; the top's draws use the top's testbench alone.
+
+Both levels were then signed off on the layouts of R6::
+
+    SIGNOFF PASS fba_site: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS fba_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Lines from the two reports::
+
+    fba_site  slack      39 of 39 items passed; setup +0.140 ns, hold +0.071 ns
+    fba_site  ir         VDD and VSS fed at the site's TopMetal1 pins; 0.04%
+    fba_site  mutants    96.7% of 30 drawn, 100% of 20 control
+    fba_top   clocks     27 of 27 items passed; 17 listed registers are not held to the mean arrival
+    fba_top   ir         VDD and VSS at the 72 points of power.sources; 0.28%
+    fba_top   slack      69 of 69 items passed; setup +0.683 ns, hold +0.100 ns
+    fba_top   drc, lvs   3 of 3 and 10 of 10 items passed
+
+Not run in R7: the extra DRC rules at the top (``[decks] extra_rules =
+false``), and any simulation with delays.
