@@ -247,10 +247,11 @@ top, seed 3           83.3% / 95% (fails)    86.7% / 95%
 The bars are 85% of all and 70% of the control mutants. Site seeds 1 and 2
 include ``site_tb``; the top's draws use the top's testbench alone.
 
-Both levels were then signed off on the layouts of R6::
+Both levels were then signed off on the layouts of R6, at commit 6e9f869,
+with the recorded figures compared::
 
-    SIGNOFF PASS fba_site: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
-    SIGNOFF PASS fba_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Lines from the two reports::
 
