@@ -147,6 +147,17 @@ early-site: $(BUILD)/fba_site/$(CHECK_STAGE).odb
 early-top: $(BUILD)/fba_top/$(CHECK_STAGE).odb
 	signoff run signoff/fba_top.toml --early $(BUILD)/fba_top/$(CHECK_STAGE).def
 
+# antenna ratios with each metal step's own diffusion, which the kit's deck and the sign-off command judge per net
+ANTENNA_OUT := $(BUILD)/antenna
+.PHONY: antenna antenna-site antenna-top antenna-case
+antenna: antenna-site antenna-top antenna-case
+antenna-site: $(BUILD)/fba_site/fba_site.gds
+	scripts/antenna.sh $< fba_site $(ANTENNA_OUT)/fba_site
+antenna-top: $(BUILD)/fba_top/fba_top.gds
+	scripts/antenna.sh $< fba_top $(ANTENNA_OUT)/fba_top
+antenna-case:
+	tests/cases/antenna/run.sh
+
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/timing.mk
@@ -155,7 +166,7 @@ include tools/timing.mk
 # floorplan, equivalence and the netlist simulations
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-early-top \
-	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults
+	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults antenna
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -196,7 +207,7 @@ ci-layout-top:
 signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-site
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-floorplan equivalence timing sim
+	$(MAKE) --no-print-directory check-floorplan equivalence timing sim antenna
 
 signoff-site:
 	signoff run signoff/fba_site.toml -j 8
