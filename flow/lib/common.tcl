@@ -116,6 +116,7 @@ proc report_stage {name} {
     close $channel
     report_checks -path_delay max -scenes slow -group_path_count 5 > $::out/reports/$name.setup.rpt
     report_checks -path_delay min -scenes [lmap scene [get_scenes] {$scene name}] -group_path_count 5 > $::out/reports/$name.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out/reports/$name.electrical.rpt
 }
 
 proc insts_of_masters {patterns} {

@@ -13,10 +13,21 @@ read_db $out/$stage.odb
 set ::no_port_drivers 1
 read_constraints $tree_built 0
 # the timer takes the extracted wires only from a SPEF, so the extraction is written and read back
-# one extraction serves every corner, where sign-off scales the capacitance by 1.12 (slow) and 0.88 (fast)
+# the rules hold one nominal corner: the slow view takes its capacitance 12% up and the fast one 12% down,
+# the spread of the kit's extraction that the top's sign-off applies
 if {[scan $stage %d] >= 11} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/${block}_$corner.spef
+    set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set spef [open $out/${block}_$corner.spef]
+    set text [read $spef]
+    close $spef
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text]} {
+        error "views: no capacitance unit line in $out/${block}_$corner.spef"
+    }
+    set spef [open $out/${block}_$corner.spef w]
+    puts -nonewline $spef $text
+    close $spef
     read_spef $out/${block}_$corner.spef
 } elseif {[scan $stage %d] == 10} {
     estimate_parasitics -global_routing
