@@ -125,7 +125,3 @@ scheme = "other"
 from = ["RST_N", "PRESETn"]
 modes = ["shift"]
 reason = "TEST_MODE passes the resets around the synchronizers, and the tester holds them high while shifting"
-
-# the main and density-free rules; a release of this size leaves the extra rules out as well
-[decks]
-extra_rules = false
