@@ -20,6 +20,9 @@ R5    fba_top, band for routed cells   signoff  +1.021       0         -0.001   
 R6    fba_top, views, estimate, trees  signoff  +0.683       0         +0.100    0        0      63,029
 R7    fba_site, RTL freeze sign-off    signoff  +0.140       0         +0.071    0        0      243,122
 R7    fba_top, RTL freeze sign-off     signoff  +0.683       0         +0.100    0        0      63,029
+R8    both levels, new machine         signoff  +0.683       0         +0.100    0        0      63,029
+R9    fba_site, repair after the tree  signoff  +0.158       0         +0.075    0        0      241,700
+R9    fba_top, views at their corners  signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -265,3 +268,98 @@ Lines from the two reports::
 
 Not run in R7: the extra DRC rules at the top (``[decks] extra_rules =
 false``), and any simulation with delays.
+
+R8: rebuild on a new machine
+----------------------------
+
+The build folder was empty on a replaced machine. ``make signoff`` at commit
+1c0410f rebuilt both levels from RTL to GDS and views, ran the sign-off command
+at each level and then the project's own checks, in about 13 minutes::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure of both reports equals the one recorded in R7, so the layouts
+came out as before. ``make ci`` in a fresh clone of the same commit, with an
+empty HOME, passed all 14 steps in about 10 minutes.
+
+The strict antenna check (``make antenna``) was added in this run. It judges
+each metal and via step with only the diffusion that the layers so far join,
+where the kit's deck takes any diffusion on the whole net. Both GDS pass it
+with no marker; its case, a gate whose Metal1 plate meets its diode only on
+Metal2, fails it on Ant.b_Metal1 and passes the kit's deck.
+
+R9: site views at their own corners
+-----------------------------------
+
+The site's views took one extraction at every corner, while the top's sign-off
+reads the same rules with capacitance 1.12 times nominal at slow and 0.88
+times at fast. The view step now writes those factors into the capacitance
+unit of each corner's SPEF before it reads it back. Clock to output of the
+slow view rose by about 9 ps and that of the fast view fell by about 7 ps.
+
+The top, rebuilt on the new views, failed the electrical check::
+
+    fail slew/buf/slow_1p08V_125C: 4 pins over; worst u_beat_fifo.g_entry[15].u_entry_gate.u_cell/GATE 2.706 ns (at most 2.507)
+
+The FIFO entry gate had been placed beside its enable driver, a NOR2 at
+x = 1156 um. The tree builder copied clock gates out to their registers (four
+copies in the clock stage's log) and the copy of this one landed at
+x = 354 um, so the enable net crossed 800 um behind a 1x gate, and no slew
+repair ran after the tree. The clock stage now repairs slew and capacitance
+after the tree and ahead of timing repair. A second repair in the
+global-route ECO was tried and dropped: it buffered the register bus to the
+sites with 1x buffers for fanout (the diodes beside the site pins count as
+loads), and setup at global route fell to -0.795 ns.
+
+=================================== ================== ==================
+figure                              R8                 R9
+=================================== ================== ==================
+setup, top sign-off (views)         +0.683 ns          +0.758 ns
+hold, top sign-off (views)          +0.100 ns          +0.124 ns
+setup, flat                         +0.141 ns          +0.158 ns
+hold, flat                          +0.071 ns          +0.075 ns
+CORE_CLK insertion, buf / dir, slow 3.797 / 4.635 ns   3.900 / 4.652 ns
+CORE_CLK skew, slow                 0.529 ns           0.556 ns
+low phase at a site pin, buf, slow  3.105 ns           3.130 ns
+band rows, routed                   67.4%              67.2%
+top cell area                       63,029 um2         63,854 um2
+top wire length                     427,817 um         444,160 um
+=================================== ================== ==================
+
+The site was rebuilt with the same repair after its tree, which found eight
+fanout misses there and inserted nine buffers. Its sign-off passed with setup
++0.158 ns and hold +0.075 ns (R8: +0.140 and +0.071), 12,758 placed cells
+against 12,961, and an IR drop of 0.09% against 0.04%. The figures recorded in
+``runs/signoff.csv`` were written again from the R9 reports of both levels by
+``scripts/record_figures.py``.
+
+The top's ``[decks] extra_rules = false`` was removed. The command holds it
+only above 10,000 cells, and the top has 2,975, so the extra rules ran in
+every top run, with the site checked inside by its own run.
+
+Both levels at commit e183691::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Lines from the two reports::
+
+    fba_site  slack      39 of 39 items passed; setup +0.158 ns, hold +0.075 ns
+    fba_site  ir         VDD and VSS over the site's 15 TopMetal1 pin shapes; 0.09%
+    fba_site  mutants    96.7% of 30 drawn, 100% of 20 control
+    fba_top   slack      69 of 69 items passed; 0.7579 ns, u_site1/scan_out[0] to SCAN_OUT[2]
+    fba_top   ir         0.27267 % (at most 1.5), 3.27 mV at clkbuf_0__0121_ (1182.96, 34.527)
+    fba_top   drc        ran 862 KLayout rules; 3 of 3 items passed
+    fba_top   mutants    100 % (at least 85), 30 of 30 caught; 95 %, 19 of 20 caught
+
+The project's own checks on the same layouts (``make timing sim
+check-floorplan equivalence antenna``) all passed, among them::
+
+    skew buf slow: 0.556 ns over 8662 sinks, latest 3.714 ns at u_site2/...count[3]$_SDFFE_PP0P_/CLK
+    duty cycle u_site0 buf slow: rise 1.992 ns, fall 2.087 ns, distortion +0.095 ns, low 3.130 ns of 6.451 ns
+    pulses: during the switches narrowest 3.226 ns, longest 126.869 ns; 0 narrower than 3.2258 ns, 0 unknown
+    ANTENNA PASS fba_top: no marker over 31 rules
+
+Not run in R9: the kit's density rules (no fill is drawn) and any simulation
+with delays.

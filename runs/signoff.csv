@@ -4,34 +4,34 @@ fba_site,bench_buf_phase_start_ns,57499
 fba_site,bench_rclk_min_pulse_ps,6451
 fba_site,bench_same_bank_vectors_per_kcycle,481
 fba_site,bench_site_vectors_per_kcycle,1000
-fba_site,cell_area_um2,243122
+fba_site,cell_area_um2,241700
 fba_site,core_area_um2,787742
 fba_site,die_area_um2,817868
 fba_site,excepted_endpoints,476
 fba_site,exceptions,8
-fba_site,hold_slack_ns,0.070893
+fba_site,hold_slack_ns,0.074532
 fba_site,max_delays_ns,46.451
 fba_site,period_ns,6.451
-fba_site,power_mw,7.46128
-fba_site,setup_slack_ns,0.140394
+fba_site,power_mw,7.44292
+fba_site,setup_slack_ns,0.15834
 fba_site,synth_cells,9653
 fba_site,timed_endpoints,5232
-fba_site,wire_length_um,904740
+fba_site,wire_length_um,894453
 fba_top,bench_buf_phase_end_ns,140735
 fba_top,bench_buf_phase_start_ns,57499
 fba_top,bench_rclk_min_pulse_ps,6451
 fba_top,bench_same_bank_vectors_per_kcycle,481
 fba_top,bench_site_vectors_per_kcycle,1000
-fba_top,cell_area_um2,63028.6
+fba_top,cell_area_um2,63854.2
 fba_top,core_area_um2,3.49877e+06
 fba_top,die_area_um2,3.66873e+06
 fba_top,excepted_endpoints,1142
 fba_top,exceptions,36
-fba_top,hold_slack_ns,0.100358
+fba_top,hold_slack_ns,0.124001
 fba_top,max_delays_ns,56.451
 fba_top,period_ns,6.451
-fba_top,power_mw,34.2609
-fba_top,setup_slack_ns,0.683067
-fba_top,synth_cells,1810
+fba_top,power_mw,34.1542
+fba_top,setup_slack_ns,0.757897
+fba_top,synth_cells,1801
 fba_top,timed_endpoints,3267
-fba_top,wire_length_um,427817
+fba_top,wire_length_um,444160
