@@ -32,7 +32,9 @@ library's driving cell, because a view written with several corners loaded
 carries the slow clock-to-output at every corner. The views are timed with
 the routed site's extracted wires, which the view session writes as a SPEF and
 reads back, since without them the fast view's clock-to-output read 0.64 ns
-against 0.88 ns and its input hold 0.16 ns short (run R6).
+against 0.88 ns and its input hold 0.16 ns short (run R6). The extraction rules
+hold one nominal corner, so each view's SPEF carries the spread that the top's
+sign-off applies, capacitance times 1.12 at slow and 0.88 at fast (run R9).
 
 Constraints by mode
 -------------------
@@ -70,7 +72,7 @@ Floorplan sizes
 ---------------
 
 The figures are from the first placed netlists with scan flops in (run R1 of
-the runs table) and the routed layouts of runs R3 (site) and R6 (top).
+the runs table) and the routed layouts of run R9.
 
 A site's cells place as about 222,000 um2 after repair, and the flow allows
 a growth of 1.10 for the tree and hold cells and a 3% reserve. With the five
@@ -78,15 +80,15 @@ SRAMs (255,475 um2) at 62% this asks for a core of about 788,000 um2. The SRAM
 column needs 612 um of macro height plus a 40 um keep-out and a logic channel
 at each pin edge. The core width is then solved so that four sites, three 30 um
 channels, the margins and the top's band meet the 5:3 die, which gives a site
-die of 583.20 x 1402.38 um. The routed site holds 12,961 cells at 63.3% of its
-core (cells and SRAMs).
+die of 583.20 x 1402.38 um. The routed site holds 12,758 cells at 63.1% of its
+core (cells and SRAMs), run R9.
 
 The top synthesizes to 51,070 um2 of cells with scan flops in. Its clock
 trees, hold cells and the antenna diodes beside the site pins add about 23% by
 the end of routing (run R6), so the band is sized for 1.23 times the
 synthesized area and a 3% reserve at 68%. That gives 11 rows (41.58 um) along
-the south edge under the sites. The band rows are 67.4% full when routed and
-59.8% when placed, and the floorplan check judges the routed figure. The die
+the south edge under the sites. The band rows are 67.2% full when routed and
+59.6% when placed (run R9), and the floorplan check judges the routed figure. The die
 is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654). The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
