@@ -60,6 +60,8 @@ module site_tb;
 
   // run settings
   realtime period_ns = 6.451;
+  // with delays the reset takes a few ns to reach the outputs, so a run can check them later than an eighth of a cycle
+  realtime reset_settle_ns = 0.0;
   int seed = 1;
   realtime watchdog_ns = 2.0e6;
   bit settings_ready = 1'b0;
@@ -409,7 +411,8 @@ module site_tb;
     @(negedge core_clk);
     #(period_ns / 8.0);
     core_rst_n = 1'b0;
-    #(period_ns / 8.0);
+    $display("RESET asserted at %0.3f ns", $realtime);
+    #(reset_settle_ns > 0.0 ? reset_settle_ns : period_ns / 8.0);
     check_reset_levels({label, " at assertion"});
     @(negedge core_clk);
     beat_valid = 1'b1;
@@ -431,6 +434,7 @@ module site_tb;
     idle_cycles(4);
     check_reset_levels({label, " after 6 cycles"});
     core_rst_n = 1'b1;
+    $display("RESET released at %0.3f ns", $realtime);
     model.reset();
   endtask
 
@@ -453,6 +457,11 @@ module site_tb;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_settle_ns=%f", reset_settle_ns));
+    if (reset_settle_ns >= period_ns * 7.0 / 8.0) begin
+      $error("reset_settle_ns %0.3f must end before the next falling edge", reset_settle_ns);
+      $finish;
+    end
     void'($urandom(seed));
     model = new();
     settings_ready = 1'b1;
@@ -462,6 +471,7 @@ module site_tb;
     idle_cycles(8);
     check_reset_levels("power-up");
     core_rst_n = 1'b1;
+    $display("RESET released at %0.3f ns", $realtime);
     wait_idle("sweep after power-up");
     note(cycle > ROWS, $sformatf("idle after the power-up sweep, at cycle %0d", cycle));
     check_registers("reset values");
