@@ -64,7 +64,7 @@ endef
 # the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
 .PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
 	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
-sim: sim-mode-switch sim-scan sim-reset-x
+sim: sim-mode-switch sim-scan sim-reset-x sim-delays
 
 # mode switches on the netlist
 sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
@@ -127,7 +127,7 @@ sim-reset-x-netlist-%:
 		reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$*)
 
 # each check on a bad input
-sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
+sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case
 
 # the CLK_REF gate of the clock mux never shuts, so the select changes under a running clock
 $(SIM_BUILD)/faults/top_open_gate.v: $(MODE_SWITCH_TOP)
@@ -167,3 +167,36 @@ sim-reset-x-fault: $(SIM_BUILD)/faults/top_no_phase_load.v
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=no_rst_n)
 	$(call expect_failure,reset_x_netlist_no_phase_load,RESET X,tests/reset_x/reset_x.f,\
 		$(SIM_BUILD)/faults/top_no_phase_load.v $(RESET_X_SITE) $(SIM_MODELS),reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED))
+
+# the routed site with its extracted delays at the slow and fast corners, timing checks reported
+# the layout tool's SDF leaves the asynchronous reset arcs empty unless asked to compute them
+# the wires are the sign-off extraction where it is newer than the layout, else the timing checks' own
+DELAY_CORNERS ?= slow fast
+DELAY_SEED ?= 1
+DELAY_PERIOD_NS ?= 6.451
+DELAY_SETTLE_NS ?= 4.0
+DELAY_SITE_NETLIST ?= $(BUILD)/fba_site/12_finish.v
+.PHONY: sim-delays sim-delays-case
+sim-delays: $(addprefix sim-delays-,$(DELAY_CORNERS))
+
+# the delays are written afresh at every run, from the wires of the layout as it stands
+sim-delays-%:
+	@mkdir -p $(SIM_BUILD)/delays $(SIM_BUILD)/logs
+	@$(MAKE) --no-print-directory $(TIMING_SPEF_fba_site_$*)
+	@SDF_CORNER=$* SDF_NETLIST=$(DELAY_SITE_NETLIST) SDF_SPEF=$(TIMING_SPEF_fba_site_$*) SDF_OUT=$(SIM_BUILD)/delays/site_$*.sdf \
+	SDF_OPTIONS=-compute_unused_arcs laypnr -exit scripts/timing/sdf.tcl > $(SIM_BUILD)/logs/sdf_$*.log 2>&1 \
+		|| { tail -3 $(SIM_BUILD)/logs/sdf_$*.log; exit 1; }
+	@grep '^SDF PASS' $(SIM_BUILD)/logs/sdf_$*.log
+	@rm -f $(SIM_BUILD)/delays/tchk_$*.txt
+	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/site_tb.sv $(DELAY_SITE_NETLIST) $(SIM_MODELS) \
+		--top site_tb --threads $(SIM_THREADS) -neg_tchk -tchk_report $(SIM_BUILD)/delays/tchk_$*.txt \
+		-sdf max:site_tb.dut=$(SIM_BUILD)/delays/site_$*.sdf +seed=$(DELAY_SEED) +period_ns=$(DELAY_PERIOD_NS) \
+		+reset_settle_ns=$(DELAY_SETTLE_NS) > $(SIM_BUILD)/logs/delays_$*.log 2>&1 || status=$$?; \
+	grep -E '^(SUMMARY|CHECK FAIL|\[sdf\]|\[tchk\])' $(SIM_BUILD)/logs/delays_$*.log | cut -c1-240; \
+	python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_$*.txt $(SIM_BUILD)/logs/delays_$*.log $(DELAY_PERIOD_NS) \
+		|| { echo "log: $(SIM_BUILD)/logs/delays_$*.log"; exit 1; }; \
+	test $$status -eq 0 || { echo "DELAYS FAIL: the simulator ended with status $$status"; exit 1; }
+
+# the check on a report with a violation in mid-traffic
+sim-delays-case:
+	tests/cases/delays/run.sh
