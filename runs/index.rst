@@ -363,3 +363,27 @@ check-floorplan equivalence antenna``) all passed, among them::
 
 Not run in R9: the kit's density rules (no fill is drawn) and any simulation
 with delays.
+
+Simulation with delays on the R9 site
+-------------------------------------
+
+``make sim-delays`` ran the site testbench (seed 1) on the routed R9 site,
+with SDF written from the sign-off extraction at slow and at fast and every
+timing check of the kit's models reported::
+
+    slow  SUMMARY site seed 1: 25 checks, 0 errors, 8673 beats, 41613 cycles, 268.4 us
+    slow  timing checks: 99 violations, 99 at power-up or a reset assertion (2 assertions), 0 elsewhere
+    fast  timing checks: 0 violations, 0 at power-up or a reset assertion (2 assertions), 0 elsewhere
+
+The first run failed the two checks of the outputs an eighth of a cycle after
+reset assertion (``hold 0, idle 1, unrepairable 1``). The reset reaches
+stat_hold 2.1 ns and rd_valid 3.2 ns after assertion at slow, and 0.8 and
+1.25 ns at fast, through the site's reset tree, so the delay runs look at
+those outputs 4.0 ns after assertion, before the next falling edge. At a
+period of 4.5 ns the same run fails with 716 setup violations and 39 bench
+errors. The top was not simulated with delays.
+
+The kit's density deck was run by hand on the R9 top GDS, which holds no fill.
+It reports the global density of Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2 under the minimum, and 73 windows of 800 um under the window
+minimum (one on Metal1, 18 each on Metal2 to Metal5).
