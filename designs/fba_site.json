@@ -33,7 +33,8 @@
       "+test=switch",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,7 +31,7 @@
     {"port": "CLK_REF", "period_ns": 6.451, "target_ns": 6.451},
     {"port": "FCLK", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "PCLK", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "SCAN_CLK", "period_ns": null, "target_ns": 40.0}
+    {"port": "SCAN_CLK", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "RST_N", "active": "low", "sync": false},
   "more_resets": [{"port": "PRESETn", "active": "low", "sync": false}],
@@ -51,7 +51,8 @@
       "+test=switch",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

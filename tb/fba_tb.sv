@@ -80,6 +80,7 @@ module fba_tb;
   realtime ref_period = 6.451;
   realtime fast_period = 10.0;
   realtime apb_period = 40.0;
+  realtime scan_period = 40.0;
   realtime watchdog_ns = 4.0e6;
 
   // check accounting
@@ -135,6 +136,18 @@ module fba_tb;
       #(fast_period / 2.0);
       FCLK = 1'b0;
       #(fast_period / 2.0);
+    end
+  end
+
+  bit scan_clock_run = 1'b0;
+
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_run);
+      SCAN_CLK = 1'b1;
+      #(scan_period / 2.0);
+      SCAN_CLK = 1'b0;
+      #(scan_period / 2.0);
     end
   end
 
@@ -452,10 +465,13 @@ module fba_tb;
   realtime pulse_excused_until = 1.0e12;
   realtime rclk_high_min = 1.0e9;
   realtime rclk_low_min = 1.0e9;
+  realtime rclk_level_longest = 0.0;
 
   always @(RCLK) begin
     realtime width;
     width = $realtime - rclk_edge_time;
+    if (width > rclk_level_longest)
+      rclk_level_longest = width;
     if (RST_N && outputs_live && rclk_edge_time > pulse_excused_until) begin
       if (RCLK === 1'b0 && width < rclk_high_min)
         rclk_high_min = width;
@@ -463,6 +479,69 @@ module fba_tb;
         rclk_low_min = width;
     end
     rclk_edge_time = $realtime;
+  end
+
+  // clock edges at the pins
+  // the gates and muxes pass only edges of the root clock, so each RCLK edge lands on a falling CLK_REF or FCLK
+  // edge, or a falling SCAN_CLK edge under TEST_MODE. RST_N resets the clock mux at once and can cut a pulse
+  // short, so RCLK is not judged while RST_N is low.
+  realtime ref_fall_time = -1.0;
+  realtime fclk_fall_time = -1.0;
+  realtime scan_fall_time = -1.0;
+  realtime pclk_rise_time = -1.0;
+  realtime scan_rise_time = -1.0;
+  int rclk_edges = 0;
+  int apb_output_changes = 0;
+  int clock_edge_errors = 0;
+
+  always @(negedge CLK_REF)
+    ref_fall_time = $realtime;
+
+  always @(negedge FCLK)
+    fclk_fall_time = $realtime;
+
+  always @(negedge SCAN_CLK)
+    scan_fall_time = $realtime;
+
+  always @(posedge PCLK)
+    pclk_rise_time = $realtime;
+
+  always @(posedge SCAN_CLK)
+    scan_rise_time = $realtime;
+
+  function automatic void edge_error(string what);
+    clock_edge_errors++;
+    if (clock_edge_errors <= 5)
+      fail(what);
+  endfunction
+
+  always @(RCLK) begin
+    if (RST_N === 1'b1) begin
+      rclk_edges++;
+      if (TEST_MODE && $realtime != scan_fall_time)
+        edge_error($sformatf("RCLK went to %b off a falling edge of SCAN_CLK", RCLK));
+      if (!TEST_MODE && $realtime != ref_fall_time && $realtime != fclk_fall_time)
+        edge_error($sformatf("RCLK went to %b off a falling edge of CLK_REF or FCLK", RCLK));
+    end
+  end
+
+  // APB outputs on the rising edge of their clock
+  always @(PREADY or PSLVERR or PRDATA) begin
+    if (PRESETn === 1'b1) begin
+      apb_output_changes++;
+      if (TEST_MODE && $realtime != scan_rise_time)
+        edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed off a rising edge of SCAN_CLK", PREADY, PSLVERR,
+                             PRDATA));
+      if (!TEST_MODE && $realtime != pclk_rise_time)
+        edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed off a rising edge of PCLK", PREADY, PSLVERR, PRDATA));
+    end
+  end
+
+  // under TEST_MODE, RCLK_LAUNCH is SCAN_CLK itself
+  always @(RD_D or RD_V or HOLD or ABORT) begin
+    if (TEST_MODE && RST_N === 1'b1 && $realtime != scan_rise_time)
+      edge_error($sformatf("under TEST_MODE, RD_V %b HOLD %b ABORT %b changed off a rising edge of SCAN_CLK", RD_V, HOLD,
+                           ABORT));
   end
 
   // RCLK phase after RST_N
@@ -478,13 +557,28 @@ module fba_tb;
 
   always @(posedge RST_N) begin
     rst_rise_time = $realtime;
-    ref_edges = ($realtime == ref_rise_time) ? -1 : 0;
+    ref_edges = ($realtime == ref_rise_time || TEST_MODE) ? -1 : 0;
     if (ref_edges == 0)
       phase_releases++;
   end
 
   always @(negedge RST_N)
     ref_edges = -1;
+
+  // levels right after RST_N falls
+  // the output registers reset asynchronously and must not wait for the next RCLK_LAUNCH edge
+  int assertions_checked = 0;
+  int assertion_errors = 0;
+
+  always @(negedge RST_N) begin
+    #0.01;
+    assertions_checked++;
+    if (HOLD !== 1'b1 || RD_V !== 1'b0 || ABORT !== 1'b0) begin
+      assertion_errors++;
+      if (assertion_errors <= 5)
+        fail($sformatf("10 ps after RST_N fell: HOLD %b RD_V %b ABORT %b", HOLD, RD_V, ABORT));
+    end
+  end
 
   always @(posedge CLK_REF) begin
     ref_rise_time = $realtime;
@@ -694,7 +788,10 @@ module fba_tb;
   endtask
 
   // resets
+  int core_resets = 0;
+
   function automatic void core_reset_begin(bit from_soft_reset);
+    core_resets++;
     model.reset();
     reset_was_soft = from_soft_reset || (reset_state != 0 && reset_was_soft);
     reset_state = 1;
@@ -753,12 +850,36 @@ module fba_tb;
     applied_dir = dir;
   endtask
 
+  // switch pause
+  // CORE_CLK stands still from the last pulse of the old gate to the first of the new one, which RCLK shows as
+  // one long level. The 16 CLK_REF cycles between the gates, less the FCLK enable synchronizer, give at least
+  // 81 ns, and the check takes 11 CLK_REF cycles to leave a margin.
+  int switch_pauses = 0;
+  int switch_pause_errors = 0;
+  realtime switch_pause_shortest = 1.0e9;
+
   task automatic switch_body(bit dir, string label);
     bit ok;
+    bit switching;
+    int resets;
+    switching = (dir != applied_dir);
+    resets = core_resets;
+    rclk_level_longest = 0.0;
     apb_write(ADDR_MODE, 8'(dir));
-    if (dir != applied_dir)
+    if (switching)
       wait_hold_sampled(1'b1, 16, {label, " switch"}, ok);
     wait_mode(dir, label);
+
+    if (switching && resets == core_resets) begin
+      switch_pauses++;
+      if (rclk_level_longest < switch_pause_shortest)
+        switch_pause_shortest = rclk_level_longest;
+      if (rclk_level_longest < 11.0 * ref_period) begin
+        switch_pause_errors++;
+        fail($sformatf("%s: the switch to %0s paused RCLK for %0.3f ns at most, expected %0.3f ns or more", label,
+                       dir ? "DIR" : "BUF", rclk_level_longest, 11.0 * ref_period));
+      end
+    end
   endtask
 
   function automatic string describe_byte(int index);
@@ -1320,8 +1441,10 @@ module fba_tb;
 
   // a CLEAR with one burst sent while its sweep runs, by a tester that ignores HOLD; the site 0 STATUS read
   // after the burst tells whether the sweep outlasted it
-  task automatic sweep_burst(int beats, bit last_empty, string label, output bit [7:0] status);
+  task automatic sweep_burst(int beats, bit last_empty, string label, output bit [7:0] status,
+                             input burst_segment given = null);
     burst_segment segment;
+    bit loaded;
     apb_write(ADDR_CMD, CMD_CLEAR);
     for (int i = 0; i < 100; i++) begin
       apb_read(site_address(0, SITE_STATUS), status);
@@ -1332,9 +1455,14 @@ module fba_tb;
       fail($sformatf("%s: the sweep of the CLEAR was not seen in site 0 STATUS", label));
     model.clear();
     abort_grace_until = $realtime + 12.0 * core_period();
-    segment = make_segment(4'hF, 13'($urandom()), 13'd1, beats, 100);
-    if (last_empty)
-      segment.data[beats - 1] = 16'h0000;
+    loaded = (given != null);
+    if (loaded) begin
+      segment = given;
+    end else begin
+      segment = make_segment(4'hF, 13'($urandom()), 13'd1, beats, 100);
+      if (last_empty)
+        segment.data[beats - 1] = 16'h0000;
+    end
     ignore_hold = 1'b1;
     push_and_wait(segment);
     ignore_hold = 1'b0;
@@ -1352,6 +1480,7 @@ module fba_tb;
     realtime begun;
     bit dir_seen;
     bit sweep_busy;
+    bit [7:0] spares_kept [SITES];
     int select [13];
     burst_segment segment;
 
@@ -1561,6 +1690,36 @@ module fba_tb;
       apb_expect(site_address(s, SITE_QUEUE_PEAK), 8'd6, "QUEUE_PEAK after six vectors during the sweep", mismatches);
     note(sweep_busy && mismatches == 0, "six vectors sent during the sweep: every QUEUE_PEAK reads 6, no pop before the sweep ends");
     check_status("vectors held through the sweep");
+
+    step("twenty vectors on one word during a CLEAR sweep: the queue keeps the first sixteen");
+    // only the first vector sets bit 0, so losing it shows in MR_COLS, where with no spare rows every column set
+    // is must-repair
+    for (int s = 0; s < SITES; s++) begin
+      spares_kept[s] = 8'(model.site[s].read_register(SITE_SPARE_ROWS));
+      site_write(s, SITE_SPARE_ROWS, 8'd0);
+    end
+    segment = make_segment(4'hF, 13'($urandom()), 13'd0, 20, 100);
+    segment.data[0] = 16'h1111;
+    for (int i = 1; i < 20; i++)
+      segment.data[i] = 16'h2222;
+    sweep_burst(20, 1'b0, "DIR overflow", value, segment);
+    sweep_busy = value[3];
+    wait_quiet();
+    mismatches = 0;
+    for (int s = 0; s < SITES; s++) begin
+      apb_expect(site_address(s, SITE_MR_COLS), 8'(model.site[s].read_register(SITE_MR_COLS)),
+                 "MR_COLS after twenty vectors on one word", mismatches);
+      apb_expect(site_address(s, SITE_QUEUE_PEAK), 8'd16, "QUEUE_PEAK after twenty vectors during the sweep", mismatches);
+      apb_read(site_address(s, SITE_STATUS), value);
+      if (!value[1]) begin
+        mismatches++;
+        fail($sformatf("site %0d STATUS 0x%02h shows no QUEUE_OVERFLOW after twenty vectors during the sweep", s, value));
+      end
+    end
+    note(sweep_busy && mismatches == 0, "twenty vectors during the sweep: the first sixteen kept, the rest dropped with QUEUE_OVERFLOW");
+    for (int s = 0; s < SITES; s++)
+      site_write(s, SITE_SPARE_ROWS, spares_kept[s]);
+    clear("CLEAR after the overflow in the sweep");
 
     step("FIFO overflow in BUF, then a soft reset with an access that waits for it");
     switch_mode(1'b0, "overflow");
@@ -1915,6 +2074,79 @@ module fba_tb;
     readout("random end");
   endtask
 
+  // capture under TEST_MODE, with SCAN_CLK on every clock root and the resets around their synchronizers
+  // TEST_MODE is static, so it moves only with the resets asserted and CLK_REF and SCAN_CLK low
+  task automatic test_scan();
+    int edges;
+    int waits;
+    bit [7:0] value;
+    bit ready;
+
+    push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 200, 60));
+    clear("before TEST_MODE");
+    check_status("before TEST_MODE");
+
+    step("TEST_MODE with the resets asserted");
+    outputs_live = 1'b0;
+    RST_N = 1'b0;
+    PRESETn = 1'b0;
+    wait_ns(100.0);
+    @(negedge CLK_REF);
+    TEST_MODE = 1'b1;
+    scan_clock_run = 1'b1;
+    edges = rclk_edges;
+    repeat (8)
+      @(negedge SCAN_CLK);
+    PRESETn = 1'b1;
+    repeat (2)
+      @(negedge SCAN_CLK);
+
+    step("an ID read clocked by SCAN_CLK");
+    PSEL = 1'b1;
+    PENABLE = 1'b0;
+    PWRITE = 1'b0;
+    PADDR = ADDR_ID;
+    @(negedge SCAN_CLK);
+    PENABLE = 1'b1;
+    for (waits = 0; waits < 8 && PREADY !== 1'b1; waits++)
+      @(negedge SCAN_CLK);
+    ready = (PREADY === 1'b1);
+    value = PRDATA;
+    @(posedge SCAN_CLK);
+    #(scan_period / 4.0);
+    PSEL = 1'b0;
+    PENABLE = 1'b0;
+    note(ready && value == 8'hFB, $sformatf("ID reads 0x%02h after %0d wait states under TEST_MODE", value, waits));
+
+    step("RST_N released under TEST_MODE: the sweep runs on SCAN_CLK");
+    @(negedge SCAN_CLK);
+    RST_N = 1'b1;
+    for (int i = 0; i < 400 && HOLD !== 1'b0; i++)
+      @(negedge SCAN_CLK);
+    note(HOLD === 1'b0 && rclk_edges - edges > 100,
+         $sformatf("HOLD falls after the sweep under TEST_MODE, RCLK made %0d edges", rclk_edges - edges));
+
+    step("back to functional operation");
+    RST_N = 1'b0;
+    PRESETn = 1'b0;
+    core_reset_begin(1'b0);
+    pulse_excused_until = 1.0e12;
+    scan_clock_run = 1'b0;
+    wait_ns(100.0);
+    @(negedge CLK_REF);
+    TEST_MODE = 1'b0;
+    wait_ns(100.0);
+    PRESETn = 1'b1;
+    wait_ns(20.0);
+    RST_N = 1'b1;
+    applied_dir = 1'b0;
+    reset_release = $realtime;
+    pulse_excused_until = $realtime + 100.0;
+    wait_reset_done("after TEST_MODE");
+    push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 200, 60));
+    check_status("after TEST_MODE");
+  endtask
+
   // summary
   task automatic finish_run();
     $display("CHECK %s  RCLK phase: %0d output changes at half a BUF cycle, %0d at half a DIR cycle, %0d after a pause, %0d outside",
@@ -1929,6 +2161,14 @@ module fba_tb;
          $sformatf("RCLK phase after %0d RST_N releases: %0d rises checked, %0d at an odd CLK_REF count",
                    phase_releases, phase_rises, phase_load_errors));
     note(phase_ref + phase_fast > 0, "RD, HOLD and ABORT changed at least once");
+    note(clock_edge_errors == 0, $sformatf("%0d RCLK edges and %0d APB output changes on the edges of their clocks", rclk_edges,
+                                           apb_output_changes));
+    if (switch_pauses > 0)
+      note(switch_pause_errors == 0, $sformatf("RCLK paused %0.3f ns or more in each of %0d switches", switch_pause_shortest,
+                                               switch_pauses));
+    if (assertions_checked > 0)
+      note(assertion_errors == 0, $sformatf("HOLD high, RD_V and ABORT low at once after each of %0d RST_N assertions",
+                                            assertions_checked));
     if (phase_errors != 0 || reset_level_errors != 0)
       errors++;
     $display("SUMMARY %s: %0d checks, %0d errors, %0d data beats, %0.1f us", test_name, checks, errors,
@@ -1961,6 +2201,7 @@ module fba_tb;
       "resets":    test_resets();
       "switch":    test_switch();
       "random":    test_random();
+      "scan":      test_scan();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

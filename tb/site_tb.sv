@@ -151,6 +151,47 @@ module site_tb;
 
   site_model model;
 
+  // stat_idle after a request is taken
+  // a vector keeps it low through its flag edge, six edges from the queue, and an accepted CLEAR or readout
+  // for at least the 256 rows of a sweep. The top's drain sequence never looks at most of these cycles.
+  localparam int VECTOR_BUSY_CYCLES = 6;
+
+  int idle_low_left = 0;
+  int idle_low_total = 0;
+  string idle_cause = "";
+  int idle_watches = 0;
+  int idle_errors = 0;
+
+  always @(posedge core_clk) begin : idle_watch
+    if (core_rst_n) begin
+      if ((reg_clear || reg_stream) && stat_idle && idle_low_left < ROWS) begin
+        idle_low_left = ROWS;
+        idle_low_total = ROWS;
+        idle_cause = reg_clear ? "CLEAR" : "readout start";
+        idle_watches++;
+      end
+      if (beat_valid && idle_low_left < VECTOR_BUSY_CYCLES) begin
+        idle_low_left = VECTOR_BUSY_CYCLES;
+        idle_low_total = VECTOR_BUSY_CYCLES;
+        idle_cause = "vector";
+        idle_watches++;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin : idle_check
+    if (!core_rst_n) begin
+      idle_low_left = 0;
+    end else if (idle_low_left > 0) begin
+      if (stat_idle) begin
+        idle_errors++;
+        if (idle_errors <= 5)
+          fail($sformatf("stat_idle high in cycle %0d after a %s was taken", idle_low_total - idle_low_left + 1, idle_cause));
+      end
+      idle_low_left--;
+    end
+  end
+
   // port access, driven on the falling edge
   task automatic idle_cycles(int count);
     repeat (count) @(negedge core_clk);
@@ -437,6 +478,7 @@ module site_tb;
   // summary
   task automatic finish_run();
     note(stray_bytes == 0, $sformatf("no readout bytes taken outside a readout (%0d)", stray_bytes));
+    note(idle_errors == 0, $sformatf("stat_idle low after each of %0d vectors, CLEARs and readout starts", idle_watches));
     $display("SUMMARY site seed %0d: %0d checks, %0d errors, %0d beats, %0d cycles, %0.1f us", seed, checks,
              errors, sent_beats, cycle, $realtime / 1000.0);
     if (errors == 0) begin
