@@ -331,8 +331,7 @@ The site was rebuilt with the same repair after its tree, which found eight
 fanout misses there and inserted nine buffers. Its sign-off passed with setup
 +0.158 ns and hold +0.075 ns (R8: +0.140 and +0.071), 12,758 placed cells
 against 12,961, and an IR drop of 0.09% against 0.04%. The figures recorded in
-``runs/signoff.csv`` were written again from the R9 reports of both levels by
-``scripts/record_figures.py``.
+``runs/signoff.csv`` were written again from the R9 reports of both levels.
 
 The top's ``[decks] extra_rules = false`` was removed. The command holds it
 only above 10,000 cells, and the top has 2,975, so the extra rules ran in
