@@ -386,3 +386,52 @@ The kit's density deck was run by hand on the R9 top GDS, which holds no fill.
 It reports the global density of Activ, Metal1 to Metal5, TopMetal1 and
 TopMetal2 under the minimum, and 73 windows of 800 um under the window
 minimum (one on Metal1, 18 each on Metal2 to Metal5).
+
+R10: testbench checks for the surviving mutants, sign-off at HEAD
+-----------------------------------------------------------------
+
+The testbench gained checks for the mutants listed after R7: each switch must
+hold RCLK still for at least 11 CLK_REF cycles, every RCLK edge must follow a
+falling edge of the selected clock, the APB outputs must change only on a
+rising PCLK edge, HOLD, RD_V and ABORT must take their reset levels at once
+when RST_N falls, twenty vectors on one word during a CLEAR sweep must keep
+the first sixteen and set the overflow, and a new run (``+test=scan``) holds
+TEST_MODE high with SCAN_CLK running. ``site_tb`` checks that ``stat_idle``
+stays low for the 256 cycles after an accepted CLEAR or readout start. Each
+check was seen to fail on its mutant, applied by hand to a copy of the RTL::
+
+    workload: the switch to DIR paused RCLK for 56.018 ns at most, expected 70.961 ns or more
+    RCLK went to 0 off a falling edge of SCAN_CLK
+    10 ps after RST_N fell: HOLD 0 RD_V 0 ABORT 0
+    MR_COLS after twenty vectors on one word: 0x95 reads 0x01, expected 0x02
+    stat_idle high in cycle 1 after a CLEAR was taken
+
+Of the 19 mutants that survived the top's testbench after R7, 13 now fail it.
+The bench's runs together take 25 to 28 s, against 21 to 25 s before.
+
+``make signoff`` at commit e285765 reused the R9 layouts and passed::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+    fba_site  coverage   100 % of 338 lines, 100 % of 139 branches
+    fba_top   coverage   100 % of 738 lines, 99.69 % of 323 branches; not rtl/flow_ctrl.sv:108 (else)
+
+``make ci`` in a fresh clone of the same commit, with an empty HOME, passed all
+15 steps in 23 minutes, the flow rebuilt from RTL.
+
+===================== ====================== ======================
+draw                  R7                     R10
+===================== ====================== ======================
+site, default         96.7% / 100%           96.7% / 100%
+site, seed 1          100% / 95%             100% / 95%
+site, seed 2          96.7% / 100%           96.7% / 100%
+site, seed 3          93.3% / 95%            96.7% / 95%
+top, default          100% / 95%             100% / 95%
+top, seed 1           86.7% / 80%            93.3% / 85%
+top, seed 2           93.3% / 90%            90.0% / 90%
+top, seed 3           86.7% / 95%            86.7% / 95%
+===================== ====================== ======================
+
+The top's draw of seed 2 lost a point to a mutant of the APB bridge's
+mode-write acknowledge step, which the earlier draw did not hold. The
+survivors of the top's draws are listed in the README with their reasons.
