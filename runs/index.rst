@@ -432,6 +432,8 @@ top, seed 2           93.3% / 90%            90.0% / 90%
 top, seed 3           86.7% / 95%            86.7% / 95%
 ===================== ====================== ======================
 
-The top's draw of seed 2 lost a point to a mutant of the APB bridge's
-mode-write acknowledge step, which the earlier draw did not hold. The
-survivors of the top's draws are listed in the README with their reasons.
+The top's draw of seed 2 leaves five survivors: lost resets of
+``spare_columns``, of ``rd_valid_q`` in ``rclk_gen`` and of a synchronizer
+stage, the held APB write data (``transfer_start`` inverted) and a constant
+bit in the APB bridge's ``mode_pending_q`` condition. The survivors of the
+top's draws are listed in the README.
