@@ -162,6 +162,38 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/timing.mk
 
+# views for chip integration: layouts, final netlists, parasitics and constraints of both levels,
+# the site's abstract and timing views, and the pin order
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+fba_top_MODES := buf dir shift
+fba_site_MODES := func shift
+HANDOFF_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_BUILD)/parasitics/$(block)/$(corner).spef))
+HANDOFF_SDCS := $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(HANDOFF)/$(block)_$(mode).sdc))
+
+# constraints of each mode, resolved against the routed layout
+define handoff_sdc_rule
+$(HANDOFF)/$(1)_$(2).sdc: $$(call sums,$(BUILD)/$(1)/12_finish.odb $(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef flow/stages/constraints.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+	@mkdir -p $(HANDOFF)
+	$$(call layout,$(1),flow/stages/constraints.tcl,constraints_$(2),CONSTRAINT_MODE=$(2) CONSTRAINT_SDC=$$@ CONSTRAINT_SPEF=$(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef)
+endef
+$(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode)))))
+
+.PHONY: handoff
+handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	@mkdir -p $(HANDOFF)
+	@for block in fba_site fba_top; do \
+		cp $(BUILD)/$$block/$$block.gds $(HANDOFF)/$$block.gds; \
+		cp $(BUILD)/$$block/12_finish.v $(HANDOFF)/$$block.v; \
+		for corner in $(HANDOFF_CORNERS); do \
+			cp $(TIMING_BUILD)/parasitics/$$block/$$corner.spef $(HANDOFF)/$${block}_$$corner.spef; \
+		done; \
+	done
+	@cp $(SITE_VIEWS) flow/fba_top/pin_order.tcl $(HANDOFF)/
+	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
+		cd $(HANDOFF) && md5sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
+	@cat $(HANDOFF)/manifest.txt
+
 # checks of every landing: lock, testbench and mutants, the flow at full size, its constraints,
 # floorplan, equivalence and the netlist simulations
 CI_OUT := $(BUILD)/ci

@@ -10,20 +10,34 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
+``build/handoff/``, with a manifest that gives the commit and each file's
+checksum.
 
-================================ ==================================================
-view                             content
-================================ ==================================================
-fba_top.gds, fba_site.gds        layout, cells and SRAMs merged
-fba_top.v, fba_site.v            final netlists, scan stitched
-fba_top_CORNER.spef              parasitics of the top, with the sites as
-fba_site_CORNER.spef             blocks, and of the site
-fba_site.lef                     abstract of the site
-fba_site_CORNER.lib              timing view of the site, one corner a file
-fba_top.sdc (buf, dir, shift)    constraints by mode, as signed off
-pin_order.tcl                    the board pin order
-================================ ==================================================
+================================== ==================================================
+view                               content
+================================== ==================================================
+fba_top.gds, fba_site.gds          layout, cells and SRAMs merged
+fba_top.v, fba_site.v              final netlists, scan stitched
+fba_top_CORNER.spef                parasitics of the top, with the sites as
+fba_site_CORNER.spef               blocks, and of the site, at the slow, typical
+                                   and fast corners
+fba_site.lef                       abstract of the site
+fba_site_CORNER.lib                timing view of the site, one corner a file
+fba_top_MODE.sdc (buf, dir, shift) constraints by mode, resolved against the
+fba_site_MODE.sdc (func, shift)    routed layout
+pin_order.tcl                      the board pin order
+manifest.txt                       commit and checksums
+================================== ==================================================
+
+The constraint files in ``constraints/`` set the port budgets of the site and
+of the scan ports from the mean clock arrival at the port registers, through
+the sign-off command's SDC helpers. The hand-off files are written from them
+in a timing session of the routed layout with the slow parasitics, one mode a
+session, so they carry these budgets as numbers and read in any SDC reader
+without the helpers. Read back into a timer with the hand-off netlist, slow
+Liberty and slow SPEF, they give the same worst setup slack as the sign-off
+run of the same layout (+0.758 ns for ``fba_top`` in ``buf`` and +0.158 ns
+for ``fba_site`` in ``func``, run R11).
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C, minimum RC). Each site timing view is written from its
