@@ -195,10 +195,10 @@ handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	@cat $(HANDOFF)/manifest.txt
 
 # checks of every landing: lock, testbench and mutants, the flow at full size, its constraints,
-# floorplan, equivalence and the netlist simulations
+# floorplan, equivalence, the netlist simulations and the hand-off views
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-early-top \
-	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults antenna
+	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults antenna handoff
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -240,6 +240,7 @@ signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-site
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory check-floorplan equivalence timing sim antenna
+	$(MAKE) --no-print-directory handoff
 
 signoff-site:
 	signoff run signoff/fba_site.toml -j 8
