@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../../.."
 log=$(python3 scripts/timing_checks.py tests/cases/delays/mid_traffic.tchk tests/cases/delays/mid_traffic.log 6.451 2>&1)
 status=$?
 echo "$log"
-if [ $status -ne 0 ] && echo "$log" | grep -q '^timing checks: 3 violations, 2 at power-up or a reset assertion (1 assertions), 1 elsewhere$' \
+if [ $status -ne 0 ] && echo "$log" | grep -q '^timing checks: 3 violations, 2 at power-up or a reset assertion (1 assertions), 0 at synchronizer inputs, 1 elsewhere$' \
         && echo "$log" | grep -q 'd_read_word\[2\]\[22\]'; then
     echo "delays case: 1 passed, 0 failed"
     exit 0
