@@ -83,6 +83,13 @@ module fba_tb;
   realtime scan_period = 40.0;
   realtime watchdog_ns = 4.0e6;
 
+  // delays at the pins
+  // +pin_delays is for a netlist with SDF, where the checks that compare pin times for equality allow for the clock
+  // tree, cell and pad delays, and pin_tolerance bounds the difference of rise and fall delay along one path
+  bit pin_delays = 1'b0;
+  realtime pin_tolerance = 0.1;
+  realtime reset_settle_ns = 0.01;
+
   // check accounting
   int errors = 0;
   int checks = 0;
@@ -370,15 +377,25 @@ module fba_tb;
   int reset_level_errors = 0;
   int rst_ticks = 0;
 
+  // with delays the window follows the RCLK period at the pin, because the applied mode trails a switch by a few APB reads
+  realtime rclk_period_last = 1.0e9;
+
+  function automatic realtime window_before_rise(realtime period);
+    if (pin_delays)
+      return (period < 16.5) ? 5.806 : 9.0;
+    return applied_dir ? 9.0 : 5.806;
+  endfunction
+
   always @(posedge RCLK) begin : fpga
     bit previous_hold;
     bit excused;
     excused = !outputs_live || !RST_N || $realtime < async_until;
-    if (!excused && $realtime - last_output_change < (applied_dir ? 9.0 : 5.806)) begin
+    if (!excused && $realtime - last_output_change < window_before_rise($realtime - last_rclk_rise)) begin
       phase_errors++;
       if (phase_errors <= 5)
         fail($sformatf("RD, HOLD or ABORT changed %0.3f ns before an RCLK rise", $realtime - last_output_change));
     end
+    rclk_period_last = $realtime - last_rclk_rise;
     last_rclk_rise = $realtime;
 
     if (RD_V === 1'b1 && outputs_live) begin
@@ -441,10 +458,25 @@ module fba_tb;
   always @(negedge HOLD)
     hold_fall_time = $realtime;
 
+  // with delays an output may change anywhere in the FPGA's window, 1.0 to 7.1 ns after the RCLK rise in BUF and 1.0 to
+  // 11 ns in DIR
   always @(RD_D or RD_V or HOLD or ABORT) begin : output_timing
     realtime since;
     since = $realtime - last_rclk_rise;
-    if (outputs_live && RST_N && $realtime >= async_until) begin
+    if (outputs_live && RST_N && $realtime >= async_until && pin_delays) begin
+      if (since > 11.0)
+        phase_paused++;
+      else if (since >= 1.0 && since <= ((rclk_period_last < 16.5) ? 7.1 : 11.0)) begin
+        if (rclk_period_last < 16.5)
+          phase_ref++;
+        else
+          phase_fast++;
+      end else begin
+        phase_errors++;
+        if (phase_errors <= 5)
+          fail($sformatf("RD, HOLD or ABORT changed %0.3f ns after an RCLK rise, outside the FPGA's window", since));
+      end
+    end else if (outputs_live && RST_N && $realtime >= async_until) begin
       if (magnitude(since - ref_period / 2.0) < 0.02)
         phase_ref++;
       else if (magnitude(since - fast_period / 2.0) < 0.02)
@@ -515,14 +547,73 @@ module fba_tb;
       fail(what);
   endfunction
 
+  // with delays each RCLK edge trails its falling root edge by a fixed latency, taken from the first edge after RST_N
+  // rises for CLK_REF and from the first edge after the pause of a switch to DIR for FCLK
+  realtime ref_latency = -1.0;
+  realtime fast_latency = -1.0;
+  realtime latency_spread [2][2] = '{'{1.0e9, -1.0e9}, '{1.0e9, -1.0e9}};
+  bit switching_to_dir = 1'b0;
+  realtime rclk_any_edge_time = 0.0;
+
+  function automatic realtime phase_distance(realtime a, realtime b, realtime period);
+    realtime d;
+    d = magnitude(a - b);
+    d = d - period * $floor(d / period);
+    return (d < period - d) ? d : period - d;
+  endfunction
+
+  function automatic void note_latency(int root, realtime latency, realtime reference, realtime period);
+    realtime d;
+    d = latency - reference;
+    d = d - period * $floor(d / period + 0.5);
+    if (d < latency_spread[root][0])
+      latency_spread[root][0] = d;
+    if (d > latency_spread[root][1])
+      latency_spread[root][1] = d;
+  endfunction
+
+  function automatic void check_rclk_latency();
+    realtime ref_lag;
+    realtime fast_lag;
+    bit on_ref;
+    bit on_fast;
+    realtime level;
+    bit level_fast;
+    ref_lag = $realtime - ref_fall_time;
+    fast_lag = $realtime - fclk_fall_time;
+    if (ref_latency < 0.0 && !applied_dir) begin
+      ref_latency = ref_lag;
+      $display("RCLK edges trail a falling CLK_REF edge by %0.3f ns", ref_latency);
+    end
+    if (fast_latency < 0.0 && switching_to_dir && $realtime - rclk_any_edge_time > 11.0 * ref_period) begin
+      fast_latency = fast_lag;
+      $display("RCLK edges trail a falling FCLK edge by %0.3f ns", fast_latency);
+    end
+    on_ref = ref_latency >= 0.0 && phase_distance(ref_lag, ref_latency, ref_period) <= pin_tolerance;
+    on_fast = fast_latency >= 0.0 && phase_distance(fast_lag, fast_latency, fast_period) <= pin_tolerance;
+    // the level width picks the root where an edge fits both
+    level = $realtime - rclk_any_edge_time;
+    level_fast = level >= 8.2 && level < 11.0 * ref_period;
+    if (on_ref && (!on_fast || !level_fast))
+      note_latency(0, ref_lag, ref_latency, ref_period);
+    else if (on_fast)
+      note_latency(1, fast_lag, fast_latency, fast_period);
+    else
+      edge_error($sformatf("RCLK went to %b %0.3f ns after a falling CLK_REF edge and %0.3f ns after a falling FCLK edge",
+                           RCLK, ref_lag, fast_lag));
+  endfunction
+
   always @(RCLK) begin
     if (RST_N === 1'b1) begin
       rclk_edges++;
       if (TEST_MODE && $realtime != scan_fall_time)
         edge_error($sformatf("RCLK went to %b off a falling edge of SCAN_CLK", RCLK));
-      if (!TEST_MODE && $realtime != ref_fall_time && $realtime != fclk_fall_time)
+      if (!TEST_MODE && pin_delays)
+        check_rclk_latency();
+      else if (!TEST_MODE && $realtime != ref_fall_time && $realtime != fclk_fall_time)
         edge_error($sformatf("RCLK went to %b off a falling edge of CLK_REF or FCLK", RCLK));
     end
+    rclk_any_edge_time = $realtime;
   end
 
   // APB outputs on the rising edge of their clock
@@ -532,7 +623,11 @@ module fba_tb;
       if (TEST_MODE && $realtime != scan_rise_time)
         edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed off a rising edge of SCAN_CLK", PREADY, PSLVERR,
                              PRDATA));
-      if (!TEST_MODE && $realtime != pclk_rise_time)
+      // with delays they change within the half cycle before the master samples them
+      if (!TEST_MODE && pin_delays && !($realtime > pclk_rise_time && $realtime < pclk_rise_time + apb_period / 2.0))
+        edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed %0.3f ns after a rising edge of PCLK", PREADY,
+                             PSLVERR, PRDATA, $realtime - pclk_rise_time));
+      if (!TEST_MODE && !pin_delays && $realtime != pclk_rise_time)
         edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed off a rising edge of PCLK", PREADY, PSLVERR, PRDATA));
     end
   end
@@ -565,18 +660,27 @@ module fba_tb;
   always @(negedge RST_N)
     ref_edges = -1;
 
+  // reset times for the timing-check judge
+  always @(posedge RST_N)
+    if (pin_delays)
+      $display("RESET released at %0.3f ns", $realtime);
+
+  always @(negedge RST_N)
+    if (pin_delays)
+      $display("RESET asserted at %0.3f ns", $realtime);
+
   // levels right after RST_N falls
   // the output registers reset asynchronously and must not wait for the next RCLK_LAUNCH edge
   int assertions_checked = 0;
   int assertion_errors = 0;
 
   always @(negedge RST_N) begin
-    #0.01;
+    #(reset_settle_ns);
     assertions_checked++;
     if (HOLD !== 1'b1 || RD_V !== 1'b0 || ABORT !== 1'b0) begin
       assertion_errors++;
       if (assertion_errors <= 5)
-        fail($sformatf("10 ps after RST_N fell: HOLD %b RD_V %b ABORT %b", HOLD, RD_V, ABORT));
+        fail($sformatf("%0.3f ns after RST_N fell: HOLD %b RD_V %b ABORT %b", reset_settle_ns, HOLD, RD_V, ABORT));
     end
   end
 
@@ -590,13 +694,20 @@ module fba_tb;
     end
   end
 
+  // with delays the count stops at the CLK_REF fall that launched the rise, which takes the latency to be under a period
   always @(posedge RCLK) begin
-    if (ref_edges >= 2 && ref_edges < 64) begin
+    int counted;
+    counted = ref_edges;
+    if (pin_delays && ref_latency >= 0.0 && ref_rise_time > $realtime - ref_latency)
+      counted--;
+    if (pin_delays && ref_latency < 0.0)
+      counted = -1;
+    if (counted >= 2 && ref_edges < 64) begin
       phase_rises++;
-      if (ref_edges % 2 != 0) begin
+      if (counted % 2 != 0) begin
         phase_load_errors++;
         if (phase_load_errors <= 5)
-          fail($sformatf("RCLK rose after %0d CLK_REF edges from the RST_N release, expected an even count", ref_edges));
+          fail($sformatf("RCLK rose after %0d CLK_REF edges from the RST_N release, expected an even count", counted));
       end
     end
   end
@@ -865,10 +976,12 @@ module fba_tb;
     switching = (dir != applied_dir);
     resets = core_resets;
     rclk_level_longest = 0.0;
+    switching_to_dir = switching && dir;
     apb_write(ADDR_MODE, 8'(dir));
     if (switching)
       wait_hold_sampled(1'b1, 16, {label, " switch"}, ok);
     wait_mode(dir, label);
+    switching_to_dir = 1'b0;
 
     if (switching && resets == core_resets) begin
       switch_pauses++;
@@ -1162,6 +1275,10 @@ module fba_tb;
     wait_ns($urandom_range(150, 300));
     PRESETn = 1'b1;
     wait_ns($urandom_range(1, 20) + 0.123);
+    // with delays the CLK_REF synchronizers see the clock later than RST_N (1.2 ns at slow), so a release just after a
+    // rising edge is taken at that edge and shifts the RCLK phase count; it is made at a falling edge
+    if (pin_delays)
+      @(negedge CLK_REF);
     RST_N = 1'b1;
     reset_release = $realtime;
     pulse_excused_until = $realtime + 100.0;
@@ -2027,7 +2144,9 @@ module fba_tb;
     readout("mode switches");
 
     $display("FIGURE rclk_min_pulse_ps %0d", int'(1000.0 * ((rclk_high_min < rclk_low_min) ? rclk_high_min : rclk_low_min)));
-    note(rclk_high_min >= ref_period - 0.01 && rclk_low_min >= ref_period - 0.01,
+    // with delays the rise and fall delays of the RCLK path differ
+    note(rclk_high_min >= ref_period - (pin_delays ? pin_tolerance : 0.01)
+         && rclk_low_min >= ref_period - (pin_delays ? pin_tolerance : 0.01),
          $sformatf("narrowest RCLK pulses %0.3f ns high and %0.3f ns low", rclk_high_min, rclk_low_min));
   endtask
 
@@ -2161,6 +2280,9 @@ module fba_tb;
          $sformatf("RCLK phase after %0d RST_N releases: %0d rises checked, %0d at an odd CLK_REF count",
                    phase_releases, phase_rises, phase_load_errors));
     note(phase_ref + phase_fast > 0, "RD, HOLD and ABORT changed at least once");
+    if (pin_delays)
+      $display("RCLK edges within %0.3f to %0.3f ns of their latency behind CLK_REF, %0.3f to %0.3f ns behind FCLK",
+               latency_spread[0][0], latency_spread[0][1], latency_spread[1][0], latency_spread[1][1]);
     note(clock_edge_errors == 0, $sformatf("%0d RCLK edges and %0d APB output changes on the edges of their clocks", rclk_edges,
                                            apb_output_changes));
     if (switch_pauses > 0)
@@ -2185,6 +2307,9 @@ module fba_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    pin_delays = $test$plusargs("pin_delays");
+    void'($value$plusargs("pin_tolerance_ns=%f", pin_tolerance));
+    void'($value$plusargs("reset_settle_ns=%f", reset_settle_ns));
     void'($urandom(seed));
     model = new();
     RST_N = 1'b0;
