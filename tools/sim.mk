@@ -64,7 +64,7 @@ endef
 # the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
 .PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
 	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
-sim: sim-mode-switch sim-scan sim-reset-x sim-delays
+sim: sim-mode-switch sim-scan sim-reset-x sim-delays sim-delays-top
 
 # mode switches on the netlist
 sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
@@ -127,7 +127,7 @@ sim-reset-x-netlist-%:
 		reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$*)
 
 # each check on a bad input
-sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case
+sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case
 
 # the CLK_REF gate of the clock mux never shuts, so the select changes under a running clock
 $(SIM_BUILD)/faults/top_open_gate.v: $(MODE_SWITCH_TOP)
@@ -200,3 +200,69 @@ sim-delays-%:
 # the check on a report with a violation in mid-traffic
 sim-delays-case:
 	tests/cases/delays/run.sh
+
+# the whole chip, the top netlist and its four sites, with the delays of both levels at the slow and fast corners
+# +pin_delays gives the testbench's pin checks their forms with delays, and -sdf_port_wires applies the wires to the
+# top's output ports, which the simulator leaves out by default
+DELAY_TOP_NETLIST ?= $(BUILD)/fba_top/12_finish.v
+DELAY_TOP_TESTS ?= switch workload
+# the judge's window after a reset assertion is two periods of the slower core clock
+DELAY_TOP_PERIOD_NS ?= 10.0
+.PHONY: sim-delays-top sim-delays-top-case
+sim-delays-top: $(addprefix sim-delays-top-,$(DELAY_CORNERS))
+
+# $(call delay_top_sdf,CORNER)
+define delay_top_sdf
+	@mkdir -p $(SIM_BUILD)/delays $(SIM_BUILD)/logs
+	@$(MAKE) --no-print-directory $(TIMING_SPEF_fba_site_$(1)) $(TIMING_SPEF_fba_top_$(1))
+	@SDF_CORNER=$(1) SDF_SITE_NETLIST=$(DELAY_SITE_NETLIST) SDF_TOP_NETLIST=$(DELAY_TOP_NETLIST) \
+	SDF_SITE_SPEF=$(TIMING_SPEF_fba_site_$(1)) SDF_TOP_SPEF=$(TIMING_SPEF_fba_top_$(1)) SDF_OUT=$(SIM_BUILD)/delays/top_$(1).sdf \
+	SDF_OPTIONS=-compute_unused_arcs laypnr -exit scripts/timing/sdf_top.tcl > $(SIM_BUILD)/logs/sdf_top_$(1).log 2>&1 \
+		|| { tail -3 $(SIM_BUILD)/logs/sdf_top_$(1).log; exit 1; }
+	@grep -E '^(sdf |SDF PASS)' $(SIM_BUILD)/logs/sdf_top_$(1).log
+endef
+
+# $(call delay_top_command,NAME,TEST,SDF,MORE_OPTIONS): the report and log are named NAME
+delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/fba_tb.sv $(DELAY_TOP_NETLIST) \
+	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top fba_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
+	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(3) +test=$(2) +seed=$(DELAY_SEED) +pin_delays $(4) \
+	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
+
+# every test runs, and the corner fails after them if any failed
+sim-delays-top-%:
+	$(call delay_top_sdf,$*)
+	@failed=0; for test in $(DELAY_TOP_TESTS); do \
+		name=top_$*_$$test; echo "$* $$test:"; rm -f $(SIM_BUILD)/delays/tchk_$$name.txt; \
+		status=0; $(call delay_top_command,$$name,$$test,$(SIM_BUILD)/delays/top_$*.sdf) || status=$$?; \
+		grep -E '^(SUMMARY|CHECK FAIL|ERROR|RCLK edges|\[sdf\]|\[tchk\])' $(SIM_BUILD)/logs/delays_$$name.log | cut -c1-240; \
+		if python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_$$name.txt $(SIM_BUILD)/logs/delays_$$name.log \
+			$(DELAY_TOP_PERIOD_NS); then \
+			test $$status -eq 0 || { echo "DELAYS FAIL: the simulator ended with status $$status"; failed=1; }; \
+		else \
+			echo "log: $(SIM_BUILD)/logs/delays_$$name.log"; failed=1; \
+		fi; \
+	done; exit $$failed
+
+# the judge on a report with violations at synchronizers, then a run whose site clock comes late at the fast corner,
+# where data from the top races the site's capture edges; the first 30 us show it
+DELAY_TOP_CASE_CORNER ?= fast
+DELAY_TOP_CASE_ROOT ?= u_site1.clkbuf_0_core_clk
+DELAY_TOP_CASE_LATE_NS ?= 1.0
+DELAY_TOP_CASE_SITE = $(firstword $(subst ., ,$(DELAY_TOP_CASE_ROOT)))
+sim-delays-top-case:
+	tests/cases/delays_top/run.sh
+	$(call delay_top_sdf,$(DELAY_TOP_CASE_CORNER))
+	@python3 tests/cases/delays_top/late_site_clock.py $(SIM_BUILD)/delays/top_$(DELAY_TOP_CASE_CORNER).sdf \
+		$(SIM_BUILD)/delays/late_site_clock.sdf $(DELAY_TOP_CASE_ROOT) $(DELAY_TOP_CASE_LATE_NS)
+	@rm -f $(SIM_BUILD)/delays/tchk_late_site_clock.txt
+	@$(call delay_top_command,late_site_clock,switch,$(SIM_BUILD)/delays/late_site_clock.sdf,-timeout 30000000) || true; \
+	grep -E '^(ERROR|CHECK FAIL)' $(SIM_BUILD)/logs/delays_late_site_clock.log | head -3 | cut -c1-240; \
+	judge=0; python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_late_site_clock.txt \
+		$(SIM_BUILD)/logs/delays_late_site_clock.log $(DELAY_TOP_PERIOD_NS) > $(SIM_BUILD)/logs/judge_late_site_clock.log || judge=$$?; \
+	head -4 $(SIM_BUILD)/logs/judge_late_site_clock.log; \
+	if [ $$judge -ne 0 ] && grep -q '^  \$$[a-z]* at fba_tb\.dut\.$(DELAY_TOP_CASE_SITE)\.' $(SIM_BUILD)/logs/judge_late_site_clock.log; then \
+		echo "sim-delays-top-case: the late clock of $(DELAY_TOP_CASE_SITE) is caught"; \
+	else \
+		echo "sim-delays-top-case: the late clock of $(DELAY_TOP_CASE_SITE) is not caught, log: $(SIM_BUILD)/logs/delays_late_site_clock.log"; \
+		exit 1; \
+	fi
