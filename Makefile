@@ -93,28 +93,44 @@ $(BUILD)/fba_site/fba_site.lef: $(BUILD)/fba_site/fba_site_slow.lib
 
 $(eval $(call block_rules,fba_top))
 
-# GDS, merged from the finished DEF and the cells' and macros' own GDS
+# GDS, merged from the finished DEF and the cells' and macros' own GDS, then filled (scripts/fill.py)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 fba_site_GDS_IN := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(name).gds)
 fba_site_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 fba_top_GDS_IN := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(BUILD)/fba_site/fba_site.gds
 fba_top_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BUILD)/fba_site/fba_site.lef
 
+# the site's fill leaves room for what the routed top draws over it: the TopMetal2 straps and their vias
+fba_site_FILL_READS := $(BUILD)/fba_top/12_finish.def
+fba_site_FILL_OPTIONS := -rd parent_def=$(BUILD)/fba_top/12_finish.def -rd parent_lefs=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	-rd layer_map=$(PLATFORM_DIR)/sg13g2.map
+fba_top_FILL_READS :=
+fba_top_FILL_OPTIONS :=
+$(BUILD)/fba_top/12_finish.def: $(BUILD)/fba_top/12_finish.odb ;
+
 # the SRAM LEFs name bit-cell placeholders that their GDS leaves empty
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# the merge without fill stays as $(1)_unfilled.gds
 define gds_rule
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/12_finish.odb $$($(1)_GDS_IN)
+$(BUILD)/$(1)/$(1)_unfilled.gds: $$(call sums,$(BUILD)/$(1)/12_finish.odb $$($(1)_GDS_IN))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/$(1)/$(1).lyt \
 	    --lef-files $$(abspath $$($(1)_LEFS)) --reference-dir $(BUILD)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/12_finish.def -rd in_files="$$($(1)_GDS_IN)" -rd seal_file= \
 	    -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/$(1).lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(BUILD)/$(1)/$(1).gds: $$(call sums,$(BUILD)/$(1)/$(1)_unfilled.gds scripts/fill.py $$($(1)_FILL_READS))
+	klayout -zz -r scripts/fill.py -rd input=$(BUILD)/$(1)/$(1)_unfilled.gds -rd output=$$@ -rd top=$(1) -rd threads=$(THREADS) \
+	    $$($(1)_FILL_OPTIONS) > $(BUILD)/$(1)/logs/fill.log 2>&1 || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/fill.log; exit 1; }
 endef
 $(eval $(call gds_rule,fba_site))
 $(eval $(call gds_rule,fba_top))
-.PHONY: gds
+.PHONY: gds fill-case
 gds: $(BUILD)/fba_site/fba_site.gds $(BUILD)/fba_top/fba_top.gds
+# the fill script on small layouts: the filler rules, and a block's fill under a shape of the top
+fill-case:
+	tests/cases/fill/run.sh
 
 clean-site:
 	rm -rf $(BUILD)/fba_site $(SUMS)/$(BUILD)/fba_site
@@ -166,7 +182,7 @@ include tools/timing.mk
 # floorplan, equivalence and the netlist simulations
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-early-top \
-	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults antenna
+	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults antenna fill-case
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \

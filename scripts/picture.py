@@ -8,13 +8,15 @@ view = lay.LayoutView()
 view.load_layout(gds, True)
 view.max_hier()
 
-# Metal5 and the top metals carry the supply straps, which would cover the blocks, so they are left out
+# Metal5 and the top metals carry the supply straps, which would cover the blocks, so they are left out,
+# and so is the fill (datatype 22 of scripts/fill.py), which would cover everything
 hidden = {"67/", "126/", "134/"}
+FILL_DATATYPE = 22
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
     source = props.source
-    if any(source.startswith(h) for h in hidden):
+    if any(source.startswith(h) for h in hidden) or props.source_datatype == FILL_DATATYPE:
         props.visible = False
         view.set_layer_properties(layer, props)
     layer.next()

@@ -1,0 +1,28 @@
+#!/bin/sh
+# scripts/fill.py on small layouts: its fill must keep the kit's filler rules, and it must stop when a
+# block's own fill lies under a shape of the top, which the sign-off's black box does not look at.
+cd "$(dirname "$0")/../../.."
+out=build/tests/fill
+mkdir -p $out
+python=${PYTHON_EXE:-python3}
+$python tests/cases/fill/case.py make $out || { echo "fill case: cannot write the cases"; exit 1; }
+passed=0
+failed=0
+if klayout -zz -r scripts/fill.py -rd input=$out/top.gds -rd output=$out/top_filled.gds -rd top=case_top -rd threads=1 \
+        > $out/top.log 2>&1 && $python tests/cases/fill/case.py check $out/top_filled.gds case_top; then
+    passed=$((passed + 1))
+else
+    tail -5 $out/top.log
+    echo "fill case: the fill of the top breaks a rule"
+    failed=$((failed + 1))
+fi
+if ! klayout -zz -r scripts/fill.py -rd input=$out/clash.gds -rd output=$out/clash_filled.gds -rd top=case_top -rd threads=1 \
+        > $out/clash.log 2>&1 && grep -q "^fill: ERROR: 2 fill boxes of the blocks clash" $out/clash.log; then
+    passed=$((passed + 1))
+else
+    tail -5 $out/clash.log
+    echo "fill case: a block's fill under the top's strap went unnoticed"
+    failed=$((failed + 1))
+fi
+echo "fill case: $passed passed, $failed failed"
+test $failed -eq 0
