@@ -6,6 +6,10 @@ synth = "build/fba_site/1_synth.v"
 def = "build/fba_site/12_finish.def"
 gds = "build/fba_site/fba_site.gds"
 
+# the kit's density rules, on the GDS after scripts/fill.py
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fba_site/func.sdc"]

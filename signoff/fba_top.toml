@@ -6,6 +6,10 @@ synth = "build/fba_top/1_synth.v"
 def = "build/fba_top/12_finish.def"
 gds = "build/fba_top/fba_top.gds"
 
+# the kit's density rules, on the GDS after scripts/fill.py
+[decks]
+density = true
+
 [[mode]]
 name = "buf"
 sdc = ["constraints/fba_top/buf.sdc"]
