@@ -4,7 +4,8 @@ Integration notes
 Lorikeet-FBA is handed to chip integration as the finished top ``fba_top``
 with its four site partitions. These notes give what integration needs beyond
 the specification and the interface document: the views, the constraints by
-mode, the board conditions, and the floorplan sizes with their derivation.
+mode, the board conditions, the fill, and the floorplan sizes with their
+derivation.
 
 Views
 -----
@@ -15,7 +16,7 @@ Views
 ================================ ==================================================
 view                             content
 ================================ ==================================================
-fba_top.gds, fba_site.gds        layout, cells and SRAMs merged
+fba_top.gds, fba_site.gds        layout, cells and SRAMs merged, with fill
 fba_top.v, fba_site.v            final netlists, scan stitched
 fba_top_CORNER.spef              parasitics of the top, with the sites as
 fba_site_CORNER.spef             blocks, and of the site
@@ -67,6 +68,75 @@ Board conditions
 * At power-up PRESETn is asserted before RST_N is released. RST_N is held low
   for at least 100 ns.
 * FCLK runs without a pause whenever DIR is requested or applied.
+
+Fill
+----
+
+Both GDS files carry fill on the kit's filler datatype 22, which
+``scripts/fill.py`` adds to the merged layout. The merge without fill is kept
+as ``fba_site_unfilled.gds`` and ``fba_top_unfilled.gds`` beside it. Each
+layer is filled in passes of shrinking boxes, and a box is placed only where it
+keeps the distances below. The site fills its own die, and the top fills only
+its band, channels and margins.
+
+================= ============================ ===== ======= =====================================
+layer             boxes (um)                   fill  drawn   also kept away from
+================= ============================ ===== ======= =====================================
+Activ             4 x 4, then 2 x 2            1.0   0.6     GatPoly, Cont, NWell, nSD:block and
+                                                             SalBlock by 1.1, PWell:block by 1.5,
+                                                             every cell and macro outline by 1.1
+Metal1 to Metal5  4 x 4, then bars 2.3 and 1.0 0.6   0.5     the SRAMs on Metal1 to Metal4, the
+                  wide along the routing,                    site on every layer at the top
+                  then 1 x 1
+TopMetal1 and 2   10 x 10, then down to 5 wide 3.1   3.1     TRANS by 4.9
+                  across the straps
+================= ============================ ===== ======= =====================================
+
+The distances are in um, to the next fill box and to the drawn shapes and pins
+of the same layer. GatPoly is not filled, because the cells and SRAMs give
+18.8% at the site and 18.4% at the top against the 15% minimum.
+
+The top's TopMetal2 straps run over the sites, where the site's own fill would
+short them. The site's fill therefore reads the routed top's DEF and keeps its
+distance from every shape that the top draws over a site, so the site's GDS is
+built after the top is routed. The sign-off treats the signed-off site as a
+black box and does not look at its fill, so the top's fill run stops with an
+error when any fill inside a site comes nearer to a top shape than the rules
+allow.
+
+The kit's density deck, run on the GDS of commit 867ec9f, gives these global
+densities in percent. Before fill the top also had 73 windows of 800 um under
+the 25% window minimum (one on Metal1 and 18 on each of Metal2 to Metal5), and
+after fill it has none.
+
+============ ============ ============ ============ ============ ===========
+layer        minimum      site before  site after   top before   top after
+============ ============ ============ ============ ============ ===========
+Activ        35           31.20        38.62        29.63        38.56
+GatPoly      15           18.83        18.83        18.35        18.35
+Metal1       35           28.38        42.58        26.49        44.22
+Metal2       35           17.33        37.81        15.75        39.44
+Metal3       35           19.47        39.65        18.24        40.73
+Metal4       35           20.67        44.27        18.88        45.04
+Metal5       35           20.52        50.78        19.28        50.58
+TopMetal1    25           11.20        51.18        10.76        49.17
+TopMetal2    25           0.00         34.38        19.02        53.27
+============ ============ ============ ============ ============ ===========
+
+The parasitics in the SPEF views, and every timing figure of the sign-off,
+come from extraction of the routed database, which does not contain the fill.
+In the filled site, fill lies within 0.6 um of 7% to 10% of the signal wire
+edges on Metal2 to Metal5, and within 1.0 um of 19% to 25%. Taking each such
+edge as a 0.49 um plate across the gap and the fill as grounded, this adds
+about 0.01 fF/um to an average signal wire, or 5% to 10% of its wire
+capacitance, and less because the fill floats. This is an estimate, not an
+extraction. Its weight was judged with the flat timing of the top at the slow
+corner, in ``buf`` mode, on the sign-off's extracted wires with every wire
+capacitance scaled up. The worst setup slack, on the path from the site bank's
+``d_nibble`` registers to the site counters, is 0.158 ns as extracted, 0.013 ns
+with 5% more capacitance and -0.133 ns with 10% more. The fill may therefore
+use up the site's setup margin, and an extraction of the filled GDS is needed
+before the slack figures can stand for the filled layout.
 
 Floorplan sizes
 ---------------
