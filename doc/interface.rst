@@ -99,7 +99,9 @@ stat_unrepairable  out    sticky unrepairable flag
 Outputs are driven straight from registers. While the site is in reset,
 ``stat_hold`` is 1, ``stat_idle`` and ``stat_unrepairable`` are 0,
 ``rd_valid`` is 0, and ``beat_valid``, ``reg_sel``, ``reg_clear`` and
-``reg_stream`` are ignored.
+``reg_stream`` are ignored. With ``test_mode`` high, ``core_rst_n`` reaches
+the registers without the site's reset synchronizer, and a pulse while
+``core_clk`` stands still clears them as one taken with the clock running.
 
 Fail stream
 -----------
@@ -245,8 +247,8 @@ address  name         access content
 
 Addresses 0x10 and up are CORE_CLK registers. Writes to read-only registers
 are ignored and complete without error. Bits that a register does not define
-read 0. HEADER_MASK reads 0 after RST_N or the soft reset, until a header
-arrives.
+read 0. PRDATA is 0 in the cycle that completes a write, to any address.
+HEADER_MASK reads 0 after RST_N or the soft reset, until a header arrives.
 
 A MODE write completes only when ``mode_ctrl`` has taken the written value, so
 it has wait states, and a completed MODE write always starts its switch when the
@@ -329,6 +331,12 @@ RST_N is released, because the soft reset timer is PCLK logic and holds a
 random value until PRESETn clears it. After RST_N or the soft reset is released
 the sites sweep their SRAMs, and HOLD falls at most 300 core cycles after the
 release. RCLK keeps running through every reset.
+
+Under TEST_MODE, RST_N and PRESETn reach their registers around the
+synchronizers, so they are also released at once. A reset takes effect without
+a clock edge, so RST_N pulsed under TEST_MODE while SCAN_CLK stands still leaves
+every register that RST_N clears at its reset value, and the outputs at the
+levels below while it is low.
 
 While a reset is asserted:
 
