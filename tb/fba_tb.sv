@@ -200,12 +200,15 @@ module fba_tb;
   realtime abort_latency_worst [2] = '{0.0, 0.0};
   realtime abort_grace_until = 0.0;
 
+  // under TEST_MODE the scan test drives the FAIL pins on SCAN_CLK itself, and the model is reset after it
+  bit manual_fail = 1'b0;
+
   always @(posedge FCLK) begin : monitor
     bit [SITES:0] outcome;
     bit was_unrepairable;
     fclk_cycle++;
     was_unrepairable = model.any_unrepairable();
-    outcome = model.capture(FAIL_V, FAIL_D, reset_state != 0);
+    outcome = manual_fail ? '0 : model.capture(FAIL_V, FAIL_D, reset_state != 0);
     if (measuring && !measured) begin
       measure_beats = 0;
       measure_first = 0;
@@ -351,8 +354,10 @@ module fba_tb;
     bit [15:0] data;
     tester_step(valid, data);
     #($urandom_range(1000, 4500) / 1000.0);
-    FAIL_V = valid;
-    FAIL_D = data;
+    if (!manual_fail) begin
+      FAIL_V = valid;
+      FAIL_D = data;
+    end
   end
 
   // FPGA: RCLK sampling, readout capture and the output timing window
@@ -438,8 +443,13 @@ module fba_tb;
     -> rclk_tick;
   end
 
-  always @(negedge HOLD)
+  realtime hold_falls [$];
+
+  always @(negedge HOLD) begin
     hold_fall_time = $realtime;
+    if (hold_falls.size() < 64)
+      hold_falls.push_back($realtime);
+  end
 
   always @(RD_D or RD_V or HOLD or ABORT) begin : output_timing
     realtime since;
@@ -466,12 +476,15 @@ module fba_tb;
   realtime rclk_high_min = 1.0e9;
   realtime rclk_low_min = 1.0e9;
   realtime rclk_level_longest = 0.0;
+  realtime rclk_longest_end = 0.0;
 
   always @(RCLK) begin
     realtime width;
     width = $realtime - rclk_edge_time;
-    if (width > rclk_level_longest)
+    if (width > rclk_level_longest) begin
       rclk_level_longest = width;
+      rclk_longest_end = $realtime;
+    end
     if (RST_N && outputs_live && rclk_edge_time > pulse_excused_until) begin
       if (RCLK === 1'b0 && width < rclk_high_min)
         rclk_high_min = width;
@@ -671,6 +684,9 @@ module fba_tb;
           break;
         end
       end
+      if (apb_post_write && !aborted && apb_ready_seen === 1'b1 && apb_rdata_seen !== 8'h00)
+        fail($sformatf("write of 0x%02h to 0x%02h completed with PRDATA 0x%02h", apb_post_wdata, apb_post_address,
+                       apb_rdata_seen));
       apb_result_rdata = apb_rdata_seen;
       apb_result_error = apb_error_seen;
       apb_result_waits = waits;
@@ -852,32 +868,68 @@ module fba_tb;
 
   // switch pause
   // CORE_CLK stands still from the last pulse of the old gate to the first of the new one, which RCLK shows as
-  // one long level. The 16 CLK_REF cycles between the gates, less the FCLK enable synchronizer, give at least
-  // 81 ns, and the check takes 11 CLK_REF cycles to leave a margin.
+  // one long level. The gates are 16 CLK_REF cycles apart, and each side stops and starts on its own falling
+  // edge, the FCLK side two FCLK edges behind its enable. To DIR the pause is then 16 CLK_REF cycles less the
+  // CLK_REF high phase plus 2.5 to 3.5 FCLK cycles, and to BUF 17 CLK_REF cycles plus the high phase less 1.5 to
+  // 2.5 FCLK cycles.
+  // Back on CLK_REF the request drops 16 cycles after the first pulse's gate opens, and its two-flop
+  // synchronizer, the drain step, the HOLD register and the output register put the fall of HOLD 20 or 21 cycles
+  // after that first pulse, by the launch phase.
   int switch_pauses = 0;
   int switch_pause_errors = 0;
   realtime switch_pause_shortest = 1.0e9;
+  realtime switch_pause_longest = 0.0;
+  int switch_releases = 0;
 
   task automatic switch_body(bit dir, string label);
     bit ok;
     bit switching;
     int resets;
+    realtime high;
+    realtime low_bound;
+    realtime high_bound;
+    realtime hold_release;
     switching = (dir != applied_dir);
     resets = core_resets;
     rclk_level_longest = 0.0;
+    hold_falls.delete();
     apb_write(ADDR_MODE, 8'(dir));
     if (switching)
       wait_hold_sampled(1'b1, 16, {label, " switch"}, ok);
     wait_mode(dir, label);
 
     if (switching && resets == core_resets) begin
+      high = $floor(ref_period * 500.0) / 1000.0;
+      if (dir) begin
+        low_bound = 16.0 * ref_period - high + 2.5 * fast_period;
+        high_bound = low_bound + fast_period;
+      end else begin
+        high_bound = 17.0 * ref_period + high - 1.5 * fast_period;
+        low_bound = high_bound - fast_period;
+      end
       switch_pauses++;
       if (rclk_level_longest < switch_pause_shortest)
         switch_pause_shortest = rclk_level_longest;
-      if (rclk_level_longest < 11.0 * ref_period) begin
+      if (rclk_level_longest > switch_pause_longest)
+        switch_pause_longest = rclk_level_longest;
+      if (rclk_level_longest < low_bound - 0.02 || rclk_level_longest > high_bound + 0.02) begin
         switch_pause_errors++;
-        fail($sformatf("%s: the switch to %0s paused RCLK for %0.3f ns at most, expected %0.3f ns or more", label,
-                       dir ? "DIR" : "BUF", rclk_level_longest, 11.0 * ref_period));
+        fail($sformatf("%s: the switch to %0s paused RCLK for %0.3f ns, expected %0.3f to %0.3f ns", label,
+                       dir ? "DIR" : "BUF", rclk_level_longest, low_bound, high_bound));
+      end
+      if (!dir) begin
+        hold_release = -1.0;
+        foreach (hold_falls[i])
+          if (hold_release < 0.0 && hold_falls[i] > rclk_longest_end)
+            hold_release = hold_falls[i] - rclk_longest_end;
+        low_bound = 20.0 * ref_period - high;
+        high_bound = 21.0 * ref_period - high;
+        switch_releases++;
+        if (hold_release < low_bound - 0.02 || hold_release > high_bound + 0.02) begin
+          switch_pause_errors++;
+          fail($sformatf("%s: HOLD fell %0.3f ns after CORE_CLK restarted on CLK_REF, expected %0.3f or %0.3f ns", label,
+                         hold_release, low_bound, high_bound));
+        end
       end
     end
   endtask
@@ -2074,13 +2126,91 @@ module fba_tb;
     readout("random end");
   endtask
 
+  // APB under TEST_MODE, where SCAN_CLK clocks the bridge: inputs move a quarter cycle after a rising edge and
+  // PREADY is taken at the falling edge
+  task automatic scan_apb(input bit write, input bit [7:0] address, input bit [7:0] wdata, output bit [7:0] rdata,
+                          output bit ready, output int waits);
+    @(posedge SCAN_CLK);
+    #(scan_period / 4.0);
+    PSEL = 1'b1;
+    PENABLE = 1'b0;
+    PWRITE = write;
+    PADDR = address;
+    PWDATA = wdata;
+    @(posedge SCAN_CLK);
+    #(scan_period / 4.0);
+    PENABLE = 1'b1;
+    for (waits = 0; waits < 100; waits++) begin
+      @(negedge SCAN_CLK);
+      if (PREADY === 1'b1)
+        break;
+    end
+    ready = (PREADY === 1'b1);
+    rdata = PRDATA;
+    @(posedge SCAN_CLK);
+    #(scan_period / 4.0);
+    PSEL = 1'b0;
+    PENABLE = 1'b0;
+    PWRITE = 1'b0;
+  endtask
+
+  task automatic scan_write(bit [7:0] address, bit [7:0] data);
+    bit [7:0] rdata;
+    bit ready;
+    int waits;
+    scan_apb(1'b1, address, data, rdata, ready, waits);
+    if (!ready || PSLVERR !== 1'b0)
+      fail($sformatf("write of 0x%02h to 0x%02h under TEST_MODE: ready %b", data, address, ready));
+  endtask
+
+  task automatic scan_expect(bit [7:0] address, bit [7:0] expected, string label, inout int mismatches);
+    bit [7:0] value;
+    bit ready;
+    int waits;
+    scan_apb(1'b0, address, 8'h00, value, ready, waits);
+    if (!ready || value !== expected) begin
+      mismatches++;
+      fail($sformatf("%s: 0x%02h reads 0x%02h under TEST_MODE, expected 0x%02h", label, address, value, expected));
+    end
+  endtask
+
+  // one burst on the FAIL pins, a beat each SCAN_CLK cycle, changed at the falling edges
+  task automatic scan_burst(bit [12:0] start, bit [3:0] mask, bit [12:0] stride, bit [15:0] data [$]);
+    @(negedge SCAN_CLK);
+    FAIL_V = 1'b0;
+    @(negedge SCAN_CLK);
+    FAIL_V = 1'b1;
+    FAIL_D = {3'b000, start};
+    @(negedge SCAN_CLK);
+    FAIL_D = {mask, stride[11:0]};
+    foreach (data[i]) begin
+      @(negedge SCAN_CLK);
+      FAIL_D = data[i];
+    end
+    @(negedge SCAN_CLK);
+    FAIL_V = 1'b0;
+    FAIL_D = 16'h0000;
+  endtask
+
+  task automatic scan_wait_hold_low(string label);
+    for (int i = 0; i < 600 && HOLD !== 1'b0; i++)
+      @(negedge SCAN_CLK);
+    if (HOLD !== 1'b0)
+      fail($sformatf("%s: HOLD still high under TEST_MODE", label));
+  endtask
+
   // capture under TEST_MODE, with SCAN_CLK on every clock root and the resets around their synchronizers
   // TEST_MODE is static, so it moves only with the resets asserted and CLK_REF and SCAN_CLK low
   task automatic test_scan();
     int edges;
     int waits;
+    int mismatches;
     bit [7:0] value;
     bit ready;
+    bit [15:0] pattern [$];
+    byte unsigned first_bytes [$];
+    bit [7:0] expected_byte;
+    bit [3:0] scan_nibbles [8] = '{4'h1, 4'h4, 4'h7, 4'hA, 4'hD, 4'h3, 4'h6, 4'h9};
 
     push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 200, 60));
     clear("before TEST_MODE");
@@ -2093,6 +2223,8 @@ module fba_tb;
     wait_ns(100.0);
     @(negedge CLK_REF);
     TEST_MODE = 1'b1;
+    manual_fail = 1'b1;
+    FAIL_V = 1'b0;
     scan_clock_run = 1'b1;
     edges = rclk_edges;
     repeat (8)
@@ -2121,10 +2253,81 @@ module fba_tb;
     step("RST_N released under TEST_MODE: the sweep runs on SCAN_CLK");
     @(negedge SCAN_CLK);
     RST_N = 1'b1;
-    for (int i = 0; i < 400 && HOLD !== 1'b0; i++)
-      @(negedge SCAN_CLK);
+    scan_wait_hold_low("sweep");
     note(HOLD === 1'b0 && rclk_edges - edges > 100,
          $sformatf("HOLD falls after the sweep under TEST_MODE, RCLK made %0d edges", rclk_edges - edges));
+
+    // RST_N pulsed while SCAN_CLK stands still must clear every register with no clock edge. Each round sets
+    // bits in row 0 of site 0, which with no spares makes it unrepairable, moves the registers off their reset
+    // values and starts a readout, then pulses RST_N in mid-readout with SCAN_CLK stopped, one cycle later in
+    // each round. A register that only a clock edge in reset reloads shows in the read-back or in the first
+    // bytes of the next readout.
+    pattern.delete();
+    foreach (scan_nibbles[i])
+      pattern.push_back({12'h000, scan_nibbles[i]});
+    for (int round = 0; round < 3; round++) begin
+      step($sformatf("TEST_MODE round %0d: a readout under SCAN_CLK", round));
+      scan_burst(13'd0, 4'h1, 13'd1, pattern);
+      for (int i = 0; i < 40 && ABORT !== 1'b1; i++)
+        @(negedge SCAN_CLK);
+      note(ABORT === 1'b1, $sformatf("round %0d: ABORT rises under TEST_MODE after fails in a site with no spares", round));
+      if (round < 2) begin
+        for (int s = 0; s < SITES; s++) begin
+          scan_write(site_address(s, SITE_SPARE_ROWS), 8'(8'h21 + s));
+          scan_write(site_address(s, SITE_SPARE_COLS), 8'(8'h35 + s));
+          scan_write(site_address(s, 5'(4 * s + round)), 8'(4'hC - s));
+          scan_write(site_address(s, SITE_XOR_LO), 8'(8'h5A ^ s));
+          scan_write(site_address(s, SITE_XOR_HI), 8'(8'h13 ^ s));
+        end
+      end
+      scan_write(ADDR_CMD, CMD_READOUT);
+      first_bytes.delete();
+      for (int i = 0; i < 400 && first_bytes.size() < 8; i++) begin
+        @(posedge RCLK);
+        if (RD_V === 1'b1)
+          first_bytes.push_back(RD_D);
+      end
+      mismatches = 0;
+      for (int b = 0; b < 8; b++) begin
+        expected_byte = (b < 4) ? {pattern[2 * b + 1][3:0], pattern[2 * b][3:0]} : 8'h00;
+        if (b >= first_bytes.size() || first_bytes[b] != expected_byte) begin
+          mismatches++;
+          fail($sformatf("round %0d: readout byte %0d under TEST_MODE is 0x%02h, expected 0x%02h", round, b,
+                         (b < first_bytes.size()) ? first_bytes[b] : 8'hxx, expected_byte));
+        end
+      end
+      note(mismatches == 0, $sformatf("round %0d: the first 8 readout bytes under TEST_MODE hold the fails of row 0", round));
+      if (round == 2)
+        break;
+
+      step($sformatf("TEST_MODE round %0d: RST_N pulsed in mid-readout with SCAN_CLK stopped", round));
+      repeat (4 + round)
+        @(negedge SCAN_CLK);
+      scan_clock_run = 1'b0;
+      #(scan_period / 4.0);
+      note(RD_V === 1'b1 && ABORT === 1'b1 && HOLD === 1'b1,
+           $sformatf("round %0d: RD_V %b ABORT %b HOLD %b with SCAN_CLK stopped in mid-readout", round, RD_V, ABORT, HOLD));
+      RST_N = 1'b0;
+      wait_ns(100.0);
+      note(HOLD === 1'b1 && RD_V === 1'b0 && ABORT === 1'b0,
+           $sformatf("round %0d: RST_N with SCAN_CLK stopped: HOLD %b RD_V %b ABORT %b", round, HOLD, RD_V, ABORT));
+      RST_N = 1'b1;
+      wait_ns(scan_period / 2.0);
+      scan_clock_run = 1'b1;
+      scan_wait_hold_low("sweep after RST_N with SCAN_CLK stopped");
+
+      // every site register after the first pulse, the written ones after the second
+      mismatches = 0;
+      for (int s = 0; s < SITES; s++)
+        for (int o = 0; o <= SITE_COLUMNS; o++)
+          if (round == 0 || o == 4 * s + round || (o >= SITE_XOR_LO && o <= SITE_STATUS))
+            scan_expect(site_address(s, 5'(o)), 8'((o < 13) ? o : ((o == SITE_COLUMNS) ? COLUMNS : 0)),
+                        "site register after RST_N with SCAN_CLK stopped", mismatches);
+      scan_expect(ADDR_CORE_STATUS, 8'h00, "CORE_STATUS after RST_N with SCAN_CLK stopped", mismatches);
+      scan_expect(ADDR_HEADER_MASK, 8'h00, "HEADER_MASK after RST_N with SCAN_CLK stopped", mismatches);
+      note(mismatches == 0 && ABORT === 1'b0 && RD_V === 1'b0,
+           $sformatf("round %0d: every register at its reset value after RST_N with SCAN_CLK stopped", round));
+    end
 
     step("back to functional operation");
     RST_N = 1'b0;
@@ -2135,6 +2338,7 @@ module fba_tb;
     wait_ns(100.0);
     @(negedge CLK_REF);
     TEST_MODE = 1'b0;
+    manual_fail = 1'b0;
     wait_ns(100.0);
     PRESETn = 1'b1;
     wait_ns(20.0);
@@ -2164,8 +2368,9 @@ module fba_tb;
     note(clock_edge_errors == 0, $sformatf("%0d RCLK edges and %0d APB output changes on the edges of their clocks", rclk_edges,
                                            apb_output_changes));
     if (switch_pauses > 0)
-      note(switch_pause_errors == 0, $sformatf("RCLK paused %0.3f ns or more in each of %0d switches", switch_pause_shortest,
-                                               switch_pauses));
+      note(switch_pause_errors == 0,
+           $sformatf("RCLK paused %0.3f to %0.3f ns in %0d switches, HOLD released on time after %0d switches to BUF",
+                     switch_pause_shortest, switch_pause_longest, switch_pauses, switch_releases));
     if (assertions_checked > 0)
       note(assertion_errors == 0, $sformatf("HOLD high, RD_V and ABORT low at once after each of %0d RST_N assertions",
                                             assertions_checked));
