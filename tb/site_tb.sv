@@ -89,13 +89,16 @@ module site_tb;
     end
   endfunction
 
-  // clock
+  // clock, stopped low while clock_run is 0
+  bit clock_run = 1'b1;
+
   initial begin : clock
     realtime high;
     wait (settings_ready);
     high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
       #(period_ns - high);
+      wait (clock_run);
       core_clk = 1'b1;
       #(high);
       core_clk = 1'b0;
@@ -582,6 +585,55 @@ module site_tb;
     wait_idle("sweep after reset in readout");
     check_registers("after reset in readout");
     readout("after reset", READY_RANDOM);
+
+    // with test_mode high the reset bypasses the synchronizer, so a pulse while the clock stands still must
+    // clear every register by itself, here in mid-readout with a take in every cycle
+    random_map();
+    reg_write_site(SITE_SPARE_ROWS, 8'($urandom_range(1, 255)));
+    reg_write_site(SITE_SPARE_COLS, 8'($urandom_range(1, 255)));
+    hot_traffic(60);
+    send_beats(0);
+    wait_idle("traffic before the reset with the clock stopped");
+    rd_bytes.delete();
+    readout_done = 1'b0;
+    collecting = 1'b1;
+    ready_mode = READY_HIGH;
+    @(negedge core_clk);
+    reg_stream = 1'b1;
+    @(negedge core_clk);
+    reg_stream = 1'b0;
+    idle_cycles(48);
+    for (int i = 0; i < 16 && rd_valid !== 1'b1; i++)
+      @(negedge core_clk);
+    clock_run = 1'b0;
+    #(period_ns);
+    test_mode = 1'b1;
+    #(period_ns);
+    note(rd_valid === 1'b1 && stat_idle === 1'b0,
+         $sformatf("readout running when the clock stops: rd_valid %b, stat_idle %b, %0d bytes taken", rd_valid, stat_idle,
+                   rd_bytes.size()));
+    core_rst_n = 1'b0;
+    $display("RESET asserted at %0.3f ns with the clock stopped", $realtime);
+    #(reset_settle_ns > 0.0 ? reset_settle_ns : period_ns / 8.0);
+    check_reset_levels("test_mode reset with the clock stopped");
+    #(period_ns);
+    core_rst_n = 1'b1;
+    $display("RESET released at %0.3f ns with the clock stopped", $realtime);
+    model.reset();
+    collecting = 1'b0;
+    rd_bytes.delete();
+    #(period_ns);
+    clock_run = 1'b1;
+    wait_idle("sweep after the reset with the clock stopped");
+    check_registers("after the reset with the clock stopped");
+    readout("after the reset with the clock stopped", READY_HIGH);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    test_mode = 1'b0;
+    idle_cycles(4);
+    core_rst_n = 1'b1;
+    model.reset();
+    wait_idle("sweep after test_mode");
 
     finish_run();
   end
