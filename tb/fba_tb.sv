@@ -1000,6 +1000,7 @@ module fba_tb;
     realtime low_bound;
     realtime high_bound;
     realtime hold_release;
+    realtime margin;
     switching = (dir != applied_dir);
     resets = core_resets;
     rclk_level_longest = 0.0;
@@ -1020,12 +1021,23 @@ module fba_tb;
         high_bound = 17.0 * ref_period + high - 1.5 * fast_period;
         low_bound = high_bound - fast_period;
       end
+      // with delays the pause at the pin moves by the two roots' RCLK latencies, and the request reaches the
+      // other root's enable synchronizer later against its clock, by at most the larger of those latencies
+      margin = 0.02;
+      if (pin_delays) begin
+        if (ref_latency < 0.0 || fast_latency < 0.0)
+          fail($sformatf("%s: RCLK latencies not learnt before the switch check (CLK_REF %0.3f, FCLK %0.3f ns)", label,
+                         ref_latency, fast_latency));
+        low_bound += dir ? fast_latency - ref_latency : ref_latency - fast_latency;
+        high_bound += dir ? fast_latency - ref_latency : ref_latency - fast_latency;
+        margin = (ref_latency > fast_latency ? ref_latency : fast_latency) + pin_tolerance;
+      end
       switch_pauses++;
       if (rclk_level_longest < switch_pause_shortest)
         switch_pause_shortest = rclk_level_longest;
       if (rclk_level_longest > switch_pause_longest)
         switch_pause_longest = rclk_level_longest;
-      if (rclk_level_longest < low_bound - 0.02 || rclk_level_longest > high_bound + 0.02) begin
+      if (rclk_level_longest < low_bound - margin || rclk_level_longest > high_bound + margin) begin
         switch_pause_errors++;
         fail($sformatf("%s: the switch to %0s paused RCLK for %0.3f ns, expected %0.3f to %0.3f ns", label,
                        dir ? "DIR" : "BUF", rclk_level_longest, low_bound, high_bound));
@@ -1037,8 +1049,10 @@ module fba_tb;
             hold_release = hold_falls[i] - rclk_longest_end;
         low_bound = 20.0 * ref_period - high;
         high_bound = 21.0 * ref_period - high;
+        // with delays HOLD keeps its own offset from the RCLK edge, which the output window check bounds
+        margin = pin_delays ? ref_period / 2.0 : 0.02;
         switch_releases++;
-        if (hold_release < low_bound - 0.02 || hold_release > high_bound + 0.02) begin
+        if (hold_release < low_bound - margin || hold_release > high_bound + margin) begin
           switch_pause_errors++;
           fail($sformatf("%s: HOLD fell %0.3f ns after CORE_CLK restarted on CLK_REF, expected %0.3f or %0.3f ns", label,
                          hold_release, low_bound, high_bound));

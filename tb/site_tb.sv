@@ -629,9 +629,11 @@ module site_tb;
     readout("after the reset with the clock stopped", READY_HIGH);
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    $display("RESET asserted at %0.3f ns", $realtime);
     test_mode = 1'b0;
     idle_cycles(4);
     core_rst_n = 1'b1;
+    $display("RESET released at %0.3f ns", $realtime);
     model.reset();
     wait_idle("sweep after test_mode");
 
