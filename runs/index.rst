@@ -23,6 +23,8 @@ R7    fba_top, RTL freeze sign-off     signoff  +0.683       0         +0.100   
 R8    both levels, new machine         signoff  +0.683       0         +0.100    0        0      63,029
 R9    fba_site, repair after the tree  signoff  +0.158       0         +0.075    0        0      241,700
 R9    fba_top, views at their corners  signoff  +0.758       0         +0.124    0        0      63,854
+R11   fba_site, fill and density       signoff  +0.158       0         +0.075    0        0      241,700
+R11   fba_top, fill and density        signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -437,3 +439,128 @@ The top's draw of seed 2 leaves five survivors: lost resets of
 stage, the held APB write data (``transfer_start`` inverted) and a constant
 bit in the APB bridge's ``mode_pending_q`` condition. The survivors of the
 top's draws are listed in the README.
+
+R11: new machine, hand-off views, fill, the chip with delays, more mutants caught
+--------------------------------------------------------------------------------
+
+``make signoff`` at commit 3ea85da on a new machine rebuilt both levels from
+RTL and gave the R9 and R10 figures again to the last digit (setup +0.158 and
++0.758 ns, hold +0.075 and +0.124 ns, CORE_CLK insertion 3.900 and 4.652 ns,
+skew 0.556 ns), with SIGNOFF PASS at both levels. The release bars were then
+tried on the same layouts, before fill, with ``signoff run --release``::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release run counts only the design's own testbench for mutants, and left
+the site's extra DRC rules out (over 10,000 cells) and density unchecked.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The integration notes named a ``make handoff`` target that did not exist. It
+now writes both GDS and netlists, the site's LEF and Liberty views, SPEF of
+both levels at three corners, the pin order, and each mode's constraints
+resolved against the routed layout, with a manifest of checksums. Read back
+into a timer by hand (netlist, slow Liberty, slow SPEF and the written SDC
+alone), the top's ``buf`` constraints gave setup +0.758 ns and the site's
+``func`` constraints +0.158 ns, the sign-off figures of the same layouts.
+
+Fill
+~~~~
+
+Both GDS files now carry fill on the kit's filler datatype 22
+(``scripts/fill.py``), and both sign-off configurations run the kit's density
+rules. The kit's density deck on the filled GDS::
+
+    layer        minimum  site before  site after  top before  top after
+    Activ        35       31.20        38.62       29.63       38.56
+    Metal2       35       17.33        37.81       15.75       39.44
+    TopMetal2    25       0.00         34.38       19.02       53.27
+
+Every layer meets its minimum (the integration notes give all nine), and the
+73 windows of the top under the window minimum are gone. Sign-off passed on
+the filled GDS at both levels (drc: 862 rules and density, no marker), as did
+``make antenna``.
+
+The timing figures come from extraction of the routed database, which holds
+no fill. Raising every wire's capacitance in the flat timing at slow, in
+``buf``, moved the worst setup slack from +0.158 ns to +0.013 ns at 5% and to
+-0.133 ns at 10%, on the path from the site bank's ``d_nibble`` registers to
+the site counters. The fill's own share, from lateral coupling to grounded
+fill alone, is estimated at 5% to 10%, so the slack figures do not yet stand
+for the filled layout.
+
+The chip with delays
+~~~~~~~~~~~~~~~~~~~~
+
+``make sim-delays-top`` writes one SDF for every cell of both levels, the top
+and the four sites linked as one design with each level's extracted wires,
+and runs the top testbench's ``switch`` and ``workload`` runs on the routed
+netlists at slow and fast. The testbench's pin checks allow for the clock
+latencies at the pins under ``+pin_delays``. The first runs after the merge
+of the new switch checks failed: the RCLK pause and HOLD release windows were
+exact at zero delay (``the switch to DIR paused RCLK for 138.386 ns, expected
+124.991 to 134.991 ns``), and the site testbench's last reset had no RESET
+line for the timing-check judge (9 SRAM setup misses at its assertion). With
+both mended::
+
+    slow  SUMMARY switch: 12 checks, 0 errors, 2800 data beats, 309.7 us
+    slow  timing checks: 490 violations, 449 at power-up or a reset assertion (0 assertions), 41 at synchronizer inputs, 0 elsewhere
+    slow  SUMMARY workload: 11 checks, 0 errors, 12392 data beats, 400.7 us
+    fast  timing checks: 11 violations, 0 at power-up or a reset assertion (0 assertions), 11 at synchronizer inputs, 0 elsewhere
+
+Violations at the first stage of a synchronizer are counted apart. The SDF
+leaves out the scan-data checks of scan flops, which the kit's model makes at
+every edge and the library only in shift. The bad-input case delays the clock
+root of ``u_site1`` by 1 ns at fast and is caught (64 violations elsewhere,
+first a setup miss in the site queue).
+
+Testbench and mutants
+~~~~~~~~~~~~~~~~~~~~~
+
+New checks: RST_N pulsed under TEST_MODE with SCAN_CLK stopped in mid-readout,
+then the pins, the registers and the first readout bytes; the RCLK pause of
+every switch against the window of the specified counts; HOLD falling 20 or 21
+CLK_REF cycles after CORE_CLK restarts on a switch to BUF; PRDATA 0 on every
+write; and in ``site_tb`` a ``core_rst_n`` pulse under ``test_mode`` with the
+clock stopped. Each failed on its mutant, for example::
+
+    ERROR at 38831.865 ns: 10 ps after RST_N fell: HOLD 1 RD_V 1 ABORT 0
+    ERROR at 5339.309 ns: workload: the switch to DIR paused RCLK for 116.018 ns, expected 124.991 to 134.991 ns
+    ERROR at 4859.309 ns: write of 0x01 to 0x01 completed with PRDATA 0x80
+    ERROR at 86241.855 ns: site register after RST_N with SCAN_CLK stopped: 0xd1 reads 0x37 under TEST_MODE, expected 0x00
+
+The draws were taken at the testbench's commit 0f7087c:
+
+===================== ====================== ======================
+draw                  R10                    R11
+===================== ====================== ======================
+site, default         96.7% / 100%           96.7% / 100%
+site, seed 1          100% / 95%             100% / 95%
+site, seed 2          96.7% / 100%           100% / 100%
+site, seed 3          96.7% / 95%            96.7% / 95%
+top, default          100% / 95%             100% / 95%
+top, seed 1           93.3% / 85%            96.7% / 90%
+top, seed 2           90.0% / 90%            96.7% / 90%
+top, seed 3           86.7% / 95%            93.3% / 95%
+===================== ====================== ======================
+
+Sign-off at commit 8d5f0c1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilt the filled GDS and ran both levels, the project's own
+checks and the hand-off::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+    fba_site  drc        ran 862 KLayout rules, density; 0 markers
+    fba_top   drc        ran 862 KLayout rules, density; 0 markers
+    fba_site  mutants    96.667 % (at least 85), 29 of 30 caught; 100 %, 20 of 20 control
+    fba_top   mutants    100 % (at least 85), 30 of 30 caught; 95 %, 19 of 20 control
+    ANTENNA PASS fba_site: no marker over 31 rules
+    ANTENNA PASS fba_top: no marker over 31 rules
+
+Slack, clock and floorplan figures are those of R9, since the routed
+databases are unchanged. Not run in R11: an extraction that includes the fill,
+and ``make ci`` at 8d5f0c1.
