@@ -53,7 +53,11 @@ proc clock_arrivals {pin clock} {
 set mode [setting TIMING_MODE]
 set corner [setting TIMING_CORNER]
 set out [setting TIMING_OUT]
-set case "$mode $corner"
+set level fba_top
+if {[info exists ::env(TIMING_LEVEL)] && $::env(TIMING_LEVEL) ne ""} {
+    set level $::env(TIMING_LEVEL)
+}
+set case [expr {$level eq "fba_site" ? "site $mode $corner" : "$mode $corner"}]
 file mkdir $out
 set_thread_count [setting TIMING_THREADS]
 
@@ -74,25 +78,33 @@ foreach name $srams {
     read_liberty $sram_dir/lib/${name}_[dict get $corner_files $corner srams].lib
 }
 
-# both levels, the sites by their own netlist
+# both levels, the sites by their own netlist, or the site alone
 read_verilog [input_file TIMING_SITE_NETLIST]
-read_verilog [input_file TIMING_TOP_NETLIST]
-link_design -hier fba_top
-set sites [lsort [lmap cell [get_cells -filter "ref_name == fba_site" *] {get_full_name $cell}]]
-if {$sites ne {u_site0 u_site1 u_site2 u_site3}} {
-    give_up "the top holds the sites {$sites}"
-}
+if {$level eq "fba_site"} {
+    link_design fba_site
+    set sites {}
+    read_spef [input_file TIMING_SITE_SPEF]
+} elseif {$level eq "fba_top"} {
+    read_verilog [input_file TIMING_TOP_NETLIST]
+    link_design -hier fba_top
+    set sites [lsort [lmap cell [get_cells -filter "ref_name == fba_site" *] {get_full_name $cell}]]
+    if {$sites ne {u_site0 u_site1 u_site2 u_site3}} {
+        give_up "the top holds the sites {$sites}"
+    }
 
-# parasitics of each level
-read_spef [input_file TIMING_TOP_SPEF]
-set site_spef [input_file TIMING_SITE_SPEF]
-foreach site $sites {
-    read_spef -path $site $site_spef
+    # parasitics of each level
+    read_spef [input_file TIMING_TOP_SPEF]
+    set site_spef [input_file TIMING_SITE_SPEF]
+    foreach site $sites {
+        read_spef -path $site $site_spef
+    }
+} else {
+    give_up "unknown level $level"
 }
 
 # constraints behind the tree
 set ::clock_tree_built 1
-set sdc_file constraints/fba_top/$mode.sdc
+set sdc_file constraints/$level/$mode.sdc
 if {![file readable $sdc_file]} {
     give_up "cannot read $sdc_file"
 }

@@ -6,7 +6,7 @@ if {[catch {
 
     # scan checks inside the sites
     # the mode's constraints disable the unused data check of the scan flops at their own level only, so the arc that the sites' own constraints disable in this mode is disabled here on the sites' scan flops
-    set unused_data [dict get {buf SCD dir SCD shift D} $mode]
+    set unused_data [dict get {buf SCD dir SCD shift D func SCD} $mode]
     foreach site $sites {
         set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" $site/*]
         if {![llength $scan_flops]} {
@@ -28,7 +28,7 @@ if {[catch {
         set tns [figure [list report_tns -$side -digits 3] {tns \S+ (\S+)}]
         puts "$check $case: wns $wns ns, tns $tns ns"
         verdict [expr {$wns >= $slack_limit}] "$check $case" "wns $wns ns against at least $slack_limit ns"
-        report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/flat_${mode}_${corner}_$check.rpt
+        report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/[expr {$level eq "fba_top" ? "flat" : "site"}]_${mode}_${corner}_$check.rpt
     }
 } message]} {
     puts "FAIL error: [string trim $message]"
