@@ -6,12 +6,20 @@ TIMING_THREADS := 4
 TIMING_CORNERS ?= slow fast
 TIMING_MODES ?= buf dir shift
 TIMING_CLOCK_MODES ?= buf dir
+TIMING_SITE_MODES ?= func shift
 
 # limits of the specification, and the slack and pulse margins
 TIMING_SLACK_LIMIT ?= 0.0
 TIMING_INSERTION_LIMIT ?= 6.0
 TIMING_SKEW_LIMIT ?= 0.6
 TIMING_PULSE_MARGIN ?= 0.0
+
+# wire capacitance that the fill may add, to the nets it comes near and to the kept nets
+TIMING_FILL_SCALE ?= 1.30
+TIMING_FILL_KEPT_SCALE ?= 1.05
+TIMING_FILL_NETS_fba_site ?= $(BUILD)/kept/fba_site.nets
+TIMING_FILL_NETS_fba_top ?= $(BUILD)/kept/fba_top.nets
+TIMING_FILL_BUILD ?= $(TIMING_BUILD)/fill
 
 TIMING_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 TIMING_MACRO_LEFS_fba_site := $(TIMING_SRAM_LEFS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(TIMING_SRAM_LEFS)/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
@@ -61,8 +69,8 @@ define timing_sessions
 	exit $$status
 endef
 
-.PHONY: timing timing-flat timing-clock-tree timing-duty-cycle timing-cases
-timing: timing-flat timing-clock-tree timing-duty-cycle
+.PHONY: timing timing-flat timing-clock-tree timing-duty-cycle timing-fill timing-cases
+timing: timing-flat timing-clock-tree timing-duty-cycle timing-fill
 
 timing-flat: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,flat,$(TIMING_MODES),TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT))
@@ -73,6 +81,29 @@ timing-clock-tree: $(TIMING_OWN_SPEFS)
 
 timing-duty-cycle: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,duty_cycle,$(TIMING_CLOCK_MODES),TIMING_PULSE_MARGIN=$(TIMING_PULSE_MARGIN))
+
+# $(call timing_fill_session,LEVEL,MODE,CORNER)
+timing_fill_log = $(TIMING_FILL_BUILD)/logs/$(1)_$(2)_$(3).log
+define timing_fill_session
+{ mkdir -p $(TIMING_FILL_BUILD)/logs; \
+TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(TIMING_FILL_BUILD)/reports TIMING_THREADS=$(TIMING_THREADS) \
+TIMING_SITE_NETLIST=$(BUILD)/fba_site/12_finish.v TIMING_TOP_NETLIST=$(BUILD)/fba_top/12_finish.v \
+TIMING_SITE_SPEF=$(TIMING_FILL_BUILD)/spef/fba_site_$(3).spef TIMING_TOP_SPEF=$(TIMING_FILL_BUILD)/spef/fba_top_$(3).spef \
+TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT) $(LAYOUT) -exit scripts/timing/flat.tcl > $(call timing_fill_log,$(1),$(2),$(3)) 2>&1; code=$$?; \
+grep -E '^(PASS|FAIL) |^[a-z ]+ $(2) $(3): ' $(call timing_fill_log,$(1),$(2),$(3)); \
+test $$code -eq 0 || { echo "fill $(1) $(2) $(3): exit status $$code, log $(call timing_fill_log,$(1),$(2),$(3))"; false; }; }
+endef
+
+# both levels with every wire but the kept nets' scaled up, each level with its own modes
+timing-fill: $(TIMING_OWN_SPEFS) $(TIMING_FILL_NETS_fba_site) $(TIMING_FILL_NETS_fba_top)
+	@mkdir -p $(TIMING_FILL_BUILD)/spef
+	@$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
+		python3 scripts/timing/scale_spef.py $(TIMING_SPEF_$(block)_$(corner)) $(TIMING_FILL_BUILD)/spef/$(block)_$(corner).spef \
+		--factor $(TIMING_FILL_SCALE) --kept-factor $(TIMING_FILL_KEPT_SCALE) --nets $(TIMING_FILL_NETS_$(block)) || exit 1;))
+	@status=0; \
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_session,fba_top,$(mode),$(corner)) || status=1;)) \
+	$(foreach mode,$(TIMING_SITE_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_session,fba_site,$(mode),$(corner)) || status=1;)) \
+	exit $$status
 
 # each check on a bad input
 timing-cases:
