@@ -100,12 +100,32 @@ fba_site_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 fba_top_GDS_IN := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(BUILD)/fba_site/fba_site.gds
 fba_top_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BUILD)/fba_site/fba_site.lef
 
+KEPT := $(BUILD)/kept
+
 # the site's fill leaves room for what the routed top draws over it: the TopMetal2 straps and their vias
 fba_site_FILL_READS := $(BUILD)/fba_top/12_finish.def
 fba_site_FILL_OPTIONS := -rd parent_def=$(BUILD)/fba_top/12_finish.def -rd parent_lefs=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	-rd layer_map=$(PLATFORM_DIR)/sg13g2.map
+	-rd parent_kept_nets=$(KEPT)/fba_top.nets
 fba_top_FILL_READS :=
 fba_top_FILL_OPTIONS :=
+
+# timing-critical nets: no fill within KEPT_DISTANCE on their own layer, nor within KEPT_COVER on the metal layers beside
+KEPT_DISTANCE := 1.5
+KEPT_COVER := 2.0
+define kept_fill
+$(1)_FILL_READS += $(KEPT)/$(1).nets $(KEPT)/fba_top.nets $(KEPT)/settings $(BUILD)/$(1)/12_finish.def
+$(1)_FILL_OPTIONS += -rd kept_nets=$(KEPT)/$(1).nets -rd routed_def=$(BUILD)/$(1)/12_finish.def -rd routed_lefs="$$($(1)_LEFS)" \
+	-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd kept_distance=$(KEPT_DISTANCE) -rd kept_cover=$(KEPT_COVER)
+endef
+$(eval $(call kept_fill,fba_site))
+$(eval $(call kept_fill,fba_top))
+
+# the factors and distances, rewritten only when they change
+KEPT_SETTINGS = scale $(TIMING_FILL_SCALE) kept $(TIMING_FILL_KEPT_SCALE) distance $(KEPT_DISTANCE) cover $(KEPT_COVER)
+$(KEPT)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(KEPT_SETTINGS)' | cmp -s - $@ || echo '$(KEPT_SETTINGS)' > $@
+
 $(BUILD)/fba_top/12_finish.def: $(BUILD)/fba_top/12_finish.odb ;
 
 # the SRAM LEFs name bit-cell placeholders that their GDS leaves empty
@@ -177,6 +197,33 @@ antenna-case:
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/timing.mk
+
+# the kept nets: clock nets, then the nets of every path that fails with the other wires' capacitance times
+# TIMING_FILL_SCALE, from the own extraction, whose rule follows the routed DEF and not the sign-off run
+KEPT_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
+	$(TIMING_BUILD)/parasitics/$(block)/$(call timing_corner_name,$(corner)).spef))
+$(KEPT)/fba_top.nets: $(call sums,$(KEPT)/settings $(BUILD)/fba_site/12_finish.v $(BUILD)/fba_top/12_finish.v $(KEPT_SPEFS) \
+		$(fba_site_CONSTRAINTS) $(fba_top_CONSTRAINTS) scripts/timing/protect.py scripts/timing/protect.tcl \
+		scripts/timing/design.tcl scripts/timing/scale_spef.py)
+	@mkdir -p $(KEPT)
+	python3 scripts/timing/protect.py --command "$(LAYOUT)" --work $(KEPT)/work \
+	    --factor $(TIMING_FILL_SCALE) --kept-factor $(TIMING_FILL_KEPT_SCALE) --corners $(TIMING_CORNERS) \
+	    --top-modes $(TIMING_MODES) --site-modes $(TIMING_SITE_MODES) \
+	    --site-netlist $(BUILD)/fba_site/12_finish.v --top-netlist $(BUILD)/fba_top/12_finish.v \
+	    $(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
+	        --spef $(block) $(corner) $(TIMING_BUILD)/parasitics/$(block)/$(call timing_corner_name,$(corner)).spef)) \
+	    --output fba_site $(KEPT)/fba_site.nets.partial --output fba_top $@.partial > $(KEPT)/protect.log 2>&1 \
+	    || { tail -5 $(KEPT)/protect.log; exit 1; }
+	@grep '^protect: round' $(KEPT)/protect.log
+	@mv $(KEPT)/fba_site.nets.partial $(KEPT)/fba_site.nets
+	@mv $@.partial $@
+	@for block in fba_site fba_top; do echo "kept: $$block $$(grep -vc '^#' $(KEPT)/$$block.nets) nets"; done
+$(KEPT)/fba_site.nets: $(KEPT)/fba_top.nets ;
+.PHONY: kept
+kept: $(KEPT)/fba_top.nets
+
+# the fill check times the layout that the fill has kept clear
+timing-fill: $(BUILD)/fba_site/fba_site.gds $(BUILD)/fba_top/fba_top.gds
 
 # views for chip integration: layouts, final netlists, parasitics and constraints of both levels,
 # the site's abstract and timing views, and the pin order
