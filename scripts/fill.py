@@ -22,7 +22,8 @@ def along(name, boxes):
     return [box if name in VERTICAL else box[::-1] for box in boxes]
 
 
-def metal(name, distance=0.5, space=0.6):
+# boxes at the kit's 0.42 um fill space, so that the site's Metal2 stays above 35% around the kept nets
+def metal(name, distance=0.5, space=0.42):
     number = METALS[name]
     # 2.3 um bars fit between the rails of a row of fill cells
     boxes = along(name, [(4.0, 4.0), (2.3, 4.5), (2.3, 2.3), (1.0, 4.0), (1.0, 1.0)])
@@ -127,12 +128,19 @@ class Design:
         return region.merged().area() / self.die.area()
 
 
-def parent_shapes(design, path, lefs, layer_map):
+def def_options(lefs, layer_map):
     options = db.LoadLayoutOptions()
     options.warn_level = 0
     options.lefdef_config.map_file = layer_map
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
+    return options
+
+
+def parent_shapes(design, path, lefs, layer_map, names=None):
+    options = def_options(lefs, layer_map)
+    if names is not None:
+        options.lefdef_config.net_property_name = "net"
     parent = db.Layout()
     parent.read(path, options)
     tops = [cell for cell in parent.top_cells() if any(instance.cell.name == design.name for instance in cell.each_inst())]
@@ -145,20 +153,85 @@ def parent_shapes(design, path, lefs, layer_map):
     for index, info in zip(parent.layer_indexes(), parent.layer_infos()):
         if info.layer not in [1, 5, *METALS.values()] or info.datatype not in (DRAWN, PIN):
             continue
+        if names is not None and (info.layer not in METALS.values() or info.datatype != DRAWN):
+            continue
         for place in places:
             window = design.die.to_dtype(design.layout.dbu).transformed(place).enlarged(5, 5)
             shapes = db.RecursiveShapeIterator(parent, tops[0], index, window.to_itype(parent.dbu), False)
             shapes.unselect_cells([parent.cell(design.name).cell_index()])
             back = db.CplxTrans(design.layout.dbu).inverted() * place.inverted() * db.CplxTrans(parent.dbu)
-            region = db.Region(shapes).transformed(back) & margin
+            if names is None:
+                region = db.Region(shapes)
+            else:
+                region = db.Region()
+                while not shapes.at_end():
+                    if (net := shapes.shape().property("net")) is not None and net.replace("\\", "") in names:
+                        region.insert(shapes.shape().polygon.transformed(shapes.trans()))
+                    shapes.next()
+            region = region.transformed(back) & margin
             if not region.is_empty():
                 found.setdefault(info.layer, db.Region()).insert(region)
     layers = ", ".join(f"{number}/x" for number in sorted(found)) or "no layer"
-    log(f"{path}: {len(places)} instances of {design.name}, the parent's shapes over them on {layers}")
+    what = "shapes" if names is None else "kept nets"
+    log(f"{path}: {len(places)} instances of {design.name}, the parent's {what} over them on {layers}")
     return {number: region.merged() for number, region in found.items()}
 
 
-def footprints(design, spec, parent, threads):
+def read_names(path):
+    with open(path) as lines:
+        return {line.strip().replace("\\", "") for line in lines if line.strip() and not line.startswith("#")}
+
+
+def net_shapes(design, path, lefs, layer_map, names):
+    # the DEF reader tags each wire with its net, so the kept nets' wires are picked by that tag
+    options = def_options(lefs, layer_map)
+    options.lefdef_config.net_property_name = "net"
+    options.lefdef_config.produce_special_routing = False
+    routed = db.Layout()
+    routed.read(path, options)
+    if not routed.has_cell(design.name):
+        fail(f"{path} is not the routed {design.name}")
+    scale = db.CplxTrans(design.layout.dbu).inverted() * db.CplxTrans(routed.dbu)
+    found, seen = {}, set()
+    for index, info in zip(routed.layer_indexes(), routed.layer_infos()):
+        if info.layer not in METALS.values() or info.datatype != DRAWN:
+            continue
+        region = db.Region()
+        shapes = routed.cell(design.name).begin_shapes_rec(index)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            if (net := shape.property("net")) is not None and net.replace("\\", "") in names:
+                seen.add(net.replace("\\", ""))
+                region.insert(shape.polygon.transformed(shapes.trans()))
+            shapes.next()
+        if not region.is_empty():
+            found.setdefault(info.layer, db.Region()).insert(region.transformed(scale))
+    if names and not seen:
+        fail(f"none of the {len(names)} kept nets has a wire in {path}")
+    log(f"{path}: {len(seen)} of {len(names)} kept nets have wires, on "
+        + ", ".join(f"{number}/0" for number in sorted(found)))
+    return {number: region.merged() for number, region in found.items()}
+
+
+def kept_zone(spec, kept):
+    # the kept nets' wires on the layer, and on the metal layers above and below it
+    order = list(METALS.values())
+    if spec.layer not in order:
+        return db.Region(), db.Region()
+    at = order.index(spec.layer)
+    beside = db.Region()
+    for index in (at - 1, at + 1):
+        if 0 <= index < len(order):
+            beside += kept.get(order[index], db.Region())
+    return kept.get(spec.layer, db.Region()), beside.merged()
+
+
+def kept_distances(spec, distances):
+    own, beside = distances
+    return max(own, spec.keep[0][1]), beside
+
+
+def footprints(design, spec, parent, kept, distances, threads):
     # each box is grown by half the fill space, and each keep-out by its distance less that half
     half = spec.space / 2
     grow = lambda distance: design.dbu(max(distance, half) - half)
@@ -166,16 +239,16 @@ def footprints(design, spec, parent, threads):
     processor.dbu, processor.threads = design.layout.dbu, threads
     processor.frame = design.die.to_dtype(design.layout.dbu)
     processor.tile_size(150, 150)
-    reach = max([distance for _, distance in spec.keep] + [spec.block, 1]) + 1
+    reach = max([keep for _, keep in spec.keep] + [spec.block, *distances, 1]) + 1
     processor.tile_border(reach, reach)
 
     # the processor holds references, so every input is kept alive here until it has run
     terms, inputs = [], []
-    for at, (layers, distance) in enumerate(spec.keep):
+    for at, (layers, keep) in enumerate(spec.keep):
         if (shapes := design.shapes(layers)) is not None:
             inputs.append(shapes)
             processor.input(f"k{at}", shapes)
-            processor.var(f"d{at}", grow(distance))
+            processor.var(f"d{at}", grow(keep))
             terms.append(f"k{at}.sized(d{at})")
     blocked = design.macro_outlines(spec)
     if spec.cells:
@@ -189,6 +262,12 @@ def footprints(design, spec, parent, threads):
         processor.input("parent", parent)
         processor.var("dp", grow(spec.keep[0][1]))
         terms.append("parent.sized(dp)")
+    # square corners, so that the distance holds on the diagonals too
+    for at, (region, distance) in enumerate(zip(kept, kept_distances(spec, distances))):
+        if not region.is_empty():
+            processor.input(f"n{at}", region)
+            processor.var(f"dn{at}", grow(distance))
+            terms.append(f"n{at}.sized(dn{at}, dn{at}, 5)")
     inner = db.Region(design.die.enlarged(-grow(spec.edge), -grow(spec.edge)))
     processor.input("inner", inner)
     result = db.Region()
@@ -254,6 +333,26 @@ def clashes(design):
     return faults
 
 
+def kept_clear(design, kept, distances):
+    # every fill box against the kept wires, as the keep-outs were drawn
+    faults = 0
+    for spec in SPECS:
+        layer = design.index((spec.layer, FILL))
+        if layer is None:
+            continue
+        boxes = db.Region(design.top.begin_shapes_rec(layer))
+        for zone, distance, where in zip(kept_zone(spec, kept), kept_distances(spec, distances), ("the layer", "the layers beside")):
+            if zone.is_empty():
+                continue
+            size = design.dbu(distance) - 1
+            near = boxes.interacting(zone.sized(size, size, 5))
+            if not near.is_empty():
+                faults += near.count()
+                log(f"KEPT: {near.count()} {spec.name} fill boxes lie within {distance} um of a kept net on {where}, "
+                    f"in {near.bbox().to_dtype(design.layout.dbu)}")
+    return faults
+
+
 def main():
     started = time.time()
     source, target, name = argument("input"), argument("output"), argument("top")
@@ -269,15 +368,38 @@ def main():
     if faults := clashes(design):
         fail(f"{faults} fill boxes of the blocks clash with the top cell's own shapes")
 
+    # kept nets, of the block's own routing and of the parent's over it
+    kept = {}
+    distances = float(argument("kept_distance", "2.0")), float(argument("kept_cover", "2.0"))
+    if argument("kept_nets", ""):
+        kept = net_shapes(design, argument("routed_def"), argument("routed_lefs").split(), argument("layer_map"),
+                          read_names(argument("kept_nets")))
+    if argument("parent_kept_nets", ""):
+        over = parent_shapes(design, argument("parent_def"), argument("parent_lefs").split(), argument("layer_map"),
+                             read_names(argument("parent_kept_nets")))
+        for number, region in over.items():
+            kept[number] = (kept.get(number, db.Region()) + region).merged()
+
+    # a layout filled already is only checked against the kept nets
+    if argument("check_only", ""):
+        if faults := kept_clear(design, kept, distances):
+            fail(f"{faults} fill boxes lie nearer to the kept nets than allowed")
+        log(f"{source}: no fill near the kept nets")
+        return
+
     added = {}
     for spec in SPECS:
         present = design.shapes([(spec.layer, FILL)])
         if present is not None and not present.at_end():
             fail(f"{source} holds {spec.name} fill outside its blocks already; give it the unfilled merge")
         begun = time.time()
-        count, area = fill(design, spec, footprints(design, spec, parent.get(spec.layer), threads))
+        region = footprints(design, spec, parent.get(spec.layer), kept_zone(spec, kept), distances, threads)
+        count, area = fill(design, spec, region)
         added[spec.name] = area / (design.die.area() / design.um ** 2)
         log(f"{spec.name}: {count} boxes, {area:.0f} um2, {time.time() - begun:.1f} s")
+
+    if faults := kept_clear(design, kept, distances):
+        fail(f"{faults} fill boxes lie nearer to the kept nets than allowed")
 
     # every box keeps off the other shapes of its layer, so its area adds on
     log("global density, before and after fill:")

@@ -1,6 +1,6 @@
 """Writes small layouts for the fill script, and holds its fill to the kit's filler rules.
 
-usage: python3 case.py make OUT_DIR | python3 case.py check FILLED.gds TOP
+usage: python3 case.py make OUT_DIR | python3 case.py check FILLED.gds TOP | python3 case.py kept FILLED.gds TOP
 """
 import os
 import sys
@@ -18,6 +18,25 @@ RULES = {
     126: ([((126, 0), 3.0)], 3.0, (5.0, 10.0)),
     134: ([((134, 0), 3.0)], 3.0, (5.0, 10.0)),
 }
+
+
+ROUTED = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN case_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 280000 180000 ) ;
+NETS 2 ;
+- kept_wire
+  + ROUTED Metal3 ( 60000 165000 ) ( 270000 * ) ;
+- other_wire
+  + ROUTED Metal2 ( 130200 0 ) ( * 180000 ) ;
+END NETS
+END DESIGN
+"""
+
+# kept wire: its layer and the fill's distance from it on that layer and on the layers beside
+KEPT = (30, {30: 1.5, 10: 1.0, 50: 1.0})
 
 
 def make(folder):
@@ -61,7 +80,14 @@ def make(folder):
         box(top, (10, 0), 130.0, 0, 130.4, 180)
         box(top, (30, 2), 125.0, 5.0, 128.0, 5.5)
         box(top, (189, 4), 0, 0, 280, 180)
+        # a kept Metal3 wire, as the routed DEF gives it
+        box(top, (30, 0), 59.9, 164.9, 270.1, 165.1)
         layout.write(os.path.join(folder, f"{name}.gds"))
+
+    with open(os.path.join(folder, "top.def"), "w") as routed:
+        routed.write(ROUTED)
+    with open(os.path.join(folder, "kept.nets"), "w") as kept:
+        kept.write("kept_wire\n")
 
 
 def check(path, top_name):
@@ -103,8 +129,28 @@ def check(path, top_name):
     return not faults
 
 
+def kept(path, top_name):
+    layout = db.Layout()
+    layout.read(path)
+    top, um = layout.cell(top_name), round(1 / layout.dbu)
+    number, distances = KEPT
+    wire = db.Region(db.Box(round(59.9 * um), round(164.9 * um), round(270.1 * um), round(165.1 * um)))
+    faults = []
+    for layer, distance in distances.items():
+        fill = db.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
+        near = fill.interacting(wire.sized(round(distance * um) - 1, round(distance * um) - 1, 5))
+        if not near.is_empty():
+            faults.append(f"{near.count()} {layer}/22 boxes within {distance} um of the kept wire on {number}/0")
+    print(f"{path}: fill near the kept wire checked")
+    for fault in faults:
+        print(f"FAULT: {fault}")
+    return not faults
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "make":
         make(sys.argv[2])
+    elif sys.argv[1] == "kept":
+        sys.exit(0 if kept(sys.argv[2], sys.argv[3]) else 1)
     else:
         sys.exit(0 if check(sys.argv[2], sys.argv[3]) else 1)
