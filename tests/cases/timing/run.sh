@@ -1,5 +1,5 @@
 #!/bin/sh
-# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, and limits tightened below the layout's figures.
+# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, limits tightened below the layout's figures, and a fill check with no kept nets.
 cd "$(dirname "$0")/../../.."
 make="${MAKE:-make} --no-print-directory -f tools/timing.mk TIMING_MODES=buf TIMING_CLOCK_MODES=buf TIMING_CORNERS=slow"
 site_spef=$($make -s -p -n timing-flat 2>/dev/null | sed -n 's/^TIMING_SPEF_fba_site_slow = //p')
@@ -30,6 +30,9 @@ expect_failure tight_skew '^FAIL skew buf slow' \
     timing-clock-tree TIMING_SKEW_LIMIT=0.2
 expect_failure tight_pulse '^FAIL pulse width u_site0 buf slow' \
     timing-duty-cycle TIMING_PULSE_MARGIN=3.0
+expect_failure empty_kept_nets '^FAIL setup buf slow' \
+    timing-fill TIMING_FILL_NETS_fba_site=/dev/null TIMING_FILL_NETS_fba_top=/dev/null TIMING_SITE_MODES= \
+    TIMING_FILL_BUILD=build/tests/timing-fill
 
 echo "timing cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
