@@ -17,6 +17,8 @@ TIMING_PULSE_MARGIN ?= 0.0
 # wire capacitance that the fill may add, to the nets it comes near and to the kept nets
 TIMING_FILL_SCALE ?= 1.30
 TIMING_FILL_KEPT_SCALE ?= 1.05
+TIMING_FILL_KEPT_SCALE_fba_site ?= $(TIMING_FILL_KEPT_SCALE)
+TIMING_FILL_KEPT_SCALE_fba_top ?= 1.10
 TIMING_FILL_NETS_fba_site ?= $(BUILD)/kept/fba_site.nets
 TIMING_FILL_NETS_fba_top ?= $(BUILD)/kept/fba_top.nets
 TIMING_FILL_BUILD ?= $(TIMING_BUILD)/fill
@@ -99,7 +101,7 @@ timing-fill: $(TIMING_OWN_SPEFS) $(TIMING_FILL_NETS_fba_site) $(TIMING_FILL_NETS
 	@mkdir -p $(TIMING_FILL_BUILD)/spef
 	@$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
 		python3 scripts/timing/scale_spef.py $(TIMING_SPEF_$(block)_$(corner)) $(TIMING_FILL_BUILD)/spef/$(block)_$(corner).spef \
-		--factor $(TIMING_FILL_SCALE) --kept-factor $(TIMING_FILL_KEPT_SCALE) --nets $(TIMING_FILL_NETS_$(block)) || exit 1;))
+		--factor $(TIMING_FILL_SCALE) --kept-factor $(TIMING_FILL_KEPT_SCALE_$(block)) --nets $(TIMING_FILL_NETS_$(block)) || exit 1;))
 	@status=0; \
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_session,fba_top,$(mode),$(corner)) || status=1;)) \
 	$(foreach mode,$(TIMING_SITE_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_session,fba_site,$(mode),$(corner)) || status=1;)) \
