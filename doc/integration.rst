@@ -4,8 +4,8 @@ Integration notes
 Lorikeet-FBA is handed to chip integration as the finished top ``fba_top``
 with its four site partitions. These notes give what integration needs beyond
 the specification and the interface document: the views, the constraints by
-mode, the board conditions, the fill, and the floorplan sizes with their
-derivation.
+mode, the board conditions, the fill and its bound on timing, and the
+floorplan sizes with their derivation.
 
 Views
 -----
@@ -99,10 +99,10 @@ layer             boxes (um)                   fill  drawn   also kept away from
 Activ             4 x 4, then 2 x 2            1.0   0.6     GatPoly, Cont, NWell, nSD:block and
                                                              SalBlock by 1.1, PWell:block by 1.5,
                                                              every cell and macro outline by 1.1
-Metal1 to Metal5  4 x 4, then bars 2.3 and 1.0 0.6   0.5     the SRAMs on Metal1 to Metal4, the
-                  wide along the routing,                    site on every layer at the top
-                  then 1 x 1
-TopMetal1 and 2   10 x 10, then down to 5 wide 3.1   3.1     TRANS by 4.9
+Metal1 to Metal5  4 x 4, then bars 2.3 and 1.0 0.42  0.5     the SRAMs on Metal1 to Metal4, the
+                  wide along the routing,                    site on every layer at the top, the
+                  then 1 x 1                                 kept nets (below)
+TopMetal1 and 2   10 x 10, then down to 5 wide 3.1   3.1     TRANS by 4.9, the kept nets
                   across the straps
 ================= ============================ ===== ======= =====================================
 
@@ -118,39 +118,126 @@ black box and does not look at its fill, so the top's fill run stops with an
 error when any fill inside a site comes nearer to a top shape than the rules
 allow.
 
-The kit's density deck, run on the GDS of commit 867ec9f, gives these global
-densities in percent. Before fill the top also had 73 windows of 800 um under
-the 25% window minimum (one on Metal1 and 18 on each of Metal2 to Metal5), and
-after fill it has none.
-
-============ ============ ============ ============ ============ ===========
-layer        minimum      site before  site after   top before   top after
-============ ============ ============ ============ ============ ===========
-Activ        35           31.20        38.62        29.63        38.56
-GatPoly      15           18.83        18.83        18.35        18.35
-Metal1       35           28.38        42.58        26.49        44.22
-Metal2       35           17.33        37.81        15.75        39.44
-Metal3       35           19.47        39.65        18.24        40.73
-Metal4       35           20.67        44.27        18.88        45.04
-Metal5       35           20.52        50.78        19.28        50.58
-TopMetal1    25           11.20        51.18        10.76        49.17
-TopMetal2    25           0.00         34.38        19.02        53.27
-============ ============ ============ ============ ============ ===========
+Fill and timing
+---------------
 
 The parasitics in the SPEF views, and every timing figure of the sign-off,
 come from extraction of the routed database, which does not contain the fill.
-In the filled site, fill lies within 0.6 um of 7% to 10% of the signal wire
-edges on Metal2 to Metal5, and within 1.0 um of 19% to 25%. Taking each such
-edge as a 0.49 um plate across the gap and the fill as grounded, this adds
-about 0.01 fF/um to an average signal wire, or 5% to 10% of its wire
-capacitance, and less because the fill floats. This is an estimate, not an
-extraction. Its weight was judged with the flat timing of the top at the slow
-corner, in ``buf`` mode, on the sign-off's extracted wires with every wire
-capacitance scaled up. The worst setup slack, on the path from the site bank's
-``d_nibble`` registers to the site counters, is 0.158 ns as extracted, 0.013 ns
-with 5% more capacitance and -0.133 ns with 10% more. The fill may therefore
-use up the site's setup margin, and an extraction of the filled GDS is needed
-before the slack figures can stand for the filled layout.
+The timing figures are made to stand for the filled layout by a bound. The
+fill is kept clear of the nets whose timing cannot afford it (the kept nets),
+and ``make timing-fill`` must pass the flat timing of both levels with every
+other wire's ground and coupling capacitance times 1.30 and the kept nets'
+times 1.05 at the site and 1.10 at the top.
+
+No fill is placed within 1.5 um of a kept net's wires on their own layer, nor
+within 2.0 um of them on the metal layers above and below, with square
+corners. The site's fill keeps the same distances from the top's kept nets
+over and beside the site. After filling, ``scripts/fill.py`` measures every
+fill box against these keep-outs and stops with an error on any box inside
+them, at both levels, so the top's run also checks the fill inside the sites
+against the top's kept nets.
+
+The factors rest on an estimate, not an extraction. ``scripts/fill_coupling.py``
+reads the routed wires by net and the filled GDS, takes the fill as grounded,
+and adds the capacitance of a plate of the oxide (permittivity 4.1) across
+each gap: each wire edge (0.49 um thick) across the lateral gap to the fill of
+its own layer, each wire area across the 0.54 um oxide to fill over or under
+it, and each wire edge across the diagonal gap to fill beside it on the
+adjacent layers. The fill floats, so the real increase is smaller. Each factor
+of the check lies above the estimate for its nets. The results of run R11, on
+Metal2 to Metal5, against the extracted wire capacitance of the typical SPEF:
+
+=========== ========== ========= ======= ================ ======= ============
+level       nets       wire      lateral adjacent layers  total   factor used
+=========== ========== ========= ======= ================ ======= ============
+site        kept       0.138     1.8%    2.3%             4.2%    1.05
+site        the rest   0.113     8.8%    15.3%            24.1%   1.30
+top         kept       0.121     1.9%    5.1%             7.0%    1.10
+top         the rest   0.146     3.8%    16.9%            20.6%   1.30
+=========== ========== ========= ======= ================ ======= ============
+
+The wire column is in fF/um. On the fill without keep-outs (commit 57755ae)
+the same estimate gives the site's wires 52.6% (18.0% lateral, 34.6% from the
+adjacent layers), far above the earlier estimate of 5% to 10%, which counted
+only lateral fill within 1.0 um. The keep-outs around the clock nets clear
+much of the fill from the logic areas that the other nets run through, so
+those nets gain less as well.
+
+The kept nets are chosen by ``scripts/timing/protect.py``, which ``make``
+runs before each level's fill from the routed netlists and the own
+extraction of both levels (``build/kept/fba_site.nets`` and
+``fba_top.nets``). It scales every net but the kept ones by 1.30 and the kept
+ones by 1.05, times the top flat in ``buf``, ``dir`` and ``shift`` and the
+site alone in ``func`` and ``shift`` at the slow and fast corners, and adds
+the clock nets first and then every net of up to 50 failing paths an
+endpoint, with their clock paths, until no path fails. A site net found in the
+flat top goes to the site's list under its name inside the site.
+
+===== ============ =========== ===================================================
+round site kept    top kept    failing paths
+===== ============ =========== ===================================================
+1     0            0           3440 (setup, buf and site func at slow)
+2     1029 (clock) 298 (clock) 3480, worst -0.697 ns, 220 endpoints in the top
+                               (55 a site) and 55 in the site alone
+3     1451         298         none
+===== ============ =========== ===================================================
+
+All failing paths were setup paths at the slow corner, from the site bank's
+``d_nibble`` registers to the site counters. The top's list holds only clock
+nets. The site's kept factor cannot be raised much: with the kept nets at 1.08
+(and the rest at 1.25) the same paths fail at -0.076 ns with every net on them
+kept.
+
+The kit's density deck, run by the sign-off, gives these global densities in
+percent before the keep-outs (the fill of commit 867ec9f) and after them
+(run R11). The boxes moved from 0.6 to the kit's 0.42 um fill space, because
+with 0.6 um a trial with 1.0 um on the adjacent layers already left the site's
+Metal2 at 35.1%.
+
+============ ======= ============ ============ ============ ============
+layer        minimum site before  site after   top before   top after
+============ ======= ============ ============ ============ ============
+Activ        35      38.62        38.62        38.56        38.56
+GatPoly      15      18.83        18.83        18.35        18.35
+Metal1       35      42.58        41.91        44.22        43.69
+Metal2       35      37.81        35.78        39.44        37.81
+Metal3       35      39.65        37.40        40.73        38.82
+Metal4       35      44.27        37.54        45.04        38.41
+Metal5       35      50.78        45.92        50.58        46.56
+TopMetal1    25      51.18        38.20        49.17        36.80
+TopMetal2    25      34.38        34.38        53.27        53.27
+============ ======= ============ ============ ============ ============
+
+Before fill the top had 73 windows of 800 um under the 25% window minimum (one
+on Metal1 and 18 on each of Metal2 to Metal5). With the kept fill both levels
+pass the density rules, windows included, and the sign-off passes at both
+levels, the top with the signed-off site as a black box (run R11).
+
+``make timing-fill`` gives these worst slacks in ns on the sign-off's SPEFs of
+run R11, the top timed flat and the site alone. The flat top's worst setup
+slack as extracted, without the factors, is 0.158 ns in ``buf`` at slow.
+
+====== ====== ====== ====== ======
+level  mode   corner setup  hold
+====== ====== ====== ====== ======
+top    buf    slow   0.010  0.364
+top    buf    fast   1.885  0.103
+top    dir    slow   1.817  0.364
+top    dir    fast   3.554  0.103
+top    shift  slow   7.767  0.357
+top    shift  fast   8.392  0.090
+site   func   slow   0.010  0.353
+site   func   fast   2.425  0.103
+site   shift  slow   17.198 0.357
+site   shift  fast   18.193 0.090
+====== ====== ====== ====== ======
+
+The bound therefore leaves 0.010 ns of setup slack on the path from
+``d_nibble`` to the site counters. A later change that costs that path more
+than this must be paid for with a longer kept list, which makes the fill
+sparser, or with a faster path. With empty kept lists the check fails
+(``FAIL setup buf slow: wns -0.689 ns against at least 0.0 ns``), which the
+case in ``tests/cases/timing`` requires.
 
 Floorplan sizes
 ---------------
