@@ -564,3 +564,34 @@ checks and the hand-off::
 Slack, clock and floorplan figures are those of R9, since the routed
 databases are unchanged. Not run in R11: an extraction that includes the fill,
 and ``make ci`` at 8d5f0c1.
+
+Fill kept clear of the critical nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A geometric estimate of the fill's capacitance (``scripts/fill_coupling.py``,
+grounded fill, lateral and from the layers above and below) gave the site's
+wires 52.6% more capacitance on the first fill, far above the 5% to 10% of
+lateral coupling alone. The fill was therefore kept 1.5 um from the kept nets
+on their own layer and 2.0 um on the metal layers beside, and the kept nets
+are chosen by flat timing with every other wire's capacitance times 1.30,
+until no path fails:
+
+===== ============ =========== ===================================================
+round site kept    top kept    failing paths
+===== ============ =========== ===================================================
+1     0            0           3440 (setup, buf and site func at slow)
+2     1029 (clock) 298 (clock) 3480, worst -0.697 ns
+3     1451         298         none
+===== ============ =========== ===================================================
+
+With the keep-outs the estimate falls to 24.1% for the site's other wires and
+4.2% for its kept nets (20.6% and 7.0% at the top). ``make timing-fill``
+passes with the other wires at 1.30 and the kept nets at 1.05 (site) and 1.10
+(top), worst setup +0.010 ns at slow on the path from ``d_nibble`` to the site
+counters, and fails with empty kept lists::
+
+    FAIL setup buf slow: wns -0.689 ns against at least 0.0 ns
+
+Site Metal2, the thinnest layer, fell from 37.81% to 35.78% (minimum 35%). At
+the branch's commit f37d615 both levels passed the whole sign-off (site in 22
+minutes, top in 20) and the antenna check on the kept fill.
