@@ -25,6 +25,8 @@ R9    fba_site, repair after the tree  signoff  +0.158       0         +0.075   
 R9    fba_top, views at their corners  signoff  +0.758       0         +0.124    0        0      63,854
 R11   fba_site, fill and density       signoff  +0.158       0         +0.075    0        0      241,700
 R11   fba_top, fill and density        signoff  +0.758       0         +0.124    0        0      63,854
+R12   fba_site, kept fill              signoff  +0.158       0         +0.075    0        0      241,700
+R12   fba_top, kept fill               signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -595,3 +597,24 @@ counters, and fails with empty kept lists::
 Site Metal2, the thinnest layer, fell from 37.81% to 35.78% (minimum 35%). At
 the branch's commit f37d615 both levels passed the whole sign-off (site in 22
 minutes, top in 20) and the antenna check on the kept fill.
+
+R12: sign-off of the merged design with the kept fill
+-----------------------------------------------------
+
+``make signoff``, started at commit 85a2fda (the testbench of R11 with the kept fill; the commits after it change documents only),
+chose the same kept nets in three rounds (1,451 at the site, 298 at the top),
+filled both levels and passed::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+    fba_site  drc        ran 862 KLayout rules, density; 0 markers
+    fba_top   drc        ran 862 KLayout rules, density; 0 markers
+    fba_site  mutants    96.667 % (at least 85), 29 of 30 caught; 100 %, 20 of 20 control
+    fba_top   mutants    100 % (at least 85), 30 of 30 caught; 95 %, 19 of 20 control
+    PASS setup buf slow: wns 0.010 ns against at least 0.0 ns      (the fill bound, flat)
+    PASS setup site func slow: wns 0.010 ns against at least 0.0 ns
+
+The flat timing as extracted, the clock tree, the duty cycle, the floorplan
+check, equivalence, the mode-switch, scan, reset and delay simulations, the
+antenna check and the hand-off passed with the figures of R11. Not run: an
+extraction of the filled GDS.
