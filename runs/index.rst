@@ -601,9 +601,10 @@ minutes, top in 20) and the antenna check on the kept fill.
 R12: sign-off of the merged design with the kept fill
 -----------------------------------------------------
 
-``make signoff``, started at commit 85a2fda (the testbench of R11 with the kept fill; the commits after it change documents only),
-chose the same kept nets in three rounds (1,451 at the site, 298 at the top),
-filled both levels and passed::
+``make signoff``, started at commit 85a2fda (the testbench of R11 with the
+kept fill, later commits change documents only), chose the same kept nets in
+three rounds (1,451 at the site, 298 at the top), filled both levels and
+passed::
 
     SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
