@@ -619,3 +619,7 @@ The flat timing as extracted, the clock tree, the duty cycle, the floorplan
 check, equivalence, the mode-switch, scan, reset and delay simulations, the
 antenna check and the hand-off passed with the figures of R11. Not run: an
 extraction of the filled GDS.
+
+``make ci`` in a fresh clone of commit de5fc40, with an empty HOME, passed all
+17 steps in 52 minutes on a machine shared with the R12 sign-off run, the flow
+rebuilt from RTL and the kept fill included.
