@@ -222,16 +222,14 @@ $(KEPT)/fba_site.nets: $(KEPT)/fba_top.nets ;
 .PHONY: kept
 kept: $(KEPT)/fba_top.nets
 
-# the fill check times the layout that the fill has kept clear
-timing-fill: $(BUILD)/fba_site/fba_site.gds $(BUILD)/fba_top/fba_top.gds
-
 # views for chip integration: layouts, final netlists, parasitics and constraints of both levels,
 # the site's abstract and timing views, and the pin order
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 fba_top_MODES := buf dir shift
 fba_site_MODES := func shift
-HANDOFF_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_BUILD)/parasitics/$(block)/$(corner).spef))
+# the parasitics of the layouts as handed off, with their fill
+HANDOFF_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_FILL_BUILD)/parasitics/$(block)/$(corner).spef))
 HANDOFF_SDCS := $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(HANDOFF)/$(block)_$(mode).sdc))
 
 # constraints of each mode, resolved against the routed layout
@@ -249,7 +247,7 @@ handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 		cp $(BUILD)/$$block/$$block.gds $(HANDOFF)/$$block.gds; \
 		cp $(BUILD)/$$block/12_finish.v $(HANDOFF)/$$block.v; \
 		for corner in $(HANDOFF_CORNERS); do \
-			cp $(TIMING_BUILD)/parasitics/$$block/$$corner.spef $(HANDOFF)/$${block}_$$corner.spef; \
+			cp $(TIMING_FILL_BUILD)/parasitics/$$block/$$corner.spef $(HANDOFF)/$${block}_$$corner.spef; \
 		done; \
 	done
 	@cp $(SITE_VIEWS) flow/fba_top/pin_order.tcl $(HANDOFF)/

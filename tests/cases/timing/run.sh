@@ -1,5 +1,5 @@
 #!/bin/sh
-# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, limits tightened below the layout's figures, and a fill check with no kept nets.
+# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, limits tightened below the layout's figures, a layout without fill, an unreadable fill box, and extractions of two levels compared.
 cd "$(dirname "$0")/../../.."
 make="${MAKE:-make} --no-print-directory -f tools/timing.mk TIMING_MODES=buf TIMING_CLOCK_MODES=buf TIMING_CORNERS=slow"
 site_spef=$($make -s -p -n timing-flat 2>/dev/null | sed -n 's/^TIMING_SPEF_fba_site_slow = //p')
@@ -30,9 +30,23 @@ expect_failure tight_skew '^FAIL skew buf slow' \
     timing-clock-tree TIMING_SKEW_LIMIT=0.2
 expect_failure tight_pulse '^FAIL pulse width u_site0 buf slow' \
     timing-duty-cycle TIMING_PULSE_MARGIN=3.0
-expect_failure empty_kept_nets '^FAIL setup buf slow' \
-    timing-fill TIMING_FILL_NETS_fba_site=/dev/null TIMING_FILL_NETS_fba_top=/dev/null TIMING_SITE_MODES= \
-    TIMING_FILL_BUILD=build/tests/timing-fill
+expect_failure unfilled_layout '^fill boxes: ERROR: .* has no fill on Metal1' \
+    timing-fill TIMING_FILL_GDS_fba_site=build/fba_site/fba_site_unfilled.gds TIMING_FILL_BUILD=build/tests/timing-fill
+expect_failure reversed_fill_box "cannot read fill box 'Metal2 2000 1000 1000 2000'" \
+    timing-fill TIMING_FILL_BOXES_fba_site=tests/cases/timing/reversed.boxes TIMING_FILL_BUILD=build/tests/timing-fill
+
+# the fill's capacitance report on extractions of two different levels
+log=$(python3 scripts/timing/fill_capacitance.py "$site_spef" build/timing/fill/parasitics/fba_top/slow_1p08V_125C.spef \
+    build/kept/fba_top.nets --label mixed 2>&1)
+status=$?
+echo "$log" | tail -1
+if [ $status -ne 0 ] && echo "$log" | grep -q 'nets are in only one of the two extractions'; then
+    echo "mixed_levels: the bad input is caught"
+    passed=$((passed + 1))
+else
+    echo "mixed_levels: the bad input is not caught (exit status $status)"
+    failed=$((failed + 1))
+fi
 
 echo "timing cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
