@@ -14,13 +14,9 @@ TIMING_INSERTION_LIMIT ?= 6.0
 TIMING_SKEW_LIMIT ?= 0.6
 TIMING_PULSE_MARGIN ?= 0.0
 
-# wire capacitance that the fill may add, to the nets it comes near and to the kept nets
+# wire capacitance that the kept nets are chosen against: the other nets' and the kept nets' own
 TIMING_FILL_SCALE ?= 1.30
 TIMING_FILL_KEPT_SCALE ?= 1.05
-TIMING_FILL_KEPT_SCALE_fba_site ?= $(TIMING_FILL_KEPT_SCALE)
-TIMING_FILL_KEPT_SCALE_fba_top ?= 1.10
-TIMING_FILL_NETS_fba_site ?= $(BUILD)/kept/fba_site.nets
-TIMING_FILL_NETS_fba_top ?= $(BUILD)/kept/fba_top.nets
 TIMING_FILL_BUILD ?= $(TIMING_BUILD)/fill
 
 TIMING_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -84,27 +80,60 @@ timing-clock-tree: $(TIMING_OWN_SPEFS)
 timing-duty-cycle: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,duty_cycle,$(TIMING_CLOCK_MODES),TIMING_PULSE_MARGIN=$(TIMING_PULSE_MARGIN))
 
-# $(call timing_fill_session,LEVEL,MODE,CORNER)
-timing_fill_log = $(TIMING_FILL_BUILD)/logs/$(1)_$(2)_$(3).log
+# the filled layouts: their fill boxes, and an extraction of each routed level that holds them
+TIMING_FILL_GDS_fba_site ?= $(BUILD)/fba_site/fba_site.gds
+TIMING_FILL_GDS_fba_top ?= $(BUILD)/fba_top/fba_top.gds
+define timing_fill_rules
+TIMING_FILL_BOXES_$(1) ?= $(TIMING_FILL_BUILD)/$(1).boxes
+$(TIMING_FILL_BUILD)/$(1).boxes: $(TIMING_FILL_GDS_$(1)) scripts/fill_boxes.py
+	@mkdir -p $$(@D) $(TIMING_FILL_BUILD)/logs
+	@klayout -zz -r scripts/fill_boxes.py -rd input=$$< -rd output=$$@.partial -rd top=$(1) \
+		> $(TIMING_FILL_BUILD)/logs/boxes_$(1).log 2>&1 \
+		|| { tail -3 $(TIMING_FILL_BUILD)/logs/boxes_$(1).log; rm -f $$@.partial; exit 1; }
+	@tail -1 $(TIMING_FILL_BUILD)/logs/boxes_$(1).log
+	@mv $$@.partial $$@
+
+$(TIMING_FILL_BUILD)/parasitics/$(1)/%.spef: $(BUILD)/$(1)/12_finish.def $$(TIMING_FILL_BOXES_$(1)) scripts/timing/extract.tcl
+	@mkdir -p $$(@D) $(TIMING_FILL_BUILD)/logs
+	@echo "extract $(1) $$* with fill"
+	@EXTRACT_DEF=$$< EXTRACT_CORNER=$$* EXTRACT_SPEF=$$@.partial EXTRACT_MACRO_LEFS="$(TIMING_MACRO_LEFS_$(1))" \
+	EXTRACT_FILL=$$(TIMING_FILL_BOXES_$(1)) openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/timing/extract.tcl \
+		> $(TIMING_FILL_BUILD)/logs/extract_$(1)_$$*.log 2>&1 \
+		|| { tail -5 $(TIMING_FILL_BUILD)/logs/extract_$(1)_$$*.log; rm -f $$@.partial; exit 1; }
+	@test -s $$@.partial || { echo "extract $(1) $$*: no parasitics written"; exit 1; }
+	@mv $$@.partial $$@
+endef
+$(foreach block,fba_site fba_top,$(eval $(call timing_fill_rules,$(block))))
+timing_fill_spef = $(TIMING_FILL_BUILD)/parasitics/$(1)/$(call timing_corner_name,$(2)).spef
+TIMING_FILL_SPEFS = $(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_spef,$(block),$(corner))))
+
+# the capacitance that the fill adds, against the own extraction without it
+timing_unfilled_spef = $(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef
+
+# $(call timing_fill_session,SCRIPT,LEVEL,MODE,CORNER,LIMITS)
+timing_fill_log = $(TIMING_FILL_BUILD)/logs/$(1)_$(2)_$(3)_$(4).log
 define timing_fill_session
 { mkdir -p $(TIMING_FILL_BUILD)/logs; \
-TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(TIMING_FILL_BUILD)/reports TIMING_THREADS=$(TIMING_THREADS) \
+TIMING_LEVEL=$(2) TIMING_MODE=$(3) TIMING_CORNER=$(4) TIMING_OUT=$(TIMING_FILL_BUILD)/reports TIMING_THREADS=$(TIMING_THREADS) \
 TIMING_SITE_NETLIST=$(BUILD)/fba_site/12_finish.v TIMING_TOP_NETLIST=$(BUILD)/fba_top/12_finish.v \
-TIMING_SITE_SPEF=$(TIMING_FILL_BUILD)/spef/fba_site_$(3).spef TIMING_TOP_SPEF=$(TIMING_FILL_BUILD)/spef/fba_top_$(3).spef \
-TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT) $(LAYOUT) -exit scripts/timing/flat.tcl > $(call timing_fill_log,$(1),$(2),$(3)) 2>&1; code=$$?; \
-grep -E '^(PASS|FAIL) |^[a-z ]+ $(2) $(3): ' $(call timing_fill_log,$(1),$(2),$(3)); \
-test $$code -eq 0 || { echo "fill $(1) $(2) $(3): exit status $$code, log $(call timing_fill_log,$(1),$(2),$(3))"; false; }; }
+TIMING_SITE_SPEF=$(call timing_fill_spef,fba_site,$(4)) TIMING_TOP_SPEF=$(call timing_fill_spef,fba_top,$(4)) \
+$(5) $(LAYOUT) -exit scripts/timing/$(1).tcl > $(call timing_fill_log,$(1),$(2),$(3),$(4)) 2>&1; code=$$?; \
+grep -E '^(PASS|FAIL) |^[a-z ]+ (u_site[0-9] )?$(3) $(4): ' $(call timing_fill_log,$(1),$(2),$(3),$(4)); \
+test $$code -eq 0 || { echo "fill $(1) $(2) $(3) $(4): exit status $$code, log $(call timing_fill_log,$(1),$(2),$(3),$(4))"; false; }; }
 endef
 
-# both levels with every wire but the kept nets' scaled up, each level with its own modes
-timing-fill: $(TIMING_OWN_SPEFS) $(TIMING_FILL_NETS_fba_site) $(TIMING_FILL_NETS_fba_top)
-	@mkdir -p $(TIMING_FILL_BUILD)/spef
-	@$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
-		python3 scripts/timing/scale_spef.py $(TIMING_SPEF_$(block)_$(corner)) $(TIMING_FILL_BUILD)/spef/$(block)_$(corner).spef \
-		--factor $(TIMING_FILL_SCALE) --kept-factor $(TIMING_FILL_KEPT_SCALE_$(block)) --nets $(TIMING_FILL_NETS_$(block)) || exit 1;))
+# flat timing of the top in its modes and of the site alone in its own, and the clock tree, on the filled layouts
+timing-fill: $(TIMING_FILL_SPEFS) $(foreach block,fba_site fba_top,$(call timing_unfilled_spef,$(block)) $(BUILD)/kept/$(block).nets)
+	@$(foreach block,fba_site fba_top,python3 scripts/timing/fill_capacitance.py $(call timing_unfilled_spef,$(block)) \
+		$(call timing_fill_spef,$(block),slow) $(BUILD)/kept/$(block).nets --label "$(block) slow" || exit 1;)
 	@status=0; \
-	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_session,fba_top,$(mode),$(corner)) || status=1;)) \
-	$(foreach mode,$(TIMING_SITE_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_fill_session,fba_site,$(mode),$(corner)) || status=1;)) \
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+		$(call timing_fill_session,flat,fba_top,$(mode),$(corner),TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT)) || status=1;)) \
+	$(foreach mode,$(TIMING_SITE_MODES),$(foreach corner,$(TIMING_CORNERS),\
+		$(call timing_fill_session,flat,fba_site,$(mode),$(corner),TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT)) || status=1;)) \
+	$(foreach mode,$(TIMING_CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),\
+		$(call timing_fill_session,clock_tree,fba_top,$(mode),$(corner),\
+			TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT)) || status=1;)) \
 	exit $$status
 
 # each check on a bad input
