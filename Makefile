@@ -264,8 +264,9 @@ CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-ea
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+		begun=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed in $$(($$(date +%s) - begun)) s"; \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(($$(date +%s) - begun)) s"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
