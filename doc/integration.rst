@@ -4,7 +4,7 @@ Integration notes
 Lorikeet-FBA is handed to chip integration as the finished top ``fba_top``
 with its four site partitions. These notes give what integration needs beyond
 the specification and the interface document: the views, the constraints by
-mode, the board conditions, the fill and its bound on timing, and the
+mode, the board conditions, the fill and its timing, and the
 floorplan sizes with their derivation.
 
 Views
@@ -20,8 +20,8 @@ view                               content
 fba_top.gds, fba_site.gds          layout, cells and SRAMs merged, with fill
 fba_top.v, fba_site.v              final netlists, scan stitched
 fba_top_CORNER.spef                parasitics of the top, with the sites as
-fba_site_CORNER.spef               blocks, and of the site, at the slow, typical
-                                   and fast corners
+fba_site_CORNER.spef               blocks, and of the site, with the fill, at the
+                                   slow, typical and fast corners
 fba_site.lef                       abstract of the site
 fba_site_CORNER.lib                timing view of the site, one corner a file
 fba_top_MODE.sdc (buf, dir, shift) constraints by mode, resolved against the
@@ -121,47 +121,66 @@ allow.
 Fill and timing
 ---------------
 
-The parasitics in the SPEF views, and every timing figure of the sign-off,
-come from extraction of the routed database, which does not contain the fill.
-The timing figures are made to stand for the filled layout by a bound. The
-fill is kept clear of the nets whose timing cannot afford it (the kept nets),
-and ``make timing-fill`` must pass the flat timing of both levels with every
-other wire's ground and coupling capacitance times 1.30 and the kept nets'
-times 1.05 at the site and 1.10 at the top.
+The sign-off extracts the routed database, which does not contain the fill,
+so its timing figures are those of the layout without fill. ``make
+timing-fill`` times the filled layouts. ``scripts/fill_boxes.py`` reads every
+metal fill box of each level's GDS, the top's together with the fill inside
+its four sites, and ``scripts/timing/extract.tcl`` adds the boxes to the
+routed layout as shapes of VSS before it extracts, with the rules and corner
+scaling of the own extraction. The fill floats, so grounding it gives each
+wire the larger capacitance. The top is then timed flat in its three modes and
+the site alone in its two, at the slow and fast corners, and the CORE_CLK
+insertion and skew are measured again. The SPEF views of the hand-off come
+from the same extraction.
 
-No fill is placed within 1.5 um of a kept net's wires on their own layer, nor
-within 2.0 um of them on the metal layers above and below, with square
-corners. The site's fill keeps the same distances from the top's kept nets
-over and beside the site. After filling, ``scripts/fill.py`` measures every
-fill box against these keep-outs and stops with an error on any box inside
-them, at both levels, so the top's run also checks the fill inside the sites
-against the top's kept nets.
+Worst slacks in ns with the fill extracted (run R13):
 
-The factors rest on an estimate, not an extraction. ``scripts/fill_coupling.py``
-reads the routed wires by net and the filled GDS, takes the fill as grounded,
-and adds the capacitance of a plate of the oxide (permittivity 4.1) across
-each gap: each wire edge (0.49 um thick) across the lateral gap to the fill of
-its own layer, each wire area across the 0.54 um oxide to fill over or under
-it, and each wire edge across the diagonal gap to fill beside it on the
-adjacent layers. The fill floats, so the real increase is smaller. Each factor
-of the check lies above the estimate for its nets. The results of run R11, on
-Metal2 to Metal5, against the extracted wire capacitance of the typical SPEF:
+====== ====== ====== ======= ======
+level  mode   corner setup   hold
+====== ====== ====== ======= ======
+top    buf    slow   0.151   0.277
+top    buf    fast   2.001   0.076
+top    dir    slow   2.109   0.277
+top    dir    fast   3.669   0.076
+top    shift  slow   7.840   0.277
+top    shift  fast   8.419   0.076
+site   func   slow   0.151   0.277
+site   func   fast   2.481   0.076
+site   shift  slow   17.339  0.277
+site   shift  fast   18.250  0.076
+====== ====== ====== ======= ======
 
-=========== ========== ========= ======= ================ ======= ============
-level       nets       wire      lateral adjacent layers  total   factor used
-=========== ========== ========= ======= ================ ======= ============
-site        kept       0.138     1.8%    2.3%             4.2%    1.05
-site        the rest   0.113     8.8%    15.3%            24.1%   1.30
-top         kept       0.121     1.9%    5.1%             7.0%    1.10
-top         the rest   0.146     3.8%    16.9%            20.6%   1.30
-=========== ========== ========= ======= ================ ======= ============
+The fill costs the worst path, from the site bank's ``d_nibble`` registers to
+the site counters, 7 ps of its 0.158 ns. CORE_CLK insertion at slow grows to
+3.925 ns in ``buf`` and 4.674 ns in ``dir``, and the skew to 0.557 ns.
 
-The wire column is in fF/um. On the fill without keep-outs (commit 57755ae)
-the same estimate gives the site's wires 52.6% (18.0% lateral, 34.6% from the
-adjacent layers), far above the earlier estimate of 5% to 10%, which counted
-only lateral fill within 1.0 um. The keep-outs around the clock nets clear
-much of the fill from the logic areas that the other nets run through, so
-those nets gain less as well.
+``scripts/timing/fill_capacitance.py`` compares each net's extracted
+capacitance with and without the fill, at slow, for nets of 2 fF and more
+(run R13). Percentages are increases.
+
+====== ====== ===== ====== ====== =============== ==========================
+level  nets   count total  median 95th percentile largest
+====== ====== ===== ====== ====== =============== ==========================
+site   kept   1229  0.8    0.3    4.3             21.2 (a CORE_CLK branch)
+site   other  8056  5.7    0.6    33.8            103.0
+top    kept   264   1.2    0.4    2.6             28.8 (CLK_REF)
+top    other  1988  4.9    1.0    21.1            79.8
+====== ====== ===== ====== ====== =============== ==========================
+
+The check stops on a layout without fill and on a fill box that it cannot
+read, as the cases in ``tests/cases/timing`` require.
+
+Kept nets
+---------
+
+The fill is kept clear of the nets whose timing cannot afford it (the kept
+nets). No fill is placed within 1.5 um of a kept net's wires on their own
+layer, nor within 2.0 um of them on the metal layers above and below, with
+square corners. The site's fill keeps the same distances from the top's kept
+nets over and beside the site. After filling, ``scripts/fill.py`` measures
+every fill box against these keep-outs and stops with an error on any box
+inside them, at both levels, so the top's run also checks the fill inside the
+sites against the top's kept nets.
 
 The kept nets are chosen by ``scripts/timing/protect.py``, which ``make``
 runs before each level's fill from the routed netlists and the own
@@ -171,7 +190,10 @@ ones by 1.05, times the top flat in ``buf``, ``dir`` and ``shift`` and the
 site alone in ``func`` and ``shift`` at the slow and fast corners, and adds
 the clock nets first and then every net of up to 50 failing paths an
 endpoint, with their clock paths, until no path fails. A site net found in the
-flat top goes to the site's list under its name inside the site.
+flat top goes to the site's list under its name inside the site. The scale is
+only the rule of choice. The extraction above shows that it overstates the
+total and understates a few short nets, so the filled layout is judged by
+``make timing-fill`` alone.
 
 ===== ============ =========== ===================================================
 round site kept    top kept    failing paths
@@ -184,9 +206,7 @@ round site kept    top kept    failing paths
 
 All failing paths were setup paths at the slow corner, from the site bank's
 ``d_nibble`` registers to the site counters. The top's list holds only clock
-nets. The site's kept factor cannot be raised much: with the kept nets at 1.08
-(and the rest at 1.25) the same paths fail at -0.076 ns with every net on them
-kept.
+nets.
 
 The kit's density deck, run by the sign-off, gives these global densities in
 percent before the keep-outs (the fill of commit 867ec9f) and after them
@@ -212,32 +232,6 @@ Before fill the top had 73 windows of 800 um under the 25% window minimum (one
 on Metal1 and 18 on each of Metal2 to Metal5). With the kept fill both levels
 pass the density rules, windows included, and the sign-off passes at both
 levels, the top with the signed-off site as a black box (run R11).
-
-``make timing-fill`` gives these worst slacks in ns on the sign-off's SPEFs of
-run R11, the top timed flat and the site alone. The flat top's worst setup
-slack as extracted, without the factors, is 0.158 ns in ``buf`` at slow.
-
-====== ====== ====== ====== ======
-level  mode   corner setup  hold
-====== ====== ====== ====== ======
-top    buf    slow   0.010  0.364
-top    buf    fast   1.885  0.103
-top    dir    slow   1.817  0.364
-top    dir    fast   3.554  0.103
-top    shift  slow   7.767  0.357
-top    shift  fast   8.392  0.090
-site   func   slow   0.010  0.353
-site   func   fast   2.425  0.103
-site   shift  slow   17.198 0.357
-site   shift  fast   18.193 0.090
-====== ====== ====== ====== ======
-
-The bound therefore leaves 0.010 ns of setup slack on the path from
-``d_nibble`` to the site counters. A later change that costs that path more
-than this must be paid for with a longer kept list, which makes the fill
-sparser, or with a faster path. With empty kept lists the check fails
-(``FAIL setup buf slow: wns -0.689 ns against at least 0.0 ns``), which the
-case in ``tests/cases/timing`` requires.
 
 Floorplan sizes
 ---------------

@@ -27,6 +27,7 @@ R11   fba_site, fill and density       signoff  +0.158       0         +0.075   
 R11   fba_top, fill and density        signoff  +0.758       0         +0.124    0        0      63,854
 R12   fba_site, kept fill              signoff  +0.158       0         +0.075    0        0      241,700
 R12   fba_top, kept fill               signoff  +0.758       0         +0.124    0        0      63,854
+R13   both levels, fill extracted      timing   +0.151       0         +0.076    n/a      n/a    n/a
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -623,3 +624,45 @@ extraction of the filled GDS.
 ``make ci`` in a fresh clone of commit de5fc40, with an empty HOME, passed all
 17 steps in 52 minutes on a machine shared with the R12 sign-off run, the flow
 rebuilt from RTL and the kept fill included.
+
+R13: timing of the filled layouts from an extraction
+----------------------------------------------------
+
+The fill's effect on timing had rested on a uniform scale of the wire
+capacitance (1.30, the kept nets 1.05 or 1.10), set above a plate estimate of
+grounded fill (24.1% for the site's other nets). The extractor sees the fill
+when its boxes are added to the routed layout as shapes of VSS, so ``make
+timing-fill`` now reads every metal fill box from both GDS files (the top's
+with its sites' fill, 523,536 boxes, and the site's 107,650), extracts both
+levels with them and times the result flat. The scaled check was removed.
+
+``make timing timing-cases handoff`` at commit 9d99e90 (with the integration
+notes' new section uncommitted) passed::
+
+    fill capacitance fba_site slow other: 8056 nets, total +5.7%, median +0.6%, 95th percentile +33.8%, largest +103.0% (_00140_)
+    fill capacitance fba_top slow other: 1988 nets, total +4.9%, median +1.0%, 95th percentile +21.1%, largest +79.8% (net823)
+    PASS setup buf slow: wns 0.151 ns against at least 0.0 ns
+    PASS setup site func slow: wns 0.151 ns against at least 0.0 ns
+    PASS skew buf slow: 0.557 ns against at most 0.6 ns
+    timing cases: 7 passed, 0 failed
+
+========================== =============== ===============
+figure                     without fill    with fill
+========================== =============== ===============
+setup, flat, buf slow      +0.158 ns       +0.151 ns
+hold, flat, fast           +0.075 ns       +0.076 ns
+insertion, buf / dir slow  3.900 / 4.652   3.925 / 4.674
+skew, slow                 0.556 ns        0.557 ns
+========================== =============== ===============
+
+The extraction puts the total increase at about a quarter of the plate
+estimate, because fill between two wires takes their coupling to ground
+rather than adding to it, but some short nets gain far more than the scale
+allowed (up to +103% at the site, +21% on a kept clock net). The scale stays
+as the rule that chooses the kept nets, and the filled layout is judged by the
+extraction alone. The plate estimate (``scripts/fill_coupling.py``) was
+removed. The hand-off SPEF views now come from the filled extraction.
+
+Not run: the sign-off command on the filled parasitics, since it extracts the
+routed database itself, and the delay simulations with the filled SPEF.
+
