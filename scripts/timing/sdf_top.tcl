@@ -82,10 +82,20 @@ if {[catch {
 
     write_sdf -divider . -digits 4 -no_timestamp {*}$::sdf_options $::env(SDF_OUT).partial
 
-    # scan data checks
-    # the library checks SCD only while SCE is high, and the functional constraints disable those arcs, but the kit's
-    # Verilog model checks SCD at every edge, where the chains toggle across clock domains in BUF and DIR. Their rows
-    # are left out, so that the model keeps its own zero limits there.
+    # data checks of scan flops
+    # the library checks SCD only while SCE is high and D only while it is low, and each mode's constraints disable
+    # the other pin's arcs, but the kit's Verilog model checks both pins at every edge. In BUF and DIR the chains
+    # toggle across clock domains, and in shift the functional inputs do, so the rows of the pin that the mode leaves
+    # unused are left out, and the model keeps its own zero limits there.
+    set mode [expr {[info exists ::env(SDF_MODE)] ? $::env(SDF_MODE) : "func"}]
+    set unused_checks {
+        func {pin SCD text "scan data checks of scan flops left out, for the functional modes"}
+        shift {pin D text "functional data checks of scan flops left out, for shift"}
+    }
+    if {![dict exists $unused_checks $mode]} {
+        give_up "unknown mode $mode"
+    }
+    set unused_pin [dict get $unused_checks $mode pin]
     set in [open $::env(SDF_OUT).partial r]
     set out [open $::env(SDF_OUT).filtered w]
     set scan_cell 0
@@ -93,7 +103,7 @@ if {[catch {
     while {[gets $in line] >= 0} {
         if {[regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
             set scan_cell [string match sg13g2_sdf* $cell_type]
-        } elseif {$scan_cell && [regexp {^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) SCD\)} $line]} {
+        } elseif {$scan_cell && [regexp "^\\s*\\((SETUP|HOLD|SETUPHOLD) \\((posedge|negedge) $unused_pin\\)" $line]} {
             incr dropped
             continue
         }
@@ -102,11 +112,11 @@ if {[catch {
     close $in
     close $out
     if {!$dropped} {
-        give_up "no scan data check of a scan flop in the SDF"
+        give_up "no $unused_pin check of a scan flop in the SDF"
     }
     file rename -force $::env(SDF_OUT).filtered $::env(SDF_OUT)
     file delete $::env(SDF_OUT).partial
-    puts "sdf $corner: $dropped scan data checks of scan flops left out, for the functional modes"
+    puts "sdf $corner: $dropped [dict get $unused_checks $mode text]"
 } message]} {
     give_up $message
 }
