@@ -26,13 +26,15 @@ TIMING_FILL_BUILD ?= $(TIMING_BUILD)/fill
 TIMING_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 TIMING_MACRO_LEFS_fba_site := $(TIMING_SRAM_LEFS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(TIMING_SRAM_LEFS)/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
 TIMING_MACRO_LEFS_fba_top := $(BUILD)/fba_site/fba_site.lef
-timing_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m40C,$(1)))
+TIMING_CORNER_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+timing_corner_name = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(TIMING_CORNER_NAMES))),$(1))
 
 # parasitics: sign-off's own when it is newer than the routed DEF, else an extraction of our own
 timing_signoff_spef = $(TIMING_SIGNOFF)/$(1)/parasitics/$(call timing_corner_name,$(2)).spef
 timing_chosen_spef = $(if $(shell test $(call timing_signoff_spef,$(1),$(2)) -nt $(BUILD)/$(1)/12_finish.def && echo yes),\
 	$(call timing_signoff_spef,$(1),$(2)),$(TIMING_BUILD)/parasitics/$(1)/$(call timing_corner_name,$(2)).spef)
-$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
+# the typical corner's too, which the simulation of the chip with delays reads
+$(foreach block,fba_site fba_top,$(foreach corner,$(sort $(TIMING_CORNERS) typ),\
 	$(eval TIMING_SPEF_$(block)_$(corner) ?= $(strip $(call timing_chosen_spef,$(block),$(corner))))))
 TIMING_OWN_SPEFS = $(filter $(TIMING_BUILD)/parasitics/%,\
 	$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),$(TIMING_SPEF_$(block)_$(corner)))))
