@@ -934,6 +934,9 @@ module fba_tb;
     core_reset_begin(1'b0);
     pulse_excused_until = 1.0e12;
     wait_ns(length);
+    // with delays the release is made at a falling CLK_REF edge, as at start-up
+    if (pin_delays)
+      @(negedge CLK_REF);
     RST_N = 1'b1;
     applied_dir = 1'b0;
     if (reset_release < $realtime)
@@ -951,6 +954,9 @@ module fba_tb;
   task automatic soft_reset_request();
     async_until = $realtime + 6.0 * apb_period;
     apb_write(ADDR_SOFT_RESET, 8'h01);
+    // the soft reset asserts at the PCLK edge that completes its write, and the timing-check judge is told so
+    if (pin_delays)
+      $display("RESET asserted at %0.3f ns by the soft reset", apb_end_time);
     core_reset_begin(1'b1);
     async_until = apb_end_time + 2.0 * apb_period + 1.0;
     soft_active_from = apb_end_time + 3.0 * apb_period;
@@ -2475,6 +2481,8 @@ module fba_tb;
     wait_ns(100.0);
     PRESETn = 1'b1;
     wait_ns(20.0);
+    if (pin_delays)
+      @(negedge CLK_REF);
     RST_N = 1'b1;
     applied_dir = 1'b0;
     reset_release = $realtime;
