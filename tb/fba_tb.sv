@@ -817,6 +817,9 @@ module fba_tb;
     while (apb_busy)
       @(posedge PCLK);
     apb_busy = 1'b1;
+    // a MODE write may start the first switch to DIR, whose first RCLK edge gives the FCLK latency
+    if (write && address == ADDR_MODE && wdata[0])
+      switching_to_dir = 1'b1;
     apb_post_write = write;
     apb_post_address = address;
     apb_post_wdata = wdata;
