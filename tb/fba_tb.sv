@@ -616,10 +616,26 @@ module fba_tb;
                            RCLK, ref_lag, fast_lag));
   endfunction
 
+  // under TEST_MODE with delays each RCLK edge trails a falling SCAN_CLK edge by a fixed latency, taken from the first
+  realtime scan_latency = -1.0;
+
+  function automatic void check_scan_latency();
+    realtime lag;
+    lag = $realtime - scan_fall_time;
+    if (scan_latency < 0.0) begin
+      scan_latency = lag;
+      $display("RCLK edges trail a falling SCAN_CLK edge by %0.3f ns", scan_latency);
+    end
+    if (magnitude(lag - scan_latency) > pin_tolerance)
+      edge_error($sformatf("RCLK went to %b %0.3f ns after a falling SCAN_CLK edge", RCLK, lag));
+  endfunction
+
   always @(RCLK) begin
     if (RST_N === 1'b1) begin
       rclk_edges++;
-      if (TEST_MODE && $realtime != scan_fall_time)
+      if (TEST_MODE && pin_delays)
+        check_scan_latency();
+      else if (TEST_MODE && $realtime != scan_fall_time)
         edge_error($sformatf("RCLK went to %b off a falling edge of SCAN_CLK", RCLK));
       if (!TEST_MODE && pin_delays)
         check_rclk_latency();
@@ -633,7 +649,10 @@ module fba_tb;
   always @(PREADY or PSLVERR or PRDATA) begin
     if (PRESETn === 1'b1) begin
       apb_output_changes++;
-      if (TEST_MODE && $realtime != scan_rise_time)
+      if (TEST_MODE && pin_delays && !($realtime > scan_rise_time && $realtime < scan_rise_time + scan_period / 2.0))
+        edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed %0.3f ns after a rising edge of SCAN_CLK", PREADY,
+                             PSLVERR, PRDATA, $realtime - scan_rise_time));
+      if (TEST_MODE && !pin_delays && $realtime != scan_rise_time)
         edge_error($sformatf("PREADY %b PSLVERR %b PRDATA 0x%02h changed off a rising edge of SCAN_CLK", PREADY, PSLVERR,
                              PRDATA));
       // with delays they change within the half cycle before the master samples them
@@ -645,9 +664,14 @@ module fba_tb;
     end
   end
 
-  // under TEST_MODE, RCLK_LAUNCH is SCAN_CLK itself
+  // under TEST_MODE, RCLK_LAUNCH is SCAN_CLK itself, and with delays the outputs change within the half cycle after its
+  // rising edge, before RCLK can move again
   always @(RD_D or RD_V or HOLD or ABORT) begin
-    if (TEST_MODE && RST_N === 1'b1 && $realtime != scan_rise_time)
+    if (TEST_MODE && RST_N === 1'b1 && pin_delays
+        && !($realtime > scan_rise_time && $realtime < scan_rise_time + scan_period / 2.0))
+      edge_error($sformatf("under TEST_MODE, RD_V %b HOLD %b ABORT %b changed %0.3f ns after a rising edge of SCAN_CLK", RD_V,
+                           HOLD, ABORT, $realtime - scan_rise_time));
+    if (TEST_MODE && RST_N === 1'b1 && !pin_delays && $realtime != scan_rise_time)
       edge_error($sformatf("under TEST_MODE, RD_V %b HOLD %b ABORT %b changed off a rising edge of SCAN_CLK", RD_V, HOLD,
                            ABORT));
   end
