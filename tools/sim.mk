@@ -201,47 +201,117 @@ sim-delays-%:
 sim-delays-case:
 	tests/cases/delays/run.sh
 
-# the whole chip, the top netlist and its four sites, with the delays of both levels at the slow and fast corners
+# the whole chip, the top netlist and its four sites, with the delays of both levels at each corner
 # +pin_delays gives the testbench's pin checks their forms with delays, and -sdf_port_wires applies the wires to the
 # top's output ports, which the simulator leaves out by default
 DELAY_TOP_NETLIST ?= $(BUILD)/fba_top/12_finish.v
-DELAY_TOP_TESTS ?= switch workload
+DELAY_TOP_CORNERS ?= slow fast typ
+DELAY_TOP_TESTS ?= switch workload abort pipeline registers resets random scan
+# scan shift through every chain, on an SDF of its own
+DELAY_SHIFT_CORNERS ?= $(DELAY_TOP_CORNERS)
+DELAY_SHIFT_CHAINS = $(SIM_BUILD)/delays/chains_top.txt
 # the judge's window after a reset assertion is two periods of the slower core clock
 DELAY_TOP_PERIOD_NS ?= 10.0
-.PHONY: sim-delays-top sim-delays-top-case
-sim-delays-top: $(addprefix sim-delays-top-,$(DELAY_CORNERS))
+# an RST_N assertion reaches the output pins through the reset tree with no clock edge, in up to 4.4 ns at slow and
+# 1.7 ns at fast, so the levels are looked at 5 ns after it
+DELAY_TOP_SETTLE_NS ?= 5.0
+# jobs of the runs when make is given none, each run then on one thread
+DELAY_TOP_JOBS ?= 8
+DELAY_TOP_RUNS = $(foreach corner,$(DELAY_TOP_CORNERS),$(addprefix sim-delays-top-$(corner)-,$(DELAY_TOP_TESTS))) \
+	$(foreach corner,$(DELAY_SHIFT_CORNERS),sim-delays-top-$(corner)-shift)
+.PHONY: sim-delays-top sim-delays-top-case sim-delays-top-chains $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)) \
+	$(DELAY_TOP_RUNS)
 
-# $(call delay_top_sdf,CORNER)
+# $(call delay_top_sdf,CORNER,NAME,MODE): the SDF and its log are named NAME
 define delay_top_sdf
 	@mkdir -p $(SIM_BUILD)/delays $(SIM_BUILD)/logs
 	@$(MAKE) --no-print-directory $(TIMING_SPEF_fba_site_$(1)) $(TIMING_SPEF_fba_top_$(1))
-	@SDF_CORNER=$(1) SDF_SITE_NETLIST=$(DELAY_SITE_NETLIST) SDF_TOP_NETLIST=$(DELAY_TOP_NETLIST) \
-	SDF_SITE_SPEF=$(TIMING_SPEF_fba_site_$(1)) SDF_TOP_SPEF=$(TIMING_SPEF_fba_top_$(1)) SDF_OUT=$(SIM_BUILD)/delays/top_$(1).sdf \
-	SDF_OPTIONS=-compute_unused_arcs laypnr -exit scripts/timing/sdf_top.tcl > $(SIM_BUILD)/logs/sdf_top_$(1).log 2>&1 \
-		|| { tail -3 $(SIM_BUILD)/logs/sdf_top_$(1).log; exit 1; }
-	@grep -E '^(sdf |SDF PASS)' $(SIM_BUILD)/logs/sdf_top_$(1).log
+	@SDF_CORNER=$(1) SDF_MODE=$(3) SDF_SITE_NETLIST=$(DELAY_SITE_NETLIST) SDF_TOP_NETLIST=$(DELAY_TOP_NETLIST) \
+	SDF_SITE_SPEF=$(TIMING_SPEF_fba_site_$(1)) SDF_TOP_SPEF=$(TIMING_SPEF_fba_top_$(1)) SDF_OUT=$(SIM_BUILD)/delays/$(2).sdf \
+	SDF_OPTIONS=-compute_unused_arcs laypnr -exit scripts/timing/sdf_top.tcl > $(SIM_BUILD)/logs/sdf_$(2).log 2>&1 \
+		|| { tail -3 $(SIM_BUILD)/logs/sdf_$(2).log; exit 1; }
+	@grep -E '^(sdf |SDF PASS)' $(SIM_BUILD)/logs/sdf_$(2).log
 endef
 
 # $(call delay_top_command,NAME,TEST,SDF,MORE_OPTIONS): the report and log are named NAME
 delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/fba_tb.sv $(DELAY_TOP_NETLIST) \
 	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top fba_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
-	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(3) +test=$(2) +seed=$(DELAY_SEED) +pin_delays $(4) \
+	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(3) +test=$(2) +seed=$(DELAY_SEED) +pin_delays \
+	+reset_settle_ns=$(DELAY_TOP_SETTLE_NS) $(4) \
 	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
 
-# every test runs, and the corner fails after them if any failed
-sim-delays-top-%:
-	$(call delay_top_sdf,$*)
-	@failed=0; for test in $(DELAY_TOP_TESTS); do \
-		name=top_$*_$$test; echo "$* $$test:"; rm -f $(SIM_BUILD)/delays/tchk_$$name.txt; \
-		status=0; $(call delay_top_command,$$name,$$test,$(SIM_BUILD)/delays/top_$*.sdf) || status=$$?; \
-		grep -E '^(SUMMARY|CHECK FAIL|ERROR|RCLK edges|\[sdf\]|\[tchk\])' $(SIM_BUILD)/logs/delays_$$name.log | cut -c1-240; \
-		if python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_$$name.txt $(SIM_BUILD)/logs/delays_$$name.log \
+# $(call delay_shift_command,NAME,SDF)
+delay_shift_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim -f tests/scan_shift/scan_shift.f $(DELAY_TOP_NETLIST) \
+	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top scan_shift_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
+	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:scan_shift_tb.dut=$(2) +chains=$(DELAY_SHIFT_CHAINS) \
+	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
+
+# each corner's SDF and the chain description are written once for the runs of one make
+sim-delays-top-sdf-%:
+	$(call delay_top_sdf,$*,top_$*,func)
+
+sim-delays-top-shift-sdf-%:
+	$(call delay_top_sdf,$*,top_shift_$*,shift)
+
+sim-delays-top-chains:
+	@mkdir -p $(SIM_BUILD)/delays
+	python3 tests/scan_shift/scan_chains.py --top fba_top --scan-out SCAN_OUT --output $(DELAY_SHIFT_CHAINS) \
+		$(DELAY_TOP_NETLIST) $(DELAY_SITE_NETLIST)
+
+# $(call delay_top_judged,NAME,LABEL,COMMAND): one run and the judge on its timing checks, whose report, log and result
+# are named NAME; its lines are printed together, since runs go side by side
+define delay_top_judged
+	@rm -f $(SIM_BUILD)/delays/result_$(1).txt $(SIM_BUILD)/delays/tchk_$(1).txt; begun=$$(date +%s); status=0; \
+	$(3) || status=$$?; \
+	verdict=FAIL; \
+	{ echo "$(2):"; \
+		grep -E '^(SUMMARY|CHECK FAIL|ERROR|RCLK edges|SCAN SHIFT|\[sdf\]|\[tchk\])' $(SIM_BUILD)/logs/delays_$(1).log \
+			| cut -c1-240; \
+		if python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_$(1).txt $(SIM_BUILD)/logs/delays_$(1).log \
 			$(DELAY_TOP_PERIOD_NS); then \
-			test $$status -eq 0 || { echo "DELAYS FAIL: the simulator ended with status $$status"; failed=1; }; \
+			if [ $$status -eq 0 ]; then verdict=PASS; else echo "DELAYS FAIL: the simulator ended with status $$status"; fi; \
 		else \
-			echo "log: $(SIM_BUILD)/logs/delays_$$name.log"; failed=1; \
+			echo "log: $(SIM_BUILD)/logs/delays_$(1).log"; \
 		fi; \
-	done; exit $$failed
+		echo "$@: $$verdict in $$(( $$(date +%s) - begun )) s"; \
+	} > $(SIM_BUILD)/delays/result_$(1).txt 2>&1; \
+	cat $(SIM_BUILD)/delays/result_$(1).txt; test $$verdict = PASS
+endef
+
+delay_top_name = top_$(subst -,_,$(1))
+delay_top_sdf_file = $(SIM_BUILD)/delays/top_$(call delay_top_corner,$(1)).sdf
+delay_top_corner = $(firstword $(subst -, ,$(1)))
+delay_top_test = $(lastword $(subst -, ,$(1)))
+DELAY_SHIFT_RUNS = $(filter %-shift,$(DELAY_TOP_RUNS))
+$(foreach corner,$(DELAY_TOP_CORNERS),$(eval $(filter-out %-shift,$(filter sim-delays-top-$(corner)-%,$(DELAY_TOP_RUNS))): \
+	sim-delays-top-sdf-$(corner)))
+$(foreach corner,$(DELAY_SHIFT_CORNERS),$(eval sim-delays-top-$(corner)-shift: sim-delays-top-shift-sdf-$(corner) \
+	sim-delays-top-chains))
+
+$(filter-out $(DELAY_SHIFT_RUNS),$(DELAY_TOP_RUNS)): sim-delays-top-%:
+	$(call delay_top_judged,$(call delay_top_name,$*),$(call delay_top_corner,$*) $(call delay_top_test,$*),\
+		$(call delay_top_command,$(call delay_top_name,$*),$(call delay_top_test,$*),$(call delay_top_sdf_file,$*)))
+
+$(DELAY_SHIFT_RUNS): sim-delays-top-%-shift:
+	$(call delay_top_judged,$(call delay_top_name,$*-shift),$* scan shift,\
+		$(call delay_shift_command,$(call delay_top_name,$*-shift),$(SIM_BUILD)/delays/top_shift_$*.sdf))
+
+# every run goes on after a failure, and the target fails after them if any failed
+# $(call delay_top_group,RUNS)
+define delay_top_group
+	@rm -f $(foreach run,$(1),$(SIM_BUILD)/delays/result_$(call delay_top_name,$(run:sim-delays-top-%=%)).txt)
+	@status=0; $(MAKE) --no-print-directory -k $(if $(filter -j%,$(MAKEFLAGS)),,-j $(DELAY_TOP_JOBS)) $(1) || status=1; \
+	echo "chip delay runs:"; \
+	$(foreach run,$(1),tail -1 $(SIM_BUILD)/delays/result_$(call delay_top_name,$(run:sim-delays-top-%=%)).txt 2>/dev/null \
+		|| echo "$(run): FAIL, no result";) \
+	exit $$status
+endef
+
+sim-delays-top:
+	$(call delay_top_group,$(DELAY_TOP_RUNS))
+
+$(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)): sim-delays-top-%:
+	$(call delay_top_group,$(filter sim-delays-top-$*-%,$(DELAY_TOP_RUNS)))
 
 # the judge on a report with violations at synchronizers, then a run whose site clock comes late at the fast corner,
 # where data from the top races the site's capture edges; the first 30 us show it
@@ -251,8 +321,8 @@ DELAY_TOP_CASE_LATE_NS ?= 1.0
 DELAY_TOP_CASE_SITE = $(firstword $(subst ., ,$(DELAY_TOP_CASE_ROOT)))
 sim-delays-top-case:
 	tests/cases/delays_top/run.sh
-	$(call delay_top_sdf,$(DELAY_TOP_CASE_CORNER))
-	@python3 tests/cases/delays_top/late_site_clock.py $(SIM_BUILD)/delays/top_$(DELAY_TOP_CASE_CORNER).sdf \
+	$(call delay_top_sdf,$(DELAY_TOP_CASE_CORNER),case_top_$(DELAY_TOP_CASE_CORNER),func)
+	@python3 tests/cases/delays_top/late_site_clock.py $(SIM_BUILD)/delays/case_top_$(DELAY_TOP_CASE_CORNER).sdf \
 		$(SIM_BUILD)/delays/late_site_clock.sdf $(DELAY_TOP_CASE_ROOT) $(DELAY_TOP_CASE_LATE_NS)
 	@rm -f $(SIM_BUILD)/delays/tchk_late_site_clock.txt
 	@$(call delay_top_command,late_site_clock,switch,$(SIM_BUILD)/delays/late_site_clock.sdf,-timeout 30000000) || true; \
