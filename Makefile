@@ -255,29 +255,64 @@ handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 		cd $(HANDOFF) && md5sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
 
-# checks of every landing: lock, testbench and mutants, the flow at full size, its constraints,
+# checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
 # floorplan, equivalence, the netlist simulations and the hand-off views
+# the function checks run beside the flow, and the checks of the routed layouts in four chains side by side
+# once the parasitics that several of them read are extracted; every step runs, and ci fails after them
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lock ci-function-site ci-function-top ci-flow ci-early-site ci-early-top \
-	ci-layout-site ci-layout-top check-floorplan equivalence timing timing-cases sim sim-faults antenna fill-case handoff
-.PHONY: ci $(CI_STEPS)
+CI_LOGS := $(CI_OUT)/logs
+CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top
+CI_FLOW := ci-flow ci-parasitics
+CI_CHAINS := signoff timing sim layout
+CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top
+CI_CHAIN_timing := timing timing-cases handoff
+CI_CHAIN_sim := sim sim-faults
+CI_CHAIN_layout := antenna equivalence check-floorplan fill-case
+CI_STEPS := $(CI_BESIDE_FLOW) $(CI_FLOW) $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain)))
+
+# $(call ci_chain,NAME,STEPS): the steps one after another, each with its result and wall time in the chain's log
+define ci_chain
+for step in $(2); do \
+	begun=$$(date +%s); \
+	if $(MAKE) --no-print-directory $$step >> $(CI_LOGS)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "ci: $$step $$result in $$(($$(date +%s) - begun)) s" | tee -a $(CI_LOGS)/$(1).log $(CI_LOGS)/results; \
+done
+endef
+
+.PHONY: ci ci-parasitics $(CI_STEPS)
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		begun=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed in $$(($$(date +%s) - begun)) s"; \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(($$(date +%s) - begun)) s"; fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); touch $(CI_LOGS)/results; started=$$(date +%s); \
+	{ $(call ci_chain,function,$(CI_BESIDE_FLOW)); } & \
+	$(call ci_chain,flow,$(CI_FLOW)); \
+	if grep -q '^ci: .* FAILED' $(CI_LOGS)/flow.log; then \
+		for step in $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain))); do \
+			echo "ci: $$step FAILED, not run after the flow failed" >> $(CI_LOGS)/results; \
+		done; \
+	else \
+		$(foreach chain,$(CI_CHAINS),{ $(call ci_chain,$(chain),$(CI_CHAIN_$(chain))); } & ) \
+		true; \
+	fi; \
+	wait; \
+	for log in function flow $(CI_CHAINS); do \
+		test -f $(CI_LOGS)/$$log.log && { echo "==== $$log"; cat $(CI_LOGS)/$$log.log; }; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "==== results"; cat $(CI_LOGS)/results; \
+	passed=$$(grep -c ' passed in ' $(CI_LOGS)/results); failed=$$(grep -c ' FAILED' $(CI_LOGS)/results); \
+	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - started)) s"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+# parasitics that several checks read, extracted once before they start side by side
+ci-parasitics: $(TIMING_OWN_SPEFS) $(HANDOFF_SPEFS) \
+	$(foreach block,fba_site fba_top,$(TIMING_BUILD)/parasitics/$(block)/typ_1p20V_25C.spef)
 
 ci-lock:
 	signoff lock
 
 ci-function-site:
-	signoff run signoff/fba_site.toml --only lock,design,bench,mutants --out $(CI_OUT)/fba_site.function -j 8
+	signoff run signoff/fba_site.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fba_site.function -j 8
 
 ci-function-top:
-	signoff run signoff/fba_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fba_top.function -j 8
+	signoff run signoff/fba_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fba_top.function -j 8
 
 ci-flow: site site-views top gds
 
