@@ -257,17 +257,19 @@ handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 # checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
 # floorplan, equivalence, the netlist simulations and the hand-off views
-# the function checks run beside the flow, and the checks of the routed layouts in four chains side by side
+# the function checks run beside the flow, and the checks of the routed layouts in six chains side by side
 # once the parasitics that several of them read are extracted; every step runs, and ci fails after them
 CI_OUT := $(BUILD)/ci
 CI_LOGS := $(CI_OUT)/logs
 CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top
 CI_FLOW := ci-flow ci-parasitics
-CI_CHAINS := signoff timing sim layout
+CI_CHAINS := signoff timing sim delays antenna checks
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top
 CI_CHAIN_timing := timing timing-cases handoff
-CI_CHAIN_sim := sim sim-faults
-CI_CHAIN_layout := antenna equivalence check-floorplan fill-case
+CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
+CI_CHAIN_delays := sim-delays-top
+CI_CHAIN_antenna := antenna-top
+CI_CHAIN_checks := antenna-site antenna-case equivalence check-floorplan fill-case
 CI_STEPS := $(CI_BESIDE_FLOW) $(CI_FLOW) $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain)))
 
 # $(call ci_chain,NAME,STEPS): the steps one after another, each with its result and wall time in the chain's log
