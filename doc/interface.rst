@@ -338,7 +338,9 @@ a clock edge, so RST_N pulsed under TEST_MODE while SCAN_CLK stands still leaves
 every register that RST_N clears at its reset value, and the outputs at the
 levels below while it is low.
 
-While a reset is asserted:
+RST_N reaches the output registers through the reset tree without a clock
+edge, so the levels below hold from at most 5 ns after RST_N falls. While a
+reset is asserted:
 
 * HOLD is high, and FAIL_V is ignored;
 * RD_V is low and ABORT is low;
