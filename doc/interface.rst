@@ -262,23 +262,23 @@ Offsets within the 32-byte window of a site. The map gives the physical
 address p[12:0] (row p[12:5], nibble p[4:0]) from the logical address l[12:0]
 as ``p[i] = l[SEL_i] ^ XOR[i]``, where a select value above 12 gives 0.
 
-======== ============ ====== ===================================== ============
-offset   name         access content                               reset
-======== ============ ====== ===================================== ============
-0x00-0x0C SEL_0..12   RW     bits [3:0]: logical bit for p[i]      i
-0x0D     XOR_LO       RW     XOR[7:0]                              0
-0x0E     XOR_HI       RW     XOR[12:8] in bits [4:0]               0
-0x10     SPARE_ROWS   RW     spare rows                            0
-0x11     SPARE_COLS   RW     spare columns                         0
-0x12     STATUS       R      bit 0 UNREPAIRABLE, bit 1
-                             QUEUE_OVERFLOW, bit 2 RANGE_ERROR,
-                             bit 3 BUSY (sweep or readout)
-0x13     MR_ROWS_LO   R      must-repair rows [7:0]
-0x14     MR_ROWS_HI   R      must-repair rows [8] in bit 0
-0x15     MR_COLS      R      must-repair columns
-0x16     QUEUE_PEAK   R      highest queue level since reset or CLEAR
-0x17     COLUMNS      R      the COLUMNS parameter
-======== ============ ====== ===================================== ============
+========== ============ ====== ========================================= ============
+offset     name         access content                                   reset
+========== ============ ====== ========================================= ============
+0x00-0x0C  SEL_0..12    RW     bits [3:0]: logical bit for p[i]          i
+0x0D       XOR_LO       RW     XOR[7:0]                                  0
+0x0E       XOR_HI       RW     XOR[12:8] in bits [4:0]                   0
+0x10       SPARE_ROWS   RW     spare rows                                0
+0x11       SPARE_COLS   RW     spare columns                             0
+0x12       STATUS       R      bit 0 UNREPAIRABLE, bit 1
+                               QUEUE_OVERFLOW, bit 2 RANGE_ERROR,
+                               bit 3 BUSY (sweep or readout)
+0x13       MR_ROWS_LO   R      must-repair rows [7:0]
+0x14       MR_ROWS_HI   R      must-repair rows [8] in bit 0
+0x15       MR_COLS      R      must-repair columns
+0x16       QUEUE_PEAK   R      highest queue level since reset or CLEAR
+0x17       COLUMNS      R      the COLUMNS parameter
+========== ============ ====== ========================================= ============
 
 Other offsets read 0 and ignore writes. Map and spare registers keep their
 values through CLEAR and are reset by any core reset. Software must write the

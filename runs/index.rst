@@ -28,6 +28,8 @@ R11   fba_top, fill and density        signoff  +0.758       0         +0.124   
 R12   fba_site, kept fill              signoff  +0.158       0         +0.075    0        0      241,700
 R12   fba_top, kept fill               signoff  +0.758       0         +0.124    0        0      63,854
 R13   both levels, fill extracted      timing   +0.151       0         +0.076    n/a      n/a    n/a
+R14   fba_site, chip delay runs        signoff  +0.158       0         +0.075    0        0      241,700
+R14   fba_top, chip delay runs         signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -444,7 +446,7 @@ bit in the APB bridge's ``mode_pending_q`` condition. The survivors of the
 top's draws are listed in the README.
 
 R11: new machine, hand-off views, fill, the chip with delays, more mutants caught
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 ``make signoff`` at commit 3ea85da on a new machine rebuilt both levels from
 RTL and gave the R9 and R10 figures again to the last digit (setup +0.158 and
@@ -665,4 +667,48 @@ removed. The hand-off SPEF views now come from the filled extraction.
 
 Not run: the sign-off command on the filled parasitics, since it extracts the
 routed database itself, and the delay simulations with the filled SPEF.
+
+R14: sign-off with the chip's delay simulation of every test
+-------------------------------------------------------------
+
+The chip's delay simulation had run only the ``switch`` and ``workload`` tests
+at slow and fast. It now runs every test of the top testbench and a scan shift
+through all ten chains at slow, typical and fast, 27 runs side by side. The
+first runs failed on testbench checks written for zero delay, on the SDF and on
+what the timing-check judge was told, and on no timing fault of the design:
+
+============================================ ===================================================
+failure                                      cause and change
+============================================ ===================================================
+scan test, outputs late under TEST_MODE      pin checks exact at the SCAN_CLK edge; they now
+                                             allow the pins' learnt latencies, as in BUF and DIR
+HOLD 0 10 ps after RST_N fell (resets, scan) the reset tree takes 4.2 to 4.4 ns to the pins at
+                                             slow; the levels are judged 5 ns after the edge,
+                                             which the interface now states
+odd RCLK phase count after a mid-run RST_N   a release 0.46 ns after a rising CLK_REF edge; under
+release (typ, 474224.302 ns)                 delays releases are made at a falling edge
+setup misses at site registers and SRAMs     the soft reset clears them asynchronously and was
+after a soft reset (registers, typ)          not announced to the judge; it now is, and every
+                                             miss lies 2.6 to 8.9 ns after it
+RCLK after a direct MODE write to DIR        the FCLK latency was learnt only in the switch task
+D setup at a synchronizer in the shift,      the shift SDF leaves out the D checks of scan
+289 ps against 347 ps, 547 times             flops, as the shift constraints do
+============================================ ===================================================
+
+``make signoff`` at commit 8a88efc, with the flow's results kept from R12 and
+the testbench changed, passed in 65 minutes::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+    sim-delays-top-slow-resets: PASS in 429 s
+    timing checks: 2612 violations, 2015 at power-up or a reset assertion (78 assertions), 597 at synchronizer inputs, 0 elsewhere
+    PASS setup buf slow: wns 0.151 ns against at least 0.0 ns      (filled layouts)
+    ANTENNA PASS fba_top: no marker over 31 rules
+
+Every figure of R12 and R13 came out the same, coverage and mutants included
+(100% and 99.69% of the top's lines and branches, 30 of 30 and 19 of 20
+mutants caught). Not run with delays: seeds other than 1, on-chip variation,
+and RST_N releases near a rising CLK_REF edge, which only the zero-delay runs
+vary. The scan shift drives its inputs at the falling SCAN_CLK edge, so the
+hold side of the chain inputs is not exercised.
 
