@@ -303,9 +303,12 @@ ci:
 	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - started)) s"; \
 	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
-# parasitics that several checks read, extracted once before they start side by side
-ci-parasitics: $(TIMING_OWN_SPEFS) $(HANDOFF_SPEFS) \
+# parasitics that several checks read, extracted once before they start side by side, six at a time; the
+# thread count is passed on, so that a flow stage that make finds out of date keeps its own
+CI_PARASITICS := $(TIMING_OWN_SPEFS) $(HANDOFF_SPEFS) \
 	$(foreach block,fba_site fba_top,$(TIMING_BUILD)/parasitics/$(block)/typ_1p20V_25C.spef)
+ci-parasitics:
+	$(MAKE) --no-print-directory -j 6 THREADS=$(THREADS) $(CI_PARASITICS)
 
 ci-lock:
 	signoff lock
