@@ -50,6 +50,9 @@ reads back, since without them the fast view's clock-to-output read 0.64 ns
 against 0.88 ns and its input hold 0.16 ns short (run R6). The extraction rules
 hold one nominal corner, so each view's SPEF carries the spread that the top's
 sign-off applies, capacitance times 1.12 at slow and 0.88 at fast (run R9).
+The views are written from the layout without fill, as the sign-off times it,
+while the SPEF views hold the fill. The fill costs the site's worst path 7 ps
+(Fill and timing).
 
 Constraints by mode
 -------------------
