@@ -712,3 +712,22 @@ and RST_N releases near a rising CLK_REF edge, which only the zero-delay runs
 vary. The scan shift drives its inputs at the falling SCAN_CLK edge, so the
 hold side of the chain inputs is not exercised.
 
+The checks of every landing now run side by side: the function checks, with
+coverage added, beside the flow, and after one extraction of the shared
+parasitics, the checks of the routed layouts in six chains. ``make ci`` in a
+fresh clone, with an empty HOME, passed all 24 steps:
+
+========== ====================================== ======== ==========
+commit     arrangement                            steps    wall time
+========== ====================================== ======== ==========
+9d99e90    one step after another                 17       about 66 min, beside the
+                                                           R14 sign-off
+63fd0e6    function beside flow, four then six    24       1752 s
+           chains, parasitics one at a time
+c295e37    parasitics six at a time               24       1250 s
+========== ====================================== ======== ==========
+
+The longest steps of the last run were the top's antenna check (604 s) and the
+chip's 27 delay runs (589 s), after the flow (531 s) and the parasitics
+(115 s).
+
