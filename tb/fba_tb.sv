@@ -274,6 +274,7 @@ module fba_tb;
   bit worst_reaction = 1'b0;
   bit ignore_hold = 1'b0;
   bit start_on_hold = 1'b0;
+  bit drop_on_hold = 1'b0;
   int early_starts = 0;
   int hold_pauses = 0;
 
@@ -328,6 +329,12 @@ module fba_tb;
       if (position != 0)
         hold_pauses++;
       position = 0;
+      if (drop_on_hold) begin
+        current = null;
+        segments.delete();
+        gap_left = 0;
+        drop_on_hold = 1'b0;
+      end
       return;
     end
 
@@ -1530,11 +1537,39 @@ module fba_tb;
     readout("DR-3 second test");
   endtask
 
+  // a CLEAR against a site 0 queue filled by same-bank vectors on other words, written a given number of FCLK cycles
+  // after the tester resumes from a HOLD pause. The tester drops the rest of the burst once the CLEAR's HOLD stops it,
+  // so site 0 must read as cleared afterwards.
+  task automatic queued_clear(int delay, string label, inout int mismatches);
+    int served;
+    bit ok;
+    segments.push_back(make_segment(4'h1, {8'($urandom_range(0, 127)), 5'($urandom())}, 13'd32, 120, 100));
+    wait_hold_sampled(1'b1, 200, label, ok);
+    wait_hold_sampled(1'b0, 200, label, ok);
+    repeat (delay)
+      @(fclk_tick);
+    served = apb_served;
+    fork
+      clear(label);
+      begin
+        wait (apb_served != served);
+        drop_on_hold = 1'b1;
+      end
+    join
+    drop_on_hold = 1'b0;
+    wait_tester_idle();
+    apb_expect(site_address(0, SITE_STATUS), 8'(model.site[0].read_register(SITE_STATUS)), label, mismatches);
+    apb_expect(site_address(0, SITE_MR_ROWS_LO), 8'(model.site[0].read_register(SITE_MR_ROWS_LO)), label, mismatches);
+    apb_expect(site_address(0, SITE_MR_ROWS_HI), 8'(model.site[0].read_register(SITE_MR_ROWS_HI)), label, mismatches);
+    apb_expect(site_address(0, SITE_QUEUE_PEAK), 8'h00, label, mismatches);
+  endtask
+
   // bank pipeline: conflicts, forwarding, same-row counts and HOLD pauses
   task automatic test_pipeline();
     int figure;
     int hits;
     int pauses;
+    int mismatches;
     int select [13];
     bit [7:0] value;
     burst_segment segment;
@@ -1631,6 +1666,23 @@ module fba_tb;
     segment.burst_limit = 37;
     push_and_wait(segment);
     note(hold_pauses > pauses, $sformatf("DIR: HOLD broke bursts %0d times", hold_pauses - pauses));
+
+    step("CLEAR against a deep site queue, at each phase of the HOLD pauses");
+    // every failing row of site 0 is must-repair, so a vector that lands after the sweep shows in MR_ROWS
+    site_write(0, SITE_SPARE_ROWS, 8'd255);
+    site_write(0, SITE_SPARE_COLS, 8'd0);
+    worst_reaction = 1'b1;
+    mismatches = 0;
+    for (int delay = 0; delay < 42; delay += 3)
+      queued_clear(delay, $sformatf("CLEAR %0d FCLK cycles after HOLD fell", delay), mismatches);
+    switch_mode(1'b0, "pipeline");
+    for (int delay = 0; delay < 42; delay += 3)
+      queued_clear(delay, $sformatf("BUF CLEAR %0d FCLK cycles after HOLD fell", delay), mismatches);
+    switch_mode(1'b1, "pipeline");
+    worst_reaction = 1'b0;
+    note(mismatches == 0, "site 0 drained before each CLEAR swept it");
+    site_write(0, SITE_SPARE_ROWS, 8'd40);
+    site_write(0, SITE_SPARE_COLS, 8'd70);
 
     step("readout and CLEAR against a running stream");
     segments.push_back(make_segment(4'hB, 13'($urandom()), random_step(), 800, 60));
