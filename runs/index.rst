@@ -30,6 +30,7 @@ R12   fba_top, kept fill               signoff  +0.758       0         +0.124   
 R13   both levels, fill extracted      timing   +0.151       0         +0.076    n/a      n/a    n/a
 R14   fba_site, chip delay runs        signoff  +0.158       0         +0.075    0        0      241,700
 R14   fba_top, chip delay runs         signoff  +0.758       0         +0.124    0        0      63,854
+R15   fba_top, CLEAR check in bench    signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -730,4 +731,39 @@ c295e37    parasitics six at a time               24       1250 s
 The longest steps of the last run were the top's antenna check (604 s) and the
 chip's 27 delay runs (589 s), after the flow (531 s) and the parasitics
 (115 s).
+
+R15: CLEAR against a deep site queue
+------------------------------------
+
+The mutants with a term of a site's ``stat_idle`` stuck at 1 survive the top's
+testbench. The pipeline test gained a check for them: a burst of 120
+same-bank vectors on other words fills the queue of site 0, and CLEAR is
+written 0 to 39 FCLK cycles after HOLD falls, 14 times in DIR and 14 in BUF,
+after which status, must-repair counts and the queue peak must match the
+model. The drain then waits past its 32 cycles in some tries (up to 43 core
+cycles in BUF), but the mutants still pass: a queued vector already makes the
+pipeline busy, and the sweep drops a vector still in the pipeline, so the
+bitmap ends at zero either way. A ``flow_ctrl`` mutant whose CLEAR skips the
+drain fails at once::
+
+    ERROR at 150297.860 ns: CLEAR 0 FCLK cycles after HOLD fell: 0x93 reads 0x0a, expected 0x00
+
+``make signoff-top`` at commit 27cf58b passed, with the top's last uncovered
+branch (the drain step's wait in ``flow_ctrl``) now covered::
+
+    PASS  coverage     3 of 3 items passed, 394 s
+    PASS  mutants      2 of 2 items passed, 1005 s
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+========================= ============== ==============
+figure                    R14            R15
+========================= ============== ==============
+top branches covered      322 of 323     323 of 323
+top mutants, all/control  30/30, 19/20   30/30, 19/20
+========================= ============== ==============
+
+``make ci`` in a fresh clone of commit 27cf58b, with an empty HOME, passed all
+24 steps in 1445 s, beside the top's sign-off run, the chip's 27 delay runs
+with the new testbench included (739 s). The site was not signed off again,
+since neither its RTL nor its testbench changed.
 
