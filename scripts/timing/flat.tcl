@@ -30,6 +30,26 @@ if {[catch {
         verdict [expr {$wns >= $slack_limit}] "$check $case" "wns $wns ns against at least $slack_limit ns"
         report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/[expr {$level eq "fba_top" ? "flat" : "site"}]_${mode}_${corner}_$check.rpt
     }
+
+    # board interfaces of the functional modes
+    if {$level eq "fba_top" && $mode ne "shift"} {
+        set interfaces [list \
+            "fail inputs" -from [get_ports {FAIL_D[*] FAIL_V}] \
+            "readout outputs" -to [get_ports {RD_D[*] RD_V HOLD ABORT}] \
+            "apb inputs" -from [get_ports {PADDR[*] PWDATA[*] PSEL PENABLE PWRITE}] \
+            "apb outputs" -to [get_ports {PRDATA[*] PREADY PSLVERR}]]
+        foreach {name direction ports} $interfaces {
+            set figures {}
+            foreach {check side} {setup max hold min} {
+                set paths [find_timing_paths -path_delay $side $direction $ports -group_path_count 1]
+                if {![llength $paths]} {
+                    give_up "no $check path for the $name"
+                }
+                lappend figures "$check [format %.3f [get_property [lindex $paths 0] slack]] ns"
+            }
+            puts "$name $case: [join $figures {, }]"
+        }
+    }
 } message]} {
     puts "FAIL error: [string trim $message]"
     exit 1
