@@ -31,6 +31,8 @@ R13   both levels, fill extracted      timing   +0.151       0         +0.076   
 R14   fba_site, chip delay runs        signoff  +0.158       0         +0.075    0        0      241,700
 R14   fba_top, chip delay runs         signoff  +0.758       0         +0.124    0        0      63,854
 R15   fba_top, CLEAR check in bench    signoff  +0.758       0         +0.124    0        0      63,854
+R16   fba_site, sign-off at HEAD       signoff  +0.158       0         +0.075    0        0      241,700
+R16   fba_top, sign-off at HEAD        signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -766,4 +768,40 @@ top mutants, all/control  30/30, 19/20   30/30, 19/20
 24 steps in 1445 s, beside the top's sign-off run, the chip's 27 delay runs
 with the new testbench included (739 s). The site was not signed off again,
 since neither its RTL nor its testbench changed.
+
+R16: both levels at one commit, and the board interfaces
+--------------------------------------------------------
+
+R14 signed off the site and R15 the top at different commits. ``make signoff``
+at commit 69184a8, with the flow's results kept from R12, ran every check of
+both levels again in 69 minutes and passed::
+
+    SIGNOFF PASS fba_site: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  coverage     3 of 3 items passed, 466 s
+    PASS  mutants      2 of 2 items passed, 962 s
+    ANTENNA PASS fba_top: no marker over 31 rules
+
+Every figure of R14 and R15 came out the same, and the 27 delay runs of the
+chip passed again (the resets runs took 305 to 375 s). The site's timing
+views were checked for the corner that each was written at: the first
+clock-to-output table of the three views starts at 2.41 ns (slow), 1.47 ns
+(typical) and 0.95 ns (fast), so the fast view does not carry slow delays.
+
+Flat timing now also prints the worst slack of each board interface. ``make
+timing-flat`` at commit 3cbf036 on the same layouts and the sign-off's
+parasitics gave:
+
+================================ ============== ============== ============== ==============
+interface                        setup, slow    hold, slow     setup, fast    hold, fast
+================================ ============== ============== ============== ==============
+FAIL_D, FAIL_V (buf and dir)     +5.013         +0.647         +5.141         +0.817
+RD_D, RD_V, HOLD, ABORT (buf)    +2.592         +2.160         +3.208         +2.125
+RD_D, RD_V, HOLD, ABORT (dir)    +4.471         +3.973         +5.110         +3.918
+APB inputs                       +16.995        +1.487         +20.882        +1.743
+APB outputs                      +17.159        +2.148         +19.414        +0.841
+================================ ============== ============== ============== ==============
+
+Every interface meets its window in both modes and at both corners. The FAIL
+inputs have the least hold slack of them at slow (+0.647 ns).
 
