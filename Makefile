@@ -1,7 +1,7 @@
 BUILD := build
 SUMS := $(BUILD)/sums
-JOBS := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
-THREADS ?= $(if $(JOBS),4,8)
+# the flow's results repeat exactly only at a fixed thread count
+THREADS ?= 8
 
 include tools/tools.mk
 

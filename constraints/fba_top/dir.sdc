@@ -31,8 +31,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source [file join [file dirname [info script]] interface.sdc]
 
 # intake to core
-# the FIFO is not written in DIR (the testbench asserts that it stays empty), so nothing that its registers hold reaches the core
-set_false_path -from [get_pins u_beat_fifo.*/CLK] -to [get_clocks CORE_CLK]
+# the FIFO's write side is never written in DIR, which an assertion in beat_fifo checks, so its FCLK registers hold
+# still while the core runs on FCLK, and timing them would pad BUF paths with hold buffers; the read side stays timed
+set fifo_write_side [get_pins {u_beat_fifo.g_entry*.word_q*/CLK u_beat_fifo.write_gray_q*/CLK
+    u_beat_fifo.write_address_q*/CLK u_beat_fifo.overflow_toggle_q*/CLK}]
+set_false_path -from $fifo_write_side -to [get_clocks CORE_CLK]
 
 # mode_ctrl and the core
 # the switch request, FIFO clear and applied mode pass synchronizers into the core, which runs on FCLK here
