@@ -200,10 +200,14 @@ tester's 4 beats                                4              6.2
 beats already in flight, pin to queue or FIFO   3              4 (sync)
 =============================================== ============== ==============
 
-In DIR about 12.5 beats can arrive after the queue reaches the threshold. With
-HOLD raised at a level of 4, the queue can reach 4 + 12.5, which is at most
-16 entries even when the site drains none of them. So the site queue has 16
-entries and a threshold of 4. In BUF the FIFO level is seen on CORE_CLK after
+In DIR up to 13 beats can arrive in the 12.5 cycles after the queue reaches
+the threshold. The site serves at least one vector every two cycles, the rate
+of a same-bank run on other words, so at least 6 of them leave in that time,
+and the queue peaks at 4 + 13 - 6 = 11 entries, 5 below its depth of 16. A
+site that served nothing would need 17 entries. It stops serving only in a
+zero sweep or a readout, and both begin after the drain sequence has raised
+HOLD and emptied the queue. So the site queue has 16 entries and a threshold
+of 4. The same-bank run of the pipeline test peaks at 9 entries. In BUF the FIFO level is seen on CORE_CLK after
 the Gray pointer synchronizer, about 1.5 beats late, and beats arrive at
 FCLK's slower rate, so the same depth and threshold of 4 hold with a margin
 of about one beat. In BUF ``beat_issue`` also stops reading the FIFO while any

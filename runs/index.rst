@@ -233,7 +233,7 @@ R7: sign-off at RTL freeze
 The testbench gained checks for the mutants that survived R4 and the reruns
 of seeds 1 to 3, and the site gained a testbench of its own (``site_tb``)
 whose readout takes a byte every cycle. Each new check was seen to fail on its
-mutant, applied by hand to a copy of the RTL::
+mutant, applied to a copy of the RTL outside the repository::
 
     RCLK rose after 3 CLK_REF edges from the RST_N release, expected an even count
     QUEUE_PEAK after six vectors during the sweep: 0x96 reads 0x05, expected 0x06
@@ -392,7 +392,7 @@ those outputs 4.0 ns after assertion, before the next falling edge. At a
 period of 4.5 ns the same run fails with 716 setup violations and 39 bench
 errors. The top was not simulated with delays.
 
-The kit's density deck was run by hand on the R9 top GDS, which holds no fill.
+The kit's density deck was run outside the flow on the R9 top GDS, which holds no fill.
 It reports the global density of Activ, Metal1 to Metal5, TopMetal1 and
 TopMetal2 under the minimum, and 73 windows of 800 um under the window
 minimum (one on Metal1, 18 each on Metal2 to Metal5).
@@ -408,7 +408,7 @@ when RST_N falls, twenty vectors on one word during a CLEAR sweep must keep
 the first sixteen and set the overflow, and a new run (``+test=scan``) holds
 TEST_MODE high with SCAN_CLK running. ``site_tb`` checks that ``stat_idle``
 stays low for the 256 cycles after an accepted CLEAR or readout start. Each
-check was seen to fail on its mutant, applied by hand to a copy of the RTL::
+check was seen to fail on its mutant, applied to a copy of the RTL outside the repository::
 
     workload: the switch to DIR paused RCLK for 56.018 ns at most, expected 70.961 ns or more
     RCLK went to 0 off a falling edge of SCAN_CLK
@@ -470,7 +470,7 @@ The integration notes named a ``make handoff`` target that did not exist. It
 now writes both GDS and netlists, the site's LEF and Liberty views, SPEF of
 both levels at three corners, the pin order, and each mode's constraints
 resolved against the routed layout, with a manifest of checksums. Read back
-into a timer by hand (netlist, slow Liberty, slow SPEF and the written SDC
+into a timer outside the flow (netlist, slow Liberty, slow SPEF and the written SDC
 alone), the top's ``buf`` constraints gave setup +0.758 ns and the site's
 ``func`` constraints +0.158 ns, the sign-off figures of the same layouts.
 
@@ -766,8 +766,9 @@ top mutants, all/control  30/30, 19/20   30/30, 19/20
 
 ``make ci`` in a fresh clone of commit 27cf58b, with an empty HOME, passed all
 24 steps in 1445 s, beside the top's sign-off run, the chip's 27 delay runs
-with the new testbench included (739 s). The site was not signed off again,
-since neither its RTL nor its testbench changed.
+with the new testbench included (739 s). The site was not signed off again in
+this run, although its sign-off's testbench is the top's and had changed. R16
+signs off both levels at one commit.
 
 R16: both levels at one commit, and the board interfaces
 --------------------------------------------------------
