@@ -84,14 +84,20 @@ SITE_VIEWS := $(BUILD)/fba_site/fba_site.lef $(foreach corner,slow typ fast,$(BU
 site-views: $(SITE_VIEWS)
 
 # one corner a session, so that each view keeps its own clock-to-output
+# $(call view_rule,BLOCK,CORNER,STAGE,MORE_INPUTS)
 define view_rule
-$(BUILD)/fba_site/fba_site_$(1).lib: $$(call sums,$(BUILD)/fba_site/$(SITE_VIEW_STAGE).odb flow/stages/views.tcl flow/lib/common.tcl flow/fba_site/setup.tcl $(fba_site_CONSTRAINTS))
-	$$(call layout,fba_site,flow/stages/views.tcl,views_$(1),VIEW_STAGE=$(SITE_VIEW_STAGE) VIEW_CORNER=$(1))
+$(BUILD)/$(1)/$(1)_$(2).lib: $$(call sums,$(BUILD)/$(1)/$(3).odb flow/stages/views.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $($(1)_CONSTRAINTS) $(4))
+	$$(call layout,$(1),flow/stages/views.tcl,views_$(2),VIEW_STAGE=$(3) VIEW_CORNER=$(2))
 endef
-$(foreach corner,slow typ fast,$(eval $(call view_rule,$(corner))))
+$(foreach corner,slow typ fast,$(eval $(call view_rule,fba_site,$(corner),$(SITE_VIEW_STAGE))))
 $(BUILD)/fba_site/fba_site.lef: $(BUILD)/fba_site/fba_site_slow.lib
 
 $(eval $(call block_rules,fba_top))
+
+# the top's views for chip assembly, in its main mode (BUF), from the finished top
+TOP_VIEWS := $(BUILD)/fba_top/fba_top.lef $(foreach corner,slow typ fast,$(BUILD)/fba_top/fba_top_$(corner).lib)
+$(foreach corner,slow typ fast,$(eval $(call view_rule,fba_top,$(corner),12_finish,$(SITE_VIEWS))))
+$(BUILD)/fba_top/fba_top.lef: $(BUILD)/fba_top/fba_top_slow.lib
 
 # GDS, merged from the finished DEF and the cells' and macros' own GDS, then filled (scripts/fill.py)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -241,7 +247,7 @@ endef
 $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode)))))
 
 .PHONY: handoff
-handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+handoff: gds $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
 	@for block in fba_site fba_top; do \
 		cp $(BUILD)/$$block/$$block.gds $(HANDOFF)/$$block.gds; \
@@ -250,7 +256,7 @@ handoff: gds $(SITE_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 			cp $(TIMING_FILL_BUILD)/parasitics/$$block/$$corner.spef $(HANDOFF)/$${block}_$$corner.spef; \
 		done; \
 	done
-	@cp $(SITE_VIEWS) flow/fba_top/pin_order.tcl $(HANDOFF)/
+	@cp $(SITE_VIEWS) $(TOP_VIEWS) flow/fba_top/pin_order.tcl $(HANDOFF)/
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 		cd $(HANDOFF) && md5sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
