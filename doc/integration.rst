@@ -22,8 +22,10 @@ fba_top.v, fba_site.v              final netlists, scan stitched
 fba_top_CORNER.spef                parasitics of the top, with the sites as
 fba_site_CORNER.spef               blocks, and of the site, with the fill, at the
                                    slow, typical and fast corners
-fba_site.lef                       abstract of the site
+fba_top.lef, fba_site.lef          abstracts of the top and of the site
 fba_site_CORNER.lib                timing view of the site, one corner a file
+fba_top_CORNER.lib                 timing view of the top in BUF, one corner a
+                                   file, with the sites' views inside
 fba_top_MODE.sdc (buf, dir, shift) constraints by mode, resolved against the
 fba_site_MODE.sdc (func, shift)    routed layout
 pin_order.tcl                      the board pin order
