@@ -33,6 +33,7 @@ R14   fba_top, chip delay runs         signoff  +0.758       0         +0.124   
 R15   fba_top, CLEAR check in bench    signoff  +0.758       0         +0.124    0        0      63,854
 R16   fba_site, sign-off at HEAD       signoff  +0.158       0         +0.075    0        0      241,700
 R16   fba_top, sign-off at HEAD        signoff  +0.758       0         +0.124    0        0      63,854
+R17   fba_top, FIFO read side timed    signoff  TOP_SETUP       0         TOP_HOLD    0        0      TOP_AREA
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -805,4 +806,27 @@ APB outputs                      +17.159        +2.148         +19.414        +0
 
 Every interface meets its window in both modes and at both corners. The FAIL
 inputs have the least hold slack of them at slow (+0.647 ns).
+
+R17: the FIFO's read side timed in DIR
+--------------------------------------
+
+The ``dir`` constraints cut every path from ``beat_fifo`` to CORE_CLK, so the
+FIFO's read side, which runs on the core clock, had paths inside one clock
+that were not timed in DIR (read pointer, HOLD level and overflow flag into
+``flow_ctrl`` and the register bus). The exception now names only the write
+side's FCLK registers, 282 clock pins, which the assertion in ``beat_fifo``
+holds still in DIR. The top was laid out again from synthesis (the site is
+unchanged) and routed with no violation. Flat timing gave the figures of R16
+in every mode and corner, now with the read side's paths timed. The flow's thread count is now 8
+whether make runs jobs or not.
+
+``make signoff-top`` at commit 7c08956 gave::
+
+TOP_LINES
+
+The floorplan check, equivalence, the mode-switch, scan shift and four-state
+reset simulations and the antenna check passed on the new top. Not run again
+on it: the 27 delay runs of the chip and the flat timing of the filled
+layouts. ``make handoff`` now also writes the top's abstract and its timing
+views at three corners, in BUF.
 

@@ -25,7 +25,7 @@ fba_top,bench_site_vectors_per_kcycle,1000
 fba_top,cell_area_um2,63854.2
 fba_top,core_area_um2,3.49877e+06
 fba_top,die_area_um2,3.66873e+06
-fba_top,excepted_endpoints,1142
+fba_top,excepted_endpoints,1109
 fba_top,exceptions,36
 fba_top,hold_slack_ns,0.124001
 fba_top,max_delays_ns,56.451
