@@ -226,8 +226,9 @@ APB registers
 The APB slave has 8-bit address and data. Registers that live in the PCLK
 domain answer with no wait state. The others are in the CORE_CLK domain and
 answer after a handshake across the clocks, with PREADY low until it ends
-(about 4 PCLK cycles). An access to an address that no register occupies
-completes with PSLVERR high, writes nothing and reads 0.
+(about 4 PCLK cycles). An access to an address below 0x80 that no register
+occupies completes with PSLVERR high, writes nothing and reads 0. Addresses
+from 0x80 up belong to the sites and never raise PSLVERR.
 
 ======== ============ ====== ==================================================
 address  name         access content

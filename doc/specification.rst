@@ -379,7 +379,8 @@ Size
 ----
 
 The planned size was 23,000 cells a site and 20,000 at the top. At the largest
-accepted COLUMNS of 128 the RTL synthesizes to 9,658 cells a site and 1,805 at
-the top, and places as 11,837 and 2,414 cells (run R11). COLUMNS is set to 128, the
+accepted COLUMNS of 128 the RTL synthesizes to 9,653 cells a site and 1,801 at
+the top, and the routed layouts hold 12,758 and 2,995 cells (runs R16 and
+R17). COLUMNS is set to 128, the
 nearest to the plan, and the plan's sizes are corrected to these figures. The
 outlines are derived from them in the integration notes.

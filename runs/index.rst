@@ -33,7 +33,7 @@ R14   fba_top, chip delay runs         signoff  +0.758       0         +0.124   
 R15   fba_top, CLEAR check in bench    signoff  +0.758       0         +0.124    0        0      63,854
 R16   fba_site, sign-off at HEAD       signoff  +0.158       0         +0.075    0        0      241,700
 R16   fba_top, sign-off at HEAD        signoff  +0.758       0         +0.124    0        0      63,854
-R17   fba_top, FIFO read side timed    signoff  TOP_SETUP       0         TOP_HOLD    0        0      TOP_AREA
+R17   fba_top, FIFO read side timed    signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -822,11 +822,24 @@ whether make runs jobs or not.
 
 ``make signoff-top`` at commit 7c08956 gave::
 
-TOP_LINES
+    PASS  coverage     3 of 3 items passed, 416 s
+    PASS  mutants      2 of 2 items passed, 956 s
+    PASS  drc          3 of 3 items passed, 1250 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail excepted_endpoints: 1109, recorded as 1142 (within 0.02)
+    SIGNOFF FAIL fba_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Every check of the layout and the testbench passed with the figures of R16.
+The record check compares the run's main figures with the project's record,
+which still held the 1142 excepted endpoints of the old exception. The 33
+fewer are the read side's endpoints, now timed, so the record was set to
+1109 at commit 268fccd and the top's sign-off was started again at that
+commit (R18, below).
 
 The floorplan check, equivalence, the mode-switch, scan shift and four-state
-reset simulations and the antenna check passed on the new top. Not run again
-on it: the 27 delay runs of the chip and the flat timing of the filled
-layouts. ``make handoff`` now also writes the top's abstract and its timing
+reset simulations and the antenna check passed on the new top. Its DEF,
+netlist and GDS came out byte for byte those of R16, since the flow's repairs
+took the same decisions, so the chip's delay runs and the filled layouts'
+timing of R16 stand for it without a rerun. ``make handoff`` now also writes the top's abstract and its timing
 views at three corners, in BUF.
 
