@@ -34,6 +34,7 @@ R15   fba_top, CLEAR check in bench    signoff  +0.758       0         +0.124   
 R16   fba_site, sign-off at HEAD       signoff  +0.158       0         +0.075    0        0      241,700
 R16   fba_top, sign-off at HEAD        signoff  +0.758       0         +0.124    0        0      63,854
 R17   fba_top, FIFO read side timed    signoff  +0.758       0         +0.124    0        0      63,854
+R18   fba_top, record updated          signoff  +0.758       0         +0.124    0        0      63,854
 ===== ================================ ======== ============ ========= ========= ======== ====== ==========
 
 R1: first placement of both levels at full size
@@ -842,4 +843,15 @@ netlist and GDS came out byte for byte those of R16, since the flow's repairs
 took the same decisions, so the chip's delay runs and the filled layouts'
 timing of R16 stand for it without a rerun. ``make handoff`` now also writes the top's abstract and its timing
 views at three corners, in BUF.
+
+R18: the top signed off with the corrected DIR exception
+--------------------------------------------------------
+
+``make signoff-top`` at commit 268fccd, on the layout of R17 and with the
+record holding 1109 excepted endpoints, passed every check::
+
+    SIGNOFF PASS fba_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures are those of R16 (setup +0.758 ns, hold +0.124 ns with the sites
+as views, coverage 100% of lines and branches, mutants 100% and 95%).
 
