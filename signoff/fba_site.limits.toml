@@ -1,7 +1,8 @@
 # Site partition of Lorikeet-FBA, placed four times in fba_top.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 46000                 # ceiling: twice the planned 23,000 cells
+cells = 20000                 # ceiling: about twice the 9,653 cells of the first synthesis at COLUMNS = 128;
+                              # the first plan of 23,000 was an estimate, corrected at that synthesis
 
 [limits]
 ir_drop_pct = 1.5             # half of the 3% static IR limit; the top takes the other half
@@ -23,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at 62% utilization, 583.20 x 1402.38 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 818000

@@ -1,7 +1,8 @@
 # Top level of Lorikeet-FBA: intake, clocks, readout, APB, and four fba_site partitions.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 40000                 # ceiling: twice the planned 20,000 cells of the top's own logic
+cells = 4000                  # ceiling: about twice the 1,801 cells of the first synthesis, the four sites included;
+                              # the first plan of 20,000 was an estimate, corrected at that synthesis
 
 [limits]
 ir_drop_pct = 1.5             # half of the 3% static IR limit; each site takes the other half
@@ -99,3 +100,13 @@ against = "pin"
 [[goal]]
 figure = "bench_site_vectors_per_kcycle"
 min = 1000
+
+# same bank, another word every vector: one extra cycle a vector, measured in steady state without the fill and drain
+[[goal]]
+figure = "bench_same_bank_steady_vectors_per_kcycle"
+min = 500
+
+# outline at 68% utilization of the band, four sites in a row with 30 um channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3670000
