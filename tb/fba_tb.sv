@@ -1564,10 +1564,70 @@ module fba_tb;
     apb_expect(site_address(0, SITE_QUEUE_PEAK), 8'h00, label, mismatches);
   endtask
 
+  // steady-rate window: from the 64th to the 994th vector of one site at the pins, 930 vector intervals
+  localparam int STEADY_FIRST = 64;
+  localparam int STEADY_SPAN = 930;
+
+  // a site's vectors on one bank with a step of one row, offered on that many beats of every period, spread evenly.
+  // The other beats carry zero vectors and still advance the address.
+  function automatic burst_segment paced_segment(int site, int vectors, int offered, int period);
+    burst_segment segment;
+    bit [15:0] data;
+    segment = make_segment(4'(1 << site), 13'($urandom()), 13'd32, 0, 0);
+    for (int beat = 0; vectors > 0; beat++) begin
+      data = '0;
+      if ((beat * offered) % period < offered) begin
+        data[4*site +: 4] = 4'($urandom_range(1, 15));
+        vectors--;
+      end
+      segment.data.push_back(data);
+    end
+    return segment;
+  endfunction
+
+  // vectors of a site per 1000 core cycles over the steady window, rounded, the window's length in core cycles, and
+  // the RCLK rises that sampled HOLD high within it
+  task automatic steady_window(int site, burst_segment segment, output int rate, output real cycles, output int holds);
+    int base;
+    int count;
+    int hits;
+    realtime first;
+    rate = 0;
+    cycles = 0.0;
+    holds = -1;
+    hits = hold_watch_hits;
+    hold_watch = 1'b1;
+    base = model.site_vectors(site);
+    first = -1.0;
+    segments.push_back(segment);
+    forever begin
+      @(fclk_tick);
+      count = model.site_vectors(site) - base;
+      if (count == STEADY_FIRST && first < 0.0) begin
+        first = $realtime;
+        hits = hold_watch_hits;
+      end
+      if (count == STEADY_FIRST + STEADY_SPAN) begin
+        cycles = ($realtime - first) / core_period();
+        holds = hold_watch_hits - hits;
+        rate = int'(1000.0 * STEADY_SPAN / cycles);
+        break;
+      end
+      if (tester_idle())
+        break;
+    end
+    wait_quiet();
+    hold_watch = 1'b0;
+  endtask
+
   // bank pipeline: conflicts, forwarding, same-row counts and HOLD pauses
   task automatic test_pipeline();
     int figure;
     int hits;
+    int rate;
+    real cycles;
+    int holds;
+    int slowest;
     int pauses;
     int mismatches;
     int select [13];
@@ -1657,6 +1717,39 @@ module fba_tb;
     for (int s = 0; s < SITES; s++)
       identity_map(s);
 
+    step("steady rate of a same-bank run on other words, each site in turn, DIR");
+    // the offer is a vector every other beat, the specified rate, because a full offer leaves the queue empty in every
+    // HOLD pause. A site that falls behind fills its queue, and HOLD then costs the window three cycles or more.
+    slowest = 1000;
+    for (int s = 0; s < SITES; s++) begin
+      steady_window(s, paced_segment(s, STEADY_FIRST + STEADY_SPAN + 8, 1, 2), rate, cycles, holds);
+      note(rate == 500 && holds == 0,
+           $sformatf("DIR site %0d steady same-bank rate: %0d vectors in %0.1f cycles, %0d a kcycle, HOLD high at %0d RCLK rises",
+                     s, STEADY_SPAN, cycles, rate, holds));
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE same_bank_steady_vectors_per_kcycle %0d", slowest);
+
+    step("steady rate of one word and of word pairs A,A,B,B on one bank, every site, DIR");
+    steady_window(0, make_segment(4'hF, 13'($urandom()), 13'd0, STEADY_FIRST + STEADY_SPAN + 8, 100), rate, cycles, holds);
+    note(rate == 1000 && holds == 0,
+         $sformatf("DIR one-word steady rate: %0d vectors in %0.1f cycles, %0d a kcycle, HOLD high at %0d RCLK rises",
+                   STEADY_SPAN, cycles, rate, holds));
+    // p[11:5] = l[12:6] and p[12] = 0, so a step of one logical row visits each physical row twice
+    for (int i = 0; i < 13; i++)
+      select[i] = (i < 5) ? i : i + 1;
+    select[12] = 15;
+    for (int s = 0; s < SITES; s++)
+      set_map(s, select, '0);
+    steady_window(0, make_segment(4'hF, 13'($urandom()), 13'd32, STEADY_FIRST + STEADY_SPAN + 8, 100), rate, cycles, holds);
+    note(rate == 1000 && holds == 0,
+         $sformatf("DIR A,A,B,B steady rate: %0d vectors in %0.1f cycles, %0d a kcycle, HOLD high at %0d RCLK rises",
+                   STEADY_SPAN, cycles, rate, holds));
+    for (int s = 0; s < SITES; s++)
+      identity_map(s);
+    check_status("steady-rate runs, DIR");
+
     step("bursts broken by HOLD pauses in DIR");
     identity_map(2);
     pauses = hold_pauses;
@@ -1703,6 +1796,15 @@ module fba_tb;
     segment.burst_limit = 23;
     push_and_wait(segment);
     note(hold_pauses > pauses, $sformatf("BUF: HOLD broke bursts %0d times", hold_pauses - pauses));
+
+    step("steady rate of a same-bank run on other words, each site in turn, BUF");
+    // 31 vectors in 40 FCLK cycles is 77.5 million a second, the rate of two CLK_REF cycles a vector
+    for (int s = 0; s < SITES; s++) begin
+      steady_window(s, paced_segment(s, STEADY_FIRST + STEADY_SPAN + 8, 31, 40), rate, cycles, holds);
+      note(rate == 500 && holds == 0,
+           $sformatf("BUF site %0d steady same-bank rate: %0d vectors in %0.1f core cycles, %0d a kcycle, HOLD high at %0d RCLK rises",
+                     s, STEADY_SPAN, cycles, rate, holds));
+    end
     check_status("pipeline end");
     readout("pipeline end, BUF");
   endtask
