@@ -137,6 +137,41 @@ cycle. A run on one bank in which every vector changes word issues two vectors
 in four cycles, one extra cycle a vector. A run such as A, A, B, B, C, C on one
 bank issues at one a cycle, because each pair's first write is superseded.
 
+Steady rate
+  The testbench measures these rates at the pins over a steady window, from a
+  site's 64th to its 994th vector of a long run, so the pipeline's fill and
+  drain are left out. The window holds 930 vector intervals. In DIR, where the
+  tester's clock is the core clock, a same-bank run on other words spans 1860
+  cycles of the window, exactly 500 vectors a kilocycle, and a run on one word
+  or on word pairs A, A, B, B spans 930 cycles, exactly 1000. The figure is
+  rounded to the nearest integer.
+
+  The same-bank run is offered at the specified rate, a vector on every other
+  beat with zero vectors between, because a full offer leaves the queue empty
+  in every HOLD pause (section Flow control). A site that serves more slowly
+  fills its queue, and HOLD rises at 4 vectors, so the queue hides at most 3
+  vectors (6 cycles) over the window, against the 465 cycles that half a cycle
+  a vector adds. A HOLD pause costs the window at least three cycles, one with
+  FAIL_V low and the two header beats that restart the burst, which gives at
+  most 499 (1000 x 930 / 1863). The check therefore requires exactly 500, or
+  1000 for one word and word pairs, and HOLD low at every RCLK edge of the
+  window.
+
+  In BUF, two CLK_REF cycles a vector is 77.5 million vectors a second, which
+  the tester offers as 31 vectors in every 40 FCLK cycles. The window is then
+  30 such patterns, exactly 1200 FCLK cycles or 1860.2 core cycles at
+  6.451 ns, and 499.95 a kilocycle rounds to 500. Below the HOLD thresholds the
+  queue and the FIFO hold at most 3 vectors and 3 beats, 12 core cycles of
+  work. A HOLD pause costs at least three FCLK cycles (4.65 core cycles) and
+  gives at most 499. The BUF check has the same form as in DIR.
+
+  Each site is measured in turn in both modes. The figure
+  ``same_bank_steady_vectors_per_kcycle`` is the lowest of the four sites in
+  DIR. The older figure ``same_bank_vectors_per_kcycle`` is taken from a full
+  offer on site 0 over the whole run, with its fill, drain and HOLD pauses, and
+  its check accepts 400 to 560. It stays below 500 because of the idle cycles
+  in each pause.
+
 A bank write lands exactly two cycles after its read issues, within the bound
 of 4 cycles that the architecture allows. Counted from the edge that loads a
 vector into M, its write lands at most 5 edges later (two slips, the read and
@@ -207,12 +242,22 @@ and the queue peaks at 4 + 13 - 6 = 11 entries, 5 below its depth of 16. A
 site that served nothing would need 17 entries. It stops serving only in a
 zero sweep or a readout, and both begin after the drain sequence has raised
 HOLD and emptied the queue. So the site queue has 16 entries and a threshold
-of 4. The same-bank run of the pipeline test peaks at 9 entries. In BUF the FIFO level is seen on CORE_CLK after
-the Gray pointer synchronizer, about 1.5 beats late, and beats arrive at
-FCLK's slower rate, so the same depth and threshold of 4 hold with a margin
-of about one beat. In BUF ``beat_issue`` also stops reading the FIFO while any
-enabled site's queue is at or above its threshold, so the site queues cannot
-overflow there.
+of 4. The same-bank run of the pipeline test peaks at 9 entries.
+
+A full offer of same-bank vectors on other words does not keep the site busy.
+When the level falls below 4, the site holds 3 vectors, 6 cycles of work. The
+next data vector reaches the queue about 10.5 cycles later: 2 cycles for the
+level and HOLD registers, up to 2 for the output register, 1.5 to the next
+RCLK edge, the two header beats that start the burst again, and 3 from the
+pin to the queue. The site is therefore idle for 4 to 5 cycles in each pause,
+and the steady same-bank rate is measured with an offer at the site's own rate
+(section Bank pipeline).
+
+In BUF the FIFO level is seen on CORE_CLK after the Gray pointer synchronizer,
+about 1.5 beats late, and beats arrive at FCLK's slower rate, so the same depth
+and threshold of 4 hold with a margin of about one beat. In BUF ``beat_issue``
+also stops reading the FIFO while any enabled site's queue is at or above its
+threshold, so the site queues cannot overflow there.
 
 Drain sequence
 --------------
