@@ -83,21 +83,26 @@ SITE_VIEWS := $(BUILD)/fba_site/fba_site.lef $(foreach corner,slow typ fast,$(BU
 .PHONY: site-views
 site-views: $(SITE_VIEWS)
 
-# one corner a session, so that each view keeps its own clock-to-output
-# $(call view_rule,BLOCK,CORNER,STAGE,MORE_INPUTS)
+# one corner a session, so that each view keeps its own clock-to-output, and for the top one mode a session
+# $(call view_rule,BLOCK,CORNER,STAGE,MORE_INPUTS,MODE)
 define view_rule
-$(BUILD)/$(1)/$(1)_$(2).lib: $$(call sums,$(BUILD)/$(1)/$(3).odb flow/stages/views.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $($(1)_CONSTRAINTS) $(4))
-	$$(call layout,$(1),flow/stages/views.tcl,views_$(2),VIEW_STAGE=$(3) VIEW_CORNER=$(2))
+$(BUILD)/$(1)/$(1)_$(if $(5),$(5)_)$(2).lib: $$(call sums,$(BUILD)/$(1)/$(3).odb flow/stages/views.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $($(1)_CONSTRAINTS) $(4))
+	$$(call layout,$(1),flow/stages/views.tcl,views_$(if $(5),$(5)_)$(2),VIEW_STAGE=$(3) VIEW_CORNER=$(2)$(if $(5), VIEW_MODE=$(5)))
 endef
 $(foreach corner,slow typ fast,$(eval $(call view_rule,fba_site,$(corner),$(SITE_VIEW_STAGE))))
 $(BUILD)/fba_site/fba_site.lef: $(BUILD)/fba_site/fba_site_slow.lib
 
 $(eval $(call block_rules,fba_top))
 
-# the top's views for chip assembly, in its main mode (BUF), from the finished top
-TOP_VIEWS := $(BUILD)/fba_top/fba_top.lef $(foreach corner,slow typ fast,$(BUILD)/fba_top/fba_top_$(corner).lib)
-$(foreach corner,slow typ fast,$(eval $(call view_rule,fba_top,$(corner),12_finish,$(SITE_VIEWS))))
-$(BUILD)/fba_top/fba_top.lef: $(BUILD)/fba_top/fba_top_slow.lib
+# the top's views for chip assembly, from the finished top, in BUF and in DIR
+# the outputs follow CLK_REF in BUF and FCLK in DIR, as a register inside the top selects, so each mode has its own view
+fba_top_VIEW_MODES := buf dir
+TOP_VIEWS := $(BUILD)/fba_top/fba_top.lef \
+	$(foreach mode,$(fba_top_VIEW_MODES),$(foreach corner,slow typ fast,$(BUILD)/fba_top/fba_top_$(mode)_$(corner).lib))
+$(foreach mode,$(fba_top_VIEW_MODES),$(foreach corner,slow typ fast,$(eval $(call view_rule,fba_top,$(corner),12_finish,$(SITE_VIEWS),$(mode)))))
+$(BUILD)/fba_top/fba_top.lef: $(BUILD)/fba_top/fba_top_buf_slow.lib
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
 
 # GDS, merged from the finished DEF and the cells' and macros' own GDS, then filled (scripts/fill.py)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
