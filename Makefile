@@ -137,7 +137,8 @@ $(KEPT)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(KEPT_SETTINGS)' | cmp -s - $@ || echo '$(KEPT_SETTINGS)' > $@
 
-$(BUILD)/fba_top/12_finish.def: $(BUILD)/fba_top/12_finish.odb ;
+# the finish stage writes the DEF and the netlist beside its database
+$(foreach block,fba_site fba_top,$(eval $(BUILD)/$(block)/12_finish.def $(BUILD)/$(block)/12_finish.v: $(BUILD)/$(block)/12_finish.odb ;))
 
 # the SRAM LEFs name bit-cell placeholders that their GDS leaves empty
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -234,7 +235,7 @@ $(KEPT)/fba_site.nets: $(KEPT)/fba_top.nets ;
 kept: $(KEPT)/fba_top.nets
 
 # views for chip integration: layouts, final netlists, parasitics and constraints of both levels,
-# the site's abstract and timing views, and the pin order
+# the abstracts and timing views of both levels, and the pin order
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 fba_top_MODES := buf dir shift
@@ -242,6 +243,8 @@ fba_site_MODES := func shift
 # the parasitics of the layouts as handed off, with their fill
 HANDOFF_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_FILL_BUILD)/parasitics/$(block)/$(corner).spef))
 HANDOFF_SDCS := $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(HANDOFF)/$(block)_$(mode).sdc))
+HANDOFF_FILES := $(foreach block,fba_site fba_top,$(block).gds $(block).v $(foreach corner,$(HANDOFF_CORNERS),$(block)_$(corner).spef)) \
+	$(notdir $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDCS)) pin_order.tcl
 
 # constraints of each mode, resolved against the routed layout
 define handoff_sdc_rule
@@ -251,8 +254,9 @@ $(HANDOFF)/$(1)_$(2).sdc: $$(call sums,$(BUILD)/$(1)/12_finish.odb $(TIMING_BUIL
 endef
 $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode)))))
 
+# the manifest lists exactly the views above, and files of an earlier hand-off that are no longer views are removed
 .PHONY: handoff
-handoff: gds $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
 	@for block in fba_site fba_top; do \
 		cp $(BUILD)/$$block/$$block.gds $(HANDOFF)/$$block.gds; \
@@ -262,8 +266,11 @@ handoff: gds $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 		done; \
 	done
 	@cp $(SITE_VIEWS) $(TOP_VIEWS) flow/fba_top/pin_order.tcl $(HANDOFF)/
+	@cd $(HANDOFF) && for file in *; do \
+		case " $(HANDOFF_FILES) manifest.txt " in *" $$file "*) ;; *) echo "handoff: removed $$file"; rm -rf $$file;; esac; \
+	done
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
-		cd $(HANDOFF) && md5sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
+		cd $(HANDOFF) && md5sum $(HANDOFF_FILES); } > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
 
 # checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
