@@ -4,33 +4,62 @@ Integration notes
 Lorikeet-FBA is handed to chip integration as the finished top ``fba_top``
 with its four site partitions. These notes give what integration needs beyond
 the specification and the interface document: the views, the constraints by
-mode, the board conditions, the fill and its timing, and the
-floorplan sizes with their derivation.
+mode, the board conditions and what chip assembly must provide, the fill and
+its timing, and the floorplan sizes with their derivation.
 
 Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, with a manifest that gives the commit and each file's
-checksum.
+``build/handoff/``, with a manifest that gives the commit and the checksum of
+each file below. The manifest lists exactly these files.
 
-================================== ==================================================
-view                               content
-================================== ==================================================
-fba_top.gds, fba_site.gds          layout, cells and SRAMs merged, with fill
-fba_top.v, fba_site.v              final netlists, scan stitched
-fba_top_CORNER.spef                parasitics of the top, with the sites as
-fba_site_CORNER.spef               blocks, and of the site, with the fill, at the
-                                   slow, typical and fast corners
-fba_top.lef, fba_site.lef          abstracts of the top and of the site
-fba_site_CORNER.lib                timing view of the site, one corner a file
-fba_top_CORNER.lib                 timing view of the top in BUF, one corner a
-                                   file, with the sites' views inside
-fba_top_MODE.sdc (buf, dir, shift) constraints by mode, resolved against the
-fba_site_MODE.sdc (func, shift)    routed layout
-pin_order.tcl                      the board pin order
-manifest.txt                       commit and checksums
-================================== ==================================================
++-------------------------------+--------------------------------------------------------------+
+| file                          | content                                                      |
++===============================+==============================================================+
+| fba_top.gds                   | layout of the top, cells and the site merged, with fill      |
++-------------------------------+--------------------------------------------------------------+
+| fba_site.gds                  | layout of the site, cells and SRAMs merged, with fill        |
++-------------------------------+--------------------------------------------------------------+
+| fba_top.v                     | final netlist of the top, scan stitched                      |
++-------------------------------+--------------------------------------------------------------+
+| fba_site.v                    | final netlist of the site, scan stitched                     |
++-------------------------------+--------------------------------------------------------------+
+| fba_top_slow_1p08V_125C.spef  | parasitics of the top with the fill and the sites as blocks, |
+| fba_top_typ_1p20V_25C.spef    | one corner a file                                            |
+| fba_top_fast_1p32V_m40C.spef  |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_site_slow_1p08V_125C.spef | parasitics of the site with the fill, one corner a file      |
+| fba_site_typ_1p20V_25C.spef   |                                                              |
+| fba_site_fast_1p32V_m40C.spef |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_top.lef                   | abstract of the top                                          |
++-------------------------------+--------------------------------------------------------------+
+| fba_site.lef                  | abstract of the site                                         |
++-------------------------------+--------------------------------------------------------------+
+| fba_top_buf_slow.lib          | timing view of the top in BUF with the sites' views inside,  |
+| fba_top_buf_typ.lib           | one corner a file                                            |
+| fba_top_buf_fast.lib          |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_top_dir_slow.lib          | timing view of the top in DIR with the sites' views inside,  |
+| fba_top_dir_typ.lib           | one corner a file                                            |
+| fba_top_dir_fast.lib          |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_site_slow.lib             | timing view of the site, one corner a file                   |
+| fba_site_typ.lib              |                                                              |
+| fba_site_fast.lib             |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_top_buf.sdc               | constraints of the top, one mode a file, resolved against    |
+| fba_top_dir.sdc               | the routed layout                                            |
+| fba_top_shift.sdc             |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_site_func.sdc             | constraints of the site, one mode a file, resolved against   |
+| fba_site_shift.sdc            | the routed layout                                            |
++-------------------------------+--------------------------------------------------------------+
+| pin_order.tcl                 | the board pin order                                          |
++-------------------------------+--------------------------------------------------------------+
+| manifest.txt                  | commit and checksums                                         |
++-------------------------------+--------------------------------------------------------------+
 
 The constraint files in ``constraints/`` set the port budgets of the site and
 of the scan ports from the mean clock arrival at the port registers, through
@@ -55,6 +84,40 @@ sign-off applies, capacitance times 1.12 at slow and 0.88 at fast (run R9).
 The views are written from the layout without fill, as the sign-off times it,
 while the SPEF views hold the fill. The fill costs the site's worst path 7 ps
 (Fill and timing).
+
+The top's timing views are written in the same way, one mode and one corner a
+session, each from that mode's constraints alone. One view cannot serve both
+modes. The glitch-free mux that feeds CORE_CLK is switched by a register
+inside the top, so its select cannot be set from outside the view. In BUF the
+readout outputs, HOLD, ABORT and SCAN_OUT are timed from CLK_REF, and in DIR
+from FCLK, whose path into the core tree is longer. The inputs (FAIL_D,
+FAIL_V and the APB pins) have the same setup and hold in both views.
+
+First clock-to-output in ns, at the first point of each table (clock
+transition 0, load 6.3 fF), earliest to latest over the bits, from the views
+written by ``make handoff``. The clock is CLK_REF in BUF and FCLK in DIR.
+
+====== ==== ===== =============== =============== ===============
+output mode edge  slow            typical         fast
+====== ==== ===== =============== =============== ===============
+RCLK   buf  fall  4.092 to 4.115  2.581 to 2.589  1.699 to 1.706
+RCLK   dir  fall  4.779 to 4.802  2.991 to 3.000  1.956 to 1.962
+RD_D   buf  rise  4.230 to 4.562  2.627 to 2.822  1.731 to 1.850
+RD_D   dir  rise  4.958 to 5.294  3.065 to 3.261  2.005 to 2.124
+RD_V   buf  rise  4.311 to 4.364  2.671 to 2.704  1.758 to 1.777
+RD_V   dir  rise  5.039 to 5.096  3.110 to 3.142  2.032 to 2.051
+HOLD   buf  rise  4.647 to 4.754  2.843 to 2.925  1.858 to 1.896
+HOLD   dir  rise  5.374 to 5.486  3.281 to 3.364  2.133 to 2.170
+ABORT  buf  rise  4.504 to 4.594  2.764 to 2.830  1.810 to 1.841
+ABORT  dir  rise  5.231 to 5.326  3.203 to 3.269  2.084 to 2.116
+====== ==== ===== =============== =============== ===============
+
+Every output of the DIR view comes 0.69 to 0.73 ns later at slow, 0.41 to
+0.44 ns at typical and 0.26 to 0.27 ns at fast than in the BUF view. This is
+the longer clock tree from the FCLK pin, whose latest insertion at slow is
+4.282 ns in the DIR view against 3.554 ns from CLK_REF in the BUF view. The
+APB outputs (PRDATA, PREADY, PSLVERR) follow PCLK and are the same in both
+views.
 
 Constraints by mode
 -------------------
@@ -84,9 +147,91 @@ Board conditions
   of the RCLK period and a hold of 1.0 ns at its pins.
 * APB timing is 16 ns of input delay, 2 ns of hold and 18 ns of output delay
   against PCLK.
-* At power-up PRESETn is asserted before RST_N is released. RST_N is held low
-  for at least 100 ns.
 * FCLK runs without a pause whenever DIR is requested or applied.
+
+Clock jitter
+~~~~~~~~~~~~
+
+Each clock's setup uncertainty is 3% of its period and holds no other term,
+since the clock trees are propagated and on-chip variation is set by derates.
+The cycle-to-cycle jitter of each board clock at its pin must therefore stay
+within the figures below.
+
+========= ============ ================= ==============================
+clock     period (ns)  uncertainty (ps)  jitter allowed (ps)
+========= ============ ================= ==============================
+CLK_REF   6.451        194               194
+FCLK      10.0         300               300
+PCLK      40.0         1200              1200
+SCAN_CLK  40.0         1200              1200
+RCLK      12.902, 20.0 388, 600          388 in BUF and 600 in DIR, over
+                                         two cycles of CLK_REF or FCLK
+========= ============ ================= ==============================
+
+RCLK and RCLK_LAUNCH are derived from CORE_CLK at half its rate, so their
+allowance applies to the jitter of CLK_REF (BUF) or FCLK (DIR) accumulated
+over two cycles. The periods of RCLK are those of BUF and DIR.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+At power-up PRESETn must be asserted before RST_N is released. The soft
+reset register ``soft_active_q`` in ``apb_bridge`` is cleared only by
+PRESETn, and while it is set it holds the core reset source
+(``core_reset_source_n`` in ``fba_top``) low, so without PRESETn the core may
+stay in reset for up to 32 PCLK cycles after RST_N rises. RST_N must be held
+low for at least 100 ns and PRESETn for at least 2 PCLK cycles. Both are
+released through a synchronizer in each domain, and the constraints give their
+release a bound of one core period (one SCAN_CLK period in shift).
+
+Scan timing
+~~~~~~~~~~~
+
+In shift TEST_MODE and SCAN_EN are held at 1 and the board clocks are held
+low. SCAN_EN is not timed against SCAN_CLK, so it must be changed only while
+SCAN_CLK is stopped. The shift constraints time SCAN_IN and the functional
+inputs from 5.0 to 16.0 ns after a SCAN_CLK rising edge, and SCAN_OUT against
+an output delay of 16.0 ns (setup) and 0.0 ns (hold). Every one of these is
+measured from SCAN_CLK's mean arrival at the registers, not from the SCAN_CLK
+pin. A timing session of the flat top in shift, with the netlists and the
+project's own extraction that ``make timing-flat`` reads, gives these figures
+against the SCAN_CLK pin. The reference register, the one nearest the mean,
+is ``u_site1/u_site_count.read_word[6]``.
+
+==================================== ============== ==============
+ns after a SCAN_CLK rise at its pin  slow           fast
+==================================== ============== ==============
+SCAN_CLK at the reference register   2.61 to 2.91   1.16 to 1.30
+SCAN_IN may change from              7.61           6.16
+SCAN_IN settled by                   18.91          17.30
+SCAN_OUT valid from                  26.61          25.16
+SCAN_OUT held until                  42.91          41.30
+==================================== ============== ==============
+
+The window that holds at both corners is SCAN_IN driven from 7.6 ns to
+17.3 ns after a SCAN_CLK rising edge at its pin, and SCAN_OUT strobed from
+26.7 ns after that edge up to the next rising edge. A tester that drives
+SCAN_IN 5.0 ns after the pin edge is outside the constraints by up to 2.6 ns,
+although the same session gives 5.22 ns (slow) and 5.04 ns (fast) of hold
+slack at SCAN_IN[0] with the constrained delay.
+
+In the functional modes SCAN_IN and SCAN_EN are timed against CORE_CLK, with
+0.2 ns to 2.58 ns of input delay in BUF and 0.2 ns to 4.0 ns in DIR, and
+SCAN_EN must stay at 0.
+
+Supplies and seal ring
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid ends in 72 TopMetal2 straps, 4.0 um wide, that run across the
+die from x = 20.16 um to 2443.20 um at a pitch of 40 um (36 of VDD at
+y = 40.68 um to 1440.68 um, 36 of VSS at y = 32.68 um to 1432.68 um). The
+chip's core ring must join both ends of every strap. The static IR figure of
+the top (0.27%, run R16) is taken with the grid fed at these 144 ends, 2 um in
+from each (``signoff/fba_top.power.toml``, written by ``make power-sources``),
+and does not hold for a ring that leaves out any strap end.
+
+Neither GDS carries a seal ring, which chip assembly adds. The DRC and density
+figures of both levels are taken without it.
 
 Fill
 ----
