@@ -255,6 +255,7 @@ endef
 $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode)))))
 
 # the manifest lists exactly the views above, and files of an earlier hand-off that are no longer views are removed
+# the integration notes' table of views must name the same files (scripts/check_handoff.py)
 .PHONY: handoff
 handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
@@ -272,6 +273,7 @@ handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(S
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 		cd $(HANDOFF) && md5sum $(HANDOFF_FILES); } > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
+	@python3 scripts/check_handoff.py doc/integration.rst $(HANDOFF)/manifest.txt
 
 # checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
 # floorplan, equivalence, the netlist simulations and the hand-off views
