@@ -158,6 +158,12 @@ $(BUILD)/$(1)/$(1).gds: $$(call sums,$(BUILD)/$(1)/$(1)_unfilled.gds scripts/fil
 endef
 $(eval $(call gds_rule,fba_site))
 $(eval $(call gds_rule,fba_top))
+# pictures of both routed levels for the documents, from the merges without fill (scripts/picture.py)
+.PHONY: pictures
+pictures: $(BUILD)/fba_top/fba_top_unfilled.gds $(BUILD)/fba_site/fba_site_unfilled.gds
+	python3 scripts/picture.py $(BUILD)/fba_top/fba_top_unfilled.gds doc/images/fba_top.png 600
+	python3 scripts/picture.py $(BUILD)/fba_site/fba_site_unfilled.gds doc/images/fba_site.png 250
+
 .PHONY: gds fill-case
 gds: $(BUILD)/fba_site/fba_site.gds $(BUILD)/fba_top/fba_top.gds
 # the fill script on small layouts: the filler rules, and a block's fill under a shape of the top

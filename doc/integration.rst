@@ -409,7 +409,10 @@ assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
 
 .. image:: images/fba_site.png
-   :width: 200
+   :width: 250
 
-The routed site, made by ``scripts/picture.py`` from its GDS: the SRAM column
-with its keep-outs at the pin edges, and the logic below and beside it.
+The routed site, drawn by ``make pictures`` (``scripts/picture.py``) from its
+merge without fill: the five SRAMs (orange) in their column with the keep-outs
+at their pin edges, the standard cells (blue), the site's own routing on
+Metal2 to Metal4 (grey) and the pins on the south edge (red). Filler and
+decap cells, fill and the supply straps are left out.
