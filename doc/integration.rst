@@ -91,7 +91,11 @@ modes. The glitch-free mux that feeds CORE_CLK is switched by a register
 inside the top, so its select cannot be set from outside the view. In BUF the
 readout outputs, HOLD, ABORT and SCAN_OUT are timed from CLK_REF, and in DIR
 from FCLK, whose path into the core tree is longer. The inputs (FAIL_D,
-FAIL_V and the APB pins) have the same setup and hold in both views.
+FAIL_V and the APB pins) have the same setup and hold in both views. The
+layout tool writes the top's views without the exceptions that name
+``-through`` or ``-to``, which in both modes are the bounds and false paths
+between the top's clock domains, and warns that a view may then be tighter
+than the constraints. The site's views are written without that warning.
 
 First clock-to-output in ns, at the first point of each table (clock
 transition 0, load 6.3 fF), earliest to latest over the bits, from the views
