@@ -83,21 +83,26 @@ SITE_VIEWS := $(BUILD)/fba_site/fba_site.lef $(foreach corner,slow typ fast,$(BU
 .PHONY: site-views
 site-views: $(SITE_VIEWS)
 
-# one corner a session, so that each view keeps its own clock-to-output
-# $(call view_rule,BLOCK,CORNER,STAGE,MORE_INPUTS)
+# one corner a session, so that each view keeps its own clock-to-output, and for the top one mode a session
+# $(call view_rule,BLOCK,CORNER,STAGE,MORE_INPUTS,MODE)
 define view_rule
-$(BUILD)/$(1)/$(1)_$(2).lib: $$(call sums,$(BUILD)/$(1)/$(3).odb flow/stages/views.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $($(1)_CONSTRAINTS) $(4))
-	$$(call layout,$(1),flow/stages/views.tcl,views_$(2),VIEW_STAGE=$(3) VIEW_CORNER=$(2))
+$(BUILD)/$(1)/$(1)_$(if $(5),$(5)_)$(2).lib: $$(call sums,$(BUILD)/$(1)/$(3).odb flow/stages/views.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $($(1)_CONSTRAINTS) $(4))
+	$$(call layout,$(1),flow/stages/views.tcl,views_$(if $(5),$(5)_)$(2),VIEW_STAGE=$(3) VIEW_CORNER=$(2)$(if $(5), VIEW_MODE=$(5)))
 endef
 $(foreach corner,slow typ fast,$(eval $(call view_rule,fba_site,$(corner),$(SITE_VIEW_STAGE))))
 $(BUILD)/fba_site/fba_site.lef: $(BUILD)/fba_site/fba_site_slow.lib
 
 $(eval $(call block_rules,fba_top))
 
-# the top's views for chip assembly, in its main mode (BUF), from the finished top
-TOP_VIEWS := $(BUILD)/fba_top/fba_top.lef $(foreach corner,slow typ fast,$(BUILD)/fba_top/fba_top_$(corner).lib)
-$(foreach corner,slow typ fast,$(eval $(call view_rule,fba_top,$(corner),12_finish,$(SITE_VIEWS))))
-$(BUILD)/fba_top/fba_top.lef: $(BUILD)/fba_top/fba_top_slow.lib
+# the top's views for chip assembly, from the finished top, in BUF and in DIR
+# the outputs follow CLK_REF in BUF and FCLK in DIR, as a register inside the top selects, so each mode has its own view
+fba_top_VIEW_MODES := buf dir
+TOP_VIEWS := $(BUILD)/fba_top/fba_top.lef \
+	$(foreach mode,$(fba_top_VIEW_MODES),$(foreach corner,slow typ fast,$(BUILD)/fba_top/fba_top_$(mode)_$(corner).lib))
+$(foreach mode,$(fba_top_VIEW_MODES),$(foreach corner,slow typ fast,$(eval $(call view_rule,fba_top,$(corner),12_finish,$(SITE_VIEWS),$(mode)))))
+$(BUILD)/fba_top/fba_top.lef: $(BUILD)/fba_top/fba_top_buf_slow.lib
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
 
 # GDS, merged from the finished DEF and the cells' and macros' own GDS, then filled (scripts/fill.py)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -132,7 +137,8 @@ $(KEPT)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(KEPT_SETTINGS)' | cmp -s - $@ || echo '$(KEPT_SETTINGS)' > $@
 
-$(BUILD)/fba_top/12_finish.def: $(BUILD)/fba_top/12_finish.odb ;
+# the finish stage writes the DEF and the netlist beside its database
+$(foreach block,fba_site fba_top,$(eval $(BUILD)/$(block)/12_finish.def $(BUILD)/$(block)/12_finish.v: $(BUILD)/$(block)/12_finish.odb ;))
 
 # the SRAM LEFs name bit-cell placeholders that their GDS leaves empty
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -152,6 +158,12 @@ $(BUILD)/$(1)/$(1).gds: $$(call sums,$(BUILD)/$(1)/$(1)_unfilled.gds scripts/fil
 endef
 $(eval $(call gds_rule,fba_site))
 $(eval $(call gds_rule,fba_top))
+# pictures of both routed levels for the documents, from the merges without fill (scripts/picture.py)
+.PHONY: pictures
+pictures: $(BUILD)/fba_top/fba_top_unfilled.gds $(BUILD)/fba_site/fba_site_unfilled.gds
+	python3 scripts/picture.py $(BUILD)/fba_top/fba_top_unfilled.gds doc/images/fba_top.png 600
+	python3 scripts/picture.py $(BUILD)/fba_site/fba_site_unfilled.gds doc/images/fba_site.png 250
+
 .PHONY: gds fill-case
 gds: $(BUILD)/fba_site/fba_site.gds $(BUILD)/fba_top/fba_top.gds
 # the fill script on small layouts: the filler rules, and a block's fill under a shape of the top
@@ -229,7 +241,7 @@ $(KEPT)/fba_site.nets: $(KEPT)/fba_top.nets ;
 kept: $(KEPT)/fba_top.nets
 
 # views for chip integration: layouts, final netlists, parasitics and constraints of both levels,
-# the site's abstract and timing views, and the pin order
+# the abstracts and timing views of both levels, and the pin order
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 fba_top_MODES := buf dir shift
@@ -237,6 +249,8 @@ fba_site_MODES := func shift
 # the parasitics of the layouts as handed off, with their fill
 HANDOFF_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_FILL_BUILD)/parasitics/$(block)/$(corner).spef))
 HANDOFF_SDCS := $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(HANDOFF)/$(block)_$(mode).sdc))
+HANDOFF_FILES := $(foreach block,fba_site fba_top,$(block).gds $(block).v $(foreach corner,$(HANDOFF_CORNERS),$(block)_$(corner).spef)) \
+	$(notdir $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDCS)) pin_order.tcl
 
 # constraints of each mode, resolved against the routed layout
 define handoff_sdc_rule
@@ -246,8 +260,10 @@ $(HANDOFF)/$(1)_$(2).sdc: $$(call sums,$(BUILD)/$(1)/12_finish.odb $(TIMING_BUIL
 endef
 $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode)))))
 
+# the manifest lists exactly the views above, and files of an earlier hand-off that are no longer views are removed
+# the integration notes' table of views must name the same files (scripts/check_handoff.py)
 .PHONY: handoff
-handoff: gds $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
 	@for block in fba_site fba_top; do \
 		cp $(BUILD)/$$block/$$block.gds $(HANDOFF)/$$block.gds; \
@@ -257,9 +273,13 @@ handoff: gds $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 		done; \
 	done
 	@cp $(SITE_VIEWS) $(TOP_VIEWS) flow/fba_top/pin_order.tcl $(HANDOFF)/
+	@cd $(HANDOFF) && for file in *; do \
+		case " $(HANDOFF_FILES) manifest.txt " in *" $$file "*) ;; *) echo "handoff: removed $$file"; rm -rf $$file;; esac; \
+	done
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
-		cd $(HANDOFF) && md5sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
+		cd $(HANDOFF) && md5sum $(HANDOFF_FILES); } > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
+	@python3 scripts/check_handoff.py doc/integration.rst $(HANDOFF)/manifest.txt
 
 # checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
 # floorplan, equivalence, the netlist simulations and the hand-off views
