@@ -52,7 +52,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=scan"
+      "+test=scan",
+      "+test=meeting"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2571,6 +2571,909 @@ module fba_tb;
     check_status("after TEST_MODE");
   endtask
 
+  // wait states of every transfer at the pins, by register group and by what runs when its setup phase is sampled
+  localparam int GROUPS = 5;
+  localparam int GROUP_PCLK = 0;
+  localparam int GROUP_MODE = 1;
+  localparam int GROUP_CMD = 2;
+  localparam int GROUP_STATUS = 3;
+  localparam int GROUP_SITE = 4;
+
+  localparam int SITUATIONS = 9;
+  localparam int AT_REST = 0;
+  localparam int IN_SWITCH_TO_DIR = 1;
+  localparam int IN_SWITCH_TO_BUF = 2;
+  localparam int IN_CLEAR = 3;
+  localparam int IN_READOUT = 4;
+  localparam int IN_SOFT_RESET = 5;
+  localparam int AFTER_RST_N = 6;
+  localparam int AFTER_PRESETN = 7;
+  localparam int AFTER_SOFT_RESET = 8;
+
+  string group_names [GROUPS] = '{"ID, SOFT_RESET and MODE reads", "MODE write", "CMD", "CORE_STATUS and HEADER_MASK",
+                                  "site registers"};
+  string situation_names [SITUATIONS] = '{"at rest", "in a switch to DIR", "in a switch to BUF", "in a CLEAR",
+                                          "in a readout", "in the soft reset", "first after RST_N",
+                                          "first after PRESETn", "first after the soft reset"};
+
+  bit wait_watch = 1'b0;
+  int situation = AT_REST;
+  int wait_count [2][SITUATIONS][GROUPS];
+  int wait_worst [2][SITUATIONS][GROUPS];
+  int wait_over [2][SITUATIONS];
+
+  function automatic int access_group(bit write, bit [7:0] address);
+    if (address[7])
+      return GROUP_SITE;
+    if (address == ADDR_CMD)
+      return GROUP_CMD;
+    if (address == ADDR_CORE_STATUS || address == ADDR_HEADER_MASK)
+      return GROUP_STATUS;
+    if (address == ADDR_MODE && write)
+      return GROUP_MODE;
+    return GROUP_PCLK;
+  endfunction
+
+  // the bounds of the interface document's wait-state table
+  function automatic int wait_bound(int where, int group, bit dir);
+    int core;
+    core = dir ? 5 : 4;
+    case (where)
+      IN_SWITCH_TO_DIR: core = 8;
+      IN_SWITCH_TO_BUF: core = 7;
+      IN_SOFT_RESET:    core = dir ? 38 : 37;
+      AFTER_RST_N:      core = 6;
+      AFTER_PRESETN:    core = dir ? 8 : 7;
+      AFTER_SOFT_RESET: core = dir ? 6 : 5;
+      default: ;
+    endcase
+    if (group == GROUP_PCLK)
+      return (where == AFTER_PRESETN) ? 2 : 0;
+    if (group == GROUP_MODE)
+      return (where == AFTER_PRESETN) ? 7 : 4;
+    return core;
+  endfunction
+
+  bit watch_open = 1'b0;
+  int watch_waits = 0;
+  int watch_where = AT_REST;
+  bit watch_dir = 1'b0;
+  int watch_falls = 0;
+  int last_waits = 0;
+
+  always @(posedge PCLK) begin : wait_monitor
+    int group;
+    int bound;
+    if (!wait_watch || TEST_MODE) begin
+      watch_open = 1'b0;
+    end else if (!watch_open && PSEL === 1'b1 && PENABLE === 1'b0) begin
+      watch_open = 1'b1;
+      watch_waits = 0;
+      watch_where = situation;
+      watch_dir = applied_dir;
+      watch_falls = presetn_falls;
+    end else if (watch_open && PSEL === 1'b1 && PENABLE === 1'b1) begin
+      if (presetn_falls != watch_falls) begin
+        watch_open = 1'b0;
+      end else if (apb_ready_seen === 1'b1) begin
+        group = access_group(PWRITE, PADDR);
+        bound = wait_bound(watch_where, group, watch_dir);
+        wait_count[watch_dir][watch_where][group]++;
+        if (watch_waits > wait_worst[watch_dir][watch_where][group])
+          wait_worst[watch_dir][watch_where][group] = watch_waits;
+        if (watch_waits > bound) begin
+          wait_over[watch_dir][watch_where]++;
+          fail($sformatf("%s of 0x%02h %s in %s: %0d wait states, bound %0d", PWRITE ? "write" : "read", PADDR,
+                         situation_names[watch_where], watch_dir ? "DIR" : "BUF", watch_waits, bound));
+        end
+        last_waits = watch_waits;
+        watch_open = 1'b0;
+      end else begin
+        watch_waits++;
+      end
+    end
+  end
+
+  function automatic void report_waits(int where, bit dir, int groups_expected);
+    string line;
+    int seen;
+    seen = 0;
+    line = "";
+    for (int g = 0; g < GROUPS; g++) begin
+      if (wait_count[dir][where][g] > 0)
+        seen++;
+      line = {line, $sformatf(" %0d/%0d", wait_worst[dir][where][g], wait_bound(where, g, dir))};
+    end
+    note(wait_over[dir][where] == 0 && seen >= groups_expected,
+         $sformatf("wait states %s, %s: worst against bound by group%s, %0d groups met", situation_names[where],
+                   dir ? "DIR" : "BUF", line, seen));
+  endfunction
+
+  // one access to every register group, none of which changes anything
+  task automatic probe_groups(int site);
+    bit [7:0] value;
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_MODE, value);
+    apb_write(ADDR_MODE, {7'b0, value[0]});
+    apb_write(ADDR_CMD, 8'h00);
+    apb_read(ADDR_CORE_STATUS, value);
+    apb_read(ADDR_HEADER_MASK, value);
+    apb_read(site_address(site, SITE_COLUMNS), value);
+    site_write(site, SITE_SPARE_COLS, 8'(model.site[site].read_register(SITE_SPARE_COLS)));
+  endtask
+
+  // a transfer driven here, with its setup phase in the current PCLK cycle, which the caller starts 2 to 16 ns after a
+  // rising PCLK edge
+  task automatic direct_transfer(input bit write, input bit [7:0] address, input bit [7:0] wdata, output bit [7:0] rdata,
+                                 output int waits);
+    apb_busy = 1'b1;
+    PSEL = 1'b1;
+    PENABLE = 1'b0;
+    PWRITE = write;
+    PADDR = address;
+    PWDATA = wdata;
+    @(posedge PCLK);
+    #(apb_skew());
+    PENABLE = 1'b1;
+    for (waits = 0; waits <= APB_TIMEOUT; waits++) begin
+      @(posedge PCLK);
+      if (apb_ready_seen === 1'b1)
+        break;
+    end
+    if (waits > APB_TIMEOUT)
+      fail($sformatf("direct access to 0x%02h never completed", address));
+    rdata = apb_rdata_seen;
+    apb_end_time = $realtime;
+    #(apb_skew());
+    PSEL = 1'b0;
+    PENABLE = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic at_pclk(realtime offset);
+    @(posedge PCLK);
+    #(offset);
+  endtask
+
+  // output changes at the launch edge: a rising edge of the core's root clock with RCLK high
+  bit window_watch = 1'b0;
+  realtime fclk_rise_time = -1.0;
+  int window_changes [2][4];
+  int window_misses = 0;
+  int abort_falls = 0;
+  string output_names [4] = '{"RD_D", "RD_V", "HOLD", "ABORT"};
+
+  always @(posedge FCLK)
+    fclk_rise_time = $realtime;
+
+  function automatic void window_note(int which);
+    realtime root;
+    if (!window_watch || RST_N !== 1'b1)
+      return;
+    root = applied_dir ? fclk_rise_time : ref_rise_time;
+    if ($realtime == root && RCLK === 1'b1) begin
+      window_changes[applied_dir][which]++;
+    end else begin
+      window_misses++;
+      fail($sformatf("%s changed %0.3f ns after the root clock rose, RCLK %b, in %s", output_names[which],
+                     $realtime - root, RCLK, applied_dir ? "DIR" : "BUF"));
+    end
+  endfunction
+
+  always @(RD_D)
+    window_note(0);
+
+  always @(RD_V)
+    window_note(1);
+
+  always @(HOLD)
+    window_note(2);
+
+  always @(ABORT) begin
+    window_note(3);
+    if (window_watch && ABORT === 1'b0)
+      abort_falls++;
+  end
+
+  // RCLK rises counted in rising edges of the core's root clock from a marked time
+  bit count_watch = 1'b0;
+  bit count_on_fast = 1'b0;
+  int count_edges = 0;
+  int count_rises [$];
+  int count_misplaced = 0;
+  int count_hold_fall = -1;
+
+  always @(posedge CLK_REF)
+    if (count_watch && !count_on_fast)
+      count_edges++;
+
+  always @(posedge FCLK)
+    if (count_watch && count_on_fast)
+      count_edges++;
+
+  always @(posedge RCLK) begin
+    if (count_watch) begin
+      if (count_rises.size() < 2000)
+        count_rises.push_back(count_edges);
+      if ($realtime != (count_on_fast ? fclk_fall_time : ref_fall_time))
+        count_misplaced++;
+    end
+  end
+
+  always @(negedge HOLD)
+    if (count_watch && count_hold_fall < 0)
+      count_hold_fall = count_edges;
+
+  task automatic count_begin(bit on_fast);
+    count_rises.delete();
+    count_misplaced = 0;
+    count_hold_fall = -1;
+    count_edges = 0;
+    count_on_fast = on_fast;
+    count_watch = 1'b1;
+  endtask
+
+  // RCLK edges with the falling root edges they land on
+  bit edge_log_on = 1'b0;
+  realtime edge_log_time [$];
+  bit edge_log_level [$];
+  bit edge_log_ref [$];
+  bit edge_log_fast [$];
+
+  always @(RCLK) begin
+    if (edge_log_on && edge_log_time.size() < 4000) begin
+      edge_log_time.push_back($realtime);
+      edge_log_level.push_back(RCLK);
+      edge_log_ref.push_back($realtime == ref_fall_time);
+      edge_log_fast.push_back($realtime == fclk_fall_time);
+    end
+  end
+
+  task automatic edge_log_begin();
+    edge_log_time.delete();
+    edge_log_level.delete();
+    edge_log_ref.delete();
+    edge_log_fast.delete();
+    edge_log_on = 1'b1;
+  endtask
+
+  int switch_levels [2] = '{0, 0};
+
+  // the divider runs on across the pause: every level is one period of its clock, the pause level ends on a falling
+  // edge of the new root, and the next level is one new period
+  function automatic void check_switch_phase(bit to_dir, inout int failures);
+    int longest;
+    int size;
+    int off_period;
+    realtime widest;
+    realtime width;
+    realtime old_period;
+    realtime new_period;
+    bit on_new_root;
+    size = edge_log_time.size();
+    widest = 0.0;
+    longest = -1;
+    off_period = 0;
+    old_period = to_dir ? ref_period : fast_period;
+    new_period = to_dir ? fast_period : ref_period;
+    for (int i = 1; i < size; i++) begin
+      width = edge_log_time[i] - edge_log_time[i - 1];
+      if (width > widest) begin
+        widest = width;
+        longest = i;
+      end
+    end
+    if (longest < 2 || longest + 2 > size) begin
+      failures++;
+      fail($sformatf("switch to %s: no pause between full RCLK levels in the log of %0d edges", to_dir ? "DIR" : "BUF", size));
+      return;
+    end
+    for (int i = 1; i < size; i++)
+      if (i != longest && magnitude(edge_log_time[i] - edge_log_time[i - 1] - (i < longest ? old_period : new_period)) > 0.005)
+        off_period++;
+    on_new_root = to_dir ? edge_log_fast[longest] : edge_log_ref[longest];
+    if (!on_new_root || off_period != 0) begin
+      failures++;
+      fail($sformatf("switch to %s: RCLK stood %b for %0.3f ns, resumed %s a falling %s edge, %0d levels off their period",
+                     to_dir ? "DIR" : "BUF", edge_log_level[longest - 1], widest, on_new_root ? "on" : "off",
+                     to_dir ? "FCLK" : "CLK_REF", off_period));
+    end
+    switch_levels[edge_log_level[longest - 1]]++;
+  endfunction
+
+  // RST_N and PRESETn pulse widths
+  realtime rst_fall_time = 0.0;
+  realtime presetn_fall_time = 0.0;
+  bit pulse_watch = 1'b0;
+  realtime rst_widths [$];
+  realtime presetn_widths [$];
+
+  always @(negedge RST_N)
+    rst_fall_time = $realtime;
+
+  always @(posedge RST_N)
+    if (pulse_watch)
+      rst_widths.push_back($realtime - rst_fall_time);
+
+  always @(negedge PRESETn)
+    presetn_fall_time = $realtime;
+
+  always @(posedge PRESETn)
+    if (pulse_watch)
+      presetn_widths.push_back($realtime - presetn_fall_time);
+
+  task automatic wait_hold_low(int ticks, string label);
+    bit ok;
+    wait_hold_sampled(1'b0, ticks, label, ok);
+  endtask
+
+  // MODE reads the request, applied mode and busy given
+  task automatic wait_mode_value(bit [2:0] wanted, int reads, string label, output bit [7:0] value);
+    for (int i = 0; i < reads; i++) begin
+      apb_read(ADDR_MODE, value);
+      if (value[2:0] == wanted)
+        return;
+    end
+    fail($sformatf("%s: MODE reads 0x%02h, expected 0x%02h", label, value, wanted));
+  endtask
+
+  // the last RCLK edge before the first level longer than 15 ns, from the edge log or the level in progress
+  task automatic first_pause_start(output realtime start);
+    int last;
+    start = -1.0;
+    for (int i = 0; i < 4000 && start < 0.0; i++) begin
+      for (int j = 1; j < edge_log_time.size() && start < 0.0; j++)
+        if (edge_log_time[j] - edge_log_time[j - 1] > 15.0)
+          start = edge_log_time[j - 1];
+      last = edge_log_time.size() - 1;
+      if (start < 0.0 && last >= 0 && $realtime - edge_log_time[last] > 15.0)
+        start = edge_log_time[last];
+      if (start < 0.0)
+        @(posedge CLK_REF);
+    end
+    if (start < 0.0)
+      fail("no switch pause seen");
+  endtask
+
+  // a same-bank run on site 0, which leaves QUEUE_PEAK above 1
+  task automatic fill_site0();
+    push_and_wait(make_segment(4'h1, {8'($urandom_range(0, 200)), 5'($urandom_range(0, 31))}, 13'd32, 24, 100));
+    wait_quiet();
+  endtask
+
+  task automatic test_meeting();
+    bit [7:0] value;
+    bit [7:0] peak;
+    bit error;
+    bit aborted;
+    int waits;
+    int strays;
+    int failures;
+    int cleared;
+    int dropped;
+    int mismatches;
+    int first;
+    int rows_new;
+    int boundary;
+    bit target;
+    realtime begun;
+    realtime posted;
+    realtime soft_start;
+    byte unsigned expected [$];
+    burst_segment segment;
+
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd255);
+      site_write(s, SITE_SPARE_COLS, 8'd255);
+    end
+    push_and_wait(make_segment(4'hF, 13'($urandom()), 13'd9, 200, 60));
+    wait_quiet();
+    wait_watch = 1'b1;
+    pulse_watch = 1'b1;
+
+    step("wait states at rest in BUF");
+    situation = AT_REST;
+    probe_groups(0);
+    probe_groups(1);
+    report_waits(AT_REST, 1'b0, GROUPS);
+
+    step("a readout while ABORT is high, with MODE written during it");
+    window_watch = 1'b1;
+    site_write(0, SITE_SPARE_ROWS, 8'd0);
+    site_write(0, SITE_SPARE_COLS, 8'd0);
+    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd1, 12, 100));
+    wait_quiet();
+    note(ABORT === 1'b1 && model.any_unrepairable(), "ABORT is high before the readout");
+    abort_falls = 0;
+    hold_falls.delete();
+    rd_bytes.delete();
+    collecting = 1'b1;
+    apb_write(ADDR_CMD, CMD_READOUT);
+    situation = IN_READOUT;
+    probe_groups(2);
+    probe_groups(3);
+    apb_write(ADDR_MODE, 8'h01);
+    situation = AT_REST;
+    for (int i = 0; i < 100000 && rd_bytes.size() < 4 * SITE_BYTES; i++)
+      @(rclk_tick);
+    repeat (3)
+      @(rclk_tick);
+    window_watch = 1'b0;
+    collecting = 1'b0;
+    wait_mode_value(3'b011, 400, "switch after the readout", value);
+    applied_dir = 1'b1;
+    wait_hold_low(2000, "switch after the readout");
+    compare_readout("with ABORT high and MODE written during it");
+    note(abort_falls == 0 && ABORT === 1'b1, $sformatf("ABORT stays high through the readout (%0d falls)", abort_falls));
+    note(hold_falls.size() == 1 && value[2:0] == 3'b011,
+         $sformatf("MODE written during a readout: the switch follows the readout, HOLD fell %0d times", hold_falls.size()));
+    report_waits(IN_READOUT, 1'b0, GROUPS);
+
+    step("wait states at rest in DIR");
+    probe_groups(2);
+    probe_groups(3);
+    report_waits(AT_REST, 1'b1, GROUPS);
+
+    step("a CLEAR in DIR, then ABORT rises again and a readout is cut short by the soft reset");
+    window_watch = 1'b1;
+    apb_write(ADDR_CMD, CMD_CLEAR);
+    situation = IN_CLEAR;
+    probe_groups(1);
+    situation = AT_REST;
+    wait_hold_low(3000, "CLEAR in DIR");
+    model.clear();
+    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd1, 12, 100));
+    wait_quiet();
+    report_waits(IN_CLEAR, 1'b1, GROUPS);
+    rd_bytes.delete();
+    collecting = 1'b1;
+    apb_write(ADDR_CMD, CMD_READOUT);
+    situation = IN_READOUT;
+    probe_groups(0);
+    situation = AT_REST;
+    for (int i = 0; i < 100000 && rd_bytes.size() < 600; i++)
+      @(rclk_tick);
+    window_watch = 1'b0;
+    report_waits(IN_READOUT, 1'b1, GROUPS);
+
+    step("soft reset in mid-readout in DIR: a site write waits for it and sticks");
+    @(posedge RCLK);
+    model.stream(expected);
+    mismatches = 0;
+    for (int i = 0; i < rd_bytes.size(); i++)
+      if (rd_bytes[i] != expected[i])
+        mismatches++;
+    first = rd_bytes.size();
+    strays = stray_bytes;
+    count_begin(1'b1);
+    soft_reset_request();
+    soft_start = apb_end_time;
+    situation = IN_SOFT_RESET;
+    model.site[2].write_register(SITE_SPARE_ROWS, 8'h37);
+    apb_transfer(1'b1, site_address(2, SITE_SPARE_ROWS), 8'h37, value, error, waits, aborted);
+    note(waits == 37 && apb_end_time - soft_start == 40.0 * apb_period,
+         $sformatf("the first core access after the SOFT_RESET write in DIR waits %0d, done %0.0f ns after it (37, 1600 ns)",
+                   waits, apb_end_time - soft_start));
+    situation = AT_REST;
+    wait_reset_done("soft reset in a readout");
+    count_watch = 1'b0;
+    note(stray_bytes == strays && mismatches == 0 && first >= 600 && RD_V === 1'b0,
+         $sformatf("soft reset in a readout in DIR: the first %0d bytes match the model, none comes after it", first));
+    collecting = 1'b0;
+    rd_bytes.delete();
+    apb_read(site_address(2, SITE_SPARE_ROWS), value);
+    note(value == 8'h37, $sformatf("a site write during the soft reset lands after it: SPARE_ROWS 0x%02h", value));
+    begin
+      int odd;
+      odd = 0;
+      if (count_rises.size() > 0 && count_rises[0] > 2)
+        odd++;
+      for (int i = 1; i < count_rises.size(); i++)
+        if (count_rises[i] != count_rises[i - 1] + 2)
+          odd++;
+      note(count_rises.size() > 100 && odd == 0 && count_misplaced == 0,
+           $sformatf("RCLK through the soft reset in DIR: %0d rises, every one 2 FCLK edges after the last, %0d off", count_rises.size(),
+                     odd + count_misplaced));
+    end
+    note(window_changes[1][0] > 0 && window_changes[1][1] > 0 && window_changes[1][2] > 0 && window_changes[1][3] > 0
+         && window_changes[0][0] > 0 && window_changes[0][1] > 0 && window_changes[0][2] > 0 && window_changes[0][3] > 0
+         && window_misses == 0,
+         $sformatf("RD_D, RD_V, HOLD and ABORT change only at a launch edge: BUF %0d %0d %0d %0d, DIR %0d %0d %0d %0d, %0d off",
+                   window_changes[0][0], window_changes[0][1], window_changes[0][2], window_changes[0][3], window_changes[1][0],
+                   window_changes[1][1], window_changes[1][2], window_changes[1][3], window_misses));
+
+    step("the soft reset written again while it runs, and every group during it, in DIR");
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd255);
+      site_write(s, SITE_SPARE_COLS, 8'd255);
+    end
+    soft_reset_request();
+    soft_start = apb_end_time;
+    situation = IN_SOFT_RESET;
+    apb_write(ADDR_SOFT_RESET, 8'h01);
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_MODE, value);
+    apb_write(ADDR_MODE, 8'h01);
+    wait_ns(soft_start + 32.0 * apb_period + 5.0 - $realtime);
+    situation = AFTER_SOFT_RESET;
+    direct_transfer(1'b0, ADDR_CORE_STATUS, 8'h00, value, waits);
+    note(waits == 6 && value == 8'h09,
+         $sformatf("first access after a soft reset written twice ends 32 PCLK cycles after the first write, DIR: CORE_STATUS 0x%02h after %0d wait states (0x09, 6)",
+                   value, waits));
+    apb_read(ADDR_ID, value);
+    apb_write(ADDR_MODE, 8'h01);
+    site_write(1, SITE_SPARE_COLS, 8'd255);
+    apb_write(ADDR_CMD, 8'h00);
+    situation = IN_SOFT_RESET;
+    soft_reset_request();
+    apb_read(ADDR_HEADER_MASK, value);
+    site_write(3, SITE_SPARE_ROWS, 8'd255);
+    apb_write(ADDR_CMD, 8'h00);
+    situation = AT_REST;
+    wait_reset_done("soft reset written twice");
+    report_waits(IN_SOFT_RESET, 1'b1, GROUPS);
+    report_waits(AFTER_SOFT_RESET, 1'b1, GROUPS);
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd255);
+      site_write(s, SITE_SPARE_COLS, 8'd255);
+    end
+
+    step("core accesses across the pause of each mode switch");
+    failures = 0;
+    for (int k = 0; k < 8; k++) begin
+      target = !applied_dir;
+      edge_log_begin();
+      apb_write(ADDR_MODE, 8'(target));
+      situation = target ? IN_SWITCH_TO_DIR : IN_SWITCH_TO_BUF;
+      wait_ns(k * 37.0);
+      for (int i = 0; i < 200; i++) begin
+        case ((i + k) % 6)
+          0: apb_read(site_address(i % 4, SITE_COLUMNS), value);
+          1: apb_read(ADDR_CORE_STATUS, value);
+          2: apb_write(ADDR_CMD, 8'h00);
+          3: apb_write(ADDR_MODE, 8'(target));
+          4: apb_read(ADDR_HEADER_MASK, value);
+          default: apb_read(ADDR_ID, value);
+        endcase
+        if (i % 6 == 5) begin
+          apb_read(ADDR_MODE, value);
+          if (value[2:0] == {1'b0, target, target})
+            break;
+        end
+      end
+      situation = AT_REST;
+      applied_dir = target;
+      wait_hold_low(200, "switch with accesses");
+      repeat (4)
+        @(rclk_tick);
+      edge_log_on = 1'b0;
+      check_switch_phase(target, failures);
+    end
+    note(failures == 0 && switch_levels[0] + switch_levels[1] == 8,
+         $sformatf("RCLK keeps its phase across 8 switches: resumes on the new root's falling edge at full rate (paused high %0d, low %0d)",
+                   switch_levels[1], switch_levels[0]));
+    report_waits(IN_SWITCH_TO_DIR, 1'b0, GROUPS);
+    report_waits(IN_SWITCH_TO_BUF, 1'b1, GROUPS);
+
+    step("CMD written during a mode switch is dropped, with BUSY low");
+    fill_site0();
+    apb_read(site_address(0, SITE_QUEUE_PEAK), peak);
+    target = !applied_dir;
+    apb_write(ADDR_MODE, 8'(target));
+    situation = target ? IN_SWITCH_TO_DIR : IN_SWITCH_TO_BUF;
+    apb_write(ADDR_CMD, CMD_CLEAR);
+    situation = AT_REST;
+    wait_mode_value({1'b0, target, target}, 400, "CMD during a switch", value);
+    applied_dir = target;
+    wait_hold_low(200, "CMD during a switch");
+    apb_read(site_address(0, SITE_QUEUE_PEAK), value);
+    note(peak > 1 && value == peak, $sformatf("CLEAR written during a switch is dropped: QUEUE_PEAK %0d before, %0d after", peak, value));
+    rd_bytes.delete();
+    collecting = 1'b1;
+    target = !applied_dir;
+    apb_write(ADDR_MODE, 8'(target));
+    situation = target ? IN_SWITCH_TO_DIR : IN_SWITCH_TO_BUF;
+    apb_write(ADDR_CMD, CMD_READOUT);
+    situation = AT_REST;
+    wait_mode_value({1'b0, target, target}, 400, "READOUT during a switch", value);
+    applied_dir = target;
+    wait_hold_low(200, "READOUT during a switch");
+    target = !applied_dir;
+    apb_write(ADDR_MODE, 8'(target));
+    situation = target ? IN_SWITCH_TO_DIR : IN_SWITCH_TO_BUF;
+    apb_read(ADDR_CORE_STATUS, value);
+    situation = AT_REST;
+    note(value[0] == 1'b0 && value[3] == 1'b1, $sformatf("CORE_STATUS 0x%02h during a switch: BUSY low, HOLD high", value));
+    wait_mode_value({1'b0, target, target}, 400, "CORE_STATUS during a switch", value);
+    applied_dir = target;
+    wait_hold_low(200, "CORE_STATUS during a switch");
+    wait_ns(2000.0);
+    collecting = 1'b0;
+    note(rd_bytes.size() == 0, $sformatf("READOUT written during a switch is dropped (%0d bytes)", rd_bytes.size()));
+
+    step("MODE written during a CLEAR: the CLEAR ends, then the switch runs");
+    for (int pass = 0; pass < 2; pass++) begin
+      fill_site0();
+      hold_falls.delete();
+      target = !applied_dir;
+      apb_write(ADDR_CMD, CMD_CLEAR);
+      situation = IN_CLEAR;
+      apb_write(ADDR_MODE, 8'(target));
+      situation = AT_REST;
+      wait_mode_value({1'b0, target, target}, 800, "MODE during a CLEAR", value);
+      applied_dir = target;
+      wait_hold_low(200, "MODE during a CLEAR");
+      model.clear();
+      apb_read(site_address(0, SITE_QUEUE_PEAK), peak);
+      note(peak == 0 && hold_falls.size() == 1,
+           $sformatf("MODE written during a CLEAR in %s: QUEUE_PEAK %0d after, HOLD fell %0d times", target ? "BUF" : "DIR", peak,
+                     hold_falls.size()));
+    end
+    step("CLEAR against the switch that a MODE request kept during a switch starts, swept across their meeting");
+    cleared = 0;
+    dropped = 0;
+    failures = 0;
+    if (!applied_dir)
+      switch_mode(1'b1, "meeting");
+    for (int k = 0; k < 14; k++) begin
+      // a deep site 0 queue lengthens the first switch's drain, so that both MODE writes end before its pause
+      fill_site0();
+      segments.push_back(make_segment(4'h1, {8'($urandom_range(0, 200)), 5'($urandom_range(0, 31))}, 13'd32, 200, 100));
+      repeat (30)
+        @(fclk_tick);
+      drop_on_hold = 1'b1;
+      edge_log_begin();
+      apb_write(ADDR_MODE, 8'h00);
+      apb_write(ADDR_MODE, 8'h01);
+      first_pause_start(begun);
+      edge_log_on = 1'b0;
+      if (begun + 60.0 + 9.0 * k > $realtime)
+        wait_ns(begun + 60.0 + 9.0 * k - $realtime);
+      situation = IN_SWITCH_TO_DIR;
+      posted = $realtime;
+      apb_write(ADDR_CMD, CMD_CLEAR);
+      situation = AT_REST;
+      peak = 8'd2;
+      wait_mode_value(3'b011, 800, "CLEAR against a kept request", value);
+      wait_hold_low(2000, "CLEAR against a kept request");
+      drop_on_hold = 1'b0;
+      wait_tester_idle();
+      apb_read(site_address(0, SITE_QUEUE_PEAK), value);
+      $display("CLEAR posted %0.1f ns after the first pause began: QUEUE_PEAK %0d after", posted - begun, value);
+      if (value == 0) begin
+        cleared++;
+        model.clear();
+      end else if (value >= peak) begin
+        dropped++;
+      end else begin
+        failures++;
+        fail($sformatf("CLEAR against a kept request: QUEUE_PEAK %0d before, %0d after", peak, value));
+      end
+    end
+    note(failures == 0 && cleared > 0 && dropped > 0,
+         $sformatf("CLEAR against the second switch: run before it %0d times, dropped behind it %0d times", cleared, dropped));
+    check_status("after the meeting of CLEAR and a switch");
+
+    step("a map register written with beats in flight, in BUF");
+    switch_mode(1'b0, "meeting");
+    identity_map(0);
+    apb_write(ADDR_CMD, CMD_CLEAR);
+    situation = IN_CLEAR;
+    probe_groups(1);
+    situation = AT_REST;
+    wait_hold_low(3000, "CLEAR in BUF");
+    model.clear();
+    report_waits(IN_CLEAR, 1'b0, GROUPS);
+    rd_bytes.delete();
+    segment = make_segment(4'h1, {8'd0, 5'd2}, 13'd32, 160, 100);
+    for (int i = 0; i < 160; i++)
+      segment.data[i] = 16'h0001;
+    segments.push_back(segment);
+    repeat (40)
+      @(fclk_tick);
+    // the model keeps the old map, so nothing is compared with it until the soft reset below
+    apb_write(site_address(0, SITE_XOR_LO), 8'h10);
+    wait_tester_idle();
+    wait_quiet();
+    collecting = 1'b1;
+    apb_write(ADDR_CMD, CMD_READOUT);
+    for (int i = 0; i < 100000 && rd_bytes.size() < 160 * (COLUMNS / 8); i++)
+      @(rclk_tick);
+    mismatches = 0;
+    rows_new = 0;
+    boundary = -1;
+    for (int row = 0; row < 160; row++) begin
+      bit old_bit;
+      bit new_bit;
+      old_bit = rd_bytes[row * (COLUMNS / 8) + 1][0];
+      new_bit = rd_bytes[row * (COLUMNS / 8) + 9][0];
+      for (int b = 0; b < COLUMNS / 8; b++)
+        if (rd_bytes[row * (COLUMNS / 8) + b] != ((b == 1 && old_bit) || (b == 9 && new_bit) ? 8'h01 : 8'h00))
+          mismatches++;
+      if (old_bit == new_bit)
+        mismatches++;
+      if (new_bit && boundary < 0)
+        boundary = row;
+      if (new_bit)
+        rows_new++;
+    end
+    note(mismatches == 0 && boundary > 0 && rows_new == 160 - boundary,
+         $sformatf("map written in flight: rows 0 to %0d took the old map and %0d to 159 the new, %0d bytes wrong", boundary - 1,
+                   boundary, mismatches));
+
+    step("soft reset in mid-readout in BUF, with MODE and CMD written during it");
+    first = stray_bytes;
+    @(posedge RCLK);
+    count_begin(1'b0);
+    soft_reset_request();
+    soft_start = apb_end_time;
+    situation = IN_SOFT_RESET;
+    model.site[1].write_register(SITE_SPARE_COLS, 8'h5C);
+    apb_transfer(1'b1, site_address(1, SITE_SPARE_COLS), 8'h5C, value, error, waits, aborted);
+    note(waits == 36 && apb_end_time - soft_start == 39.0 * apb_period,
+         $sformatf("the first core access after the SOFT_RESET write in BUF waits %0d, done %0.0f ns after it (36, 1560 ns)", waits,
+                   apb_end_time - soft_start));
+    apb_read(ADDR_ID, value);
+    apb_write(ADDR_MODE, 8'h00);
+    situation = AT_REST;
+    wait_reset_done("soft reset in a readout, BUF");
+    count_watch = 1'b0;
+    note(stray_bytes == first && RD_V === 1'b0, "soft reset in a readout in BUF: no byte after it");
+    apb_read(site_address(1, SITE_SPARE_COLS), value);
+    note(value == 8'h5C, $sformatf("a site write during the soft reset lands after it: SPARE_COLS 0x%02h", value));
+    begin
+      int odd;
+      odd = 0;
+      if (count_rises.size() > 0 && count_rises[0] > 2)
+        odd++;
+      for (int i = 1; i < count_rises.size(); i++)
+        if (count_rises[i] != count_rises[i - 1] + 2)
+          odd++;
+      note(count_rises.size() > 100 && odd == 0 && count_misplaced == 0,
+           $sformatf("RCLK through the soft reset in BUF: %0d rises, every one 2 CLK_REF edges after the last, %0d off",
+                     count_rises.size(), odd + count_misplaced));
+    end
+    for (int s = 0; s < SITES; s++) begin
+      site_write(s, SITE_SPARE_ROWS, 8'd255);
+      site_write(s, SITE_SPARE_COLS, 8'd255);
+    end
+
+    step("MODE and READOUT written during the soft reset");
+    hold_falls.delete();
+    reset_in_switch = 1'b1;
+    rd_bytes.delete();
+    soft_reset_request();
+    collecting = 1'b1;
+    situation = IN_SOFT_RESET;
+    apb_write(ADDR_MODE, 8'h01);
+    apb_write(ADDR_CMD, CMD_READOUT);
+    apb_read(ADDR_CORE_STATUS, value);
+    situation = AT_REST;
+    wait_reset_done("MODE during the soft reset");
+    reset_in_switch = 1'b0;
+    wait_mode_value(3'b011, 400, "MODE during the soft reset", value);
+    applied_dir = 1'b1;
+    collecting = 1'b0;
+    note(hold_falls.size() == 1 && rd_bytes.size() == 0,
+         $sformatf("MODE written during the soft reset switches after the sweep, HOLD fell %0d times, READOUT dropped (%0d bytes)",
+                   hold_falls.size(), rd_bytes.size()));
+    report_waits(IN_SOFT_RESET, 1'b0, GROUPS);
+
+    step("the first access after PRESETn, in DIR and in BUF");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 3; g++) begin
+        int expected_waits;
+        int group;
+        group = (g == 0) ? GROUP_PCLK : ((g == 1) ? GROUP_MODE : GROUP_SITE);
+        at_pclk(5.0);
+        pulse_presetn(2.0 * apb_period);
+        situation = AFTER_PRESETN;
+        case (group)
+          GROUP_PCLK: begin
+            direct_transfer(1'b0, ADDR_ID, 8'h00, value, waits);
+            expected_waits = 2;
+          end
+          GROUP_MODE: begin
+            direct_transfer(1'b1, ADDR_MODE, 8'(applied_dir), value, waits);
+            expected_waits = 7;
+          end
+          default: begin
+            direct_transfer(1'b0, site_address(g, SITE_COLUMNS), 8'h00, value, waits);
+            expected_waits = applied_dir ? 8 : 7;
+          end
+        endcase
+        situation = AT_REST;
+        note(waits == expected_waits,
+             $sformatf("first access after PRESETn in %s, %s: %0d wait states (%0d)", applied_dir ? "DIR" : "BUF",
+                       group_names[group], waits, expected_waits));
+        apb_read(ADDR_CORE_STATUS, value);
+        apb_write(ADDR_CMD, 8'h00);
+      end
+      apb_read(ADDR_MODE, value);
+      note(value[2:0] == {1'b0, applied_dir, 1'b0}, $sformatf("MODE 0x%02h after PRESETn: request cleared, applied mode kept", value));
+      report_waits(AFTER_PRESETN, applied_dir, 3);
+      if (pass == 0)
+        switch_mode(1'b0, "meeting");
+    end
+
+    step("the first access after RST_N, and the RCLK phase from the release");
+    for (int pass = 0; pass < 2; pass++) begin
+      at_pclk(pass ? 23.0 : 25.0);
+      pulse_rst_n(100.0);
+      count_begin(1'b0);
+      begun = $realtime;
+      if (ref_rise_time == $realtime)
+        fail("RST_N released on a rising CLK_REF edge, the RCLK phase is not decided");
+      situation = AFTER_RST_N;
+      if (pass == 0) begin
+        direct_transfer(1'b0, ADDR_CORE_STATUS, 8'h00, value, waits);
+        note(value == 8'h09 && waits <= 6,
+             $sformatf("first access after RST_N: CORE_STATUS 0x%02h after %0d wait states (0x09, at most 6)", value, waits));
+        apb_read(ADDR_ID, value);
+        apb_write(ADDR_MODE, 8'h00);
+        apb_write(ADDR_CMD, 8'h00);
+        apb_read(site_address(3, SITE_SPARE_ROWS), value);
+        note(value == 8'h00, $sformatf("a site register read after RST_N gives its reset value 0x%02h", value));
+      end else begin
+        direct_transfer(1'b0, ADDR_ID, 8'h00, value, waits);
+        note(value == 8'hFB && waits == 0, $sformatf("ID in the first cycle after RST_N: 0x%02h, %0d wait states", value, waits));
+      end
+      situation = AT_REST;
+      wait_reset_done("RST_N in the meeting test");
+      count_watch = 1'b0;
+      first = -1;
+      failures = 0;
+      for (int i = 0; i < count_rises.size(); i++) begin
+        if (count_rises[i] >= 3) begin
+          if (first < 0)
+            first = count_rises[i];
+          else if (count_rises[i] != count_rises[i - 1] + 2)
+            failures++;
+        end
+      end
+      note(first == 4 && failures == 0 && count_misplaced == 0 && count_hold_fall >= 5 && count_hold_fall % 2 == 1,
+           $sformatf("RCLK after RST_N: first rise after the load at CLK_REF edge %0d (4), %0d rises off, HOLD fell at edge %0d (odd)",
+                     first, failures + count_misplaced, count_hold_fall));
+    end
+    report_waits(AFTER_RST_N, 1'b0, GROUPS);
+
+    step("RST_N, PRESETn and the soft reset together, each at its minimum length");
+    switch_mode(1'b1, "meeting");
+    traffic_begin();
+    wait_ns(1500.0);
+    soft_reset_request();
+    wait_ns(200.0);
+    fork
+      pulse_rst_n(100.0);
+      pulse_presetn(2.0 * apb_period);
+    join
+    wait_reset_done("three resets");
+    traffic_end();
+    mismatches = 0;
+    apb_expect(ADDR_MODE, 8'h00, "MODE after three resets", mismatches);
+    apb_expect(ADDR_SOFT_RESET, 8'h00, "SOFT_RESET after three resets", mismatches);
+    apb_expect(site_address(2, SITE_SPARE_COLS), 8'h00, "SPARE_COLS after three resets", mismatches);
+    apb_expect(ADDR_CORE_STATUS, {5'b0, model.any_unrepairable(), 2'b00}, "CORE_STATUS after three resets", mismatches);
+    note(mismatches == 0, "RST_N, PRESETn and the soft reset together: BUF, every register at reset");
+    failures = 0;
+    foreach (rst_widths[i])
+      if (magnitude(rst_widths[i] - 100.0) > 0.001)
+        failures++;
+    foreach (presetn_widths[i])
+      if (magnitude(presetn_widths[i] - 2.0 * apb_period) > 0.001)
+        failures++;
+    note(failures == 0 && rst_widths.size() >= 3 && presetn_widths.size() >= 7,
+         $sformatf("%0d RST_N pulses of 100 ns and %0d PRESETn pulses of 2 PCLK cycles, %0d of other lengths", rst_widths.size(),
+                   presetn_widths.size(), failures));
+    wait_watch = 1'b0;
+    pulse_watch = 1'b0;
+
+    for (int s = 0; s < SITES; s++)
+      random_spares(s, 30);
+    push_and_wait(make_segment(4'hF, 13'($urandom()), random_step(), 300, 60));
+    check_status("meeting end");
+  endtask
+
   // summary
   task automatic finish_run();
     $display("CHECK %s  RCLK phase: %0d output changes at half a BUF cycle, %0d at half a DIR cycle, %0d after a pause, %0d outside",
@@ -2633,6 +3536,7 @@ module fba_tb;
       "switch":    test_switch();
       "random":    test_random();
       "scan":      test_scan();
+      "meeting":   test_meeting();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
