@@ -3022,7 +3022,8 @@ module fba_tb;
     situation = AT_REST;
     wait_hold_low(3000, "CLEAR in DIR");
     model.clear();
-    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd1, 12, 100));
+    // fails in row 1, so that the first bytes of the readout below are not all zero
+    push_and_wait(make_segment(4'h1, {8'd1, 5'($urandom())}, 13'd1, 12, 100));
     wait_quiet();
     report_waits(IN_CLEAR, 1'b1, GROUPS);
     rd_bytes.delete();
@@ -3358,6 +3359,18 @@ module fba_tb;
          $sformatf("MODE written during the soft reset switches after the sweep, HOLD fell %0d times, READOUT dropped (%0d bytes)",
                    hold_falls.size(), rd_bytes.size()));
     report_waits(IN_SOFT_RESET, 1'b0, GROUPS);
+
+    step("soft reset during a CLEAR");
+    fill_site0();
+    hold_falls.delete();
+    apb_write(ADDR_CMD, CMD_CLEAR);
+    soft_reset_request();
+    wait_reset_done("soft reset in a CLEAR");
+    apb_read(ADDR_CORE_STATUS, value);
+    apb_read(site_address(0, SITE_QUEUE_PEAK), peak);
+    note(hold_falls.size() == 1 && value == 8'h00 && peak == 8'h00,
+         $sformatf("soft reset during a CLEAR: HOLD fell %0d times, CORE_STATUS 0x%02h, QUEUE_PEAK %0d after", hold_falls.size(),
+                   value, peak));
 
     step("the first access after PRESETn, in DIR and in BUF");
     for (int pass = 0; pass < 2; pass++) begin
