@@ -2981,8 +2981,8 @@ module fba_tb;
     window_watch = 1'b1;
     site_write(0, SITE_SPARE_ROWS, 8'd0);
     site_write(0, SITE_SPARE_COLS, 8'd0);
-    push_and_wait(make_segment(4'h1, 13'($urandom()), 13'd1, 12, 100));
-    wait_quiet();
+    fill_site0();
+    apb_read(site_address(0, SITE_QUEUE_PEAK), peak);
     note(ABORT === 1'b1 && model.any_unrepairable(), "ABORT is high before the readout");
     abort_falls = 0;
     hold_falls.delete();
@@ -2992,6 +2992,9 @@ module fba_tb;
     situation = IN_READOUT;
     probe_groups(2);
     probe_groups(3);
+    apb_read(ADDR_CORE_STATUS, value);
+    note(value == 8'h0D, $sformatf("CORE_STATUS 0x%02h in a readout with ABORT high: BUSY, ABORT and HOLD", value));
+    apb_write(ADDR_CMD, CMD_CLEAR);
     apb_write(ADDR_MODE, 8'h01);
     situation = AT_REST;
     for (int i = 0; i < 100000 && rd_bytes.size() < 4 * SITE_BYTES; i++)
@@ -3007,6 +3010,8 @@ module fba_tb;
     note(abort_falls == 0 && ABORT === 1'b1, $sformatf("ABORT stays high through the readout (%0d falls)", abort_falls));
     note(hold_falls.size() == 1 && value[2:0] == 3'b011,
          $sformatf("MODE written during a readout: the switch follows the readout, HOLD fell %0d times", hold_falls.size()));
+    apb_read(site_address(0, SITE_QUEUE_PEAK), value);
+    note(peak > 1 && value == peak, $sformatf("CLEAR written during a readout is ignored: QUEUE_PEAK %0d before, %0d after", peak, value));
     report_waits(IN_READOUT, 1'b0, GROUPS);
 
     step("wait states at rest in DIR");
