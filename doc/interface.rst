@@ -220,13 +220,152 @@ column counts      COLUMNS x 2           for each column from 0: count[7:0],
 
 With COLUMNS = 128 a site sends 4,864 bytes and a readout 19,456 bytes.
 
+Pin timing
+----------
+
+Static timing covers the pins' windows. The constraints time every board
+interface against the clock at its pin, and flat timing across both levels
+reports the worst slack of each interface in each mode and corner. Run R16
+(``scripts/timing/flat.tcl``) gives the figures below. The testbench runs on
+RTL with zero delays, so it checks only which clock edge moves each output, as
+given at the end of each part.
+
+Readout outputs
+~~~~~~~~~~~~~~~
+
+RD_D, RD_V, HOLD and ABORT are launched by the output registers on
+RCLK_LAUNCH. The launch edge is the CORE_CLK rising edge in the middle of the
+RCLK high phase, so the outputs change a quarter of an RCLK period after RCLK
+rises at its pin (3.2 ns in BUF, 5 ns in DIR), before delays. The FPGA samples
+them on the next RCLK rise with a setup of 45% of the RCLK period and a hold of
+1.0 ns at its pins.
+
+==== ============ ============================== =============== =================
+mode RCLK period  FPGA allows a change           corner          outputs change
+==== ============ ============================== =============== =================
+BUF  12.902 ns    1.0 to 7.096 ns                slow            3.160 to 4.504 ns
+BUF  12.902 ns    1.0 to 7.096 ns                fast            3.125 to 3.888 ns
+DIR  20 ns        1.0 to 11.0 ns                 slow            4.973 to 6.529 ns
+DIR  20 ns        1.0 to 11.0 ns                 fast            4.918 to 5.890 ns
+==== ============ ============================== =============== =================
+
+Times are after the RCLK rise at its pin. The outputs change no earlier than
+the FPGA's hold point plus the hold slack and no later than the end of its
+window less the setup slack, from the slack of run R16 below. The slack already includes the
+constraints' clock uncertainty and on-chip variation, so the window is
+conservative.
+
+==== ====== ============= ============
+mode corner setup slack   hold slack
+==== ====== ============= ============
+BUF  slow   +2.592 ns     +2.160 ns
+BUF  fast   +3.208 ns     +2.125 ns
+DIR  slow   +4.471 ns     +3.973 ns
+DIR  fast   +5.110 ns     +3.918 ns
+==== ====== ============= ============
+
+In RTL the testbench checks that each of the four outputs changes only at a
+launch edge, which is a rising edge of the core's source clock (CLK_REF in
+BUF, FCLK in DIR) with RCLK high. Each output must change at least once in
+each mode. An RST_N assertion and the soft reset change RD_V and ABORT at
+once, and those changes are excluded.
+
+APB
+~~~
+
+The APB master launches its signals on the rising edge of PCLK. Inputs reach
+the pins no later than 16 ns after that edge and hold for 2 ns after the next
+one. The master takes PRDATA, PREADY and PSLVERR 18 ns before the next rising
+edge, with no hold. The same figures hold in BUF and DIR.
+
+============== ====== ============= ============
+interface      corner setup slack   hold slack
+============== ====== ============= ============
+APB inputs     slow   +16.995 ns    +1.487 ns
+APB inputs     fast   +20.882 ns    +1.743 ns
+APB outputs    slow   +17.159 ns    +2.148 ns
+APB outputs    fast   +19.414 ns    +0.841 ns
+============== ====== ============= ============
+
+The outputs therefore change no earlier than 0.841 ns and settle no later than
+4.841 ns after each rising edge of PCLK. In RTL the testbench checks that they change only at a
+rising edge of PCLK, and its master drives every input 2 to 16 ns after the
+rising edge.
+
+Scan shift
+~~~~~~~~~~
+
+In shift TEST_MODE and SCAN_EN are 1, SCAN_CLK (40 ns) clocks every register
+and the board clocks are held low. Every input, SCAN_IN and the functional
+inputs alike, must be driven no earlier than 5 ns and no later than 16 ns after
+a rising edge of SCAN_CLK, because the shift constraints assume a 5 ns input
+hold. The tester strobes SCAN_OUT at the next rising edge. SCAN_OUT settles
+no later than 24 ns after the launching edge (an output delay of 16 ns) and
+holds until that next edge. The functional outputs settle no later than 30 ns
+after the edge (an output delay of 10 ns) and are not strobed.
+
+The constraints take these times against the mean arrival of SCAN_CLK at the
+registers rather than against its pin, so a tester refers them to the pin by
+adding the SCAN_CLK insertion delay. The shift mode's worst slack over all its
+paths is +7.847 ns for setup (slow) and +0.075 ns for hold (fast) in run R16.
+The flat timing log does not print the scan pins on their own. The scan shift
+simulation drives the chain inputs at the falling SCAN_CLK edge (20 ns), so it
+does not exercise the 5 ns hold.
+
+RCLK phase
+----------
+
+A divider toggles at every CORE_CLK rising edge and is never reset. RCLK is
+the divider registered on the CORE_CLK falling edge, so it runs at half the
+core rate with a 50% duty cycle, and the launch edges are the CORE_CLK rising
+edges in the middle of its high phases. RCLK keeps running through every
+reset.
+
+========================= =====================================================
+event                     first RCLK edges afterwards
+========================= =====================================================
+RST_N release             Number the rising CLK_REF edges after the release
+                          E1, E2 and so on. The divider's reset synchronizer
+                          lets go at E2 and the divider is loaded at E3. RCLK
+                          rises at the falling edge after E4 and after every
+                          second edge from then on, so the launch edges are
+                          E5, E7 and so on. Before E3 RCLK runs on from the
+                          divider's old state, which can stretch one low level
+                          by a core cycle.
+soft reset                No effect. RCLK keeps its period and phase, each rise
+                          two core edges after the last.
+PRESETn                   No effect.
+mode switch               The divider keeps its state across the pause. RCLK
+                          holds the level it had at the last falling edge of
+                          the old CORE_CLK and toggles at the first falling
+                          edge of the new one, then at every falling edge.
+========================= =====================================================
+
+A release on a rising CLK_REF edge is a race, and E1 is then either that edge
+or the next. When RCLK stands high through a switch's pause, the first new
+CORE_CLK rising edge is a launch edge, so the outputs can change inside that
+long high level, half a new core period before RCLK falls. The FPGA still
+sees 1.5 new core periods of setup before its next sample. The pause itself
+lasts 16 CLK_REF periods less the CLK_REF high phase plus 2.5 to 3.5 FCLK
+periods on a switch to DIR (125.0 to 135.0 ns), and 17 CLK_REF periods plus
+the high phase less 1.5 to 2.5 FCLK periods on a switch to BUF (87.9 to
+97.9 ns).
+
+The testbench counts the edges after each of these events. After an RST_N
+release it checks that the first RCLK rise after E3 follows E4, that every
+later rise is two edges on, each at a falling CLK_REF edge, and that HOLD
+falls at an odd-numbered edge. Through the soft reset, in BUF and in DIR, it
+checks that every RCLK rise is two core edges after the last. Across each of
+eight switches it checks that the pause level ends at a falling edge of the
+new source and that every other level is one period of its clock.
+
 APB registers
 -------------
 
 The APB slave has 8-bit address and data. Registers that live in the PCLK
 domain answer with no wait state. The others are in the CORE_CLK domain and
 answer after a handshake across the clocks, with PREADY low until it ends
-(about 4 PCLK cycles). An access to an address below 0x80 that no register
+(section Wait states). An access to an address below 0x80 that no register
 occupies completes with PSLVERR high, writes nothing and reads 0. Addresses
 from 0x80 up belong to the sites and never raise PSLVERR.
 
@@ -287,6 +426,94 @@ maps while no beat is in flight (after reset, or with the tester stopped and
 CORE_STATUS idle). A map written while vectors are in flight applies to the
 vectors that reach the map stage after the write, and which those are is not
 specified.
+
+Wait states
+-----------
+
+Wait states are counted as the rising PCLK edges of the access phase at which
+PREADY is low. Let T1 be the edge that samples the setup phase and T2 the next
+one. The table gives the most that any transfer can see, by the register group
+and by what runs when its setup phase is sampled.
+
+============================== ========= ========= ========= ========= =========
+group                          at rest,  at rest,  switch to switch to in the
+                               CLEAR or  CLEAR or  DIR       BUF       soft
+                               readout,  readout,                      reset
+                               BUF       DIR
+============================== ========= ========= ========= ========= =========
+ID, SOFT_RESET, MODE read,     0         0         0         0         0
+unused addresses below 0x80
+MODE write                     4         4         4         4         4
+CMD, CORE_STATUS, HEADER_MASK, 4         5         8         7         37 (BUF),
+site registers                                                         38 (DIR)
+============================== ========= ========= ========= ========= =========
+
+The first transfer after a reset ends, with its setup phase sampled at the
+first rising PCLK edge after the release, sees at most the following.
+
+============================== ============= ============= =====================
+group                          after RST_N   after PRESETn after the soft reset
+============================== ============= ============= =====================
+ID, SOFT_RESET, MODE read,     0             2             0
+unused addresses below 0x80
+MODE write                     4             7             4
+CMD, CORE_STATUS, HEADER_MASK, 6             7 (BUF),      5 (BUF), 6 (DIR)
+site registers                               8 (DIR)
+============================== ============= ============= =====================
+
+While RST_N is low a transfer to a CORE_CLK register or a MODE write waits
+with no bound, and it completes as given in section Resets.
+
+The bounds follow from the handshake in ``apb_bridge``:
+
+* A PCLK register sets PREADY at T1, so the access phase has no wait state.
+* A CORE_CLK register raises its request at T2. The request passes a
+  two-flop synchronizer on CORE_CLK, and the register bus then selects,
+  reads and acknowledges, so the acknowledge rises at the fifth core edge
+  after T2. That is more than 4 and at most 5 core periods after T2 (25.8 to
+  32.3 ns in BUF, 40 to 50 ns in DIR). The acknowledge passes a two-flop
+  synchronizer on PCLK and PREADY is set at the following edge. The first
+  PCLK edge after the acknowledge is T2 + 40 ns in BUF and T2 + 80 ns in DIR,
+  so PREADY is set at T2 + 120 ns or T2 + 160 ns. A transfer at rest
+  therefore waits exactly 4 in BUF and 5 in DIR.
+* A MODE write takes the same path to ``mode_ctrl``, which runs on CLK_REF
+  and acknowledges at the third CLK_REF edge (19.4 ns). CLK_REF never stops,
+  so the write waits 4 in every mode and situation.
+* The register bus does not depend on ``flow_ctrl``, so a CLEAR or a readout
+  adds nothing.
+* In a switch CORE_CLK stands still between its last edge on one source and
+  its first on the other. The longest interval between two CORE_CLK rising
+  edges is 16 CLK_REF periods plus 3 FCLK periods (133.2 ns) on a switch to
+  DIR and 17 CLK_REF periods less one FCLK period (99.7 ns) on a switch to
+  BUF. Five core edges then take at most 133.2 + 4 x 10 = 173.2 ns or
+  99.7 + 4 x 10 = 139.7 ns, the acknowledge reaches PCLK by T2 + 200 ns or
+  T2 + 160 ns, and the bounds are 8 and 7. Two switches are at least 32 core
+  cycles apart, so a transfer meets one pause at most.
+* The soft reset starts at the PCLK edge S0 that completes its write and ends
+  32 PCLK cycles later (S0 + 1280 ns). The request waits for its end and for
+  the core's ready level, which rises three core edges after the end and
+  crosses a two-flop synchronizer, so the request rises at S0 + 1400 ns and
+  PREADY is set at S0 + 1520 ns (BUF) or S0 + 1560 ns (DIR). The earliest
+  possible T2 is S0 + 80 ns, which gives 37 and 38.
+* During RST_N the core's ready level is low. It rises three core edges after
+  the release and crosses to PCLK in two edges, so a transfer whose setup
+  phase is sampled at the first edge after the release raises its request
+  at the third or fourth edge, which gives 6. RST_N always leaves BUF.
+* PRESETn is released through a two-flop synchronizer on PCLK, so the bridge
+  starts a transfer at the third rising edge after PRESETn rises, even when
+  the master is already in the access phase. The acknowledge synchronizers
+  reset to acknowledged and the core's ready level resets to not ready, and
+  both need two more edges before a request can rise. This gives 2 for a PCLK
+  register and 7 or 8 for the others.
+* After the soft reset ends, the request rises at the third edge, as in the
+  soft reset itself, which gives 5 and 6.
+
+The testbench measures every transfer of the meeting run at the pins, in BUF
+and DIR, at rest, in a CLEAR, in a readout, across eight switches, in the soft
+reset and first after each reset, and fails any transfer above the bound. It
+expects exactly 36 (BUF) and 37 (DIR) for a core access that its master starts
+one cycle after the SOFT_RESET write, and exactly 2, 7 and 7 or 8 for a first
+transfer after PRESETn.
 
 CLEAR
 -----
@@ -362,6 +589,50 @@ wait states.
 The soft reset starts only at the end of the APB write that requests it, so
 no handshake is in flight when it asserts.
 
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Every reset clears its registers asynchronously, through reset trees that take
+at most 4.4 ns at slow, and the RST_N and PRESETn pins are timed to every
+register within one CLK_REF period (6.451 ns). The lengths in the table come
+from what each reset must clear beyond that.
+
+RST_N (100 ns)
+  A register or MODE handshake can have its acknowledge in the first stage of
+  the PCLK synchronizer when RST_N falls. The PCLK side then completes the
+  transfer and drops its request at the second PCLK edge after the fall, at
+  most 80 ns later. RST_N must still hold the core (or ``mode_ctrl``) in reset
+  at that point, or the request synchronizer would take the request again
+  after the release and perform the access a second time. The clock gates
+  take their reset enables in the next low phase of their clocks, within one
+  FCLK period, which lies inside the same 80 ns. With the pin timing this
+  gives 87 ns, and the 100 ns of the specification leave 13 ns of margin.
+
+PRESETn (2 PCLK cycles)
+  The bridge needs no clock edge to clear. A handshake that PRESETn cuts short
+  recovers by itself, because the acknowledge synchronizers reset to
+  acknowledged and a new request waits until the far side's true level has
+  crossed. Two PCLK cycles make sure that an APB master whose reset is
+  sampled on PCLK sees PRESETn low at one rising edge at least, whatever its
+  phase, and so ends its transfer with the bridge. The second cycle is
+  margin.
+
+soft reset (32 PCLK cycles, self-timed)
+  The core's ready level must fall at the PCLK side before the soft reset
+  ends, so that no request enters a core that has not left reset. It falls
+  at once and crosses in two PCLK edges, so the logic needs 3 PCLK cycles.
+  The RD_V and ABORT registers reset at once, and the HOLD register takes
+  the reset HOLD at the next launch edge. The timer runs 32 cycles
+  (1280 ns), and the rest is margin. Writing SOFT_RESET while it runs does
+  not restart it.
+
+The testbench applies RST_N for exactly 100 ns and PRESETn for exactly 80 ns.
+The resets run applies each alone and every pair, and the meeting run applies
+all three together and checks the width of every pulse it applies. The
+meeting run checks the soft reset's length through the first core access
+after its write, which completes exactly 39 PCLK cycles (BUF) or 40 (DIR)
+after the write.
+
 Requests that meet
 ------------------
 
@@ -380,4 +651,50 @@ CMD written during a CLEAR or readout        ignored; BUSY is high
 two CMD bits in one write                    CLEAR runs, READOUT is ignored
 soft reset during a CLEAR, readout or switch the CLEAR or readout ends; a switch finishes, as
                                              mode_ctrl is not reset
+CMD written during a mode switch             ignored, CLEAR and READOUT alike. CORE_STATUS
+                                             BUSY reads 0 in a switch and HOLD reads 1, and
+                                             MODE bit 2 shows the switch
+MODE written during a CLEAR or a readout     the write completes with 4 wait states, the CLEAR
+                                             or readout runs to its end and the switch follows.
+                                             HOLD stays high from the CMD write until the
+                                             switch ends
+CMD CLEAR, then MODE, back to back           the CLEAR runs first, then the switch
+MODE, then CMD CLEAR, back to back           the switch runs and the CLEAR is ignored
+CLEAR and a switch request in one core cycle the CLEAR runs and the switch follows it
+a map register written with vectors in       the vectors that reach the map stage before the
+flight                                       write keep the old map and all later ones take the
+                                             new map, in stream order
+readout while ABORT is high                  the readout runs in full and ABORT stays high
+APB access in the first cycle after RST_N    completes against the reset state (CORE_STATUS
+                                             reads 0x09, BUSY and HOLD, while the sweep runs)
+APB access in the first cycle after PRESETn  completes, with the wait states of section Wait
+                                             states
+APB access in the first cycle after the soft completes against the reset state, as after RST_N
+reset
+SOFT_RESET written while the soft reset runs ignored, and the soft reset ends 32 PCLK
+                                             cycles after the first write
+site register written during the soft reset  waits, and is written after the reset, so the
+                                             value is kept
+MODE written during the soft reset           the switch runs after the sweep, and HOLD stays
+                                             high until it ends
+CMD written during the soft reset            ignored, as the core is in its sweep
+soft reset in a readout                      RD_V falls at once and no byte follows. HOLD
+                                             stays high until the sweep ends
 ============================================ ==================================================
+
+A CMD write and a MODE write are separate APB transfers, so a CLEAR and a
+switch request that a MODE write raises reach ``flow_ctrl`` at least two PCLK
+cycles apart. They can meet in one core cycle only when a MODE request kept
+during a switch starts the next switch, which ``mode_ctrl`` raises without an
+APB access. ``flow_ctrl`` then takes the CLEAR, because a command wins over a
+switch request in the same cycle. The testbench posts a CLEAR at 14 times
+spread over the end of such a first switch and the start of the kept one. It
+checks that every CLEAR either runs in full before the kept switch or is
+ignored, that the switch completes in every case, and that both outcomes
+occur. The order on either side of the meeting is seen, and the same-cycle
+case cannot be told apart from the CLEAR a cycle earlier at the pins.
+
+The pipeline and registers runs of the testbench check the first eight rows,
+and the resets run checks the soft reset in a switch. Every later row, CMD
+written during a readout and the soft reset in a CLEAR or a readout have
+directed checks in the meeting run.
