@@ -251,9 +251,9 @@ DIR  20 ns        1.0 to 11.0 ns                 fast            4.918 to 5.890 
 
 Times are after the RCLK rise at its pin. The outputs change no earlier than
 the FPGA's hold point plus the hold slack and no later than the end of its
-window less the setup slack, from the slack of run R16 below. The slack already includes the
-constraints' clock uncertainty and on-chip variation, so the window is
-conservative.
+window less the setup slack, from the slack of run R16 below. The slack
+already includes the constraints' clock uncertainty and on-chip variation, so
+the window is conservative.
 
 ==== ====== ============= ============
 mode corner setup slack   hold slack
@@ -273,9 +273,8 @@ once, and those changes are excluded.
 APB
 ~~~
 
-The APB master launches its signals on the rising edge of PCLK. Inputs reach
-the pins no later than 16 ns after that edge and hold for 2 ns after the next
-one. The master takes PRDATA, PREADY and PSLVERR 18 ns before the next rising
+The APB master launches its signals on the rising edge of PCLK, and they reach
+the pins between 2 ns and 16 ns after that edge. The master takes PRDATA, PREADY and PSLVERR 18 ns before the next rising
 edge, with no hold. The same figures hold in BUF and DIR.
 
 ============== ====== ============= ============
@@ -288,9 +287,9 @@ APB outputs    fast   +19.414 ns    +0.841 ns
 ============== ====== ============= ============
 
 The outputs therefore change no earlier than 0.841 ns and settle no later than
-4.841 ns after each rising edge of PCLK. In RTL the testbench checks that they change only at a
-rising edge of PCLK, and its master drives every input 2 to 16 ns after the
-rising edge.
+4.841 ns after each rising edge of PCLK. In RTL the testbench checks that they
+change only at a rising edge of PCLK, and its master drives every input 2 to
+16 ns after the rising edge.
 
 Scan shift
 ~~~~~~~~~~
@@ -344,8 +343,8 @@ mode switch               The divider keeps its state across the pause. RCLK
 A release on a rising CLK_REF edge is a race, and E1 is then either that edge
 or the next. When RCLK stands high through a switch's pause, the first new
 CORE_CLK rising edge is a launch edge, so the outputs can change inside that
-long high level, half a new core period before RCLK falls. The FPGA still
-sees 1.5 new core periods of setup before its next sample. The pause itself
+long high level, half a new core period before RCLK falls. The FPGA's next
+sample comes 1.5 new core periods after that edge. The pause itself
 lasts 16 CLK_REF periods less the CLK_REF high phase plus 2.5 to 3.5 FCLK
 periods on a switch to DIR (125.0 to 135.0 ns), and 17 CLK_REF periods plus
 the high phase less 1.5 to 2.5 FCLK periods on a switch to BUF (87.9 to
