@@ -2614,7 +2614,7 @@ module fba_tb;
     return GROUP_PCLK;
   endfunction
 
-  // the bounds of the interface document's wait-state table
+  // wait-state bounds by situation and register group
   function automatic int wait_bound(int where, int group, bit dir);
     int core;
     core = dir ? 5 : 4;
@@ -2735,7 +2735,7 @@ module fba_tb;
     #(offset);
   endtask
 
-  // output changes at the launch edge: a rising edge of the core's root clock with RCLK high
+  // output changes at the launch edge, a rising edge of the core's root clock with RCLK high
   bit window_watch = 1'b0;
   realtime fclk_rise_time = -1.0;
   int window_changes [2][4];
