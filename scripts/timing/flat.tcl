@@ -50,6 +50,33 @@ if {[catch {
             puts "$name $case: [join $figures {, }]"
         }
     }
+
+    # scan pins in shift, and where their constraints' reference register sees SCAN_CLK
+    # the shift constraints take the pins against a register's clock pin, so a tester adds this arrival to refer them to the SCAN_CLK pin
+    if {$level eq "fba_top" && $mode eq "shift"} {
+        set interfaces [list \
+            "scan inputs" -from [get_ports {SCAN_IN[*]}] \
+            "scan outputs" -to [get_ports {SCAN_OUT[*]}]]
+        foreach {name direction ports} $interfaces {
+            set figures {}
+            foreach {check side} {setup max hold min} {
+                set paths [find_timing_paths -path_delay $side $direction $ports -group_path_count 1]
+                if {![llength $paths]} {
+                    give_up "no $check path for the $name"
+                }
+                lappend figures "$check [format %.3f [get_property [lindex $paths 0] slack]] ns"
+            }
+            puts "$name $case: [join $figures {, }]"
+        }
+
+        foreach side {min max} {
+            with_output_to_variable text {report_checks -path_delay $side -from [get_ports {SCAN_IN[*]}] -format full_clock_expanded -digits 3}
+            if {![regexp {\n\s*\S+\s+(\S+)\s+[\^v] \S+ \(\S+\)\n\s*\S+\s+\S+\s+[\^v]? ?input external delay} $text -> arrival($side)]} {
+                give_up "cannot read the reference register's clock arrival from the $side path of the scan inputs"
+            }
+        }
+        puts "scan clock reference $case: [format %.3f $arrival(min)] ns (hold path) and [format %.3f $arrival(max)] ns (setup path) after the SCAN_CLK pin"
+    }
 } message]} {
     puts "FAIL error: [string trim $message]"
     exit 1
