@@ -197,10 +197,10 @@ SCAN_CLK is stopped. The shift constraints time SCAN_IN and the functional
 inputs from 5.0 to 16.0 ns after a SCAN_CLK rising edge, and SCAN_OUT against
 an output delay of 16.0 ns (setup) and 0.0 ns (hold). Every one of these is
 measured from SCAN_CLK's mean arrival at the registers, not from the SCAN_CLK
-pin. A timing session of the flat top in shift, with the netlists and the
-project's own extraction that ``make timing-flat`` reads, gives these figures
-against the SCAN_CLK pin. The reference register, the one nearest the mean,
-is ``u_site1/u_site_count.read_word[6]``.
+pin. The reference register, the one nearest the mean, is
+``u_site1/u_site_count.read_word[6]``. Flat timing in shift (``make
+timing-flat``) prints its SCAN_CLK arrival after the pin, and the figures below
+add it to the constraints' delays.
 
 ==================================== ============== ==============
 ns after a SCAN_CLK rise at its pin  slow           fast
