@@ -69,7 +69,7 @@ define timing_sessions
 	exit $$status
 endef
 
-.PHONY: timing timing-flat timing-clock-tree timing-duty-cycle timing-fill timing-cases
+.PHONY: timing timing-flat timing-clock-tree timing-duty-cycle timing-fill timing-cases timing-release
 timing: timing-flat timing-clock-tree timing-duty-cycle timing-fill
 
 timing-flat: $(TIMING_OWN_SPEFS)
@@ -81,6 +81,22 @@ timing-clock-tree: $(TIMING_OWN_SPEFS)
 
 timing-duty-cycle: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,duty_cycle,$(TIMING_CLOCK_MODES),TIMING_PULSE_MARGIN=$(TIMING_PULSE_MARGIN))
+
+# the window of RST_N release times that race the rising CLK_REF edge at the RCLK phase synchronizer, at each corner
+# of the delay simulations, written for their testbench as START:END in ns
+RELEASE_CORNERS ?= slow fast typ
+release_window_file = $(TIMING_BUILD)/release/window_$(1).txt
+
+$(call release_window_file,%): $(BUILD)/fba_top/12_finish.v $(BUILD)/fba_site/12_finish.v scripts/timing/release_window.tcl \
+		scripts/timing/design.tcl $(wildcard constraints/fba_top/*.sdc)
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory $(TIMING_SPEF_fba_site_$*) $(TIMING_SPEF_fba_top_$*)
+	@$(call timing_session,release_window,buf,$*,TIMING_WINDOW_OUT=$@)
+
+timing-release:
+	@rm -f $(foreach corner,$(RELEASE_CORNERS),$(call release_window_file,$(corner)))
+	@status=0; $(foreach corner,$(RELEASE_CORNERS),$(MAKE) --no-print-directory $(call release_window_file,$(corner)) || status=1;) \
+	exit $$status
 
 # the filled layouts: their fill boxes, and an extraction of each routed level that holds them
 TIMING_FILL_GDS_fba_site ?= $(BUILD)/fba_site/fba_site.gds
