@@ -17,6 +17,7 @@ if {[catch {
     set corner_files {
         slow {cells slow_1p08V_125C srams slow_1p08V_125C}
         fast {cells fast_1p32V_m40C srams fast_1p32V_m55C}
+        typ {cells typ_1p20V_25C srams typ_1p20V_25C}
     }
     if {![dict exists $corner_files $corner]} {
         give_up "unknown corner $corner"
