@@ -684,19 +684,62 @@ module fba_tb;
   end
 
   // RCLK phase after RST_N
-  // the divider's reset_sync lets it go at the second CLK_REF edge after RST_N rises and the load is taken
+  // the divider's reset_sync lets it go at the second CLK_REF edge that takes the release and the load is taken
   // at the third, so RCLK rises after an even number of CLK_REF edges from the second edge on.
-  // A release on the very edge of CLK_REF is a race, and that release is not checked.
+  // With delays a release that comes less than release_opens after a rising edge at the pin is still taken by that
+  // edge, and one between release_opens and release_closes races it, so either phase is right. Without delays the
+  // window is the edge itself.
+  realtime release_opens = 0.0;
+  realtime release_closes = 0.0;
+  bit release_window_given = 1'b0;
+  string release_window_text = "";
   int ref_edges = -1;
+  int edge_shift = 0;
+  bit release_races = 1'b0;
   realtime ref_rise_time = -1.0;
   realtime rst_rise_time = -1.0;
   int phase_releases = 0;
   int phase_rises = 0;
   int phase_load_errors = 0;
 
+  // per release: checked, in the race window, and odd (a wrong phase outside the window, or a bad RCLK level)
+  int release_serial = 0;
+  int release_counted = -1;
+  int release_odd_serial = -1;
+  int releases_checked = 0;
+  int releases_in_window = 0;
+  int releases_in_window_late = 0;
+  int releases_odd = 0;
+
+  function automatic void release_is_odd(string what);
+    if (release_odd_serial != release_serial) begin
+      release_odd_serial = release_serial;
+      releases_odd++;
+    end
+    phase_load_errors++;
+    if (phase_load_errors <= 5)
+      fail(what);
+  endfunction
+
+  // the first edge that takes a release, counted from the last rising edge before it (0) on
+  function automatic void place_release(realtime since_rise);
+    int first;
+    first = int'($ceil((since_rise - release_opens) / ref_period));
+    edge_shift = 1 - first;
+    release_races = since_rise - (first - 1) * ref_period < release_closes
+                    || since_rise - first * ref_period > release_opens - 0.001;
+  endfunction
+
   always @(posedge RST_N) begin
     rst_rise_time = $realtime;
-    ref_edges = ($realtime == ref_rise_time || TEST_MODE) ? -1 : 0;
+    release_serial++;
+    ref_edges = TEST_MODE ? -1 : 0;
+    edge_shift = 0;
+    release_races = 1'b0;
+    if (!TEST_MODE && pin_delays && ref_rise_time >= 0.0)
+      place_release($realtime - ref_rise_time);
+    if (!TEST_MODE && !pin_delays && $realtime == ref_rise_time)
+      release_races = 1'b1;
     if (ref_edges == 0)
       phase_releases++;
   end
@@ -712,6 +755,14 @@ module fba_tb;
   always @(negedge RST_N)
     if (pin_delays)
       $display("RESET asserted at %0.3f ns", $realtime);
+
+  always @(posedge PRESETn)
+    if (pin_delays)
+      $display("RESET released at %0.3f ns by PRESETn", $realtime);
+
+  always @(negedge PRESETn)
+    if (pin_delays)
+      $display("RESET asserted at %0.3f ns by PRESETn", $realtime);
 
   // levels right after RST_N falls
   // the output registers reset asynchronously and must not wait for the next RCLK_LAUNCH edge
@@ -730,29 +781,62 @@ module fba_tb;
 
   always @(posedge CLK_REF) begin
     ref_rise_time = $realtime;
-    if (ref_edges >= 0 && $realtime == rst_rise_time) begin
-      ref_edges = -1;
-      phase_releases--;
-    end else if (ref_edges >= 0 && ref_edges < 64) begin
+    if (ref_edges >= 0 && !pin_delays && $realtime == rst_rise_time)
+      release_races = 1'b1;
+    if (ref_edges >= 0 && ref_edges < 64)
       ref_edges++;
-    end
   end
 
   // with delays the count stops at the CLK_REF fall that launched the rise, which takes the latency to be under a period
   always @(posedge RCLK) begin
     int counted;
-    counted = ref_edges;
+    counted = ref_edges + edge_shift;
     if (pin_delays && ref_latency >= 0.0 && ref_rise_time > $realtime - ref_latency)
       counted--;
     if (pin_delays && ref_latency < 0.0)
       counted = -1;
-    if (counted >= 2 && ref_edges < 64) begin
+    if (ref_edges >= 0 && counted >= 2 && ref_edges < 64) begin
       phase_rises++;
-      if (counted % 2 != 0) begin
-        phase_load_errors++;
-        if (phase_load_errors <= 5)
-          fail($sformatf("RCLK rose after %0d CLK_REF edges from the RST_N release, expected an even count", counted));
+      if (release_counted != release_serial) begin
+        release_counted = release_serial;
+        releases_checked++;
+        if (release_races) begin
+          releases_in_window++;
+          if (counted % 2 != 0)
+            releases_in_window_late++;
+        end
       end
+      if (counted % 2 != 0 && !release_races)
+        release_is_odd($sformatf("RCLK rose after %0d CLK_REF edges from the RST_N release at %0.3f ns, expected an even count",
+                                 counted, rst_rise_time));
+    end
+  end
+
+  // RCLK levels after each release: a high of one CLK_REF period, a low of one or two (the load can stretch one)
+  // a level that began unknown, as RCLK does in four-state runs until the first load, has no width to judge
+  realtime release_level_from = 0.0;
+  logic release_level = 1'bx;
+
+  always @(RCLK) begin : release_levels
+    realtime width;
+    realtime limit;
+    bit known;
+    width = $realtime - release_level_from;
+    known = release_level === 1'b0 || release_level === 1'b1;
+    release_level_from = $realtime;
+    release_level = RCLK;
+    limit = 40.0 * ref_period;
+    if (!TEST_MODE && RST_N === 1'b1 && rst_rise_time >= 0.0 && $realtime > rst_rise_time
+        && $realtime <= rst_rise_time + limit) begin
+      if (!known && (RCLK === 1'b0 || RCLK === 1'b1))
+        ;
+      else if (RCLK !== 1'b0 && RCLK !== 1'b1)
+        release_is_odd($sformatf("RCLK went to %b %0.3f ns after the RST_N release", RCLK, $realtime - rst_rise_time));
+      else if (RCLK === 1'b0 && magnitude(width - ref_period) > pin_tolerance)
+        release_is_odd($sformatf("RCLK high for %0.3f ns, %0.3f ns after the RST_N release", width, $realtime - rst_rise_time));
+      else if (RCLK === 1'b1 && magnitude(width - ref_period) > pin_tolerance
+               && magnitude(width - 2.0 * ref_period) > pin_tolerance)
+        release_is_odd($sformatf("RCLK low for %0.3f ns, %0.3f ns after the RST_N release", width, $realtime - rst_rise_time));
     end
   end
 
@@ -963,14 +1047,32 @@ module fba_tb;
     rd_bytes.delete();
   endfunction
 
+  // with delays RST_N is released at a random phase of CLK_REF, half of the releases drawn near the race window
+  task automatic release_phase();
+    realtime offset;
+    int span;
+    if (!pin_delays)
+      return;
+    @(posedge CLK_REF);
+    if ($urandom_range(0, 1)) begin
+      span = int'((release_closes - release_opens + 0.6) * 1000.0);
+      offset = release_opens - 0.3 + $urandom_range(0, span) / 1000.0;
+      offset = offset - ref_period * $floor(offset / ref_period);
+    end else begin
+      offset = $urandom_range(0, int'(ref_period * 1000.0)) / 1000.0;
+    end
+    // never on the edge itself, where the bench's own edge count would race the release
+    if (offset < 0.001 || offset > ref_period - 0.001)
+      offset = 0.001;
+    #(offset);
+  endtask
+
   task automatic pulse_rst_n(realtime length);
     RST_N = 1'b0;
     core_reset_begin(1'b0);
     pulse_excused_until = 1.0e12;
     wait_ns(length);
-    // with delays the release is made at a falling CLK_REF edge, as at start-up
-    if (pin_delays)
-      @(negedge CLK_REF);
+    release_phase();
     RST_N = 1'b1;
     applied_dir = 1'b0;
     if (reset_release < $realtime)
@@ -1381,10 +1483,7 @@ module fba_tb;
     wait_ns($urandom_range(150, 300));
     PRESETn = 1'b1;
     wait_ns($urandom_range(1, 20) + 0.123);
-    // with delays the CLK_REF synchronizers see the clock later than RST_N (1.2 ns at slow), so a release just after a
-    // rising edge is taken at that edge and shifts the RCLK phase count; it is made at a falling edge
-    if (pin_delays)
-      @(negedge CLK_REF);
+    release_phase();
     RST_N = 1'b1;
     reset_release = $realtime;
     pulse_excused_until = $realtime + 100.0;
@@ -2560,8 +2659,7 @@ module fba_tb;
     wait_ns(100.0);
     PRESETn = 1'b1;
     wait_ns(20.0);
-    if (pin_delays)
-      @(negedge CLK_REF);
+    release_phase();
     RST_N = 1'b1;
     applied_dir = 1'b0;
     reset_release = $realtime;
@@ -2582,8 +2680,10 @@ module fba_tb;
                abort_latency_worst[1] / fast_period);
     note(stray_bytes == 0, $sformatf("no readout bytes outside a readout (%0d)", stray_bytes));
     note(phase_rises > 0 && phase_load_errors == 0,
-         $sformatf("RCLK phase after %0d RST_N releases: %0d rises checked, %0d at an odd CLK_REF count",
+         $sformatf("RCLK phase after %0d RST_N releases: %0d rises checked, %0d wrong phases or levels",
                    phase_releases, phase_rises, phase_load_errors));
+    $display("RST_N releases: %0d checked, %0d in the race window (%0d taken by the edge they race), %0d odd", releases_checked,
+             releases_in_window, releases_in_window_late, releases_odd);
     note(phase_ref + phase_fast > 0, "RD, HOLD and ABORT changed at least once");
     if (pin_delays)
       $display("RCLK edges within %0.3f to %0.3f ns of their latency behind CLK_REF, %0.3f to %0.3f ns behind FCLK",
@@ -2616,6 +2716,17 @@ module fba_tb;
     pin_delays = $test$plusargs("pin_delays");
     void'($value$plusargs("pin_tolerance_ns=%f", pin_tolerance));
     void'($value$plusargs("reset_settle_ns=%f", reset_settle_ns));
+    if ($value$plusargs("release_window=%s", release_window_text))
+      release_window_given = $sscanf(release_window_text, "%f:%f", release_opens, release_closes) == 2
+                             && release_closes > release_opens && release_closes - release_opens < ref_period;
+    // with delays the phase check needs the window from the layout's timing
+    if (pin_delays && !release_window_given) begin
+      $display("ERROR no race window of the RST_N release (+release_window=START:END in ns), got '%s'", release_window_text);
+      $display("BENCH FAIL");
+      $fatal(1, "no release window");
+    end
+    if (pin_delays)
+      $display("RST_N release window %0.3f to %0.3f ns after a rising CLK_REF edge", release_opens, release_closes);
     void'($urandom(seed));
     model = new();
     RST_N = 1'b0;
