@@ -54,9 +54,17 @@ module scan_shift_tb;
   always #(5.0) fclk = !fclk;
   always #(20.0) pclk = !pclk;
 
+  logic [15:0] fail_data = '0;
+  logic fail_valid = 1'b0;
+  logic [7:0] apb_address = '0;
+  logic [7:0] apb_wdata = '0;
+  logic apb_select = 1'b0;
+  logic apb_enable = 1'b0;
+  logic apb_write = 1'b0;
+
   fba_top dut (
-    .FAIL_D    (16'd0),
-    .FAIL_V    (1'b0),
+    .FAIL_D    (fail_data),
+    .FAIL_V    (fail_valid),
     .FCLK      (fclk),
     .RD_D      (),
     .RD_V      (),
@@ -65,11 +73,11 @@ module scan_shift_tb;
     .RCLK      (),
     .PCLK      (pclk),
     .PRESETn   (1'b1),
-    .PSEL      (1'b0),
-    .PENABLE   (1'b0),
-    .PWRITE    (1'b0),
-    .PADDR     (8'd0),
-    .PWDATA    (8'd0),
+    .PSEL      (apb_select),
+    .PENABLE   (apb_enable),
+    .PWRITE    (apb_write),
+    .PADDR     (apb_address),
+    .PWDATA    (apb_wdata),
     .PRDATA    (),
     .PREADY    (),
     .PSLVERR   (),
@@ -146,41 +154,120 @@ module scan_shift_tb;
     return ((cycle + chain) % 4) >= 2;
   endfunction
 
-  initial begin : main
+  // pin windows of the shift, against SCAN_CLK at the constraints' reference register (scan_arrival_ns after the pin)
+  realtime scan_arrival_ns = 0.0;
+  realtime input_hold_ns = 5.0;
+  realtime input_setup_ns = 16.0;
+  realtime output_setup_ns = 16.0;
+  realtime output_hold_ns = 0.0;
+  // the passes drive the inputs at the two ends of their window unless told otherwise
+  realtime drive_early_ns = 5.0;
+  realtime drive_late_ns = 16.0;
+
+  // every input change is held to the window; a change before the first edge of a pass has no edge to refer to
+  realtime scan_rise_time = -1.0;
+  bit inputs_judged = 1'b0;
+  int input_changes = 0;
+  int input_errors = 0;
+
+  always @(posedge scan_clock)
+    scan_rise_time = $realtime;
+
+`ifdef SCAN_SITE
+  wire [CHAINS-1:0] shift_inputs = scan_in;
+`else
+  wire [CHAINS+16+1+8+8+3-1:0] shift_inputs = {scan_in, fail_data, fail_valid, apb_address, apb_wdata, apb_select,
+                                                apb_enable, apb_write};
+`endif
+
+  always @(shift_inputs) begin
+    realtime after;
+    if (inputs_judged) begin
+      input_changes++;
+      after = $realtime - scan_rise_time - scan_arrival_ns;
+      if (after < input_hold_ns - 0.0005 || after > input_setup_ns + 0.0005) begin
+        input_errors++;
+        if (input_errors <= 5)
+          fail($sformatf("inputs changed %0.3f ns after SCAN_CLK reached the reference register, outside %0.1f to %0.1f ns",
+                         after, input_hold_ns, input_setup_ns));
+      end
+    end
+  end
+
+  // the functional inputs toggle at random through the shift
+  task automatic drive_inputs(int cycle);
+    for (int k = 0; k < CHAINS; k++)
+      scan_in[k] = pattern(k, cycle);
+`ifndef SCAN_SITE
+    fail_data = 16'($urandom());
+    fail_valid = 1'($urandom());
+    apb_address = 8'($urandom());
+    apb_wdata = 8'($urandom());
+    {apb_select, apb_enable, apb_write} = 3'($urandom());
+`endif
+  endtask
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // one shift of every chain with the inputs driven drive_ns after SCAN_CLK reaches the reference register
+  task automatic shift_pass(string label, realtime drive_ns);
     int longest;
     int total;
+    realtime start;
     logic [CHAINS-1:0] seen [];
     int marker_seen [CHAINS];
     int mismatches [CHAINS];
     int unknown [CHAINS];
+    int unsteady;
+    int pass_errors;
 
-    // for the timing-check judge of a run with delays, since the resets are tied off from the start
-    $display("RESET released at 0.000 ns");
-    read_chains();
-    if (errors != 0) begin
-      $display("SCAN SHIFT FAIL: %s, the chain description is missing or incomplete", LEVEL);
-      $fatal(1, "scan shift check cannot run");
-    end
-
+    pass_errors = errors;
     longest = 0;
     for (int k = 0; k < CHAINS; k++)
       if (length[k] > longest)
         longest = length[k];
     total = longest + TAIL;
     seen = new[total];
+    unsteady = 0;
 
-    // drive at the falling edge, read just before the rising edge
+    // cycle c is captured at the rising edge start + c * SCAN_PERIOD, and its data is driven a period before;
+    // the output of cycle c is strobed output_setup_ns before the next reference edge and must hold until it
+    start = $realtime + 2.0 * SCAN_PERIOD;
+    fork
+      begin : clock
+        for (int cycle = 0; cycle < total; cycle++) begin
+          wait_until(start + cycle * SCAN_PERIOD);
+          scan_clock = 1'b1;
+          inputs_judged = 1'b1;
+          #(SCAN_PERIOD / 2.0);
+          scan_clock = 1'b0;
+        end
+      end
+      begin : drive
+        for (int cycle = 0; cycle < total; cycle++) begin
+          wait_until(start + (cycle - 1) * SCAN_PERIOD + scan_arrival_ns + drive_ns);
+          drive_inputs(cycle);
+        end
+      end
+      begin : strobe
+        for (int cycle = 0; cycle < total; cycle++) begin
+          wait_until(start + cycle * SCAN_PERIOD + scan_arrival_ns - output_setup_ns);
+          seen[cycle] = scan_out;
+          wait_until(start + cycle * SCAN_PERIOD + scan_arrival_ns + output_hold_ns - 0.001);
+          if (scan_out !== seen[cycle]) begin
+            unsteady++;
+            if (unsteady <= 5)
+              fail($sformatf("%s: SCAN_OUT moved from %b to %b inside its window before edge %0d", label, seen[cycle], scan_out,
+                             cycle));
+          end
+        end
+      end
+    join
+    inputs_judged = 1'b0;
     #(SCAN_PERIOD);
-    for (int cycle = 0; cycle < total; cycle++) begin
-      scan_clock = 1'b0;
-      for (int k = 0; k < CHAINS; k++)
-        scan_in[k] = pattern(k, cycle);
-      #(SCAN_PERIOD / 2.0 - 2.0);
-      seen[cycle] = scan_out;
-      #(2.0);
-      scan_clock = 1'b1;
-      #(SCAN_PERIOD / 2.0);
-    end
 
     for (int k = 0; k < CHAINS; k++) begin
       marker_seen[k] = -1;
@@ -201,14 +288,37 @@ module scan_shift_tb;
         else if (seen[cycle][k] !== pattern(k, cycle - length[k]))
           mismatches[k]++;
       end
-      $display("chain %0d: %0d registers, %0d shift cycles described, marker out after %0d, %0d bits compared, %0d differ, %0d unknown",
-               k, registers[k], length[k], marker_seen[k], total - length[k], mismatches[k], unknown[k]);
+      $display("chain %0d (%s): %0d registers, %0d shift cycles described, marker out after %0d, %0d bits compared, %0d differ, %0d unknown",
+               k, label, registers[k], length[k], marker_seen[k], total - length[k], mismatches[k], unknown[k]);
       if (marker_seen[k] != length[k] || mismatches[k] != 0 || unknown[k] != 0)
-        fail($sformatf("chain %0d does not shift its pattern through in %0d cycles", k, length[k]));
+        fail($sformatf("%s: chain %0d does not shift its pattern through in %0d cycles", label, k, length[k]));
+    end
+    $display("pass %s: inputs %0.3f ns after SCAN_CLK at the reference register (%0.3f ns after the pin), %0d errors", label,
+             drive_ns, scan_arrival_ns + drive_ns, errors - pass_errors);
+  endtask
+
+  initial begin : main
+    // for the timing-check judge of a run with delays, since the resets are tied off from the start
+    $display("RESET released at 0.000 ns");
+    void'($value$plusargs("scan_arrival_ns=%f", scan_arrival_ns));
+    void'($value$plusargs("drive_early_ns=%f", drive_early_ns));
+    void'($value$plusargs("drive_late_ns=%f", drive_late_ns));
+    read_chains();
+    if (errors != 0) begin
+      $display("SCAN SHIFT FAIL: %s, the chain description is missing or incomplete", LEVEL);
+      $fatal(1, "scan shift check cannot run");
     end
 
+    #(SCAN_PERIOD);
+    shift_pass("hold end", drive_early_ns);
+    shift_pass("setup end", drive_late_ns);
+    $display("inputs: %0d changes inside the shift, %0d outside %0.1f to %0.1f ns after the reference edge", input_changes,
+             input_errors, input_hold_ns, input_setup_ns);
+    if (input_changes == 0)
+      fail("no input change was judged");
+
     if (errors == 0) begin
-      $display("SCAN SHIFT PASS: %s, %0d chains", LEVEL, CHAINS);
+      $display("SCAN SHIFT PASS: %s, %0d chains, both ends of the input window", LEVEL, CHAINS);
       $display("BENCH PASS");
       $finish;
     end else begin
@@ -218,7 +328,7 @@ module scan_shift_tb;
   end
 
   initial begin : watchdog
-    #(1.0e7);
+    #(2.0e7);
     $display("SCAN SHIFT FAIL: %s, time-out", LEVEL);
     $fatal(1, "time-out");
   end
