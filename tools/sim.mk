@@ -64,7 +64,7 @@ endef
 # the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
 .PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
 	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
-sim: sim-mode-switch sim-scan sim-reset-x sim-delays sim-delays-top
+sim: sim-mode-switch sim-scan sim-reset-x sim-delays sim-delays-top sim-delays-top-seeds
 
 # mode switches on the netlist
 sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
@@ -171,7 +171,7 @@ sim-reset-x-fault: $(SIM_BUILD)/faults/top_no_phase_load.v
 # the routed site with its extracted delays at the slow and fast corners, timing checks reported
 # the layout tool's SDF leaves the asynchronous reset arcs empty unless asked to compute them
 # the wires are the sign-off extraction where it is newer than the layout, else the timing checks' own
-DELAY_CORNERS ?= slow fast
+DELAY_CORNERS ?= slow fast typ
 DELAY_SEED ?= 1
 DELAY_PERIOD_NS ?= 6.451
 DELAY_SETTLE_NS ?= 4.0
@@ -217,6 +217,14 @@ DELAY_TOP_PERIOD_NS ?= 10.0
 DELAY_TOP_SETTLE_NS ?= 5.0
 # jobs of the runs when make is given none, each run then on one thread
 DELAY_TOP_JOBS ?= 8
+# windows from the layout's timing that the runs are given: the RST_N release that races CLK_REF at the RCLK phase
+# synchronizer, and SCAN_CLK at the shift constraints' reference register
+TIMING_BUILD ?= $(BUILD)/timing
+release_window_file = $(TIMING_BUILD)/windows/release_$(1).txt
+scan_arrival_file = $(TIMING_BUILD)/windows/scan_arrival_$(1).txt
+# the shift drives its inputs at both ends of their window
+DELAY_SHIFT_EARLY_NS ?= 5.0
+DELAY_SHIFT_LATE_NS ?= 16.0
 DELAY_TOP_RUNS = $(foreach corner,$(DELAY_TOP_CORNERS),$(addprefix sim-delays-top-$(corner)-,$(DELAY_TOP_TESTS))) \
 	$(foreach corner,$(DELAY_SHIFT_CORNERS),sim-delays-top-$(corner)-shift)
 .PHONY: sim-delays-top sim-delays-top-case sim-delays-top-chains $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)) \
@@ -233,18 +241,19 @@ define delay_top_sdf
 	@grep -E '^(sdf |SDF PASS)' $(SIM_BUILD)/logs/sdf_$(2).log
 endef
 
-# $(call delay_top_command,NAME,TEST,SDF,MORE_OPTIONS): the report and log are named NAME
+# $(call delay_top_command,NAME,TEST,SDF,CORNER,MORE_OPTIONS,SEED): the report and log are named NAME
 delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/fba_tb.sv $(DELAY_TOP_NETLIST) \
 	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top fba_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
-	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(3) +test=$(2) +seed=$(DELAY_SEED) +pin_delays \
-	+reset_settle_ns=$(DELAY_TOP_SETTLE_NS) $(4) \
+	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(3) +test=$(2) +seed=$(or $(6),$(DELAY_SEED)) \
+	+pin_delays +reset_settle_ns=$(DELAY_TOP_SETTLE_NS) +release_window=`cat $(call release_window_file,$(strip $(4)))` $(5) \
 	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
 
-# $(call delay_shift_command,NAME,SDF)
+# $(call delay_shift_command,NAME,SDF,CORNER)
 delay_shift_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim -f tests/scan_shift/scan_shift.f $(DELAY_TOP_NETLIST) \
 	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top scan_shift_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
 	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:scan_shift_tb.dut=$(2) +chains=$(DELAY_SHIFT_CHAINS) \
-	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
+	+scan_arrival_ns=`cat $(call scan_arrival_file,$(strip $(3)))` +drive_early_ns=$(DELAY_SHIFT_EARLY_NS) \
+	+drive_late_ns=$(DELAY_SHIFT_LATE_NS) > $(SIM_BUILD)/logs/delays_$(1).log 2>&1
 
 # each corner's SDF and the chain description are written once for the runs of one make
 sim-delays-top-sdf-%:
@@ -265,7 +274,8 @@ define delay_top_judged
 	$(3) || status=$$?; \
 	verdict=FAIL; \
 	{ echo "$(2):"; \
-		grep -E '^(SUMMARY|CHECK FAIL|ERROR|RCLK edges|SCAN SHIFT|\[sdf\]|\[tchk\])' $(SIM_BUILD)/logs/delays_$(1).log \
+		grep -E '^(SUMMARY|CHECK FAIL|ERROR|RCLK edges|RST_N release|pass |inputs:|SCAN SHIFT|\[sdf\]|\[tchk\])' \
+			$(SIM_BUILD)/logs/delays_$(1).log \
 			| cut -c1-240; \
 		if python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_$(1).txt $(SIM_BUILD)/logs/delays_$(1).log \
 			$(DELAY_TOP_PERIOD_NS); then \
@@ -283,18 +293,35 @@ delay_top_sdf_file = $(SIM_BUILD)/delays/top_$(call delay_top_corner,$(1)).sdf
 delay_top_corner = $(firstword $(subst -, ,$(1)))
 delay_top_test = $(lastword $(subst -, ,$(1)))
 DELAY_SHIFT_RUNS = $(filter %-shift,$(DELAY_TOP_RUNS))
-$(foreach corner,$(DELAY_TOP_CORNERS),$(eval $(filter-out %-shift,$(filter sim-delays-top-$(corner)-%,$(DELAY_TOP_RUNS))): \
-	sim-delays-top-sdf-$(corner)))
+# seeds beyond the first for the tests that draw the most, at the slow and fast corners; make sim runs them, CI does not
+DELAY_SEED_CORNERS ?= slow fast
+DELAY_SEED_TESTS ?= random resets switch
+DELAY_EXTRA_SEEDS ?= 2 3
+DELAY_SEED_RUNS = $(foreach corner,$(DELAY_SEED_CORNERS),$(foreach test,$(DELAY_SEED_TESTS),\
+	$(addprefix sim-delays-top-$(corner)-$(test)-seed,$(DELAY_EXTRA_SEEDS))))
+.PHONY: sim-delays-top-seeds $(DELAY_SEED_RUNS)
+
+$(foreach corner,$(sort $(DELAY_TOP_CORNERS) $(DELAY_SEED_CORNERS)),\
+	$(eval $(filter-out %-shift,$(filter sim-delays-top-$(corner)-%,$(DELAY_TOP_RUNS) $(DELAY_SEED_RUNS))): \
+	sim-delays-top-sdf-$(corner) $(call release_window_file,$(corner))))
 $(foreach corner,$(DELAY_SHIFT_CORNERS),$(eval sim-delays-top-$(corner)-shift: sim-delays-top-shift-sdf-$(corner) \
-	sim-delays-top-chains))
+	sim-delays-top-chains $(call scan_arrival_file,$(corner))))
 
 $(filter-out $(DELAY_SHIFT_RUNS),$(DELAY_TOP_RUNS)): sim-delays-top-%:
 	$(call delay_top_judged,$(call delay_top_name,$*),$(call delay_top_corner,$*) $(call delay_top_test,$*),\
-		$(call delay_top_command,$(call delay_top_name,$*),$(call delay_top_test,$*),$(call delay_top_sdf_file,$*)))
+		$(call delay_top_command,$(call delay_top_name,$*),$(call delay_top_test,$*),$(call delay_top_sdf_file,$*),\
+		$(call delay_top_corner,$*)))
 
 $(DELAY_SHIFT_RUNS): sim-delays-top-%-shift:
 	$(call delay_top_judged,$(call delay_top_name,$*-shift),$* scan shift,\
-		$(call delay_shift_command,$(call delay_top_name,$*-shift),$(SIM_BUILD)/delays/top_shift_$*.sdf))
+		$(call delay_shift_command,$(call delay_top_name,$*-shift),$(SIM_BUILD)/delays/top_shift_$*.sdf,$*))
+
+# corner-test-seedN
+delay_seed_words = $(subst -, ,$(1))
+$(DELAY_SEED_RUNS): sim-delays-top-%:
+	$(call delay_top_judged,$(call delay_top_name,$*),$(subst -, ,$*),\
+		$(call delay_top_command,$(call delay_top_name,$*),$(word 2,$(call delay_seed_words,$*)),\
+		$(call delay_top_sdf_file,$*),$(call delay_top_corner,$*),,$(patsubst seed%,%,$(word 3,$(call delay_seed_words,$*)))))
 
 # every run goes on after a failure, and the target fails after them if any failed
 # $(call delay_top_group,RUNS)
@@ -310,6 +337,9 @@ endef
 sim-delays-top:
 	$(call delay_top_group,$(DELAY_TOP_RUNS))
 
+sim-delays-top-seeds:
+	$(call delay_top_group,$(DELAY_SEED_RUNS))
+
 $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)): sim-delays-top-%:
 	$(call delay_top_group,$(filter sim-delays-top-$*-%,$(DELAY_TOP_RUNS)))
 
@@ -318,6 +348,8 @@ $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)): sim-delays-top-%:
 DELAY_TOP_CASE_CORNER ?= fast
 DELAY_TOP_CASE_ROOT ?= u_site1.clkbuf_0_core_clk
 DELAY_TOP_CASE_LATE_NS ?= 1.0
+# the time-out counts ticks of the run's finest time precision, 1 ps from the testbench's timescale, so 30 us
+DELAY_TOP_CASE_TICKS ?= 30000000
 DELAY_TOP_CASE_SITE = $(firstword $(subst ., ,$(DELAY_TOP_CASE_ROOT)))
 sim-delays-top-case:
 	tests/cases/delays_top/run.sh
@@ -325,8 +357,15 @@ sim-delays-top-case:
 	@python3 tests/cases/delays_top/late_site_clock.py $(SIM_BUILD)/delays/case_top_$(DELAY_TOP_CASE_CORNER).sdf \
 		$(SIM_BUILD)/delays/late_site_clock.sdf $(DELAY_TOP_CASE_ROOT) $(DELAY_TOP_CASE_LATE_NS)
 	@rm -f $(SIM_BUILD)/delays/tchk_late_site_clock.txt
-	@$(call delay_top_command,late_site_clock,switch,$(SIM_BUILD)/delays/late_site_clock.sdf,-timeout 30000000) || true; \
+	@$(MAKE) --no-print-directory $(call release_window_file,$(DELAY_TOP_CASE_CORNER))
+	@rm -f $(SIM_BUILD)/delays/status_late_site_clock.txt
+	@$(call delay_top_command,late_site_clock,switch,$(SIM_BUILD)/delays/late_site_clock.sdf,$(DELAY_TOP_CASE_CORNER),\
+		-timeout $(DELAY_TOP_CASE_TICKS) --status $(SIM_BUILD)/delays/status_late_site_clock.txt) || true; \
 	grep -E '^(ERROR|CHECK FAIL)' $(SIM_BUILD)/logs/delays_late_site_clock.log | head -3 | cut -c1-240; \
+	grep -qx 'timeout $(DELAY_TOP_CASE_TICKS)' $(SIM_BUILD)/delays/status_late_site_clock.txt \
+		|| { echo "sim-delays-top-case: the late-clock run ended before its time-out of $(DELAY_TOP_CASE_TICKS) ticks:"; \
+			cat $(SIM_BUILD)/delays/status_late_site_clock.txt; exit 1; }; \
+	echo "sim-delays-top-case: the late-clock run reached its time-out, `grep '^STEP' $(SIM_BUILD)/logs/delays_late_site_clock.log | wc -l` steps begun"; \
 	judge=0; python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_late_site_clock.txt \
 		$(SIM_BUILD)/logs/delays_late_site_clock.log $(DELAY_TOP_PERIOD_NS) > $(SIM_BUILD)/logs/judge_late_site_clock.log || judge=$$?; \
 	head -4 $(SIM_BUILD)/logs/judge_late_site_clock.log; \

@@ -82,16 +82,22 @@ timing-clock-tree: $(TIMING_OWN_SPEFS)
 timing-duty-cycle: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,duty_cycle,$(TIMING_CLOCK_MODES),TIMING_PULSE_MARGIN=$(TIMING_PULSE_MARGIN))
 
-# the window of RST_N release times that race the rising CLK_REF edge at the RCLK phase synchronizer, at each corner
-# of the delay simulations, written for their testbench as START:END in ns
+# the window of RST_N release times that race the rising CLK_REF edge at the RCLK phase synchronizer, and SCAN_CLK at
+# the shift constraints' reference register, at each corner of the delay simulations, which read them from files
+# named in tools/sim.mk
 RELEASE_CORNERS ?= slow fast typ
-release_window_file = $(TIMING_BUILD)/release/window_$(1).txt
+TIMING_WINDOW_READS = $(BUILD)/fba_top/12_finish.v $(BUILD)/fba_site/12_finish.v scripts/timing/design.tcl \
+	$(wildcard constraints/fba_top/*.sdc)
 
-$(call release_window_file,%): $(BUILD)/fba_top/12_finish.v $(BUILD)/fba_site/12_finish.v scripts/timing/release_window.tcl \
-		scripts/timing/design.tcl $(wildcard constraints/fba_top/*.sdc)
+$(call release_window_file,%): scripts/timing/release_window.tcl $(TIMING_WINDOW_READS)
 	@mkdir -p $(@D)
-	@$(MAKE) --no-print-directory $(TIMING_SPEF_fba_site_$*) $(TIMING_SPEF_fba_top_$*)
+	@$(MAKE) -s --no-print-directory $(TIMING_SPEF_fba_site_$*) $(TIMING_SPEF_fba_top_$*)
 	@$(call timing_session,release_window,buf,$*,TIMING_WINDOW_OUT=$@)
+
+$(call scan_arrival_file,%): scripts/timing/scan_arrival.tcl $(TIMING_WINDOW_READS)
+	@mkdir -p $(@D)
+	@$(MAKE) -s --no-print-directory $(TIMING_SPEF_fba_site_$*) $(TIMING_SPEF_fba_top_$*)
+	@$(call timing_session,scan_arrival,shift,$*,TIMING_ARRIVAL_OUT=$@)
 
 timing-release:
 	@rm -f $(foreach corner,$(RELEASE_CORNERS),$(call release_window_file,$(corner)))
