@@ -244,7 +244,7 @@ endef
 # $(call delay_top_command,NAME,TEST,SDF,CORNER,MORE_OPTIONS,SEED): the report and log are named NAME
 delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/fba_tb.sv $(DELAY_TOP_NETLIST) \
 	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top fba_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
-	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(3) +test=$(2) +seed=$(or $(6),$(DELAY_SEED)) \
+	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(strip $(3)) +test=$(strip $(2)) +seed=$(or $(6),$(DELAY_SEED)) \
 	+pin_delays +reset_settle_ns=$(DELAY_TOP_SETTLE_NS) +release_window=`cat $(call release_window_file,$(strip $(4)))` $(5) \
 	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
 
