@@ -348,7 +348,8 @@ $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)): sim-delays-top-%:
 DELAY_TOP_CASE_CORNER ?= fast
 DELAY_TOP_CASE_ROOT ?= u_site1.clkbuf_0_core_clk
 DELAY_TOP_CASE_LATE_NS ?= 1.0
-# the time-out counts ticks of the run's finest time precision, 1 ps from the testbench's timescale, so 30 us
+# the time-out counts ticks of the run's finest time precision, 1 ps from the testbench's timescale, so 30 us; the
+# status file gives the tick of the last event before it, which the running clocks keep within 10 ns
 DELAY_TOP_CASE_TICKS ?= 30000000
 DELAY_TOP_CASE_SITE = $(firstword $(subst ., ,$(DELAY_TOP_CASE_ROOT)))
 sim-delays-top-case:
@@ -360,12 +361,14 @@ sim-delays-top-case:
 	@$(MAKE) --no-print-directory $(call release_window_file,$(DELAY_TOP_CASE_CORNER))
 	@rm -f $(SIM_BUILD)/delays/status_late_site_clock.txt
 	@$(call delay_top_command,late_site_clock,switch,$(SIM_BUILD)/delays/late_site_clock.sdf,$(DELAY_TOP_CASE_CORNER),\
-		-timeout $(DELAY_TOP_CASE_TICKS) --status $(SIM_BUILD)/delays/status_late_site_clock.txt) || true; \
+		-timeout $(DELAY_TOP_CASE_TICKS) --status $(SIM_BUILD)/delays/status_late_site_clock.txt --status-ended) || true; \
 	grep -E '^(ERROR|CHECK FAIL)' $(SIM_BUILD)/logs/delays_late_site_clock.log | head -3 | cut -c1-240; \
-	grep -qx 'timeout $(DELAY_TOP_CASE_TICKS)' $(SIM_BUILD)/delays/status_late_site_clock.txt \
-		|| { echo "sim-delays-top-case: the late-clock run ended before its time-out of $(DELAY_TOP_CASE_TICKS) ticks:"; \
-			cat $(SIM_BUILD)/delays/status_late_site_clock.txt; exit 1; }; \
-	echo "sim-delays-top-case: the late-clock run reached its time-out, `grep '^STEP' $(SIM_BUILD)/logs/delays_late_site_clock.log | wc -l` steps begun"; \
+	ended=`awk '$$1 == "timeout" { print $$2 }' $(SIM_BUILD)/delays/status_late_site_clock.txt`; \
+	if [ -z "$$ended" ] || [ "$$ended" -gt $(DELAY_TOP_CASE_TICKS) ] || [ "$$ended" -lt $$(( $(DELAY_TOP_CASE_TICKS) - 10000 )) ]; then \
+		echo "sim-delays-top-case: the late-clock run did not end at its time-out of $(DELAY_TOP_CASE_TICKS) ticks:"; \
+		cat $(SIM_BUILD)/delays/status_late_site_clock.txt; exit 1; \
+	fi; \
+	echo "sim-delays-top-case: the late-clock run ended at its time-out, last event at tick $$ended"; \
 	judge=0; python3 scripts/timing_checks.py $(SIM_BUILD)/delays/tchk_late_site_clock.txt \
 		$(SIM_BUILD)/logs/delays_late_site_clock.log $(DELAY_TOP_PERIOD_NS) > $(SIM_BUILD)/logs/judge_late_site_clock.log || judge=$$?; \
 	head -4 $(SIM_BUILD)/logs/judge_late_site_clock.log; \
