@@ -4,6 +4,9 @@
 usage: late_site_clock.py SDF_IN SDF_OUT INSTANCE EXTRA_NS
 EXTRA_NS is added to every IOPATH of INSTANCE, the root buffer of a site's clock tree, as if the site's
 tree were longer than its timing view says, so that data from the top races the site's capture edges.
+The case runs the switch test at fast on this copy for its first 30 us, up to the simulator's time-out: start-up,
+the reset sweep, the spare-row writes and the first mode switches under traffic, where the late clock already shows
+as setup misses in the site's queue from 4.7 us on. The rest of the switch test is not run with the late clock.
 """
 import re
 import sys
