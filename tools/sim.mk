@@ -344,7 +344,8 @@ $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)): sim-delays-top-%:
 	$(call delay_top_group,$(filter sim-delays-top-$*-%,$(DELAY_TOP_RUNS)))
 
 # the judge on a report with violations at synchronizers, then a run whose site clock comes late at the fast corner,
-# where data from the top races the site's capture edges; the first 30 us show it
+# where data from the top races the site's capture edges; the run stops at its time-out after the first 30 us of the
+# switch test, which hold start-up, the reset sweep, the spare-row writes and the first mode switches
 DELAY_TOP_CASE_CORNER ?= fast
 DELAY_TOP_CASE_ROOT ?= u_site1.clkbuf_0_core_clk
 DELAY_TOP_CASE_LATE_NS ?= 1.0
