@@ -303,13 +303,26 @@ no later than 24 ns after the launching edge (an output delay of 16 ns) and
 holds until that next edge. The functional outputs settle no later than 30 ns
 after the edge (an output delay of 10 ns) and are not strobed.
 
-The constraints take these times against the mean arrival of SCAN_CLK at the
-registers rather than against its pin, so a tester refers them to the pin by
-adding the SCAN_CLK insertion delay. The shift mode's worst slack over all its
-paths is +7.847 ns for setup (slow) and +0.075 ns for hold (fast) in run R16.
-The flat timing log does not print the scan pins on their own. The scan shift
-simulation drives the chain inputs at the falling SCAN_CLK edge (20 ns), so it
-does not exercise the 5 ns hold.
+The constraints take these times against SCAN_CLK at a reference register
+near the mean arrival (``u_site1/u_site_count.read_word[6]``) rather than
+against its pin, so a tester refers them to the pin by adding that arrival.
+Flat timing in shift (``make timing-flat``) prints it with the scan pins'
+slack. Run R19 gives these figures.
+
+===================================== ============== ==============
+figure                                slow           fast
+===================================== ============== ==============
+SCAN_CLK pin to reference register    2.606 ns       1.164 ns
+SCAN_IN setup slack                   +19.412 ns     +21.606 ns
+SCAN_IN hold slack                    +5.220 ns      +5.038 ns
+SCAN_OUT setup slack                  +20.319 ns     +21.778 ns
+SCAN_OUT hold slack                   +1.493 ns      +0.501 ns
+===================================== ============== ==============
+
+The shift simulation with delays drives the inputs in two passes, 5.0 ns and
+then 16.0 ns after SCAN_CLK reaches the reference register, with the FAIL and
+APB inputs changing at the same moments. It takes SCAN_OUT 16.0 ns before the
+next reference edge and requires it to hold until that edge.
 
 RCLK phase
 ----------
@@ -340,8 +353,11 @@ mode switch               The divider keeps its state across the pause. RCLK
                           edge of the new one, then at every falling edge.
 ========================= =====================================================
 
-A release on a rising CLK_REF edge is a race, and E1 is then either that edge
-or the next. When RCLK stands high through a switch's pause, the first new
+A release near a rising CLK_REF edge is a race, and E1 is then either that
+edge or the next. ``make timing-release`` gives the window from the recovery
+and removal checks at the synchronizer's first stage, as times of the RST_N
+release after the CLK_REF rise at the pins: 0.630 to 1.261 ns at slow, 0.484
+to 0.884 ns at typical and 0.378 to 0.646 ns at fast (run R19). When RCLK stands high through a switch's pause, the first new
 CORE_CLK rising edge is a launch edge, so the outputs can change inside that
 long high level, half a new core period before RCLK falls. The FPGA's next
 sample comes 1.5 new core periods after that edge. The pause itself
