@@ -2,6 +2,7 @@ name,figure,value
 fba_site,bench_buf_phase_end_ns,140735
 fba_site,bench_buf_phase_start_ns,57499
 fba_site,bench_rclk_min_pulse_ps,6451
+fba_site,bench_same_bank_steady_vectors_per_kcycle,500
 fba_site,bench_same_bank_vectors_per_kcycle,481
 fba_site,bench_site_vectors_per_kcycle,1000
 fba_site,cell_area_um2,241700
@@ -20,6 +21,7 @@ fba_site,wire_length_um,894453
 fba_top,bench_buf_phase_end_ns,140735
 fba_top,bench_buf_phase_start_ns,57499
 fba_top,bench_rclk_min_pulse_ps,6451
+fba_top,bench_same_bank_steady_vectors_per_kcycle,500
 fba_top,bench_same_bank_vectors_per_kcycle,481
 fba_top,bench_site_vectors_per_kcycle,1000
 fba_top,cell_area_um2,63854.2
