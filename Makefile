@@ -375,3 +375,9 @@ signoff-site:
 
 signoff-top:
 	signoff run signoff/fba_top.toml -j 8
+
+# the release bars at both levels, on the layouts of the last sign-off; nothing may be open
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/fba_site.toml --release -j 8 --out $(BUILD)/signoff-release/fba_site
+	signoff run signoff/fba_top.toml --release -j 8 --out $(BUILD)/signoff-release/fba_top
