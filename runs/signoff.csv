@@ -35,5 +35,5 @@ fba_top,period_ns,6.451
 fba_top,power_mw,34.1542
 fba_top,setup_slack_ns,0.757897
 fba_top,synth_cells,1801
-fba_top,timed_endpoints,3267
+fba_top,timed_endpoints,3276
 fba_top,wire_length_um,444160
