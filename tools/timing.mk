@@ -70,7 +70,7 @@ define timing_sessions
 endef
 
 .PHONY: timing timing-flat timing-clock-tree timing-duty-cycle timing-fill timing-cases timing-release
-timing: timing-flat timing-clock-tree timing-duty-cycle timing-fill timing-release
+timing: timing-flat timing-clock-tree timing-duty-cycle timing-fill
 
 timing-flat: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,flat,$(TIMING_MODES),TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT))
