@@ -367,7 +367,7 @@ ci-layout-top:
 signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-site
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-floorplan equivalence timing sim antenna
+	$(MAKE) --no-print-directory check-floorplan equivalence timing timing-release sim antenna
 	$(MAKE) --no-print-directory handoff
 
 signoff-site:
