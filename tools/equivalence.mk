@@ -29,16 +29,20 @@ fba_top_EQUIVALENCE_CONTROL_RULE := off
 EQUIVALENCE_FAULT_CELL := sg13g2_nor2b_1
 EQUIVALENCE_FAULT_PINS := A B_N
 
+# the design descriptions, which a later release's ECO replaces with its own
+fba_site_EQUIVALENCE_DESIGN ?= designs/fba_site.json
+fba_top_EQUIVALENCE_DESIGN ?= designs/fba_top.json
+
 empty :=
 comma := ,
 equivalence_list = $(subst $(empty) $(empty),$(comma) ,$(strip $(1)))
-equivalence_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json
-equivalence_clocks = python3 -c 'import json, sys; print(", ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json
+equivalence_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_EQUIVALENCE_DESIGN)
+equivalence_clocks = python3 -c 'import json, sys; print(", ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $($(1)_EQUIVALENCE_DESIGN)
 
 # $(call equivalence_job,LEVEL,FOLDER,NETLIST)
 # the checker refuses links and inputs in its own folder, so it runs in the real folder with copies one folder below
 define equivalence_job
-	@for file in designs/$(1).json $(3) $($(1)_EQUIVALENCE_LIBS); do \
+	@for file in $($(1)_EQUIVALENCE_DESIGN) $(3) $($(1)_EQUIVALENCE_LIBS); do \
 		test -f $$file || { echo "$(1) equivalence FAIL: cannot find $$file"; exit 1; }; done
 	@rm -rf $(2) && mkdir -p $(2)/in
 
@@ -54,7 +58,7 @@ define equivalence_job
 		|| { echo "$(1) equivalence FAIL: $(3) has no output $($(1)_EQUIVALENCE_SCAN_OUT) to take off"; exit 1; }
 
 	@clocks=$$($(call equivalence_clocks,$(1))) && test -n "$$clocks" \
-		|| { echo "$(1) equivalence FAIL: designs/$(1).json lists no clock"; exit 1; }; \
+		|| { echo "$(1) equivalence FAIL: $($(1)_EQUIVALENCE_DESIGN) lists no clock"; exit 1; }; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \

@@ -14,7 +14,10 @@ SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_OPTIONS := -DFUNCTIONAL -nospecify --threads $(SIM_THREADS)
-SIM_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fba_top.json 2>/dev/null)
+SIM_DESIGN ?= designs/fba_top.json
+SIM_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN) 2>/dev/null)
+# the testbench of the delay runs
+SIM_TB ?= tb
 
 # netlists under test, to be replaced by the final ones once the flow has written them
 MODE_SWITCH_TOP ?= $(BUILD)/fba_top/12_finish.v
@@ -188,7 +191,7 @@ sim-delays-%:
 		|| { tail -3 $(SIM_BUILD)/logs/sdf_$*.log; exit 1; }
 	@grep '^SDF PASS' $(SIM_BUILD)/logs/sdf_$*.log
 	@rm -f $(SIM_BUILD)/delays/tchk_$*.txt
-	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/site_tb.sv $(DELAY_SITE_NETLIST) $(SIM_MODELS) \
+	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim $(SIM_TB)/fba_model_pkg.sv $(SIM_TB)/site_tb.sv $(DELAY_SITE_NETLIST) $(SIM_MODELS) \
 		--top site_tb --threads $(SIM_THREADS) -neg_tchk -tchk_report $(SIM_BUILD)/delays/tchk_$*.txt \
 		-sdf max:site_tb.dut=$(SIM_BUILD)/delays/site_$*.sdf +seed=$(DELAY_SEED) +period_ns=$(DELAY_PERIOD_NS) \
 		+reset_settle_ns=$(DELAY_SETTLE_NS) > $(SIM_BUILD)/logs/delays_$*.log 2>&1 || status=$$?; \
@@ -242,7 +245,7 @@ define delay_top_sdf
 endef
 
 # $(call delay_top_command,NAME,TEST,SDF,CORNER,MORE_OPTIONS,SEED): the report and log are named NAME
-delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim tb/fba_model_pkg.sv tb/fba_tb.sv $(DELAY_TOP_NETLIST) \
+delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim $(SIM_TB)/fba_model_pkg.sv $(SIM_TB)/fba_tb.sv $(DELAY_TOP_NETLIST) \
 	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top fba_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
 	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(strip $(3)) +test=$(strip $(2)) +seed=$(or $(6),$(DELAY_SEED)) \
 	+pin_delays +reset_settle_ns=$(DELAY_TOP_SETTLE_NS) +release_window=`cat $(call release_window_file,$(strip $(4)))` $(5) \
