@@ -173,7 +173,8 @@ proc cone_late {estimate} {
 }
 
 # every start cell and every net that the edit left alone is held, so that repairs size and buffer only the new logic and its leaf nets
-proc repair_new_logic {} {
+proc repair_new_logic {estimate} {
+    lappend ::repair_rounds $estimate
     set free_nets {}
     foreach name $::eco_touched {
         dict set free_nets $name 1
@@ -207,6 +208,9 @@ proc repair_new_logic {} {
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
             continue
         }
+        if {![dict exists $before $name]} {
+            lappend ::repair_cells $name
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
                 lappend ::eco_touched [[$iterm getNet] getName]
@@ -226,12 +230,14 @@ proc unwire_touched {} {
     }
 }
 
+set repair_rounds {}
+set repair_cells {}
 set endpoints [lmap register $eco_registers {get_pins "[[eco_find register $register] getName]/D"}]
 estimate_parasitics -placement
 set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 puts "eco: slew, capacitance and fanout violations [join $start_electrical /] before, [join $electrical /] after the edit"
 if {[cone_late placement] || [tcl::mathop::+ {*}$electrical] > [tcl::mathop::+ {*}$start_electrical]} {
-    repair_new_logic
+    repair_new_logic placement
 }
 
 # route the changed nets again
@@ -242,7 +248,7 @@ global_route -end_incremental -congestion_report_file $out/reports/eco.congestio
 estimate_parasitics -global_routing
 if {[cone_late "global routes"]} {
     global_route -start_incremental
-    repair_new_logic
+    repair_new_logic "global routes"
     unwire_touched
     global_route -end_incremental -congestion_report_file $out/reports/eco.congestion.rpt
     estimate_parasitics -global_routing
@@ -357,6 +363,7 @@ puts $report "cells moved [llength $moved]"
 foreach name $moved {
     puts $report "  $name"
 }
+puts $report "repairs on [expr {[llength $repair_rounds] ? [join $repair_rounds { and }] : {no estimate}}], [llength $repair_cells] cells added by them"
 puts $report "nets rerouted [llength $rerouted]"
 foreach name $rerouted {
     puts $report "  $name"
