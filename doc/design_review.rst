@@ -7,6 +7,18 @@ reading of the plan added four cases (R2 rows). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Every cover exists and passes.
 
+Release 1.1 changes the HOLD thresholds (specification, section Flow control).
+Before its RTL patch was written, the change was reviewed in the same way,
+against the requirements and the specification's Bank pipeline, Flow control
+and Drain sequence sections. The loop was worked through a full offer in both
+modes and at every RCLK phase, the worst rising case with one site at half
+rate, a masked site, a site at full rate beside one at half rate, the drain
+sequence for CLEAR, readout and a mode switch, and the registered stall of
+``beat_issue``, partly with a small cycle model of the loop. No overflow, idle
+site, lost beat or deadlock was found. The R3 rows are the faults that were
+shown. The reviewed sections give no reset behaviour, so the reset values of
+the new terms are stated in section Flow control rather than reviewed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 30 26
@@ -106,4 +118,18 @@ that covers it. Every cover exists and passes.
      - A soft reset bit set by software blocked the register bus, so the write that clears it could never complete.
      - The soft reset is a self-timed pulse of 32 PCLK cycles, and an access waiting on the core completes after it.
      - bench runs registers and resets, an access during the soft reset
-
+   * - R3-1
+     - medium
+     - With thresholds of 7, a site that lost one cycle every 64 to 128 vectors would still read exactly 500 a kilocycle with HOLD low in the steady check at the specified offer, because up to 12 (DIR) or about 32 (BUF) core cycles of work now hide below HOLD.
+     - A full offer with HOLD active is measured over whole HOLD periods, where the work held is the same at both ends, and must read exactly 500 for every site in both modes.
+     - bench run pipeline, full offer in DIR and BUF; a site mutant that stalls 3 cycles after every 64th vector reads 496 there in both modes
+   * - R3-2
+     - low
+     - The FIFO peaks at 12 beats in BUF, not the 10 first derived, because reads can drop the seen level below 6 while the loop's last beats are still before the FIFO, so HOLD falls for about 3 cycles and the tester restarts.
+     - Figures corrected (peak 12, 4 below the depth). The single level is kept, because a lower falling level would cut the work held at the restart.
+     - bench run pipeline, full offer and HOLD loops in BUF with FIFO_OVERFLOW clear (the FIFO level is not visible at the pins)
+   * - R3-3
+     - low
+     - The BUF restart rows summed to 19.35 cycles, not the 18.3 stated.
+     - The data beat's path was recounted edge by edge, 8.1 cycles from its launch to the queue, so the restart is 18.25 cycles against 22 cycles of work.
+     - bench run pipeline, full offer in BUF at exactly 500 with no idle site

@@ -150,13 +150,21 @@ for more than those 4 beats is outside this specification.
 HOLD is high in each of these cases:
 
 * any reset is asserted, and until the zero sweep that follows it has ended;
-* in BUF, the input FIFO holds 4 or more beats;
-* an enabled site's queue holds 4 or more vectors;
+* in BUF, the input FIFO holds 7 or more beats, counted on CORE_CLK;
+* in DIR, an enabled site's queue holds 7 or more vectors;
 * a CLEAR, a readout or a mode switch is in progress, from the register write
   that requests it until it ends.
 
+In BUF a site whose queue holds 7 or more vectors stops the reading of the
+FIFO and does not raise HOLD itself, so HOLD rises once the FIFO has filled
+behind it. After HOLD falls the work still held in the FIFO and the queues
+covers the tester's restart of the burst, so a full offer keeps every site
+busy. Release 1.0 raised HOLD at 4 vectors or beats in both modes, and a full
+offer of same-bank vectors left the sites idle for a few cycles in every
+pause.
+
 The site queue holds 16 vectors and the FIFO 16 beats. The derivation of
-depth and threshold is given in the specification, section Flow control. An
+depth and thresholds is given in the specification, section Flow control. An
 overflow of either is never expected with a tester that follows this rule. If
 one happens the beat is dropped and a sticky error bit is set (FIFO_OVERFLOW in
 CORE_STATUS, QUEUE_OVERFLOW in a site's STATUS).

@@ -147,30 +147,48 @@ Steady rate
   rounded to the nearest integer.
 
   The same-bank run is offered at the specified rate, a vector on every other
-  beat with zero vectors between, because a full offer leaves the queue empty
-  in every HOLD pause (section Flow control). A site that serves more slowly
-  fills its queue, and HOLD rises at 4 vectors, so the queue hides at most 3
-  vectors (6 cycles) over the window, against the 465 cycles that half a cycle
-  a vector adds. A HOLD pause costs the window at least three cycles, one with
-  FAIL_V low and the two header beats that restart the burst, which gives at
-  most 499 (1000 x 930 / 1863). The check therefore requires exactly 500, or
-  1000 for one word and word pairs, and HOLD low at every RCLK edge of the
-  window.
+  beat with zero vectors between, so that HOLD stays low. A site that serves
+  more slowly fills its queue, and a HOLD pause costs the window at least
+  three cycles, one with FAIL_V low and the two header beats that restart the
+  burst, which gives at most 499 (1000 x 930 / 1863). The check therefore
+  requires exactly 500, or 1000 for one word and word pairs, and HOLD low at
+  every RCLK edge of the window. Below the thresholds of section Flow control
+  the queue hides up to 6 vectors (12 cycles) in DIR, and the queue, the FIFO
+  and ``beat_issue`` about 15 vectors in BUF, so a small loss of rate can stay
+  below HOLD in this check. The full offer below covers that.
 
   In BUF, two CLK_REF cycles a vector is 77.5 million vectors a second, which
   the tester offers as 31 vectors in every 40 FCLK cycles. The window is then
   30 such patterns, exactly 1200 FCLK cycles or 1860.2 core cycles at
-  6.451 ns, and 499.95 a kilocycle rounds to 500. Below the HOLD thresholds the
-  queue and the FIFO hold at most 3 vectors and 3 beats, 12 core cycles of
-  work. A HOLD pause costs at least three FCLK cycles (4.65 core cycles) and
-  gives at most 499. The BUF check has the same form as in DIR.
+  6.451 ns, and 499.95 a kilocycle rounds to 500. The BUF check has the same
+  form as in DIR.
 
   Each site is measured in turn in both modes. The figure
   ``same_bank_steady_vectors_per_kcycle`` is the lowest of the four sites in
   DIR. The older figure ``same_bank_vectors_per_kcycle`` is taken from a full
-  offer on site 0 over the whole run, with its fill, drain and HOLD pauses, and
-  its check accepts 400 to 560. It stays below 500 because of the idle cycles
-  in each pause.
+  offer on site 0 over the whole run, with its fill, drain and HOLD pauses,
+  and its check accepts 400 to 560.
+
+Full offer
+  Every site is also offered a same-bank vector on another word in every
+  beat, all four at once, with HOLD active. The window opens and closes at RCLK
+  rises at which the tester samples HOLD low after a pause, so it spans whole
+  HOLD periods and the vectors held in the core are the same at both ends. In
+  DIR the loop repeats exactly and a window of at least 4000 cycles is exact.
+  In BUF the FIFO crossing leaves up to 7 vectors of difference between such
+  edges, and a window of at least 20,000 core cycles keeps 8 vectors below 0.4
+  a kilocycle. Each site must accept exactly 500 vectors a kilocycle, with at
+  least one HOLD pause every 100 cycles of the window, a queue peak no higher
+  than that of one loop, and no overflow. Since a site idles only for lack of
+  work, a site that lost a cycle in a pause, or served more slowly, would show
+  499 or less. The figure ``same_bank_full_offer_vectors_per_kcycle`` is the
+  lowest site in DIR.
+
+  One HOLD loop is also run on site 0 alone from an empty queue, at one vector
+  a beat, starting at each phase of RCLK (2 in DIR, 16 in BUF), with the
+  tester sending all 4 beats after HOLD. Each case must show one pause, no
+  overflow and a queue peak no higher than that of section Flow control (13 in
+  DIR, 9 in BUF), and the worst case must equal it.
 
 A bank write lands exactly two cycles after its read issues, within the bound
 of 4 cycles that the architecture allows. Counted from the edge that loads a
@@ -203,7 +221,7 @@ arrive together.
 The count SRAM's port A skips the read when the vector's row is already in
 flight, so a read never meets a write to the same row. The queue level counts
 stored entries, and ``stat_hold`` is the registered comparison of the level
-with 4. A beat that arrives while 16 entries are held is dropped and sets
+with 7. A beat that arrives while 16 entries are held is dropped and sets
 QUEUE_OVERFLOW, even when an entry leaves in the same cycle.
 
 Burst framing and address generator
@@ -220,44 +238,78 @@ address register and adds the step.
 Flow control
 ------------
 
-The tester reacts to HOLD only through the RCLK sampling edge and may send 4
-more beats after it. The loop is counted in core cycles from the edge at which
-a queue level reaches the threshold.
+The tester reacts to HOLD only through the RCLK sampling edge. After the
+edge that samples HOLD high it may send 4 more beats, and after the edge that
+samples it low it restarts the burst with its two header beats. A site serves
+at least one vector every two cycles, the rate of a same-bank run on other
+words. HOLD must rise early enough that no queue or FIFO overflows in the
+loop, and fall while the work still held covers the restart, so that a full
+offer never leaves a site idle.
+
+In DIR HOLD is raised by any enabled site whose ``stat_hold`` is set, the
+registered comparison of its queue level with 7. In BUF the FIFO stands
+between the tester and the sites. There HOLD is raised by the FIFO's hold
+register, the registered comparison with 6 of the FIFO level seen on CORE_CLK
+through the Gray pointer synchronizer, and ``stat_hold`` only stops
+``beat_issue`` from reading the FIFO. The drain sequence raises HOLD in both
+modes. ``flow_ctrl`` takes the mode from the synchronizer that ``beat_issue``
+uses to choose its source, so both act on the same mode. The HOLD register of
+``flow_ctrl`` resets to 1, so HOLD is high in every reset, while the FIFO's
+hold register resets to 0 and the synchronized mode to BUF. Release 1.0 used a
+threshold of 4 in the queue and in the FIFO and raised HOLD from ``stat_hold``
+in both modes, and a full offer left the site idle for 4 to 5 cycles in every
+pause.
+
+The loop is counted in core cycles from the edge at which a level crosses its
+threshold. In BUF an FCLK period is 1.55 core cycles.
 
 =============================================== ============== ==============
 step                                            DIR (cycles)   BUF (cycles)
 =============================================== ============== ==============
-level registered, stat_hold at the boundary     1              1
+queue level or FIFO hold register               1              1
 flow_ctrl HOLD register                         1              1
 RCLK_LAUNCH output register, worst phase        2              2
-next RCLK rising edge after HOLD changes        1.5            1.5
-tester's 4 beats                                4              6.2
-beats already in flight, pin to queue or FIFO   3              4 (sync)
+next RCLK rising edge, where the tester samples 1.5            1.5
+tester's next launch edge                       0.5            up to 1.55
+two header beats, after HOLD falls              2              3.1
+data beat from its launch to the queue          3              8.1
 =============================================== ============== ==============
 
-In DIR up to 13 beats can arrive in the 12.5 cycles after the queue reaches
-the threshold. The site serves at least one vector every two cycles, the rate
-of a same-bank run on other words, so at least 6 of them leave in that time,
-and the queue peaks at 4 + 13 - 6 = 11 entries, 5 below its depth of 16. A
-site that served nothing would need 17 entries. It stops serving only in a
-zero sweep or a readout, and both begin after the drain sequence has raised
-HOLD and emptied the queue. So the site queue has 16 entries and a threshold
-of 4. The same-bank run of the pipeline test peaks at 9 entries.
+In BUF a data beat takes 1.55 cycles to the pad register and 1.55 to the FIFO
+write. Its write pointer reaches the second stage of the synchronizer within
+2 cycles, and the beat is read, issued and written to the queue in 3 more.
 
-A full offer of same-bank vectors on other words does not keep the site busy.
-When the level falls below 4, the site holds 3 vectors, 6 cycles of work. The
-next data vector reaches the queue about 10.5 cycles later: 2 cycles for the
-level and HOLD registers, up to 2 for the output register, 1.5 to the next
-RCLK edge, the two header beats that start the burst again, and 3 from the
-pin to the queue. The site is therefore idle for 4 to 5 cycles in each pause,
-and the steady same-bank rate is measured with an offer at the site's own rate
-(section Bank pipeline).
+Falling
+  In DIR the queue holds 6 vectors when its level falls below 7, 12 cycles of
+  work. The next data vector is in the queue 11 cycles later and is needed
+  at the 13th cycle at the earliest, so at least one cycle is in hand. In BUF
+  HOLD falls when the FIFO level seen on CORE_CLK falls below 6. The FIFO then
+  holds 5 beats, ``beat_issue`` keeps 1 beat in flight, and the queue holds at
+  least 5 vectors, because it held 6 when ``stat_hold`` fell and reading
+  resumes 3 edges later, with one vector served in between. These 11 vectors
+  are 22 cycles of work, against a restart of 18.25 cycles, which leaves 3.75
+  cycles in hand.
 
-In BUF the FIFO level is seen on CORE_CLK after the Gray pointer synchronizer,
-about 1.5 beats late, and beats arrive at FCLK's slower rate, so the same depth
-and threshold of 4 hold with a margin of about one beat. In BUF ``beat_issue``
-also stops reading the FIFO while any enabled site's queue is at or above its
-threshold, so the site queues cannot overflow there.
+Rising
+  In DIR the worst case reaches a queue level of 7 at a launch edge E0.
+  ``stat_hold`` is set at E1, which the HOLD register has just missed, so the
+  register takes it at E3 and HOLD rises at the pin at E4. The tester samples
+  it at E5.5 and sends its 4 beats at E6 to E9, and the last one is written to
+  the queue at E12. The 12 writes from E1 to E12 meet 6 takes, which come in
+  pairs every four cycles, so the queue peaks at 7 + 12 - 6 = 13 entries, 3
+  below its depth of 16. In BUF ``beat_issue`` lets 4 more vectors into a queue
+  that has reached 7 (E1 to E4) while 2 are taken, so the queue peaks at 9.
+  The FIFO peaks at 12 beats, 4 below its depth. HOLD rises when the seen
+  level reaches 6, up to 2 beats are then written but not yet seen, and reads
+  can bring the seen level back to 5 while the last beats of the loop are
+  still on their way. HOLD then falls for about 3 cycles, and the tester
+  restarts with a short burst before it samples HOLD high again.
+
+The peaks assume that every site keeps serving. A site stops serving only in
+a zero sweep or a readout, both of which begin after the drain sequence has
+raised HOLD and emptied the queues and the FIFO. A single
+level is used for rising and falling, because a lower falling level would cut
+the work held at the restart.
 
 Drain sequence
 --------------
