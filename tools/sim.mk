@@ -132,6 +132,27 @@ sim-reset-x-netlist-%:
 # each check on a bad input
 sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case
 
+# release 1.1's full-offer checks on release 1.0's RTL, whose threshold of 4 leaves the sites idle in each HOLD pause:
+# the run must fail on exactly those checks, in both modes, with a figure below 500
+OFFER_TB ?= $(BUILD)/eco/source/tb
+OFFER_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fba_top.json 2>/dev/null)
+.PHONY: sim-offer-release-1-0
+sim-offer-release-1-0:
+	@mkdir -p $(SIM_BUILD)/logs
+	@for file in $(OFFER_TB)/fba_model_pkg.sv $(OFFER_TB)/fba_tb.sv $(OFFER_RTL); do \
+		test -f $$file || { echo "OFFER FAIL: cannot find $$file"; exit 1; }; done
+	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim $(OFFER_RTL) $(OFFER_TB)/fba_model_pkg.sv $(OFFER_TB)/fba_tb.sv \
+		$(SIM_MODELS) $(SIM_OPTIONS) --top fba_tb +test=pipeline > $(SIM_BUILD)/logs/offer_release_1_0.log 2>&1 || status=$$?; \
+	log=$(SIM_BUILD)/logs/offer_release_1_0.log; \
+	grep -E '^(FIGURE same_bank_full_offer|CHECK FAIL .*(full offer|HOLD loop))' $$log | cut -c1-200; \
+	figure=$$(sed -n 's/^FIGURE same_bank_full_offer_vectors_per_kcycle //p' $$log); \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q '^CHECK FAIL  DIR site .* full offer' $$log \
+		&& grep -q '^CHECK FAIL  BUF site .* full offer' $$log && [ -n "$$figure" ] && [ "$$figure" -lt 500 ]; then \
+		echo "OFFER PASS: release 1.0's RTL fails the full offer at $$figure a kilocycle in DIR"; \
+	else \
+		echo "OFFER FAIL: release 1.0's RTL is not caught by the full offer (status $$status, figure '$$figure'), log $$log"; exit 1; \
+	fi
+
 # the CLK_REF gate of the clock mux never shuts, so the select changes under a running clock
 $(SIM_BUILD)/faults/top_open_gate.v: $(MODE_SWITCH_TOP)
 	@mkdir -p $(@D)
