@@ -319,7 +319,7 @@ CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks eco
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top
 CI_CHAIN_timing := timing timing-cases handoff
-CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
+CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults sim-offer-release-1-0
 CI_CHAIN_delays := sim-delays-top
 CI_CHAIN_antenna := antenna-top
 CI_CHAIN_checks := antenna-site antenna-case equivalence check-floorplan fill-case
@@ -404,6 +404,7 @@ signoff: ci-flow
 	$(eco_make) signoff-site
 	$(eco_make) signoff-top
 	$(eco_make) check-floorplan equivalence timing timing-release sim antenna
+	$(MAKE) --no-print-directory sim-offer-release-1-0
 	$(eco_make) handoff
 
 # each level's configuration: release 1.0's, or the ECO's own
@@ -439,6 +440,7 @@ $(ECO_BUILD)/source/applied: $(call sums,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*
 
 .PHONY: eco-source eco-layouts eco-flow
 eco-source: $(ECO_BUILD)/source/applied
+sim-offer-release-1-0: eco-source
 # the ECO stage at both levels, through its routing
 eco-layouts: site site-views top eco-source
 	$(eco_make) site site-views top
