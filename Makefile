@@ -309,8 +309,9 @@ handoff-views: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.
 	@python3 scripts/check_handoff.py doc/integration.rst $(HANDOFF)/manifest.txt
 
 # checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
-# floorplan, equivalence, the netlist simulations and the hand-off views
-# the function checks run beside the flow, and the checks of the routed layouts in six chains side by side
+# floorplan, equivalence, the netlist simulations and release 1.0's hand-off views, and release 1.1's
+# testbench, its ECO through routing and the equivalence of its netlists
+# the function checks run beside the flow, and the checks of the routed layouts in seven chains side by side
 # once the parasitics that several of them read are extracted; every step runs, and ci fails after them
 CI_OUT := $(BUILD)/ci
 CI_LOGS := $(CI_OUT)/logs
@@ -318,7 +319,7 @@ CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top ci-function-eco
 CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks eco
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top
-CI_CHAIN_timing := timing timing-cases handoff
+CI_CHAIN_timing := timing timing-cases handoff-views
 CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults sim-offer-release-1-0
 CI_CHAIN_delays := sim-delays-top
 CI_CHAIN_antenna := antenna-top
