@@ -10,9 +10,12 @@ its timing, and the floorplan sizes with their derivation.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, with a manifest that gives the commit and the checksum of
-each file below. The manifest lists exactly these files.
+``make handoff`` builds every view of release 1.1 from a clean checkout into
+``build/eco/handoff/``, with a manifest that gives the commit and the checksum
+of each file below. The manifest lists exactly these files. Release 1.1 is an
+ECO on release 1.0's layouts with the same pins, outlines and site abstract,
+so the views have the same names and ports, and ``make handoff-views`` writes
+release 1.0's into ``build/handoff/``.
 
 +-------------------------------+--------------------------------------------------------------+
 | file                          | content                                                      |

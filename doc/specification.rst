@@ -307,9 +307,9 @@ Rising
 
 The peaks assume that every site keeps serving. A site stops serving only in
 a zero sweep or a readout, both of which begin after the drain sequence has
-raised HOLD and emptied the queues and the FIFO. A single
-level is used for rising and falling, because a lower falling level would cut
-the work held at the restart.
+raised HOLD and emptied the queues and the FIFO. A single level is used for
+rising and falling, because a lower falling level would cut the work held at
+the restart.
 
 Drain sequence
 --------------
