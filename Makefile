@@ -13,27 +13,29 @@ SRAM_LEFS := $(foreach name,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(name).lef)
 fba_site_DESIGN ?= designs/fba_site.json
 fba_top_DESIGN ?= designs/fba_top.json
 
-# release 1.1 is a functional ECO on the routed layouts of release 1.0. A second make (ECO=1) builds it under
-# $(BUILD)/eco from a copy of rtl/ and tb/ with the patches in eco/, and reads 1.0's layouts from RELEASE_BUILD
+# a functional ECO carries the changed registers' cones of a new netlist into the routed database of a release:
+# make ECO=1 BUILD=<new folder> ECO_START_BUILD=<the release's build> fba_site_ECO_REGISTERS='...' fba_top_ECO_REGISTERS='...'
 ECO ?= 0
-ifeq ($(ECO),1)
-fba_site_DESIGN := designs/fba_site_eco.json
-fba_top_DESIGN := designs/fba_top_eco.json
-SIM_DESIGN := designs/fba_top_eco.json
-SIM_TB := $(BUILD)/source/tb
-fba_site_EQUIVALENCE_DESIGN := designs/fba_site_eco.json
-fba_top_EQUIVALENCE_DESIGN := designs/fba_top_eco.json
+
+# the speed grade's CLK_REF period in ns, empty for the constraints' own (constraints/clock_ref.sdc)
+CLK_REF_PERIOD ?=
+ifneq ($(CLK_REF_PERIOD),)
+export CLK_REF_PERIOD
 endif
+SETTINGS := $(BUILD)/settings
+$(SETTINGS)/clk_ref_period: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CLK_REF_PERIOD)' | cmp -s - $@ || echo '$(CLK_REF_PERIOD)' > $@
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 fba_site_SDC := constraints/fba_site/func.sdc
-fba_site_CONSTRAINTS := $(wildcard constraints/fba_site/*.sdc)
+fba_site_CONSTRAINTS := $(wildcard constraints/fba_site/*.sdc) constraints/clock_ref.sdc $(SETTINGS)/clk_ref_period
 fba_site_SYNTH_LIBS := $(SRAM_LIBS)
 fba_site_SYNTH_LEFS := $(SRAM_LEFS)
 fba_site_BLACKBOXES :=
 
 fba_top_SDC := constraints/fba_top/buf.sdc
-fba_top_CONSTRAINTS := $(wildcard constraints/fba_top/*.sdc)
+fba_top_CONSTRAINTS := $(wildcard constraints/fba_top/*.sdc) constraints/clock_ref.sdc $(SETTINGS)/clk_ref_period
 fba_top_SYNTH_LIBS := $(BUILD)/fba_site/fba_site_slow.lib
 fba_top_SYNTH_LEFS := $(BUILD)/fba_site/fba_site.lef
 fba_top_VIEWS = $(SITE_VIEWS)
@@ -81,12 +83,15 @@ $(1)_PREVIOUS := $(BUILD)/$(1)/1_synth.v
 $$(if $$(filter 1,$$(ECO)),$$(eval $$(call eco_rule,$(1))),$$(foreach stage,$$(STAGES),$$(eval $$(call stage_rule,$(1),$$(stage)))))
 endef
 
-# the ECO stage: the changed registers' cones of the new netlist carried into 1.0's routed database
+# the ECO stage: the changed registers' cones of the new netlist carried into the release's routed database
 define eco_rule
-$(BUILD)/$(1)/12_finish.odb: $$(call sums,$(RELEASE_BUILD)/$(1)/12_finish.odb $(RELEASE_BUILD)/$(1)/12_finish.v $(BUILD)/$(1)/1_synth.v flow/stages/eco.tcl \
-		scripts/eco_cones.py flow/lib/common.tcl flow/$(1)/setup.tcl flow/$(1)/eco_1_1.tcl $$($(1)_CONSTRAINTS) \
+$(BUILD)/$(1)/eco_registers: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$($(1)_ECO_REGISTERS)' | cmp -s - $$@ || echo '$$($(1)_ECO_REGISTERS)' > $$@
+$(BUILD)/$(1)/12_finish.odb: $$(call sums,$(ECO_START_BUILD)/$(1)/12_finish.odb $(ECO_START_BUILD)/$(1)/12_finish.v $(BUILD)/$(1)/1_synth.v flow/stages/eco.tcl \
+		scripts/eco_cones.py flow/lib/common.tcl flow/$(1)/setup.tcl $(BUILD)/$(1)/eco_registers $$($(1)_CONSTRAINTS) \
 		$$(LAYOUT_HOOKS) $$($(1)_VIEWS))
-	$$(call layout,$(1),flow/stages/eco.tcl,12_eco,ECO_START=$(RELEASE_BUILD)/$(1)/12_finish.odb ECO_NETLIST=$(BUILD)/$(1)/1_synth.v)
+	$$(call layout,$(1),flow/stages/eco.tcl,12_eco,ECO_START=$(ECO_START_BUILD)/$(1)/12_finish.odb ECO_NETLIST=$(BUILD)/$(1)/1_synth.v ECO_REGISTERS='$$($(1)_ECO_REGISTERS)')
 endef
 
 define stage_rule
@@ -282,15 +287,8 @@ $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call 
 
 # the manifest lists exactly the views above, and files of an earlier hand-off that are no longer views are removed
 # the integration notes' table of views must name the same files (scripts/check_handoff.py)
-# make handoff writes release 1.1's views, from the ECO's layouts; make handoff-views alone writes 1.0's
-.PHONY: handoff handoff-views
-ifeq ($(ECO),1)
-handoff: handoff-views
-else
-handoff: eco-flow
-	$(eco_make) handoff
-endif
-handoff-views: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+.PHONY: handoff
+handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
 	@for block in fba_site fba_top; do \
 		cp $(BUILD)/$$block/$$block.gds $(HANDOFF)/$$block.gds; \
@@ -308,23 +306,21 @@ handoff-views: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.
 	@cat $(HANDOFF)/manifest.txt
 	@python3 scripts/check_handoff.py doc/integration.rst $(HANDOFF)/manifest.txt
 
-# checks of every landing: lock, testbench, coverage and mutants, the flow at full size, its constraints,
-# floorplan, equivalence, the netlist simulations and release 1.0's hand-off views, and release 1.1's
-# testbench, its ECO through routing and the equivalence of its netlists
+# checks of every landing: lock, testbench at every CLK_REF period, coverage and mutants, the flow at full size,
+# its constraints, floorplan, equivalence, the netlist simulations and the hand-off views
 # the function checks run beside the flow, and the checks of the routed layouts in seven chains side by side
 # once the parasitics that several of them read are extracted; every step runs, and ci fails after them
 CI_OUT := $(BUILD)/ci
 CI_LOGS := $(CI_OUT)/logs
-CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top ci-function-eco
+CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top sim-bench-periods
 CI_FLOW := ci-flow ci-parasitics
-CI_CHAINS := signoff timing sim delays antenna checks eco
+CI_CHAINS := signoff timing sim delays antenna checks
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top
-CI_CHAIN_timing := timing timing-cases handoff-views
-CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults sim-offer-release-1-0
+CI_CHAIN_timing := timing timing-cases handoff
+CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
 CI_CHAIN_delays := sim-delays-top
 CI_CHAIN_antenna := antenna-top
 CI_CHAIN_checks := antenna-site antenna-case equivalence check-floorplan fill-case
-CI_CHAIN_eco := eco-layouts eco-equivalence
 CI_STEPS := $(CI_BESIDE_FLOW) $(CI_FLOW) $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain)))
 
 # $(call ci_chain,NAME,STEPS): the steps one after another, each with its result and wall time in the chain's log
@@ -374,10 +370,6 @@ ci-function-site:
 ci-function-top:
 	signoff run signoff/fba_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fba_top.function -j 8
 
-# the ECO's testbench on its patched RTL
-ci-function-eco: eco-source
-	signoff run signoff/fba_top_eco.toml --only lock,design,bench --out $(CI_OUT)/fba_top_eco.function -j 8
-
 ci-flow: site site-views top gds
 
 ci-early-site:
@@ -394,64 +386,23 @@ ci-layout-site:
 ci-layout-top:
 	signoff run signoff/fba_top.toml --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_OUT)/fba_top.layout -j 8
 
-# the whole sign-off from a clean checkout: both levels of release 1.0 to GDS and the command at each level, then
-# the ECO of release 1.1 on those layouts, the command at each of its levels, and the project's own checks on the
-# ECO's layouts; the site runs first because the top's levels check reads its report
+# the whole sign-off from a clean checkout: both levels to GDS, the command at each level, then the
+# project's own checks; the site runs first because the top's levels check reads its report
 .PHONY: signoff signoff-site signoff-top
 signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-site
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory eco-flow
-	$(eco_make) signoff-site
-	$(eco_make) signoff-top
-	$(eco_make) check-floorplan equivalence timing timing-release sim antenna
-	$(MAKE) --no-print-directory sim-offer-release-1-0
-	$(eco_make) handoff
-
-# each level's configuration: release 1.0's, or the ECO's own
-signoff_config = signoff/$(1)$(if $(filter 1,$(ECO)),_eco).toml
+	$(MAKE) --no-print-directory check-floorplan equivalence timing timing-release sim sim-bench-periods antenna
+	$(MAKE) --no-print-directory handoff
 
 signoff-site:
-	signoff run $(call signoff_config,fba_site) -j 8 --out $(BUILD)/signoff/fba_site
+	signoff run signoff/fba_site.toml -j 8 --out $(BUILD)/signoff/fba_site
 
 signoff-top:
-	signoff run $(call signoff_config,fba_top) -j 8 --out $(BUILD)/signoff/fba_top
+	signoff run signoff/fba_top.toml -j 8 --out $(BUILD)/signoff/fba_top
 
-# the release bars at both levels, on the layouts of the last sign-off, for release 1.0 and for the ECO; nothing may be open
+# the release bars at both levels, on the layouts of the last sign-off; nothing may be open
 .PHONY: signoff-release
 signoff-release:
 	signoff run signoff/fba_site.toml --release -j 8 --out $(BUILD)/signoff-release/fba_site
 	signoff run signoff/fba_top.toml --release -j 8 --out $(BUILD)/signoff-release/fba_top
-	signoff run signoff/fba_site_eco.toml --release -j 8 --out $(BUILD)/signoff-release/fba_site_eco
-	signoff run signoff/fba_top_eco.toml --release -j 8 --out $(BUILD)/signoff-release/fba_top_eco
-
-# release 1.1: the patched copy of the sources, then the ECO's make on release 1.0's layouts
-ECO_BUILD := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-eco_make = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) THREADS=$(THREADS)
-
-$(ECO_BUILD)/source/applied: $(call sums,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/cells/*))
-	@rm -rf $(ECO_BUILD)/source.partial && mkdir -p $(ECO_BUILD)/source.partial
-	@cp -r rtl tb $(ECO_BUILD)/source.partial/
-	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/source.partial < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@rm -rf $(ECO_BUILD)/source && mv $(ECO_BUILD)/source.partial $(ECO_BUILD)/source
-	@touch $@
-
-.PHONY: eco-source eco-layouts eco-flow
-eco-source: $(ECO_BUILD)/source/applied
-sim-offer-release-1-0: eco-source
-# the ECO stage at both levels, through its routing
-eco-layouts: site site-views top eco-source
-	$(eco_make) site site-views top
-# and the views and GDS of both levels
-eco-flow: eco-layouts
-	$(eco_make) ci-flow
-# the ECO's netlists against its RTL, which needs only the routed layouts
-.PHONY: eco-equivalence
-eco-equivalence: eco-layouts
-	$(eco_make) equivalence
-# any other target on the ECO's layouts, for example make eco-timing
-eco-%: eco-flow
-	$(eco_make) $*

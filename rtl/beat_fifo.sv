@@ -19,7 +19,7 @@ module beat_fifo (
 );
 
   localparam int DEPTH = 16;
-  localparam int HOLD_LEVEL = 4;
+  localparam int HOLD_LEVEL = 6;
 
   logic        write_clear;
   logic [4:0]  read_gray_sync;

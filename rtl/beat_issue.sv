@@ -14,7 +14,8 @@ module beat_issue (
   output logic [15:0] beat_vector,
   output logic [12:0] beat_addr,
   output logic [3:0]  header_mask,
-  output logic        busy
+  output logic        busy,
+  output logic        direct
 );
 
   typedef enum logic [1:0] {
@@ -127,5 +128,6 @@ module beat_issue (
   assign beat_addr = beat_addr_q;
   assign header_mask = mask_q;
   assign busy = fetched_valid_q || (beat_valid_q != 4'd0);
+  assign direct = direct_mode;
 
 endmodule

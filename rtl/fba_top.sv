@@ -48,6 +48,7 @@ module fba_top (
   logic            mode_write_value;
   logic            mode_write_acknowledge;
   logic            applied_mode;
+  logic            issue_direct;
   logic            switch_busy;
   logic            switch_request;
   logic            ref_enable;
@@ -214,7 +215,8 @@ module fba_top (
     .beat_vector  (beat_vector),
     .beat_addr    (beat_addr),
     .header_mask  (header_mask),
-    .busy         (issue_busy)
+    .busy         (issue_busy),
+    .direct       (issue_direct)
   );
 
   // flow control
@@ -222,6 +224,7 @@ module fba_top (
     .clock          (core_clock),
     .reset_n        (core_reset_n),
     .launch_phase   (launch_phase),
+    .direct_mode    (issue_direct),
     .stat_hold      (stat_hold),
     .stat_idle      (stat_idle),
     .header_mask    (header_mask),

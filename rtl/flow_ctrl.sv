@@ -2,6 +2,7 @@ module flow_ctrl (
   input  logic       clock,
   input  logic       reset_n,
   input  logic       launch_phase,
+  input  logic       direct_mode,
   input  logic [3:0] stat_hold,
   input  logic [3:0] stat_idle,
   input  logic [3:0] header_mask,
@@ -38,6 +39,7 @@ module flow_ctrl (
   logic       switch_request_sync;
   logic       all_idle;
   logic       operation_done;
+  logic       site_hold;
   logic       hold_next;
   state_t     state_q;
   operation_t operation_q;
@@ -130,8 +132,10 @@ module flow_ctrl (
   end
 
   // HOLD
-  // the register moves only at core edges that RCLK_LAUNCH does not take, and the output register samples a settled value
-  assign hold_next = (state_q != IDLE) || fifo_hold || |(stat_hold & header_mask) || cmd_clear || cmd_readout || switch_request_sync;
+  // the register moves only at core edges that RCLK_LAUNCH does not take, and the output register samples a settled value.
+  // In BUF the sites' hold levels only stop beat_issue, so that the FIFO's beats count as work when HOLD falls.
+  assign site_hold = direct_mode && |(stat_hold & header_mask);
+  assign hold_next = (state_q != IDLE) || fifo_hold || site_hold || cmd_clear || cmd_readout || switch_request_sync;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

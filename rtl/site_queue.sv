@@ -17,7 +17,7 @@ module site_queue (
 );
 
   localparam int DEPTH = 16;
-  localparam int THRESHOLD = 4;
+  localparam int THRESHOLD = 7;
 
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;

@@ -55,3 +55,8 @@ reason = "test_mode passes the reset around reset_sync, and the tester holds it 
 top = "site_tb"
 files = ["tb/fba_model_pkg.sv", "tb/site_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2"]
+
+# a full offer of same-bank vectors on other words, throttled by HOLD, keeps the site at its own rate
+[[goal]]
+figure = "bench_same_bank_full_offer_vectors_per_kcycle"
+min = 500

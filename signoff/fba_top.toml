@@ -129,3 +129,8 @@ scheme = "other"
 from = ["RST_N", "PRESETn"]
 modes = ["shift"]
 reason = "TEST_MODE passes the resets around the synchronizers, and the tester holds them high while shifting"
+
+# a full offer of same-bank vectors on other words, throttled by HOLD, keeps every site at its own rate
+[[goal]]
+figure = "bench_same_bank_full_offer_vectors_per_kcycle"
+min = 500

@@ -1,8 +1,9 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. clock_ref.sdc]
 
 # core clock
-create_clock -name core_clk -period 6.451 [get_ports core_clk]
-set_clock_uncertainty -setup 0.194 [get_clocks core_clk]
+create_clock -name core_clk -period $clk_ref_period [get_ports core_clk]
+set_clock_uncertainty -setup [setup_uncertainty $clk_ref_period] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # test inputs

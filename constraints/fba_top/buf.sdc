@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. clock_ref.sdc]
 
 # board clocks
-create_clock -name CLK_REF -period 6.451 [get_ports CLK_REF]
+create_clock -name CLK_REF -period $clk_ref_period [get_ports CLK_REF]
 create_clock -name FCLK -period 10.0 [get_ports FCLK]
 create_clock -name PCLK -period 40.0 [get_ports PCLK]
 
@@ -11,7 +12,7 @@ set_case_analysis 0 [get_pins u_clock_mux.u_select.u_cell/S]
 # CORE_CLK is created at the core test mux output and traced through the gate and mux arcs, not through their enable registers
 create_generated_clock -name CORE_CLK -combinational -source [get_ports CLK_REF] -master_clock CLK_REF \
     [get_pins u_clock_mux.u_test_core.u_cell/X]
-set core_period 6.451
+set core_period $clk_ref_period
 
 # readout clocks
 # RCLK_LAUNCH is CORE_CLK with every other pulse gated off by the launch divider, created at the launch test mux
@@ -22,21 +23,21 @@ create_generated_clock -name RCLK -source [get_pins u_clock_mux.u_test_core.u_ce
     -edges {4 6 8} [get_ports RCLK]
 
 # uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 0.194 [get_clocks {CLK_REF CORE_CLK}]
-set_clock_uncertainty -setup 0.388 [get_clocks {RCLK_LAUNCH RCLK}]
-set_clock_uncertainty -setup 0.3 [get_clocks FCLK]
-set_clock_uncertainty -setup 1.2 [get_clocks PCLK]
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks {CLK_REF CORE_CLK}]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks {RCLK_LAUNCH RCLK}]
+set_clock_uncertainty -setup [setup_uncertainty 10.0] [get_clocks FCLK]
+set_clock_uncertainty -setup [setup_uncertainty 40.0] [get_clocks PCLK]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 source [file join [file dirname [info script]] interface.sdc]
 
 # intake to core
 # the FIFO write pointer crosses in Gray code and the entries are held behind it, so the core period bounds the skew between bits
-set_max_delay -ignore_clock_latency 6.451 -from [get_clocks FCLK] -to [get_clocks CORE_CLK]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks FCLK] -to [get_clocks CORE_CLK]
 # synchronized on CORE_CLK, so no hold check
 set_false_path -hold -from [get_clocks FCLK] -to [get_clocks CORE_CLK]
 # the FIFO read pointer returns in Gray code
-set_max_delay -ignore_clock_latency 6.451 -from [get_clocks CORE_CLK] -to [get_clocks FCLK]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks CORE_CLK] -to [get_clocks FCLK]
 # synchronized on FCLK, so no hold check
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks FCLK]
 

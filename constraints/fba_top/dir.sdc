@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. clock_ref.sdc]
 
 # board clocks
-create_clock -name CLK_REF -period 6.451 [get_ports CLK_REF]
+create_clock -name CLK_REF -period $clk_ref_period [get_ports CLK_REF]
 create_clock -name FCLK -period 10.0 [get_ports FCLK]
 create_clock -name PCLK -period 40.0 [get_ports PCLK]
 
@@ -22,10 +23,10 @@ create_generated_clock -name RCLK -source [get_pins u_clock_mux.u_test_core.u_ce
     -edges {4 6 8} [get_ports RCLK]
 
 # uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 0.194 [get_clocks CLK_REF]
-set_clock_uncertainty -setup 0.3 [get_clocks {FCLK CORE_CLK}]
-set_clock_uncertainty -setup 0.6 [get_clocks {RCLK_LAUNCH RCLK}]
-set_clock_uncertainty -setup 1.2 [get_clocks PCLK]
+set_clock_uncertainty -setup [setup_uncertainty $clk_ref_period] [get_clocks CLK_REF]
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks {FCLK CORE_CLK}]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks {RCLK_LAUNCH RCLK}]
+set_clock_uncertainty -setup [setup_uncertainty 40.0] [get_clocks PCLK]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 source [file join [file dirname [info script]] interface.sdc]
@@ -39,11 +40,11 @@ set_false_path -from $fifo_write_side -to [get_clocks CORE_CLK]
 
 # mode_ctrl and the core
 # the switch request, FIFO clear and applied mode pass synchronizers into the core, which runs on FCLK here
-set_max_delay -ignore_clock_latency 6.451 -from [get_clocks CLK_REF] -to [get_clocks CORE_CLK]
+set_max_delay -ignore_clock_latency $clk_ref_period -from [get_clocks CLK_REF] -to [get_clocks CORE_CLK]
 # synchronized on CORE_CLK, so no hold check
 set_false_path -hold -from [get_clocks CLK_REF] -to [get_clocks CORE_CLK]
 # the drained level returns through a synchronizer on CLK_REF
-set_max_delay -ignore_clock_latency 6.451 -from [get_clocks CORE_CLK] -to [get_clocks CLK_REF]
+set_max_delay -ignore_clock_latency $clk_ref_period -from [get_clocks CORE_CLK] -to [get_clocks CLK_REF]
 # synchronized on CLK_REF, so no hold check
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks CLK_REF]
 

@@ -53,6 +53,6 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # resets
 # RST_N and PRESETn assert asynchronously and are released through a reset_sync in each domain, so they get a bound of one core period
-set_max_delay -ignore_clock_latency 6.451 -from [get_ports {RST_N PRESETn}]
+set_max_delay -ignore_clock_latency $clk_ref_period -from [get_ports {RST_N PRESETn}]
 # the release is timed by the synchronizers, so the pins have no hold check
 set_false_path -hold -from [get_ports {RST_N PRESETn}]

@@ -1,6 +1,11 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
-source flow/$block/eco_1_1.tcl
+
+# the registers whose fan-in cones the new netlist changes
+set eco_registers $::env(ECO_REGISTERS)
+if {![llength $eco_registers]} {
+    error "eco: no changed registers given for $block"
+}
 
 read_libraries
 read_db $::env(ECO_START)

@@ -1,69 +1,0 @@
-include = "signoff/fba_site.limits.toml"
-design = "designs/fba_site_eco.json"
-
-[files]
-synth = "build/eco/fba_site/1_synth.v"
-def = "build/eco/fba_site/12_finish.def"
-gds = "build/eco/fba_site/fba_site.gds"
-
-# release 1.1, a functional ECO on the routed site of release 1.0: the queue's HOLD threshold
-[frozen]
-start = "build/fba_site/12_finish.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "no start cell is removed: the old comparison's gates also feed other logic"
-
-# the kit's density rules, on the GDS after scripts/fill.py
-[decks]
-density = true
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fba_site/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fba_site/shift.sdc"]
-
-# port budgets of the site, against the mean core_clk arrival at its registers
-[[timing.port]]
-name = ["*"]
-input_ns = [0.2, 2.58]
-output_ns = [0.0, 3.225]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through the site's reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the reset around reset_sync, and the tester holds it high while shifting"
-
-# the site alone, with rd_ready high through a readout, which the top never gives it
-[[extra_bench]]
-top = "site_tb"
-files = ["build/eco/source/tb/fba_model_pkg.sv", "build/eco/source/tb/site_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2"]
-
-# a full offer of same-bank vectors on other words, throttled by HOLD, keeps the site at its own rate
-[[goal]]
-figure = "bench_same_bank_full_offer_vectors_per_kcycle"
-min = 500
