@@ -173,22 +173,24 @@ Full offer
   Every site is also offered a same-bank vector on another word in every
   beat, all four at once, with HOLD active. The window opens and closes at RCLK
   rises at which the tester samples HOLD low after a pause, so it spans whole
-  HOLD periods and the vectors held in the core are the same at both ends. In
-  DIR the loop repeats exactly and a window of at least 4000 cycles is exact.
-  In BUF the FIFO crossing leaves up to 7 vectors of difference between such
-  edges, and a window of at least 20,000 core cycles keeps 8 vectors below 0.4
-  a kilocycle. Each site must accept exactly 500 vectors a kilocycle, with at
-  least one HOLD pause every 100 cycles of the window, a queue peak no higher
-  than that of one loop, and no overflow. Since a site idles only for lack of
-  work, a site that lost a cycle in a pause, or served more slowly, would show
-  499 or less. The figure ``same_bank_full_offer_vectors_per_kcycle`` is the
-  lowest site in DIR.
+  HOLD periods. In DIR the loop repeats exactly and a window of at least 4000
+  cycles is exact. In BUF the window is at least 32,000 core cycles, which
+  keeps the allowance of section Flow control below half a vector a
+  kilocycle. Each site must accept exactly 500 vectors a kilocycle, within the
+  allowance of half the window's cycles (1 in DIR, 14 in BUF), with at least as
+  many HOLD pauses as the window holds longest loops of section Flow control,
+  less one, a queue peak no higher than that of one loop, and no overflow.
+  Since a site idles only for lack of work, a site that lost a cycle in a
+  pause, or served more slowly, would show 499 or less. The figure
+  ``same_bank_full_offer_vectors_per_kcycle`` is the lowest site in DIR.
 
   One HOLD loop is also run on site 0 alone from an empty queue, at one vector
   a beat, starting at each phase of RCLK (2 in DIR, 16 in BUF), with the
   tester sending all 4 beats after HOLD. Each case must show one pause, no
   overflow and a queue peak no higher than that of section Flow control (13 in
-  DIR, 9 in BUF), and the worst case must equal it.
+  DIR, 9 in BUF). In DIR the worst case must equal it. In BUF it must reach
+  the threshold of 7, and the worst case is the recorded figure
+  ``buf_hold_loop_queue_peak`` (9 at 6.451 ns).
 
 A bank write lands exactly two cycles after its read issues, within the bound
 of 4 cycles that the architecture allows. Counted from the edge that loads a
@@ -288,7 +290,8 @@ Falling
   least 5 vectors, because it held 6 when ``stat_hold`` fell and reading
   resumes 3 edges later, with one vector served in between. These 11 vectors
   are 22 cycles of work, against a restart of 18.25 cycles, which leaves 3.75
-  cycles in hand.
+  cycles in hand. At 5.882 ns an FCLK period is 1.7 core cycles, the restart
+  takes 19.0 cycles and 3.0 are in hand.
 
 Rising
   In DIR the worst case reaches a queue level of 7 at a launch edge E0.
@@ -304,6 +307,57 @@ Rising
   can bring the seen level back to 5 while the last beats of the loop are
   still on their way. HOLD then falls for about 3 cycles, and the tester
   restarts with a short burst before it samples HOLD high again.
+
+  The BUF peak of 9 needs beats waiting in the FIFO when the queue falls
+  below its threshold. At 5.882 ns the tester's beats outrun the sites by
+  less, and the queue settles at 7, with two reads against each pair of
+  takes, so one loop and a full offer both peak at 7.
+
+Window of a full offer
+  The testbench counts a full offer's vectors at the pins between RCLK rises
+  at which the tester samples HOLD low after a pause. A site takes two vectors
+  in every four cycles while it has work, so the count differs from half the
+  window's cycles by at most one take and by the difference between the
+  vectors held in the core at its two ends. In DIR the loop repeats exactly,
+  and the allowance is 1. In BUF the seen FIFO level falls to 5 with a read
+  4.5 or 5.5 cycles before such a rise, and the vectors held then are bounded
+  as follows.
+
+  ============================================= ======== ========
+  part                                          fewest   most
+  ============================================= ======== ========
+  data among the 5 FIFO beats and the beat read 4        6
+  vector delivered by ``beat_issue``            0        1
+  queue                                         5        8
+  counted at the pins, not yet seen in the FIFO 0        6
+  taken before the rise                         -3       -2
+  held at the rise                              6        19
+  ============================================= ======== ========
+
+  Every burst sends at least 3 data beats after its header, because the
+  tester launches at least one beat before its next sample and 4 after it,
+  so 6 beats in a row hold at least 4 data beats. The read needs the queue
+  below 7 three edges earlier, and those edges add at most 3 writes against
+  at least one take. The queue's lower bound is that of the falling case. A
+  pause needs at least 4 samples of HOLD high, since the tester first sends
+  its 4 beats, and its last beat is captured at most 5 FCLK cycles after the
+  first sample.
+  The beats still on their way at the fall were captured within 6 FCLK cycles
+  less half a core cycle, at most 6 of them. The ends therefore differ by at
+  most 13 vectors, and with the take the allowance is 14 vectors, 0.44 a
+  kilocycle over a window of 32,000 cycles. The testbench has seen up to 7.
+
+Longest loop
+  A loop sends its data beats and 2 header beats, one an FCLK period of r
+  core cycles (1 in DIR), while the sites take half a vector a cycle. A loop in
+  which the tester stops for Z cycles therefore lasts (2r + Z) / (1 - r/2)
+  cycles. In DIR the last beat reaches the queue in 3 cycles, a full queue
+  drains to 6 in 20, the pairs of takes add 2, and the fall reaches the
+  tester's next launch in 6.5, so Z is at most 31.5. In BUF the last beat is
+  seen in the FIFO 2 FCLK periods and 2 cycles after its launch, a full FIFO
+  drains to 5 in 22, and the next launch comes within an FCLK period of the
+  sample, so Z is at most 3r + 31.5. The longest loop is 67 cycles in DIR,
+  174 in BUF at 6.451 ns and 267 at 5.882 ns.
 
 The peaks assume that every site keeps serving. A site stops serving only in
 a zero sweep or a readout, both of which begin after the drain sequence has
@@ -379,7 +433,7 @@ zero-delay simulation as in silicon. The RCLK register is a flop on CORE_CLK
 fall that takes the divider, so RCLK rises half a core cycle before each
 RCLK_LAUNCH edge in every start state, and the RD outputs change a quarter of an
 RCLK period after RCLK rises at the pin (3.2 ns in BUF, 5 ns in DIR). The
-FPGA's window is 1.0 to 7.1 ns in BUF and 1.0 to 11 ns in DIR. The divider is
+FPGA's window is 1.0 to 7.096 ns in BUF and 1.0 to 11 ns in DIR. The divider is
 never held in reset, so RCLK runs through every reset, but it is loaded once in
 the cycle after RST_N is released, which can stretch one low phase of RCLK by a
 core cycle. ``readout_merge`` and ``flow_ctrl`` read the divider as data to

@@ -81,7 +81,10 @@ module fba_tb;
   realtime fast_period = 10.0;
   realtime apb_period = 40.0;
   realtime scan_period = 40.0;
-  realtime watchdog_ns = 4.0e6;
+  realtime watchdog_ns = 0.0;
+
+  // the longest run, pipeline, takes about 38,000 PCLK cycles
+  localparam int WATCHDOG_PCLK_CYCLES = 100000;
 
   // delays at the pins
   // +pin_delays is for a netlist with SDF, where the checks that compare pin times for equality allow for the clock
@@ -119,6 +122,21 @@ module fba_tb;
 
   function automatic realtime core_period();
     return applied_dir ? fast_period : ref_period;
+  endfunction
+
+  // a level of RCLK lasts a core period, CLK_REF's in BUF and FCLK's in DIR
+  function automatic bit level_is_fast(realtime level);
+    return level >= (ref_period + fast_period) / 2.0;
+  endfunction
+
+  // the FPGA's setup before an RCLK rise, 45% of the RCLK period rounded up to the picosecond as the constraints give it
+  function automatic realtime output_budget(realtime core);
+    return $ceil(450.0 * (2.0 * core)) / 1000.0;
+  endfunction
+
+  // the end of the FPGA's window after an RCLK rise
+  function automatic realtime window_end(realtime core);
+    return 2.0 * core - output_budget(core);
   endfunction
 
   // clocks
@@ -389,20 +407,23 @@ module fba_tb;
   int reset_level_errors = 0;
   int rst_ticks = 0;
 
-  // with delays the window follows the RCLK period at the pin, because the applied mode trails a switch by a few APB reads
+  // the window follows the RCLK period at the pin, because the applied mode trails a switch by a few APB reads
   realtime rclk_period_last = 1.0e9;
+  realtime last_rclk_fall = 0.0;
 
-  function automatic realtime window_before_rise(realtime period);
-    if (pin_delays)
-      return (period < 16.5) ? 5.806 : 9.0;
-    return applied_dir ? 9.0 : 5.806;
+  always @(negedge RCLK)
+    last_rclk_fall = $realtime;
+
+  // the low level before a rise gives the mode, since a switch pause can stand high and end with a new launch edge
+  function automatic realtime window_before_rise(realtime low);
+    return output_budget(level_is_fast(low) ? fast_period : ref_period);
   endfunction
 
   always @(posedge RCLK) begin : fpga
     bit previous_hold;
     bit excused;
     excused = !outputs_live || !RST_N || $realtime < async_until;
-    if (!excused && $realtime - last_output_change < window_before_rise($realtime - last_rclk_rise)) begin
+    if (!excused && $realtime - last_output_change < window_before_rise($realtime - last_rclk_fall)) begin
       phase_errors++;
       if (phase_errors <= 5)
         fail($sformatf("RD, HOLD or ABORT changed %0.3f ns before an RCLK rise", $realtime - last_output_change));
@@ -475,16 +496,18 @@ module fba_tb;
       hold_falls.push_back($realtime);
   end
 
-  // with delays an output may change anywhere in the FPGA's window, 1.0 to 7.1 ns after the RCLK rise in BUF and 1.0 to
-  // 11 ns in DIR
+  // with delays an output may change anywhere in the FPGA's window, from 1.0 ns after the RCLK rise to its setup before
+  // the next rise
   always @(RD_D or RD_V or HOLD or ABORT) begin : output_timing
     realtime since;
+    bit rclk_fast;
     since = $realtime - last_rclk_rise;
+    rclk_fast = level_is_fast(rclk_period_last / 2.0);
     if (outputs_live && RST_N && $realtime >= async_until && pin_delays) begin
-      if (since > 11.0)
+      if (since > window_end(fast_period))
         phase_paused++;
-      else if (since >= 1.0 && since <= ((rclk_period_last < 16.5) ? 7.1 : 11.0)) begin
-        if (rclk_period_last < 16.5)
+      else if (since >= 1.0 && since <= window_end(rclk_fast ? fast_period : ref_period)) begin
+        if (!rclk_fast)
           phase_ref++;
         else
           phase_fast++;
@@ -498,7 +521,7 @@ module fba_tb;
         phase_ref++;
       else if (magnitude(since - fast_period / 2.0) < 0.02)
         phase_fast++;
-      else if (since > 11.0)
+      else if (since > window_end(fast_period))
         phase_paused++;
       else begin
         phase_errors++;
@@ -613,7 +636,7 @@ module fba_tb;
     on_fast = fast_latency >= 0.0 && phase_distance(fast_lag, fast_latency, fast_period) <= pin_tolerance;
     // the level width picks the root where an edge fits both
     level = $realtime - rclk_any_edge_time;
-    level_fast = level >= 8.2 && level < 11.0 * ref_period;
+    level_fast = level_is_fast(level) && level < 11.0 * ref_period;
     if (on_ref && (!on_fast || !level_fast))
       note_latency(0, ref_lag, ref_latency, ref_period);
     else if (on_fast)
@@ -1721,14 +1744,24 @@ module fba_tb;
 
   // full-offer window: from an RCLK rise at which the tester samples HOLD low after a pause to a later one, over whole
   // HOLD periods
-  // Vectors are counted at the pins, so the vectors held in the core at the two ends would otherwise add an error of
-  // several. At these edges the DIR loop is in the same state in every period, and the count is exact. In BUF the
-  // FIFO crossing leaves up to 7 vectors of difference, and the longer window keeps 8 below half a vector a kilocycle.
+  // The vectors counted at the pins differ from half the window's cycles by what the core holds at the two ends and by
+  // the pairs of takes. In BUF the core holds 6 to 19 vectors at such an end, so a window of 32,000 cycles keeps the
+  // allowance of 14 below half a vector a kilocycle.
   localparam int FULL_OFFER_CYCLES_DIR = 4000;
-  localparam int FULL_OFFER_CYCLES_BUF = 20000;
+  localparam int FULL_OFFER_CYCLES_BUF = 32000;
+  localparam int FULL_OFFER_ALLOWANCE_DIR = 1;
+  localparam int FULL_OFFER_ALLOWANCE_BUF = 14;
 
-  // HOLD must stop a full offer at least once in this many core cycles, about twice the loop period in either mode
-  localparam int FULL_OFFER_PAUSE_CYCLES = 100;
+  // the longest HOLD loop in core cycles, which gives the fewest pauses a window holds
+  // The tester is stopped for at most 31.5 core cycles in DIR, and 3 FCLK cycles more in BUF, where its last beat
+  // crosses the FIFO. A loop sends 2 header beats more than the sites take in it, one beat an FCLK cycle.
+  function automatic real longest_loop();
+    real ratio;
+    real stopped;
+    ratio = fast_period / core_period();
+    stopped = applied_dir ? 31.5 : 3.0 * ratio + 31.5;
+    return (2.0 * ratio + stopped) / (1.0 - ratio / 2.0);
+  endfunction
 
   // start phases of the HOLD loop, which in BUF drift against the core clock
   localparam int LOOP_PHASES_BUF = 16;
@@ -1860,6 +1893,8 @@ module fba_tb;
     burst_segment segment;
     int offer_rate [SITES];
     int offer_vectors [SITES];
+    int offered;
+    int fewest;
     int peak;
     int worst;
     bit [7:0] status;
@@ -1984,12 +2019,14 @@ module fba_tb;
     step("full offer of same-bank vectors on other words to every site, DIR");
     clear("before the full offer, DIR");
     full_offer(FULL_OFFER_CYCLES_DIR, offer_rate, offer_vectors, cycles, pauses);
+    fewest = int'($floor(cycles / longest_loop())) - 1;
     slowest = 1000;
     for (int s = 0; s < SITES; s++) begin
       apb_read(site_address(s, SITE_QUEUE_PEAK), value);
-      note(offer_rate[s] == 500 && pauses >= FULL_OFFER_CYCLES_DIR / FULL_OFFER_PAUSE_CYCLES && value <= LOOP_PEAK_DIR,
-           $sformatf("DIR site %0d full offer: %0d vectors in %0.1f cycles, %0d a kcycle, %0d HOLD pauses (at least %0d), QUEUE_PEAK %0d",
-                     s, offer_vectors[s], cycles, offer_rate[s], pauses, FULL_OFFER_CYCLES_DIR / FULL_OFFER_PAUSE_CYCLES, value));
+      note(offer_rate[s] == 500 && magnitude(offer_vectors[s] - cycles / 2.0) <= FULL_OFFER_ALLOWANCE_DIR && pauses >= fewest
+           && value <= LOOP_PEAK_DIR,
+           $sformatf("DIR site %0d full offer: %0d vectors in %0.1f cycles (allowance %0d), %0d a kcycle, %0d HOLD pauses (at least %0d), QUEUE_PEAK %0d",
+                     s, offer_vectors[s], cycles, FULL_OFFER_ALLOWANCE_DIR, offer_rate[s], pauses, fewest, value));
       if (offer_rate[s] < slowest)
         slowest = offer_rate[s];
     end
@@ -2057,9 +2094,10 @@ module fba_tb;
     note(hold_pauses > pauses, $sformatf("BUF: HOLD broke bursts %0d times", hold_pauses - pauses));
 
     step("steady rate of a same-bank run on other words, each site in turn, BUF");
-    // 31 vectors in 40 FCLK cycles is 77.5 million a second, the rate of two CLK_REF cycles a vector
+    // two CLK_REF cycles a vector, offered as the nearest whole number of vectors in 40 FCLK cycles, 31 at 6.451 ns
+    offered = int'(40.0 * fast_period / (2.0 * ref_period));
     for (int s = 0; s < SITES; s++) begin
-      steady_window(s, paced_segment(s, STEADY_FIRST + STEADY_SPAN + 8, 31, 40), rate, cycles, holds);
+      steady_window(s, paced_segment(s, STEADY_FIRST + STEADY_SPAN + 8, offered, 40), rate, cycles, holds);
       note(rate == 500 && holds == 0,
            $sformatf("BUF site %0d steady same-bank rate: %0d vectors in %0.1f core cycles, %0d a kcycle, HOLD high at %0d RCLK rises",
                      s, STEADY_SPAN, cycles, rate, holds));
@@ -2068,11 +2106,13 @@ module fba_tb;
     step("full offer of same-bank vectors on other words to every site, BUF");
     clear("before the full offer, BUF");
     full_offer(FULL_OFFER_CYCLES_BUF, offer_rate, offer_vectors, cycles, pauses);
+    fewest = int'($floor(cycles / longest_loop())) - 1;
     for (int s = 0; s < SITES; s++) begin
       apb_read(site_address(s, SITE_QUEUE_PEAK), value);
-      note(offer_rate[s] == 500 && pauses >= FULL_OFFER_CYCLES_BUF / FULL_OFFER_PAUSE_CYCLES && value <= LOOP_PEAK_BUF,
-           $sformatf("BUF site %0d full offer: %0d vectors in %0.1f core cycles, %0d a kcycle, %0d HOLD pauses (at least %0d), QUEUE_PEAK %0d",
-                     s, offer_vectors[s], cycles, offer_rate[s], pauses, FULL_OFFER_CYCLES_BUF / FULL_OFFER_PAUSE_CYCLES, value));
+      note(offer_rate[s] == 500 && magnitude(offer_vectors[s] - cycles / 2.0) <= FULL_OFFER_ALLOWANCE_BUF && pauses >= fewest
+           && value <= LOOP_PEAK_BUF,
+           $sformatf("BUF site %0d full offer: %0d vectors in %0.1f core cycles (allowance %0d), %0d a kcycle, %0d HOLD pauses (at least %0d), QUEUE_PEAK %0d",
+                     s, offer_vectors[s], cycles, FULL_OFFER_ALLOWANCE_BUF, offer_rate[s], pauses, fewest, value));
     end
     check_status("full offer, BUF");
 
@@ -2086,7 +2126,12 @@ module fba_tb;
       if (peak > worst)
         worst = peak;
     end
-    note(worst == LOOP_PEAK_BUF, $sformatf("BUF HOLD loop: worst QUEUE_PEAK %0d, derived %0d", worst, LOOP_PEAK_BUF));
+    // where the tester's beats outrun the site by little the queue settles at its threshold, so the derived peak is a bound
+    // and the peak reached is a recorded figure of the speed grade
+    note(worst >= QUEUE_THRESHOLD && worst <= LOOP_PEAK_BUF,
+         $sformatf("BUF HOLD loop: worst QUEUE_PEAK %0d, from the threshold %0d to the derived %0d", worst, QUEUE_THRESHOLD,
+                   LOOP_PEAK_BUF));
+    $display("FIGURE buf_hold_loop_queue_peak %0d", worst);
     check_status("pipeline end");
     readout("pipeline end, BUF");
   endtask
@@ -2662,7 +2707,7 @@ module fba_tb;
 
     step("a burst that starts the cycle before the tester samples HOLD, with four beats after it");
     starts = early_starts;
-    // in BUF HOLD reaches the RCLK sample 9.7 ns after it changes, so an FCLK step can miss the window: retry until four bursts hit it
+    // in BUF HOLD reaches the RCLK sample 1.5 core cycles after it changes, so an FCLK step can miss the window: retry until four bursts hit it
     for (int pass = 0; pass < 24 && early_starts - starts < 4; pass++) begin
       burst_segment segment;
       segment = make_segment(4'hF, 13'($urandom()), random_step(), 24, 80);
@@ -3919,6 +3964,17 @@ module fba_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", ref_period));
+    void'($value$plusargs("fclk_period_ns=%f", fast_period));
+    void'($value$plusargs("pclk_period_ns=%f", apb_period));
+    void'($value$plusargs("scan_period_ns=%f", scan_period));
+    if (!(ref_period > 1.0 && fast_period > 1.0 && apb_period > 1.0 && scan_period > 1.0)) begin
+      $display("ERROR clock periods CLK_REF %0.3f, FCLK %0.3f, PCLK %0.3f, SCAN_CLK %0.3f ns", ref_period, fast_period,
+               apb_period, scan_period);
+      $display("BENCH FAIL");
+      $fatal(1, "bad clock period");
+    end
+    watchdog_ns = WATCHDOG_PCLK_CYCLES * apb_period;
     pin_delays = $test$plusargs("pin_delays");
     void'($value$plusargs("pin_tolerance_ns=%f", pin_tolerance));
     void'($value$plusargs("reset_settle_ns=%f", reset_settle_ns));
@@ -3938,7 +3994,8 @@ module fba_tb;
     RST_N = 1'b0;
     PRESETn = 1'b0;
     settings_ready = 1'b1;
-    $display("RUN %s seed %0d", test_name, seed);
+    $display("RUN %s seed %0d, CLK_REF %0.3f ns, FCLK %0.3f ns, PCLK %0.3f ns, SCAN_CLK %0.3f ns", test_name, seed, ref_period,
+             fast_period, apb_period, scan_period);
 
     start_up();
     case (test_name)

@@ -6,6 +6,7 @@ module site_tb;
 
   localparam int IDLE_TIMEOUT = 2000;
   localparam int READOUT_TIMEOUT = 60000;
+  localparam int WATCHDOG_CYCLES = 300000;
 
   // ports
   logic        core_clk = 1'b0;
@@ -63,7 +64,7 @@ module site_tb;
   // with delays the reset takes a few ns to reach the outputs, so a run can check them later than an eighth of a cycle
   realtime reset_settle_ns = 0.0;
   int seed = 1;
-  realtime watchdog_ns = 2.0e6;
+  realtime watchdog_ns = 0.0;
   bit settings_ready = 1'b0;
 
   // check accounting
@@ -503,6 +504,11 @@ module site_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_settle_ns=%f", reset_settle_ns));
+    if (!(period_ns > 1.0)) begin
+      $error("period_ns %0.3f is not a clock period", period_ns);
+      $finish;
+    end
+    watchdog_ns = WATCHDOG_CYCLES * period_ns;
     if (reset_settle_ns >= period_ns * 7.0 / 8.0) begin
       $error("reset_settle_ns %0.3f must end before the next falling edge", reset_settle_ns);
       $finish;

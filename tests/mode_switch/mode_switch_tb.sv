@@ -9,9 +9,7 @@ module mode_switch_tb;
   localparam bit [7:0] ADDR_SITE = 8'h80;
   localparam bit [7:0] CMD_READOUT = 8'h02;
   localparam int SWITCHES = 10;
-
-  // half a 155 MHz period
-  localparam realtime MIN_PULSE = 3.2258;
+  localparam int EARLY_ATTEMPTS = 8;
 
   logic [15:0] FAIL_D = '0;
   logic FAIL_V = 1'b0;
@@ -70,11 +68,14 @@ module mode_switch_tb;
   // settings
   int seed = 1;
   string fault = "none";
-  realtime ref_period = 6.452;
+  realtime ref_period = 6.451;
   realtime fast_period = 10.0;
   realtime apb_period = 40.0;
   realtime timeout_us = 4000.0;
   bit clocks_on = 1'b0;
+
+  // half the CLK_REF period in whole picoseconds, as the widths are measured and the high phase is made
+  realtime min_pulse = 0.0;
 
   int errors = 0;
 
@@ -88,7 +89,10 @@ module mode_switch_tb;
   initial begin : reference_clock
     realtime high;
     wait (clocks_on);
-    high = $floor(ref_period * 500.0) / 1000.0;
+    high = min_pulse;
+    // a clock whose high phase is a picosecond short, which every site clock must show in BUF
+    if (fault == "short_high")
+      high = high - 0.001;
     #($urandom_range(100, 6000) / 1000.0);
     forever begin
       CLK_REF = 1'b1;
@@ -161,7 +165,7 @@ module mode_switch_tb;
               narrowest_switching = width;
             if (switching && width > longest_switching)
               longest_switching = width;
-            if (width < MIN_PULSE) begin
+            if (width < min_pulse) begin
               narrow_pulses++;
               if (narrow_pulses <= 5)
                 fail($sformatf("u_site%0d core_clk %s pulse of %0.3f ns", site, level ? "high" : "low", width));
@@ -208,6 +212,7 @@ module mode_switch_tb;
   int early_most_before = 0;
   int early_bursts = 0;
   int early_worst_after = 0;
+  int early_misses = 0;
 
   bit in_burst = 1'b0;
   int position = 0;
@@ -474,8 +479,13 @@ module mode_switch_tb;
     bit dir;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault=%s", fault));
-    void'($value$plusargs("ref_period=%f", ref_period));
+    void'($value$plusargs("period_ns=%f", ref_period));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    if (!(ref_period > 1.0)) begin
+      $display("MODE SWITCH FAIL: CLK_REF period %0.3f ns", ref_period);
+      $fatal(1, "bad period");
+    end
+    min_pulse = $floor(ref_period * 500.0) / 1000.0;
     void'($urandom(seed));
     $display("mode_switch: seed %0d, CLK_REF %0.3f ns, fault %s", seed, ref_period, fault);
     model = new();
@@ -514,11 +524,23 @@ module mode_switch_tb;
         traffic_on = 1'b0;
         wait_tester_idle();
         wait_hold_low(20000.0, "before the early burst");
-        bursts.push_back(random_burst(24));
-        early_start = 1'b1;
-        early_started = 1'b0;
-        worst_reaction = 1'b1;
-        switch_mode(dir, $sformatf("switch %0d", i));
+        // HOLD reaches the tester's sample 1.5 core cycles after the pin, so an FCLK edge can miss that window: a missed
+        // burst is dropped, and the switch is undone and tried again
+        for (int attempt = 0; attempt < EARLY_ATTEMPTS; attempt++) begin
+          bursts.push_back(random_burst(24));
+          early_start = 1'b1;
+          early_started = 1'b0;
+          worst_reaction = 1'b1;
+          switch_mode(dir, $sformatf("switch %0d", i));
+          worst_reaction = 1'b0;
+          if (!early_start || attempt == EARLY_ATTEMPTS - 1)
+            break;
+          early_start = 1'b0;
+          bursts.delete();
+          early_misses++;
+          switch_mode(!dir, $sformatf("switch %0d undone", i));
+          wait_hold_low(20000.0, "before the early burst");
+        end
         if (early_beats_after > early_worst_after)
           early_worst_after = early_beats_after;
         if (early_beats_before > early_most_before)
@@ -547,12 +569,12 @@ module mode_switch_tb;
     readout_compare();
     pulse_watch = 1'b0;
 
-    $display("traffic: %0d beats, %0d data beats, %0d HOLD pauses; %0d early bursts, at most %0d beats before HOLD was sampled and %0d after",
-             beats_sent, model.data_beats, pauses, early_bursts, early_most_before, early_worst_after);
+    $display("traffic: %0d beats, %0d data beats, %0d HOLD pauses; %0d early bursts (%0d missed the sample), at most %0d beats before HOLD was sampled and %0d after",
+             beats_sent, model.data_beats, pauses, early_bursts, early_misses, early_most_before, early_worst_after);
     $display("pulses: %0d, %0d, %0d, %0d at the four sites, narrowest high %0.3f ns, low %0.3f ns (%s)",
              site_pulses[0], site_pulses[1], site_pulses[2], site_pulses[3], narrowest[1], narrowest[0], narrowest_where);
-    $display("pulses: during the switches narrowest %0.3f ns, longest %0.3f ns; %0d narrower than %0.4f ns, %0d unknown",
-             narrowest_switching, longest_switching, narrow_pulses, MIN_PULSE, unknown_edges);
+    $display("pulses: during the switches narrowest %0.3f ns, longest %0.3f ns; %0d narrower than %0.3f ns, %0d unknown",
+             narrowest_switching, longest_switching, narrow_pulses, min_pulse, unknown_edges);
     if (early_bursts != 5)
       fail($sformatf("%0d early bursts, expected 5", early_bursts));
     if (errors == 0 && narrow_pulses == 0 && unknown_edges == 0) begin

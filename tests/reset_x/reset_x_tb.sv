@@ -7,7 +7,7 @@ module reset_x_tb;
   localparam realtime PRESETN_LENGTH = 2.0 * APB_PERIOD;
   // RCLK is unknown until the launch divider is loaded after RST_N,
   // so the outputs are checked from 8 BUF core cycles after the last release
-  localparam realtime SETTLE = 8.0 * 6.452;
+  localparam int SETTLE_CYCLES = 8;
 
   logic [15:0] FAIL_D = '0;
   logic FAIL_V = 1'b0;
@@ -67,6 +67,9 @@ module reset_x_tb;
   string order = "rst_n_last";
   string fault = "none";
   int errors = 0;
+  realtime ref_period = 6.451;
+  realtime settle = 0.0;
+  bit settings_ready = 1'b0;
 
   function automatic void fail(string what);
     errors++;
@@ -76,12 +79,15 @@ module reset_x_tb;
 
   // clocks run from the start, each with its own phase
   initial begin
+    realtime high;
+    wait (settings_ready);
+    high = $floor(ref_period * 500.0) / 1000.0;
     #($urandom_range(100, 6000) / 1000.0);
     forever begin
       CLK_REF = 1'b1;
-      #(3.226);
+      #(high);
       CLK_REF = 1'b0;
-      #(3.226);
+      #(ref_period - high);
     end
   end
 
@@ -228,8 +234,15 @@ module reset_x_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("order=%s", order));
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("period_ns=%f", ref_period));
+    if (!(ref_period > 1.0)) begin
+      $display("RESET X FAIL: CLK_REF period %0.3f ns", ref_period);
+      $fatal(1, "bad period");
+    end
+    settle = SETTLE_CYCLES * ref_period;
     void'($urandom(seed));
-    $display("reset_x: seed %0d, resets %s, fault %s", seed, order, fault);
+    settings_ready = 1'b1;
+    $display("reset_x: seed %0d, resets %s, fault %s, CLK_REF %0.3f ns", seed, order, fault, ref_period);
 
     case (order)
       "rst_n_last": presetn_start = 0.0;
@@ -247,19 +260,19 @@ module reset_x_tb;
       apply_presetn(presetn_start);
     join
     released = $realtime;
-    checked_from = released + SETTLE;
+    checked_from = released + settle;
 
-    #(SETTLE);
+    #(settle);
     for (int i = 0; i < 6; i++)
       if ($isunknown(control[i]))
-        fail($sformatf("%s is %b %0.0f ns after the resets", control_name[i], control[i], SETTLE));
+        fail($sformatf("%s is %b %0.0f ns after the resets", control_name[i], control[i], settle));
 
     apb_read(8'h00, value);
     if (value !== 8'hFB)
       fail($sformatf("ID reads %b", value));
     hold_fell = -1.0;
     for (int i = 0; i < 2000 && hold_fell < 0; i++) begin
-      #(6.452);
+      #(ref_period);
       if (HOLD === 1'b0)
         hold_fell = $realtime;
     end
@@ -278,7 +291,7 @@ module reset_x_tb;
     $display("RST_N released at %0.3f ns, PRESETn at %0.3f ns, outputs checked from %0.3f ns to %0.3f ns",
              rst_n_release, presetn_release, checked_from, $realtime);
     if (hold_fell >= 0.0)
-      $display("HOLD fell %0.1f core cycles after the RST_N release", (hold_fell - rst_n_release) / 6.452);
+      $display("HOLD fell %0.1f core cycles after the RST_N release", (hold_fell - rst_n_release) / ref_period);
     for (int i = 5; i >= 0; i--)
       if (known_since[i] >= 0.0)
         $display("  %s known from %0.3f ns, %0d unknown values after the resets", control_name[i], known_since[i],
