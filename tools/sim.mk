@@ -16,6 +16,9 @@ SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13
 SIM_OPTIONS := -DFUNCTIONAL -nospecify --threads $(SIM_THREADS)
 SIM_DESIGN ?= designs/fba_top.json
 SIM_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN) 2>/dev/null)
+# the CLK_REF period of the runs, the first clock's as the sign-off applies it; a run given none fails
+first_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1) 2>/dev/null)
+SIM_PERIOD_NS ?= $(call first_period,$(SIM_DESIGN))
 # the testbench of the delay runs
 SIM_TB ?= tb
 
@@ -74,11 +77,11 @@ sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
 
 sim-mode-switch-seed-%:
 	$(call simulate,mode_switch_$*,MODE SWITCH,tests/mode_switch/mode_switch.f,\
-		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $* +seed=$*)
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $* +seed=$* +period_ns=$(SIM_PERIOD_NS))
 
 sim-mode-switch-rtl:
 	$(call simulate,mode_switch_rtl,MODE SWITCH,tests/mode_switch/mode_switch.f,$(SIM_RTL) $(SIM_MODELS),mode_switch_tb,\
-		--seed $(SIM_SEED) +seed=$(SIM_SEED))
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
 # scan shift through every chain
 sim-scan: sim-scan-site sim-scan-top
@@ -123,35 +126,142 @@ sim-reset-x-netlist: $(addprefix sim-reset-x-netlist-,$(RESET_X_ORDERS))
 
 sim-reset-x-rtl-%:
 	$(call simulate,reset_x_rtl_$*,RESET X,tests/reset_x/reset_x.f,$(SIM_RTL) $(SIM_MODELS),reset_x_tb,\
-		--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$*)
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$* +period_ns=$(SIM_PERIOD_NS))
 
 sim-reset-x-netlist-%:
 	$(call simulate,reset_x_netlist_$*,RESET X,tests/reset_x/reset_x.f,$(RESET_X_TOP) $(RESET_X_SITE) $(SIM_MODELS),\
-		reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$*)
+		reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$* +period_ns=$(SIM_PERIOD_NS))
 
 # each check on a bad input
-sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case
+sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case sim-bench-fault \
+	sim-bench-periods-case
 
-# release 1.1's full-offer checks on release 1.0's RTL, whose threshold of 4 leaves the sites idle in each HOLD pause:
-# the run must fail on exactly those checks, in both modes, with a figure below 500
-OFFER_TB ?= $(BUILD)/eco/source/tb
-OFFER_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fba_top.json 2>/dev/null)
-.PHONY: sim-offer-release-1-0
-sim-offer-release-1-0:
-	@mkdir -p $(SIM_BUILD)/logs
-	@for file in $(OFFER_TB)/fba_model_pkg.sv $(OFFER_TB)/fba_tb.sv $(OFFER_RTL); do \
-		test -f $$file || { echo "OFFER FAIL: cannot find $$file"; exit 1; }; done
-	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim $(OFFER_RTL) $(OFFER_TB)/fba_model_pkg.sv $(OFFER_TB)/fba_tb.sv \
-		$(SIM_MODELS) $(SIM_OPTIONS) --top fba_tb +test=pipeline > $(SIM_BUILD)/logs/offer_release_1_0.log 2>&1 || status=$$?; \
-	log=$(SIM_BUILD)/logs/offer_release_1_0.log; \
-	grep -E '^(FIGURE same_bank_full_offer|CHECK FAIL .*(full offer|HOLD loop))' $$log | cut -c1-200; \
-	figure=$$(sed -n 's/^FIGURE same_bank_full_offer_vectors_per_kcycle //p' $$log); \
-	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q '^CHECK FAIL  DIR site .* full offer' $$log \
-		&& grep -q '^CHECK FAIL  BUF site .* full offer' $$log && [ -n "$$figure" ] && [ "$$figure" -lt 500 ]; then \
-		echo "OFFER PASS: release 1.0's RTL fails the full offer at $$figure a kilocycle in DIR"; \
+# every run of the benches that the design descriptions give, on the RTL at each CLK_REF period, with the run's
+# plusargs and +period_ns last as the sign-off gives them; a run passes with exit status 0, BENCH PASS as its last
+# line and no BENCH FAIL, and a description that cannot be read, a missing file or a time-out fails it
+BENCH_PERIODS ?= 6.451 5.882
+BENCH_DESIGNS ?= fba_top fba_site
+BENCH_DESIGN_DIR ?= designs
+BENCH_JOBS ?= 4
+BENCH_WALL_SECONDS ?= 600
+
+# the runs of a design, its bench's and its sign-off configuration's extra benches', counted from 1
+BENCH_CONFIG_DIR ?= signoff
+bench_run_numbers = $(shell python3 scripts/bench_runs.py count $(BENCH_DESIGN_DIR)/$(1).json $(BENCH_CONFIG_DIR)/$(1).toml 2>/dev/null)
+BENCH_RUNS := $(foreach design,$(BENCH_DESIGNS),$(foreach run,$(call bench_run_numbers,$(design)),\
+	$(foreach period,$(BENCH_PERIODS),sim-bench-$(design)-$(run)-$(period))))
+bench_name = bench_$(subst -,_,$(1))
+.PHONY: sim-bench-periods $(BENCH_RUNS)
+
+# each run writes a result line, and the group reads them all after every run has ended
+$(BENCH_RUNS): sim-bench-%:
+	@mkdir -p $(SIM_BUILD)/bench $(SIM_BUILD)/logs
+	@design=$(word 1,$(subst -, ,$*)); run=$(word 2,$(subst -, ,$*)); period=$(word 3,$(subst -, ,$*)); \
+	name=$(call bench_name,$*); log=$(SIM_BUILD)/logs/$$name.log; result=$(SIM_BUILD)/bench/$$name.txt; \
+	rm -f $$result $$log; begun=$$(date +%s); status=0; verdict=FAIL; \
+	if python3 scripts/bench_runs.py arguments $(BENCH_DESIGN_DIR)/$$design.json $(BENCH_CONFIG_DIR)/$$design.toml $$run $$period > $(SIM_BUILD)/bench/$$name.args 2> $$log; then \
+		label=$$(grep '^+' $(SIM_BUILD)/bench/$$name.args | grep -v '^+period_ns=' | tr '\n' ' '); \
+		timeout $(BENCH_WALL_SECONDS) $(SIMULATOR) sim -f $(SIM_BUILD)/bench/$$name.args $(SIM_MODELS) $(SIM_OPTIONS) \
+			--build-threads $(SIM_THREADS) \
+			>> $$log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; fi; \
 	else \
-		echo "OFFER FAIL: release 1.0's RTL is not caught by the full offer (status $$status, figure '$$figure'), log $$log"; exit 1; \
+		label="(no run) "; status=-1; \
+	fi; \
+	{ echo "$$design run $$run, $${label}at $$period ns: $$verdict in $$(( $$(date +%s) - begun )) s"; \
+		if [ $$verdict = FAIL ]; then \
+			grep -E '^(CHECK FAIL|ERROR|BENCH FAIL|cannot find|not a plusarg)' $$log | head -5 | cut -c1-200; \
+			echo "  status $$status, log: $$log"; \
+		fi; } > $$result; \
+	cat $$result; test $$verdict = PASS
+
+sim-bench-periods:
+	@rm -f $(SIM_BUILD)/bench/bench_*.txt
+	@status=0; \
+	for design in $(BENCH_DESIGNS); do \
+		case " $(BENCH_RUNS) " in *" sim-bench-$$design-1-"*) ;; \
+			*) echo "sim-bench-periods: no runs read from $(BENCH_DESIGN_DIR)/$$design.json"; status=1;; esac; \
+	done; \
+	$(if $(BENCH_RUNS),$(MAKE) --no-print-directory -k $(if $(filter -j%,$(MAKEFLAGS)),,-j $(BENCH_JOBS)) $(BENCH_RUNS) \
+		> /dev/null || status=1;) \
+	echo "bench runs at $(BENCH_PERIODS) ns:"; \
+	$(foreach run,$(BENCH_RUNS),cat $(SIM_BUILD)/bench/$(call bench_name,$(run:sim-bench-%=%)).txt 2>/dev/null \
+		|| { echo "$(run): FAIL, no result"; status=1; };) \
+	passed=$$(grep -h ': PASS in ' $(SIM_BUILD)/bench/bench_*.txt 2>/dev/null | wc -l); \
+	echo "sim-bench-periods: $$passed of $(words $(BENCH_RUNS)) runs passed"; \
+	test $$status -eq 0 && test $$passed -eq $(words $(BENCH_RUNS))
+
+# the group on descriptions whose runs cannot pass, one naming a missing file and one an unknown test
+.PHONY: sim-bench-periods-case
+sim-bench-periods-case:
+	@mkdir -p $(SIM_BUILD)/logs
+	@status=0; log=$(SIM_BUILD)/logs/bench_periods_case.log; \
+	$(MAKE) --no-print-directory sim-bench-periods BENCH_DESIGN_DIR=tests/cases/bench_periods \
+		BENCH_DESIGNS='missing_file unknown_test' BENCH_PERIODS=$(SIM_PERIOD_NS) SIM_BUILD=$(SIM_BUILD)/bench_case \
+		> $$log 2>&1 || status=$$?; \
+	grep -E '^(missing_file|unknown_test) |cannot find|unknown test|runs passed' $$log | cut -c1-200; \
+	if [ $$status -ne 0 ] && grep -q '^missing_file run 1, (no run) at .*: FAIL' $$log \
+		&& grep -q '^cannot find tb/fba_tb_missing.sv' $$log && grep -q '^unknown_test run 1, +test=unknown at .*: FAIL' $$log \
+		&& grep -q 'unknown test unknown' $$log && grep -q ': 0 of 2 runs passed' $$log; then \
+		echo "sim-bench-periods-case: both bad runs fail the group"; \
+	else \
+		echo "sim-bench-periods-case: a bad run is not failed (exit status $$status), log: $$log"; exit 1; \
 	fi
+
+# the testbench on RTL with one change that its checks must catch, at the CLK_REF period of the runs
+# $(call fault_rtl,NAME,CHANGED FILES): the RTL with the changed files taken from the fault's own folder
+fault_rtl = $(foreach file,$(SIM_RTL),$(if $(filter $(notdir $(file)),$(2)),$(SIM_BUILD)/faults/rtl_$(1)/$(notdir $(file)),$(file)))
+# $(call fault_edit,NAME,FILE,SED SCRIPT): a changed copy of one RTL file, which must differ from it
+define fault_edit
+	@mkdir -p $(SIM_BUILD)/faults/rtl_$(1)
+	sed $(3) rtl/$(2) > $(SIM_BUILD)/faults/rtl_$(1)/$(2)
+	@! cmp -s rtl/$(2) $(SIM_BUILD)/faults/rtl_$(1)/$(2) || { echo "the change to rtl/$(2) found nothing"; exit 1; }
+endef
+# $(call bench_fault,NAME,CHANGED FILES,TEST,PATTERN): the run must fail, with a line that matches the pattern
+define bench_fault
+	@mkdir -p $(SIM_BUILD)/logs
+	@status=0; timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim $(call fault_rtl,$(1),$(2)) tb/fba_model_pkg.sv tb/fba_tb.sv \
+		$(SIM_MODELS) $(SIM_OPTIONS) --top fba_tb +test=$(3) +period_ns=$(SIM_PERIOD_NS) \
+		> $(SIM_BUILD)/logs/fault_$(1).log 2>&1 || status=$$?; \
+	log=$(SIM_BUILD)/logs/fault_$(1).log; \
+	grep -E '$(4)' $$log | head -4 | cut -c1-200; \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -qE '$(4)' $$log; then \
+		echo "fault_$(1): the bad input is caught at $(SIM_PERIOD_NS) ns"; \
+	else \
+		echo "fault_$(1): the bad input is not caught at $(SIM_PERIOD_NS) ns (exit status $$status), log: $$log"; exit 1; \
+	fi
+endef
+
+.PHONY: sim-bench-fault sim-offer-release-1-0 sim-fault-late-launch sim-fault-no-hold
+sim-bench-fault: sim-offer-release-1-0 sim-fault-late-launch sim-fault-no-hold
+
+# release 1.0's thresholds of 4 and HOLD from the sites' levels in both modes leave the sites idle in each HOLD pause:
+# the full offer must fail in both modes, with a figure below 500
+OFFER_FILES := site_queue.sv beat_fifo.sv flow_ctrl.sv
+sim-offer-release-1-0:
+	$(call fault_edit,release_1_0,site_queue.sv,'s/THRESHOLD = 7;/THRESHOLD = 4;/')
+	$(call fault_edit,release_1_0,beat_fifo.sv,'s/HOLD_LEVEL = 6;/HOLD_LEVEL = 4;/')
+	$(call fault_edit,release_1_0,flow_ctrl.sv,'s/site_hold = direct_mode && /site_hold = /')
+	$(call bench_fault,release_1_0,$(OFFER_FILES),pipeline,^CHECK FAIL  (DIR|BUF) site .* full offer)
+	@log=$(SIM_BUILD)/logs/fault_release_1_0.log; figure=$$(sed -n 's/^FIGURE same_bank_full_offer_vectors_per_kcycle //p' $$log); \
+	if grep -q '^CHECK FAIL  DIR site .* full offer' $$log && grep -q '^CHECK FAIL  BUF site .* full offer' $$log \
+		&& [ -n "$$figure" ] && [ "$$figure" -lt 500 ]; then \
+		echo "OFFER PASS: release 1.0's RTL fails the full offer in DIR and BUF, $$figure a kilocycle in DIR"; \
+	else \
+		echo "OFFER FAIL: release 1.0's RTL is not caught in both modes (figure '$$figure'), log $$log"; exit 1; \
+	fi
+
+# RCLK takes the divider inverted, so the outputs change in its low phase, within the FPGA's setup before a rise
+sim-fault-late-launch:
+	$(call fault_edit,late_launch,rclk_gen.sv,'s/rclk_q <= phase_q;/rclk_q <= !phase_q;/')
+	$(call bench_fault,late_launch,rclk_gen.sv,switch,changed [0-9.]+ ns before an RCLK rise)
+
+# HOLD never rises in a full offer, so no window of it closes and its checks fail in both modes
+sim-fault-no-hold:
+	$(call fault_edit,no_hold,beat_fifo.sv,'s/HOLD_LEVEL = 6;/HOLD_LEVEL = 17;/')
+	$(call fault_edit,no_hold,site_queue.sv,'s/THRESHOLD = 7;/THRESHOLD = 17;/')
+	$(call bench_fault,no_hold,beat_fifo.sv site_queue.sv,pipeline,^CHECK FAIL  BUF site 0 full offer: 0 vectors .* 0 HOLD pauses)
 
 # the CLK_REF gate of the clock mux never shuts, so the select changes under a running clock
 $(SIM_BUILD)/faults/top_open_gate.v: $(MODE_SWITCH_TOP)
@@ -173,11 +283,14 @@ $(SIM_BUILD)/faults/site_cut_chain.v: $(SCAN_SITE_NETLIST)
 
 sim-mode-switch-fault: $(SIM_BUILD)/faults/top_open_gate.v
 	$(call expect_failure,mode_switch_open_gate,MODE SWITCH,tests/mode_switch/mode_switch.f,\
-		$(SIM_BUILD)/faults/top_open_gate.v $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED))
+		$(SIM_BUILD)/faults/top_open_gate.v $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) \
+		+period_ns=$(SIM_PERIOD_NS))
 	$(call expect_failure,mode_switch_ignore_hold,MODE SWITCH,tests/mode_switch/mode_switch.f,\
-		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=ignore_hold)
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=ignore_hold \
+		+period_ns=$(SIM_PERIOD_NS))
 	$(call expect_failure,mode_switch_short_pulse,MODE SWITCH,tests/mode_switch/mode_switch.f,\
-		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +ref_period=6.451)
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=short_high \
+		+period_ns=$(SIM_PERIOD_NS))
 
 # the description of the good netlist, against the cut copy
 sim-scan-fault: sim-scan-site $(SIM_BUILD)/faults/site_cut_chain.v
@@ -188,16 +301,17 @@ sim-scan-fault: sim-scan-site $(SIM_BUILD)/faults/site_cut_chain.v
 
 sim-reset-x-fault: $(SIM_BUILD)/faults/top_no_phase_load.v
 	$(call expect_failure,reset_x_rtl_no_rst_n,RESET X,tests/reset_x/reset_x.f,$(SIM_RTL) $(SIM_MODELS),reset_x_tb,\
-		--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=no_rst_n)
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=no_rst_n +period_ns=$(SIM_PERIOD_NS))
 	$(call expect_failure,reset_x_netlist_no_phase_load,RESET X,tests/reset_x/reset_x.f,\
-		$(SIM_BUILD)/faults/top_no_phase_load.v $(RESET_X_SITE) $(SIM_MODELS),reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED))
+		$(SIM_BUILD)/faults/top_no_phase_load.v $(RESET_X_SITE) $(SIM_MODELS),reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) \
+		+period_ns=$(SIM_PERIOD_NS))
 
 # the routed site with its extracted delays at the slow and fast corners, timing checks reported
 # the layout tool's SDF leaves the asynchronous reset arcs empty unless asked to compute them
 # the wires are the sign-off extraction where it is newer than the layout, else the timing checks' own
 DELAY_CORNERS ?= slow fast typ
 DELAY_SEED ?= 1
-DELAY_PERIOD_NS ?= 6.451
+DELAY_PERIOD_NS ?= $(call first_period,designs/fba_site.json)
 DELAY_SETTLE_NS ?= 4.0
 DELAY_SITE_NETLIST ?= $(BUILD)/fba_site/12_finish.v
 .PHONY: sim-delays sim-delays-case
@@ -269,7 +383,8 @@ endef
 delay_top_command = timeout $(SIM_WALL_SECONDS) $(SIMULATOR) sim $(SIM_TB)/fba_model_pkg.sv $(SIM_TB)/fba_tb.sv $(DELAY_TOP_NETLIST) \
 	$(DELAY_SITE_NETLIST) $(SIM_MODELS) --top fba_tb --threads $(SIM_THREADS) -neg_tchk -sdf_port_wires \
 	-tchk_report $(SIM_BUILD)/delays/tchk_$(1).txt -sdf max:fba_tb.dut=$(strip $(3)) +test=$(strip $(2)) +seed=$(or $(6),$(DELAY_SEED)) \
-	+pin_delays +reset_settle_ns=$(DELAY_TOP_SETTLE_NS) +release_window=`cat $(call release_window_file,$(strip $(4)))` $(5) \
+	+pin_delays +reset_settle_ns=$(DELAY_TOP_SETTLE_NS) +release_window=`cat $(call release_window_file,$(strip $(4)))` \
+	+period_ns=$(SIM_PERIOD_NS) $(5) \
 	> $(SIM_BUILD)/logs/delays_$(1).log 2>&1
 
 # $(call delay_shift_command,NAME,SDF,CORNER)

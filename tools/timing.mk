@@ -104,6 +104,20 @@ timing-release:
 	@status=0; $(foreach corner,$(RELEASE_CORNERS),$(MAKE) --no-print-directory $(call release_window_file,$(corner)) || status=1;) \
 	exit $$status
 
+# the routed layouts timed flat at another CLK_REF period, worst paths class by class, with the clock tree's
+# insertion and skew; a measurement for a speed grade, so slack is reported and not judged
+TIMING_GRADE_PERIOD ?= 5.882
+TIMING_GRADE_MODES ?= buf dir
+TIMING_GRADE_OUT = $(TIMING_BUILD)/grade_$(TIMING_GRADE_PERIOD)
+.PHONY: timing-grade timing-grade-sessions
+timing-grade: $(TIMING_OWN_SPEFS)
+	@$(MAKE) --no-print-directory timing-grade-sessions TIMING_BUILD=$(TIMING_GRADE_OUT) \
+		$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),TIMING_SPEF_$(block)_$(corner)=$(TIMING_SPEF_$(block)_$(corner))))
+timing-grade-sessions:
+	$(call timing_sessions,grade,$(TIMING_GRADE_MODES),CLK_REF_PERIOD=$(TIMING_GRADE_PERIOD))
+	$(call timing_sessions,clock_tree,$(TIMING_GRADE_MODES),CLK_REF_PERIOD=$(TIMING_GRADE_PERIOD) \
+		TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT))
+
 # the filled layouts: their fill boxes, and an extraction of each routed level that holds them
 TIMING_FILL_GDS_fba_site ?= $(BUILD)/fba_site/fba_site.gds
 TIMING_FILL_GDS_fba_top ?= $(BUILD)/fba_top/fba_top.gds
