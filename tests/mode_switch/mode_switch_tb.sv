@@ -68,14 +68,16 @@ module mode_switch_tb;
   // settings
   int seed = 1;
   string fault = "none";
-  realtime ref_period = 6.451;
+  realtime nominal_period = 6.4516;
+  realtime ref_period = 0.0;
   realtime fast_period = 10.0;
   realtime apb_period = 40.0;
   realtime timeout_us = 4000.0;
   bit clocks_on = 1'b0;
 
-  // half the CLK_REF period in whole picoseconds, as the widths are measured and the high phase is made
+  // half the nominal CLK_REF period, and each phase of the applied clock is that rounded up to the picosecond
   realtime min_pulse = 0.0;
+  realtime phase = 0.0;
 
   int errors = 0;
 
@@ -89,7 +91,7 @@ module mode_switch_tb;
   initial begin : reference_clock
     realtime high;
     wait (clocks_on);
-    high = min_pulse;
+    high = phase;
     // a clock whose high phase is a picosecond short, which every site clock must show in BUF
     if (fault == "short_high")
       high = high - 0.001;
@@ -479,15 +481,18 @@ module mode_switch_tb;
     bit dir;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault=%s", fault));
-    void'($value$plusargs("period_ns=%f", ref_period));
+    void'($value$plusargs("period_ns=%f", nominal_period));
     void'($value$plusargs("timeout_us=%f", timeout_us));
-    if (!(ref_period > 1.0)) begin
-      $display("MODE SWITCH FAIL: CLK_REF period %0.3f ns", ref_period);
+    if (!(nominal_period > 1.0)) begin
+      $display("MODE SWITCH FAIL: CLK_REF period %0.4f ns", nominal_period);
       $fatal(1, "bad period");
     end
-    min_pulse = $floor(ref_period * 500.0) / 1000.0;
+    min_pulse = nominal_period / 2.0;
+    phase = $ceil(nominal_period * 500.0) / 1000.0;
+    ref_period = 2.0 * phase;
     void'($urandom(seed));
-    $display("mode_switch: seed %0d, CLK_REF %0.3f ns, fault %s", seed, ref_period, fault);
+    $display("mode_switch: seed %0d, CLK_REF %0.4f ns nominal, %0.3f ns applied, fault %s", seed, nominal_period, ref_period,
+             fault);
     model = new();
     clocks_on = 1'b1;
 
@@ -573,7 +578,7 @@ module mode_switch_tb;
              beats_sent, model.data_beats, pauses, early_bursts, early_misses, early_most_before, early_worst_after);
     $display("pulses: %0d, %0d, %0d, %0d at the four sites, narrowest high %0.3f ns, low %0.3f ns (%s)",
              site_pulses[0], site_pulses[1], site_pulses[2], site_pulses[3], narrowest[1], narrowest[0], narrowest_where);
-    $display("pulses: during the switches narrowest %0.3f ns, longest %0.3f ns; %0d narrower than %0.3f ns, %0d unknown",
+    $display("pulses: during the switches narrowest %0.3f ns, longest %0.3f ns; %0d narrower than %0.4f ns, %0d unknown",
              narrowest_switching, longest_switching, narrow_pulses, min_pulse, unknown_edges);
     if (early_bursts != 5)
       fail($sformatf("%0d early bursts, expected 5", early_bursts));
