@@ -26,6 +26,9 @@ SIM_TB ?= tb
 MODE_SWITCH_TOP ?= $(BUILD)/fba_top/12_finish.v
 MODE_SWITCH_SITE ?= $(BUILD)/fba_site/12_finish.v
 MODE_SWITCH_SEEDS ?= 1 2 3
+# the pulse bound is half a 155 MHz period, which the constraints' 6.451 ns rounds down, so the test takes the
+# grade's period to a tenth of a picosecond
+MODE_SWITCH_PERIOD_NS ?= 6.4516
 RESET_X_TOP ?= $(BUILD)/fba_top/1_synth.v
 RESET_X_SITE ?= $(BUILD)/fba_site/1_synth.v
 RESET_X_ORDERS ?= rst_n_last presetn_last
@@ -77,11 +80,11 @@ sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
 
 sim-mode-switch-seed-%:
 	$(call simulate,mode_switch_$*,MODE SWITCH,tests/mode_switch/mode_switch.f,\
-		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $* +seed=$* +period_ns=$(SIM_PERIOD_NS))
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $* +seed=$* +period_ns=$(MODE_SWITCH_PERIOD_NS))
 
 sim-mode-switch-rtl:
 	$(call simulate,mode_switch_rtl,MODE SWITCH,tests/mode_switch/mode_switch.f,$(SIM_RTL) $(SIM_MODELS),mode_switch_tb,\
-		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
 
 # scan shift through every chain
 sim-scan: sim-scan-site sim-scan-top
@@ -284,13 +287,13 @@ $(SIM_BUILD)/faults/site_cut_chain.v: $(SCAN_SITE_NETLIST)
 sim-mode-switch-fault: $(SIM_BUILD)/faults/top_open_gate.v
 	$(call expect_failure,mode_switch_open_gate,MODE SWITCH,tests/mode_switch/mode_switch.f,\
 		$(SIM_BUILD)/faults/top_open_gate.v $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) \
-		+period_ns=$(SIM_PERIOD_NS))
+		+period_ns=$(MODE_SWITCH_PERIOD_NS))
 	$(call expect_failure,mode_switch_ignore_hold,MODE SWITCH,tests/mode_switch/mode_switch.f,\
 		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=ignore_hold \
-		+period_ns=$(SIM_PERIOD_NS))
+		+period_ns=$(MODE_SWITCH_PERIOD_NS))
 	$(call expect_failure,mode_switch_short_pulse,MODE SWITCH,tests/mode_switch/mode_switch.f,\
 		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),mode_switch_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +fault=short_high \
-		+period_ns=$(SIM_PERIOD_NS))
+		+period_ns=$(MODE_SWITCH_PERIOD_NS))
 
 # the description of the good netlist, against the cut copy
 sim-scan-fault: sim-scan-site $(SIM_BUILD)/faults/site_cut_chain.v
