@@ -387,12 +387,12 @@ ci-layout-top:
 	signoff run signoff/fba_top.toml --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_OUT)/fba_top.layout -j 8
 
 # the whole sign-off from a clean checkout: both levels to GDS, the command at each level, then the
-# project's own checks; the site runs first because the top's levels check reads its report
+# project's own checks and their bad inputs; the site runs first because the top's levels check reads its report
 .PHONY: signoff signoff-site signoff-top
 signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-site
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-floorplan equivalence timing timing-release sim sim-bench-periods antenna
+	$(MAKE) --no-print-directory check-floorplan equivalence timing timing-release sim sim-faults sim-bench-periods antenna
 	$(MAKE) --no-print-directory handoff
 
 signoff-site:
