@@ -10,12 +10,11 @@ its timing, and the floorplan sizes with their derivation.
 Views
 -----
 
-``make handoff`` builds every view of release 1.1 from a clean checkout into
-``build/eco/handoff/``, with a manifest that gives the commit and the checksum
-of each file below. The manifest lists exactly these files. Release 1.1 is an
-ECO on release 1.0's layouts with the same pins, outlines and site abstract,
-so the views have the same names and ports, and ``make handoff-views`` writes
-release 1.0's into ``build/handoff/``.
+``make handoff`` builds every view of release 1.2 from a clean checkout into
+``build/handoff/``, with a manifest that gives the commit and the checksum of
+each file below. The manifest lists exactly these files. Release 1.2 has the
+pins, pin order and ports of releases 1.0 and 1.1. It is laid out afresh, and
+its site is 3.78 um shorter than theirs (see Floorplan sizes).
 
 +-------------------------------+--------------------------------------------------------------+
 | file                          | content                                                      |
@@ -72,7 +71,7 @@ session, so they carry these budgets as numbers and read in any SDC reader
 without the helpers. Read back into a timer with the hand-off netlist, slow
 Liberty and slow SPEF, they give the same worst setup slack as the sign-off
 run of the same layout (+0.758 ns for ``fba_top`` in ``buf`` and +0.158 ns
-for ``fba_site`` in ``func``, run R11).
+for ``fba_site`` in ``func``, run R11, on release 1.0's layouts).
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C, minimum RC). Each site timing view is written from its
@@ -143,6 +142,17 @@ The asynchronous clocks are bounded by a maximum delay on each crossing and
 have no hold check there. In ``dir`` the paths from the FIFO to the core are
 false, because the FIFO is held clear in DIR, and an RTL assertion checks that
 the FIFO is never written in DIR.
+
+CLK_REF's period is one setting, in ``constraints/clock_ref.sdc`` (6.451 ns),
+which ``CLK_REF_PERIOD`` in the environment or on make's command line
+replaces. Every figure that follows it derives from it: the CLK_REF and, in
+``buf``, CORE_CLK clocks, RCLK_LAUNCH and RCLK, the RD, HOLD and ABORT budget
+at 45% of the RCLK period rounded up to the picosecond, the setup
+uncertainties at 3% of each period, the scan and site port budgets that
+follow the core period, the site's ``core_clk``, and the bounds of one
+CLK_REF period on the crossings and resets. The flow reads the same files,
+so a speed grade needs no copy of the constraints or scripts. FCLK, PCLK and
+SCAN_CLK keep their fixed periods.
 
 Board conditions
 ----------------
@@ -290,38 +300,38 @@ the site alone in its two, at the slow and fast corners, and the CORE_CLK
 insertion and skew are measured again. The SPEF views of the hand-off come
 from the same extraction.
 
-Worst slacks in ns with the fill extracted (run R13):
+Worst slacks in ns with the fill extracted (run R25, release 1.2):
 
 ====== ====== ====== ======= ======
 level  mode   corner setup   hold
 ====== ====== ====== ======= ======
-top    buf    slow   0.151   0.277
-top    buf    fast   2.001   0.076
-top    dir    slow   2.109   0.277
-top    dir    fast   3.669   0.076
-top    shift  slow   7.840   0.277
-top    shift  fast   8.419   0.076
-site   func   slow   0.151   0.277
-site   func   fast   2.481   0.076
-site   shift  slow   17.339  0.277
-site   shift  fast   18.250  0.076
+top    buf    slow   0.267   0.349
+top    buf    fast   1.907   0.084
+top    dir    slow   2.072   0.349
+top    dir    fast   3.576   0.084
+top    shift  slow   8.302   0.349
+top    shift  fast   8.584   0.084
+site   func   slow   0.267   0.349
+site   func   fast   2.379   0.084
+site   shift  slow   17.222  0.349
+site   shift  fast   18.147  0.084
 ====== ====== ====== ======= ======
 
-The fill costs the worst path, from the site bank's ``d_nibble`` registers to
-the site counters, 7 ps of its 0.158 ns. CORE_CLK insertion at slow grows to
-3.925 ns in ``buf`` and 4.674 ns in ``dir``, and the skew to 0.557 ns.
+The fill costs the worst path, the bank read from an SRAM's data pins into
+``d_read_word``, 24 ps of its 0.291 ns. CORE_CLK insertion at slow grows to
+3.779 ns in ``buf`` and 4.446 ns in ``dir``, and the skew to 0.463 ns.
 
 ``scripts/timing/fill_capacitance.py`` compares each net's extracted
 capacitance with and without the fill, at slow, for nets of 2 fF and more
-(run R13). Percentages are increases.
+(run R25). Percentages are increases.
 
 ====== ====== ===== ====== ====== =============== ==========================
 level  nets   count total  median 95th percentile largest
 ====== ====== ===== ====== ====== =============== ==========================
-site   kept   1229  0.8    0.3    4.3             21.2 (a CORE_CLK branch)
-site   other  8056  5.7    0.6    33.8            103.0
-top    kept   264   1.2    0.4    2.6             28.8 (CLK_REF)
-top    other  1988  4.9    1.0    21.1            79.8
+site   kept   1187  1.1    0.4    4.4             25.8 (a CORE_CLK branch)
+site   other  8161  6.2    0.7    33.3            103.7
+top    kept   245   0.9    0.3    2.0             33.9 (CLK_REF)
+top    other  1967  4.9    0.8    17.9            82.2
 ====== ====== ===== ====== ====== =============== ==========================
 
 The check stops on a layout without fill and on a fill box that it cannot
@@ -403,7 +413,10 @@ column needs 612 um of macro height plus a 40 um keep-out and a logic channel
 at each pin edge. The core width is then solved so that four sites, three 30 um
 channels, the margins and the top's band meet the 5:3 die, which gives a site
 die of 583.20 x 1402.38 um. The routed site holds 12,758 cells at 63.1% of its
-core (cells and SRAMs), run R9.
+core (cells and SRAMs), run R9. The flow sizes the core from each synthesis,
+so release 1.2, whose site synthesizes to fewer cells (9,435 against 9,653), has a site die
+of 583.20 x 1398.60 um (815,664 um2) and 12,775 routed cells at 62.8% of its
+core (run R24).
 
 The top synthesizes to 51,070 um2 of cells with scan flops in. Its clock
 trees, hold cells and the antenna diodes beside the site pins add about 23% by
@@ -411,7 +424,8 @@ the end of routing (run R6), so the band is sized for 1.23 times the
 synthesized area and a 3% reserve at 68%. That gives 11 rows (41.58 um) along
 the south edge under the sites. The band rows are 67.2% full when routed and
 59.6% when placed (run R9), and the floorplan check judges the routed figure. The die
-is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654). The planned 200 um band and 2,820 x 1,705 um die
+is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654), and 2463.36 x 1485.54 um
+(3.659 mm2, aspect 1.658) in release 1.2, whose band rows are 68.2% full. The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
 

@@ -233,8 +233,8 @@ Pin timing
 
 Static timing covers the pins' windows. The constraints time every board
 interface against the clock at its pin, and flat timing across both levels
-reports the worst slack of each interface in each mode and corner. Run R22
-(``scripts/timing/flat.tcl``, release 1.1) gives the figures below. The testbench runs on
+reports the worst slack of each interface in each mode and corner. Run R25
+(``scripts/timing/flat.tcl``, release 1.2) gives the figures below. The testbench runs on
 RTL with zero delays, so it checks only which clock edge moves each output, as
 given at the end of each part.
 
@@ -251,25 +251,25 @@ them on the next RCLK rise with a setup of 45% of the RCLK period and a hold of
 ==== ============ ============================== =============== =================
 mode RCLK period  FPGA allows a change           corner          outputs change
 ==== ============ ============================== =============== =================
-BUF  12.902 ns    1.0 to 7.096 ns                slow            3.151 to 4.459 ns
-BUF  12.902 ns    1.0 to 7.096 ns                fast            3.122 to 3.873 ns
-DIR  20 ns        1.0 to 11.0 ns                 slow            4.964 to 6.484 ns
-DIR  20 ns        1.0 to 11.0 ns                 fast            4.915 to 5.876 ns
+BUF  12.902 ns    1.0 to 7.096 ns                slow            3.165 to 4.231 ns
+BUF  12.902 ns    1.0 to 7.096 ns                fast            3.154 to 3.826 ns
+DIR  20 ns        1.0 to 11.0 ns                 slow            4.991 to 6.265 ns
+DIR  20 ns        1.0 to 11.0 ns                 fast            4.947 to 5.829 ns
 ==== ============ ============================== =============== =================
 
 Times are after the RCLK rise at its pin. The outputs change no earlier than
 the FPGA's hold point plus the hold slack and no later than the end of its
-window less the setup slack, from the slack of run R22 (release 1.1) below. The slack
+window less the setup slack, from the slack of run R25 (release 1.2) below. The slack
 already includes the constraints' clock uncertainty and on-chip variation, so
 the window is conservative.
 
 ==== ====== ============= ============
 mode corner setup slack   hold slack
 ==== ====== ============= ============
-BUF  slow   +2.637 ns     +2.151 ns
-BUF  fast   +3.223 ns     +2.122 ns
-DIR  slow   +4.516 ns     +3.964 ns
-DIR  fast   +5.124 ns     +3.915 ns
+BUF  slow   +2.865 ns     +2.165 ns
+BUF  fast   +3.270 ns     +2.154 ns
+DIR  slow   +4.735 ns     +3.991 ns
+DIR  fast   +5.171 ns     +3.947 ns
 ==== ====== ============= ============
 
 In RTL the testbench checks that each of the four outputs changes only at a
@@ -288,14 +288,14 @@ edge, with no hold. The same figures hold in BUF and DIR.
 ============== ====== ============= ============
 interface      corner setup slack   hold slack
 ============== ====== ============= ============
-APB inputs     slow   +16.917 ns    +1.486 ns
-APB inputs     fast   +20.858 ns    +1.743 ns
-APB outputs    slow   +17.147 ns    +2.148 ns
-APB outputs    fast   +19.410 ns    +0.841 ns
+APB inputs     slow   +17.724 ns    +1.540 ns
+APB inputs     fast   +21.066 ns    +1.774 ns
+APB outputs    slow   +17.004 ns    +2.330 ns
+APB outputs    fast   +19.379 ns    +0.887 ns
 ============== ====== ============= ============
 
-The outputs therefore change no earlier than 0.841 ns and settle no later than
-4.841 ns after each rising edge of PCLK. In RTL the testbench checks that they
+The outputs therefore change no earlier than 0.887 ns and settle no later than
+4.996 ns after each rising edge of PCLK. In RTL the testbench checks that they
 change only at a rising edge of PCLK, and its master drives every input 2 to
 16 ns after the rising edge.
 
@@ -311,20 +311,21 @@ no later than 24 ns after the launching edge (an output delay of 16 ns) and
 holds until that next edge. The functional outputs settle no later than 30 ns
 after the edge (an output delay of 10 ns) and are not strobed.
 
-The constraints take these times against SCAN_CLK at a reference register
-near the mean arrival (``u_site1/u_site_count.read_word[6]``) rather than
-against its pin, so a tester refers them to the pin by adding that arrival.
+The constraints take these times against SCAN_CLK at the clock pin of the
+register nearest the mean arrival, which each layout chooses afresh, rather
+than against its pin, so a tester refers them to the pin by adding that
+arrival.
 Flat timing in shift (``make timing-flat``) prints it with the scan pins'
-slack. Run R22 (release 1.1) gives these figures.
+slack. Run R25 (release 1.2) gives these figures.
 
 ===================================== ============== ==============
 figure                                slow           fast
 ===================================== ============== ==============
-SCAN_CLK pin to reference register    2.607 ns       1.165 ns
-SCAN_IN setup slack                   +19.414 ns     +21.607 ns
-SCAN_IN hold slack                    +5.220 ns      +5.039 ns
-SCAN_OUT setup slack                  +20.318 ns     +21.781 ns
-SCAN_OUT hold slack                   +1.499 ns      +0.503 ns
+SCAN_CLK pin to reference register    2.694 ns       1.170 ns
+SCAN_IN setup slack                   +19.692 ns     +21.683 ns
+SCAN_IN hold slack                    +5.174 ns      +5.033 ns
+SCAN_OUT setup slack                  +20.250 ns     +21.693 ns
+SCAN_OUT hold slack                   +1.453 ns      +0.448 ns
 ===================================== ============== ==============
 
 The shift simulation with delays drives the inputs in two passes, 5.0 ns and
@@ -364,8 +365,8 @@ mode switch               The divider keeps its state across the pause. RCLK
 A release near a rising CLK_REF edge is a race, and E1 is then either that
 edge or the next. ``make timing-release`` gives the window from the recovery
 and removal checks at the synchronizer's first stage, as times of the RST_N
-release after the CLK_REF rise at the pins: 0.635 to 1.267 ns at slow, 0.487
-to 0.887 ns at typical and 0.380 to 0.647 ns at fast (run R22, release 1.1). When RCLK stands high through a switch's pause, the first new
+release after the CLK_REF rise at the pins: 0.278 to 0.916 ns at slow, 0.246
+to 0.645 ns at typical and 0.227 to 0.489 ns at fast (run R25, release 1.2). When RCLK stands high through a switch's pause, the first new
 CORE_CLK rising edge is a launch edge, so the outputs can change inside that
 long high level, half a new core period before RCLK falls. The FPGA's next
 sample comes 1.5 new core periods after that edge. The pause itself
