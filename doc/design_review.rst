@@ -19,6 +19,20 @@ site, lost beat or deadlock was found. The R3 rows are the faults that were
 shown. The reviewed sections give no reset behaviour, so the reset values of
 the new terms are stated in section Flow control rather than reviewed.
 
+Release 2.0 adds the 170 MHz grade, for which the readout's column word is
+registered a stage earlier (specification, section Bank pipeline, Readout
+pipeline) and the SRAMs get a clock plan of their own (section Floorplan,
+SRAM clocks). Before the RTL change, both were reviewed in the same way,
+against the requirements and the changed specification. The readout was
+worked through a readout right after a CLEAR and after a mode switch, the
+first byte of the column section and the e7 flag path, and was found sound:
+the column section starts more than 1,000 fetches after the drain, so no
+counter or flag can change when it is sampled. The clock plan was worked
+through the skew budget over every sink, the read and the SRAM inputs at slow
+and fast, and the arithmetic of its table. The R4 rows are the faults that
+were shown. The plan was then changed to the branch of section SRAM clocks,
+in which the capture registers are balanced to the tree's mean.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 30 26
@@ -133,3 +147,23 @@ the new terms are stated in section Flow control rather than reviewed.
      - The BUF restart rows summed to 19.35 cycles, not the 18.3 stated.
      - The data beat's path was recounted edge by edge, 8.1 cycles from its launch to the queue, so the restart is 18.25 cycles against 22 cycles of work.
      - bench run pipeline, full offer in BUF at exactly 500 with no idle site
+   * - R4-1
+     - serious
+     - The planned offset (0.25 ns) passed the skew bound that the plan itself derived (0.24 ns), and an SRAM whose capture registers were among the earliest flops would give 0.61 ns of skew.
+     - The capture registers get a branch of their own, balanced to the mean of the tree's registers, so that the SRAM pins lead the mean by the offset alone. The offset is built inside a window (0.22 to 0.28 ns) and the clock stage stops outside it. The upper bound is taken from the latest sink's lead over the mean, measured on the layout.
+     - clock stage report of every branch; the clock tree check over every CORE_CLK sink at both grades (make timing, GRADE=155 and 170)
+   * - R4-2
+     - low
+     - The read's setup bound was taken against the mean of 32 capture registers spread over two rows, so an earlier register had less margin than the table gave.
+     - The table has a row for the capture registers' spread below their mean, and the branch's leaves are sized together.
+     - flat timing of both levels at 5.882 ns, slow (make timing, GRADE=170), and the sign-off of fba_site_170
+   * - R4-3
+     - serious
+     - Setup into the SRAM inputs was not budgeted: an early SRAM clock takes the offset from the forward path into the bank data pins, the row count into port B and the M-stage enables, one of which had 0.136 ns at 5.882 ns on release 1.2's layout.
+     - The layout is built at 5.882 ns with the branches in place, so that repair works against these paths, and the capture registers at the pins bring the merge logic to each bank. The measured slack of every SRAM input group is given in the runs record.
+     - flat timing of both levels at 5.882 ns in every mode and corner, and the sign-off of fba_site_170 and fba_top_170
+   * - R4-4
+     - low
+     - "Below the keep-out" holds only for an SRAM placed R0; an MX SRAM has its pins on the far edge, where the capture rows would sit one SRAM height away.
+     - Every SRAM is placed R0 with its pins on the south edge, and the capture rows stand in the channel of at least 30 rows south of its keep-out.
+     - the floorplan check (macro orientation), and the global placement log, which lists the capture registers placed for each SRAM

@@ -209,6 +209,21 @@ must-repair totals count rows and columns whose flag went from 0 to 1. At e8
 the unrepairable flag is set when the row total exceeds SPARE_ROWS or the column
 total exceeds SPARE_COLS, and it stays set until a reset or CLEAR.
 
+Readout pipeline
+  ``site_stream`` fetches one byte a cycle in three stages. The fetch stage
+  addresses the banks or the count SRAM's port A, the first stage holds the
+  SRAM's access, and the return stage registers the read word at the SRAM
+  pins. A byte leaves the return stage into one of four output slots. Column
+  counts have no SRAM, so their word is selected from the first stage's column
+  address over all 128 counters and flags and registered at the return edge,
+  beside the SRAM read words. The byte select and the slot write then follow
+  every section alike. The e7 group register of ``site_count`` serves only the
+  column flags. At 5.882 ns the one-cycle selection from the group register
+  through the 32-way group multiplexer, the lane select and the slot write
+  took 23 cell stages (runs record, R24), which the registered column word
+  splits into two cycles. A readout runs only after the drain sequence, with
+  every counter at rest, so the count is the same whichever edge samples it.
+
 Zero sweep
 ----------
 
@@ -496,7 +511,11 @@ through the channel between sites 1 and 2.
 
 In each site the five SRAMs stand in one column along the east side, unrotated
 (R0 or MX), with their pin edges facing the logic and a 40 um keep-out at every
-pin edge. The logic fills the south part and the west strip. A site is set for
+pin edge. Every SRAM is placed R0, with its pins on its south edge. The
+capture registers of each SRAM's read data stand in two rows just south of
+its keep-out, in the order of the data pins, inside the channel of at least
+30 rows below it. The logic fills the
+south part and the west strip. A site is set for
 62% utilization over its core and the top band for 68% over its rows.
 
 The sites use Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
@@ -517,6 +536,62 @@ register on the falling FCLK edge, so the core's later insertion costs no hold
 there. The limits are 6.0 ns of insertion from the CLK_REF pin (BUF) or the
 FCLK pin (DIR) to any site flop or SRAM clock pin, and 0.6 ns of skew over
 every CORE_CLK sink of both levels.
+
+SRAM clocks
+  An SRAM read leaves no room for logic: at the slow corner with the 5% derate
+  the bank SRAM's clock-to-data is 5.431 ns and the count SRAM's 5.400 ns. The
+  read words are therefore registered by capture registers that are placed at
+  the SRAM's data pins, south of its keep-out, before the logic is placed
+  around them. Each SRAM and its capture registers get a clock branch of their
+  own, built after the tree of the other registers. A branch taps one net of
+  that tree. From the tap, one buffer beside the SRAM drives its clock pins,
+  and a driver and leaves of up to eight registers drive the capture
+  registers. The SRAM and its capture registers thus share the tree down to
+  the tap, and the derate falls only on the one or two buffers beyond it,
+  which path pessimism removal does not credit. The tap and the driver's size
+  bring the capture registers to the mean arrival of the tree's registers.
+
+  The SRAM clock pins lead the mean arrival of their capture registers by a
+  planned offset, which the leaves' and the SRAM buffer's sizes set. Its lower
+  bound comes from the read at slow, with T = 5.882 ns and the setup
+  uncertainty u = 0.177 ns:
+
+  ================================================ =========
+  term                                             ns
+  ================================================ =========
+  bank SRAM clock-to-data, with derate             5.431
+  wire from the data pin to the capture register   0.05
+  capture register setup (sg13g2_sdfrbpq)          0.33
+  setup uncertainty                                0.177
+  derate on the unshared buffers (about 0.4 ns)    0.02
+  capture registers' spread below their mean       0.02
+  sum, less the period                             0.146
+  ================================================ =========
+
+  The upper bound comes from the skew limit and from the SRAM inputs. Skew is
+  taken over every CORE_CLK sink of both levels. The capture registers sit at
+  the mean, so the SRAM pins are the earliest sinks, and the skew is the
+  offset plus the latest sink's lead over the mean. On release 1.2's layout
+  the latest sink was 0.15 ns after the mean of its site's flops and the sites
+  differed by 0.15 ns, which leaves 0.3 ns for the offset. The SRAM's write
+  data, address and enables are launched from registers on the tree, so an
+  early SRAM clock takes the offset from their setup and gives it to their
+  hold at fast, where the SRAM's hold of up to 0.91 ns binds. On release 1.2's
+  layout, timed at 5.882 ns, the worst of these paths had 0.136 ns of setup
+  (the merged word into a bank's data pins, across the site from the south
+  part to the northmost bank). That layout was repaired at 6.451 ns, and with
+  the capture registers at the pins the merge logic is placed at each bank.
+  A layout built at 5.882 ns with the branches in place is repaired against
+  these paths.
+
+  The planned offset is 0.25 ns, built between 0.22 and 0.28 ns for every
+  SRAM, and the clock stage stops when no sizes put it inside that window. By
+  the table this leaves 0.1 ns on each read at slow, and the skew comes to
+  about 0.55 ns. At fast the SRAM's clock-to-data (about 1.7 ns) less the
+  offset still exceeds the capture register's hold. The clock stage reports
+  the tap, the sizes and the offset of every branch. The flat timing of both
+  levels, which includes the SRAM inputs, and the clock tree check over every
+  sink judge the result, and the runs record gives the measured figures.
 
 Scan
 ----
