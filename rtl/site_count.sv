@@ -61,7 +61,6 @@ module site_count #(
   // e6 and e7 registers
   logic       step_valid;
   logic [4:0] group_index;
-  logic [1:0] column_lane;
   logic [3:0] step_bits;
   logic       row_rose_step;
 
@@ -154,16 +153,14 @@ module site_count #(
     end
   end
 
-  // the group register serves the e7 flags, or the readout one stage ahead of its return
   always_ff @(posedge clock) begin
     step_bits <= d_new_bits;
-    group_index <= stream_running ? stream_column[6:2] : d_column_group;
-    column_lane <= stream_column[1:0];
+    group_index <= d_column_group;
   end
 
   assign step_pending = step_valid;
 
-  // one group of four columns, shared by the e7 flags and the readout
+  // one group of four columns for the e7 flags
   for (genvar column = 0; column < 4; column++) begin : g_select
     assign group_count[column] = column_count[4 * group_index + column];
     assign group_flag[column] = column_flag[4 * group_index + column];
@@ -171,7 +168,11 @@ module site_count #(
   end
 
   assign column_rose_total = 3'(column_rose[0]) + 3'(column_rose[1]) + 3'(column_rose[2]) + 3'(column_rose[3]);
-  assign column_word = {group_flag[column_lane], group_count[column_lane]};
+
+  // the readout's column word is selected a stage early and registered beside the SRAM read words
+  always_ff @(posedge clock) begin
+    column_word <= {column_flag[stream_column], column_count[stream_column]};
+  end
 
   // column counters step at e6, flags at e7, a nibble group behind each clock gate
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
