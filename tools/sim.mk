@@ -1,6 +1,7 @@
 SIMULATOR ?= poppy
 BUILD ?= build
-SIM_BUILD ?= $(BUILD)/sims
+# each speed grade's runs in a folder of their own
+SIM_BUILD ?= $(BUILD)/sims$(GRADE_SUFFIX)
 # one thread a run when make runs jobs side by side
 SIM_THREADS ?= $(if $(filter -j%,$(MAKEFLAGS)),1,4)
 SIM_SEED ?= 1
@@ -14,7 +15,7 @@ SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_OPTIONS := -DFUNCTIONAL -nospecify --threads $(SIM_THREADS)
-SIM_DESIGN ?= designs/fba_top.json
+SIM_DESIGN ?= designs/fba_top$(GRADE_SUFFIX).json
 SIM_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN) 2>/dev/null)
 # the CLK_REF period of the runs, the first clock's as the sign-off applies it; a run given none fails
 first_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1) 2>/dev/null)
@@ -26,8 +27,7 @@ SIM_TB ?= tb
 MODE_SWITCH_TOP ?= $(BUILD)/fba_top/12_finish.v
 MODE_SWITCH_SITE ?= $(BUILD)/fba_site/12_finish.v
 MODE_SWITCH_SEEDS ?= 1 2 3
-# the pulse bound is half a 155 MHz period, which the constraints' 6.451 ns rounds down, so the test takes the
-# grade's period to a tenth of a picosecond
+# the pulse bound is half the grade's nominal period, which the make file's GRADE sets
 MODE_SWITCH_PERIOD_NS ?= 6.4516
 RESET_X_TOP ?= $(BUILD)/fba_top/1_synth.v
 RESET_X_SITE ?= $(BUILD)/fba_site/1_synth.v
@@ -314,7 +314,7 @@ sim-reset-x-fault: $(SIM_BUILD)/faults/top_no_phase_load.v
 # the wires are the sign-off extraction where it is newer than the layout, else the timing checks' own
 DELAY_CORNERS ?= slow fast typ
 DELAY_SEED ?= 1
-DELAY_PERIOD_NS ?= $(call first_period,designs/fba_site.json)
+DELAY_PERIOD_NS ?= $(call first_period,designs/fba_site$(GRADE_SUFFIX).json)
 DELAY_SETTLE_NS ?= 4.0
 DELAY_SITE_NETLIST ?= $(BUILD)/fba_site/12_finish.v
 .PHONY: sim-delays sim-delays-case
@@ -361,8 +361,9 @@ DELAY_TOP_JOBS ?= 8
 # windows from the layout's timing that the runs are given: the RST_N release that races CLK_REF at the RCLK phase
 # synchronizer, and SCAN_CLK at the shift constraints' reference register
 TIMING_BUILD ?= $(BUILD)/timing
-release_window_file = $(TIMING_BUILD)/windows/release_$(1).txt
-scan_arrival_file = $(TIMING_BUILD)/windows/scan_arrival_$(1).txt
+TIMING_RESULTS ?= $(TIMING_BUILD)/grade_$(or $(GRADE),155)
+release_window_file = $(TIMING_RESULTS)/windows/release_$(1).txt
+scan_arrival_file = $(TIMING_RESULTS)/windows/scan_arrival_$(1).txt
 # the shift drives its inputs at both ends of their window
 DELAY_SHIFT_EARLY_NS ?= 5.0
 DELAY_SHIFT_LATE_NS ?= 16.0

@@ -2,6 +2,10 @@ BUILD ?= build
 LAYOUT ?= laypnr
 TIMING_BUILD ?= $(BUILD)/timing
 TIMING_SIGNOFF ?= $(BUILD)/signoff
+# the speed grade's CLK_REF period, and its own folder for reports, logs and windows; the parasitics are shared
+TIMING_GRADE ?= $(or $(GRADE),155)
+TIMING_PERIOD ?= $(GRADE_PERIOD)
+TIMING_RESULTS ?= $(TIMING_BUILD)/grade_$(TIMING_GRADE)
 TIMING_THREADS := 4
 TIMING_CORNERS ?= slow fast
 TIMING_MODES ?= buf dir shift
@@ -50,10 +54,10 @@ $(foreach block,fba_site fba_top,$(eval $(call timing_extract_rule,$(block))))
 
 # $(call timing_session,SCRIPT,MODE,CORNER,LIMITS)
 # a session passes only with exit status 0, and its figure and verdict lines are shown
-timing_log = $(TIMING_BUILD)/logs/$(1)_$(2)_$(3).log
+timing_log = $(TIMING_RESULTS)/logs/$(1)_$(2)_$(3).log
 define timing_session
-{ mkdir -p $(TIMING_BUILD)/logs; \
-TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(TIMING_BUILD)/reports TIMING_THREADS=$(TIMING_THREADS) \
+{ mkdir -p $(TIMING_RESULTS)/logs; \
+CLK_REF_PERIOD=$(TIMING_PERIOD) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(TIMING_RESULTS)/reports TIMING_THREADS=$(TIMING_THREADS) \
 TIMING_SITE_NETLIST=$(BUILD)/fba_site/12_finish.v TIMING_TOP_NETLIST=$(BUILD)/fba_top/12_finish.v \
 TIMING_SITE_SPEF=$(TIMING_SPEF_fba_site_$(3)) TIMING_TOP_SPEF=$(TIMING_SPEF_fba_top_$(3)) $(4) \
 $(LAYOUT) -exit scripts/timing/$(1).tcl > $(call timing_log,$(1),$(2),$(3)) 2>&1; code=$$?; \
@@ -104,19 +108,12 @@ timing-release:
 	@status=0; $(foreach corner,$(RELEASE_CORNERS),$(MAKE) --no-print-directory $(call release_window_file,$(corner)) || status=1;) \
 	exit $$status
 
-# the routed layouts timed flat at another CLK_REF period, worst paths class by class, with the clock tree's
-# insertion and skew; a measurement for a speed grade, so slack is reported and not judged
-TIMING_GRADE_PERIOD ?= 5.882
+# the routed layouts timed flat at the grade's period, worst paths class by class; a measurement, so slack is
+# reported and not judged
 TIMING_GRADE_MODES ?= buf dir
-TIMING_GRADE_OUT = $(TIMING_BUILD)/grade_$(TIMING_GRADE_PERIOD)
-.PHONY: timing-grade timing-grade-sessions
+.PHONY: timing-grade
 timing-grade: $(TIMING_OWN_SPEFS)
-	@$(MAKE) --no-print-directory timing-grade-sessions TIMING_BUILD=$(TIMING_GRADE_OUT) \
-		$(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),TIMING_SPEF_$(block)_$(corner)=$(TIMING_SPEF_$(block)_$(corner))))
-timing-grade-sessions:
-	$(call timing_sessions,grade,$(TIMING_GRADE_MODES),CLK_REF_PERIOD=$(TIMING_GRADE_PERIOD))
-	$(call timing_sessions,clock_tree,$(TIMING_GRADE_MODES),CLK_REF_PERIOD=$(TIMING_GRADE_PERIOD) \
-		TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT))
+	$(call timing_sessions,grade,$(TIMING_GRADE_MODES),)
 
 # the filled layouts: their fill boxes, and an extraction of each routed level that holds them
 TIMING_FILL_GDS_fba_site ?= $(BUILD)/fba_site/fba_site.gds
@@ -149,10 +146,11 @@ TIMING_FILL_SPEFS = $(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_C
 timing_unfilled_spef = $(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef
 
 # $(call timing_fill_session,SCRIPT,LEVEL,MODE,CORNER,LIMITS)
-timing_fill_log = $(TIMING_FILL_BUILD)/logs/$(1)_$(2)_$(3)_$(4).log
+TIMING_FILL_RESULTS ?= $(TIMING_FILL_BUILD)/grade_$(TIMING_GRADE)
+timing_fill_log = $(TIMING_FILL_RESULTS)/logs/$(1)_$(2)_$(3)_$(4).log
 define timing_fill_session
-{ mkdir -p $(TIMING_FILL_BUILD)/logs; \
-TIMING_LEVEL=$(2) TIMING_MODE=$(3) TIMING_CORNER=$(4) TIMING_OUT=$(TIMING_FILL_BUILD)/reports TIMING_THREADS=$(TIMING_THREADS) \
+{ mkdir -p $(TIMING_FILL_RESULTS)/logs; \
+CLK_REF_PERIOD=$(TIMING_PERIOD) TIMING_LEVEL=$(2) TIMING_MODE=$(3) TIMING_CORNER=$(4) TIMING_OUT=$(TIMING_FILL_RESULTS)/reports TIMING_THREADS=$(TIMING_THREADS) \
 TIMING_SITE_NETLIST=$(BUILD)/fba_site/12_finish.v TIMING_TOP_NETLIST=$(BUILD)/fba_top/12_finish.v \
 TIMING_SITE_SPEF=$(call timing_fill_spef,fba_site,$(4)) TIMING_TOP_SPEF=$(call timing_fill_spef,fba_top,$(4)) \
 $(5) $(LAYOUT) -exit scripts/timing/$(1).tcl > $(call timing_fill_log,$(1),$(2),$(3),$(4)) 2>&1; code=$$?; \

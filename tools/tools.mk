@@ -11,7 +11,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg1
 # $(call synthesize,BLOCK,FILES,SDC,LIBS,LEFS,BLACKBOXES)
 define synthesize
 	@mkdir -p $(BUILD)/$(1)/logs
-	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" \
+	$(FLOW_ENVIRONMENT) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" \
 	SYNTH_LEFS="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
@@ -20,7 +20,7 @@ endef
 # $(call layout,BLOCK,SCRIPT,LOG,MORE_ENVIRONMENT)
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
-	BLOCK=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) HOOKS="$(LAYOUT_HOOKS)" $(4) \
+	$(FLOW_ENVIRONMENT) BLOCK=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) HOOKS="$(LAYOUT_HOOKS)" $(4) \
 	$(LAYOUT) -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
