@@ -17,15 +17,32 @@ fba_top_DESIGN ?= designs/fba_top.json
 # make ECO=1 BUILD=<new folder> ECO_START_BUILD=<the release's build> fba_site_ECO_REGISTERS='...' fba_top_ECO_REGISTERS='...'
 ECO ?= 0
 
-# the speed grade's CLK_REF period in ns, empty for the constraints' own (constraints/clock_ref.sdc)
-CLK_REF_PERIOD ?=
-ifneq ($(CLK_REF_PERIOD),)
-export CLK_REF_PERIOD
+# speed grades: the constraints' CLK_REF period, and the nominal period of the mode-switch runs, whose half is the
+# pulse bound; the 155 MHz grade's bound is half a 155 MHz period, which 6.451 ns rounds down
+GRADE_155_PERIOD := 6.451
+GRADE_155_NOMINAL := 6.4516
+GRADE_170_PERIOD := 5.882
+GRADE_170_NOMINAL := 5.8824
+GRADES := 155 170
+
+# one layout serves both grades, so it is built at the faster one; GRADE names the grade that the checks judge
+LAYOUT_GRADE := 170
+GRADE ?= 155
+ifeq ($(GRADE_$(GRADE)_PERIOD),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
 endif
+LAYOUT_PERIOD := $(GRADE_$(LAYOUT_GRADE)_PERIOD)
+GRADE_PERIOD := $(GRADE_$(GRADE)_PERIOD)
+MODE_SWITCH_PERIOD_NS := $(GRADE_$(GRADE)_NOMINAL)
+# the grade's sign-off configurations and design descriptions carry this suffix
+GRADE_SUFFIX := $(if $(filter 155,$(GRADE)),,_$(GRADE))
+
+# synthesis and layout read the constraints at the layout's period
+FLOW_ENVIRONMENT := CLK_REF_PERIOD=$(LAYOUT_PERIOD)
 SETTINGS := $(BUILD)/settings
 $(SETTINGS)/clk_ref_period: FORCE
 	@mkdir -p $(@D)
-	@echo '$(CLK_REF_PERIOD)' | cmp -s - $@ || echo '$(CLK_REF_PERIOD)' > $@
+	@echo '$(LAYOUT_PERIOD)' | cmp -s - $@ || echo '$(LAYOUT_PERIOD)' > $@
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 fba_site_SDC := constraints/fba_site/func.sdc
@@ -58,6 +75,7 @@ STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_de
 # files that each stage reads beside the block's setup and the one before it
 2_floorplan_READS = flow/$(1)/floorplan.tcl flow/lib/chip.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/pin_order.tcl)
 3_power_grid_READS = flow/$(1)/power_grid.tcl
+5_global_place_READS = $(wildcard flow/$(1)/global_place.tcl)
 4_scan_swap_READS = flow/lib/scan.tcl
 6_scan_stitch_READS = flow/lib/scan.tcl
 9_clock_READS = flow/$(1)/clock.tcl
@@ -242,14 +260,15 @@ include tools/equivalence.mk
 include tools/timing.mk
 
 # the kept nets: clock nets, then the nets of every path that fails with the other wires' capacitance times
-# TIMING_FILL_SCALE, from the own extraction, whose rule follows the routed DEF and not the sign-off run
+# TIMING_FILL_SCALE at the layout's period, from the own extraction, whose rule follows the routed DEF and not the
+# sign-off run
 KEPT_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(TIMING_CORNERS),\
 	$(TIMING_BUILD)/parasitics/$(block)/$(call timing_corner_name,$(corner)).spef))
 $(KEPT)/fba_top.nets: $(call sums,$(KEPT)/settings $(BUILD)/fba_site/12_finish.v $(BUILD)/fba_top/12_finish.v $(KEPT_SPEFS) \
 		$(fba_site_CONSTRAINTS) $(fba_top_CONSTRAINTS) scripts/timing/protect.py scripts/timing/protect.tcl \
 		scripts/timing/design.tcl scripts/timing/scale_spef.py)
 	@mkdir -p $(KEPT)
-	python3 scripts/timing/protect.py --command "$(LAYOUT)" --work $(KEPT)/work \
+	CLK_REF_PERIOD=$(LAYOUT_PERIOD) python3 scripts/timing/protect.py --command "$(LAYOUT)" --work $(KEPT)/work \
 	    --factor $(TIMING_FILL_SCALE) --kept-factor $(TIMING_FILL_KEPT_SCALE) --corners $(TIMING_CORNERS) \
 	    --top-modes $(TIMING_MODES) --site-modes $(TIMING_SITE_MODES) \
 	    --site-netlist $(BUILD)/fba_site/12_finish.v --top-netlist $(BUILD)/fba_top/12_finish.v \
@@ -273,17 +292,19 @@ fba_top_MODES := buf dir shift
 fba_site_MODES := func shift
 # the parasitics of the layouts as handed off, with their fill
 HANDOFF_SPEFS := $(foreach block,fba_site fba_top,$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_FILL_BUILD)/parasitics/$(block)/$(corner).spef))
-HANDOFF_SDCS := $(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(HANDOFF)/$(block)_$(mode).sdc))
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),\
+	$(HANDOFF)/$(block)_$(mode)$(if $(filter 155,$(grade)),,_$(grade)).sdc)))
 HANDOFF_FILES := $(foreach block,fba_site fba_top,$(block).gds $(block).v $(foreach corner,$(HANDOFF_CORNERS),$(block)_$(corner).spef)) \
 	$(notdir $(SITE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDCS)) pin_order.tcl
 
-# constraints of each mode, resolved against the routed layout
+# constraints of each mode at each grade's period, resolved against the routed layout
+# $(call handoff_sdc_rule,BLOCK,MODE,GRADE)
 define handoff_sdc_rule
-$(HANDOFF)/$(1)_$(2).sdc: $$(call sums,$(BUILD)/$(1)/12_finish.odb $(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef flow/stages/constraints.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
+$(HANDOFF)/$(1)_$(2)$(if $(filter 155,$(3)),,_$(3)).sdc: $$(call sums,$(BUILD)/$(1)/12_finish.odb $(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef flow/stages/constraints.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS))
 	@mkdir -p $(HANDOFF)
-	$$(call layout,$(1),flow/stages/constraints.tcl,constraints_$(2),CONSTRAINT_MODE=$(2) CONSTRAINT_SDC=$$@ CONSTRAINT_SPEF=$(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef)
+	$$(call layout,$(1),flow/stages/constraints.tcl,constraints_$(2)_$(3),CONSTRAINT_MODE=$(2) CONSTRAINT_SDC=$$@ CONSTRAINT_SPEF=$(TIMING_BUILD)/parasitics/$(1)/slow_1p08V_125C.spef CLK_REF_PERIOD=$(GRADE_$(3)_PERIOD))
 endef
-$(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode)))))
+$(foreach grade,$(GRADES),$(foreach block,fba_site fba_top,$(foreach mode,$($(block)_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode),$(grade))))))
 
 # the manifest lists exactly the views above, and files of an earlier hand-off that are no longer views are removed
 # the integration notes' table of views must name the same files (scripts/check_handoff.py)
@@ -315,7 +336,7 @@ CI_LOGS := $(CI_OUT)/logs
 CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top sim-bench-periods
 CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks
-CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top
+CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top ci-layout-site-170 ci-layout-top-170
 CI_CHAIN_timing := timing timing-cases handoff
 CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
 CI_CHAIN_delays := sim-delays-top
@@ -386,23 +407,49 @@ ci-layout-site:
 ci-layout-top:
 	signoff run signoff/fba_top.toml --only constrained,sdc,exceptions,macros,grid,placement,routing,slack --out $(CI_OUT)/fba_top.layout -j 8
 
-# the whole sign-off from a clean checkout: both levels to GDS, the command at each level, then the
-# project's own checks and their bad inputs; the site runs first because the top's levels check reads its report
-.PHONY: signoff signoff-site signoff-top
+# the same at the 170 MHz grade, on the same layouts
+ci-layout-site-170:
+	signoff run signoff/fba_site_170.toml --only constrained,sdc,exceptions,slack --out $(CI_OUT)/fba_site_170.layout -j 8
+
+ci-layout-top-170:
+	signoff run signoff/fba_top_170.toml --only constrained,sdc,exceptions,slack --out $(CI_OUT)/fba_top_170.layout -j 8
+
+# the whole sign-off from a clean checkout: both levels to GDS once, the command at each level for both grades, then
+# the project's own checks and their bad inputs at both grades; the site runs first because the top's levels check
+# reads its report, and the two grades' runs go side by side once the parasitics that both read are extracted
+SIGNOFF_JOBS ?= 6
+# the checks that depend on the period, at the 170 MHz grade; the 155 MHz grade runs every check
+GRADE_CHECKS := timing timing-release sim-mode-switch sim-reset-x sim-delays sim-delays-top sim-mode-switch-fault \
+	sim-reset-x-fault sim-delays-top-case
+.PHONY: signoff signoff-site signoff-top signoff-checks signoff-checks-155 signoff-checks-170 signoff-prepare
 signoff: ci-flow
-	$(MAKE) --no-print-directory signoff-site
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-floorplan equivalence timing timing-release sim sim-faults sim-bench-periods antenna
+	$(MAKE) --no-print-directory -j 2 signoff-site-155 signoff-site-170
+	$(MAKE) --no-print-directory -j 2 signoff-top-155 signoff-top-170
+	$(MAKE) --no-print-directory signoff-prepare
+	$(MAKE) --no-print-directory -j 2 signoff-checks-155 signoff-checks-170
 	$(MAKE) --no-print-directory handoff
 
-signoff-site:
-	signoff run signoff/fba_site.toml -j 8 --out $(BUILD)/signoff/fba_site
+signoff-site: signoff-site-$(GRADE)
+signoff-top: signoff-top-$(GRADE)
+$(foreach grade,$(GRADES),$(eval signoff-site-$(grade): ; signoff run signoff/fba_site$(if $(filter 155,$(grade)),,_$(grade)).toml \
+	-j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fba_site$(if $(filter 155,$(grade)),,_$(grade))))
+$(foreach grade,$(GRADES),$(eval signoff-top-$(grade): ; signoff run signoff/fba_top$(if $(filter 155,$(grade)),,_$(grade)).toml \
+	-j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fba_top$(if $(filter 155,$(grade)),,_$(grade))))
 
-signoff-top:
-	signoff run signoff/fba_top.toml -j 8 --out $(BUILD)/signoff/fba_top
+# what both grades' checks read: the parasitics with and without fill and the kept nets
+signoff-prepare:
+	$(MAKE) --no-print-directory -j 6 THREADS=$(THREADS) $(CI_PARASITICS) $(TIMING_FILL_SPEFS) $(KEPT)/fba_top.nets
 
-# the release bars at both levels, on the layouts of the last sign-off; nothing may be open
+signoff-checks-155:
+	$(MAKE) --no-print-directory GRADE=155 check-floorplan equivalence timing timing-release sim sim-faults sim-bench-periods antenna \
+		DELAY_TOP_JOBS=4
+
+signoff-checks-170:
+	$(MAKE) --no-print-directory GRADE=170 $(GRADE_CHECKS) DELAY_TOP_JOBS=4
+
+# the release bars at both levels and both grades, on the layouts of the last sign-off; nothing may be open
 .PHONY: signoff-release
 signoff-release:
-	signoff run signoff/fba_site.toml --release -j 8 --out $(BUILD)/signoff-release/fba_site
-	signoff run signoff/fba_top.toml --release -j 8 --out $(BUILD)/signoff-release/fba_top
+	@status=0; for config in fba_site fba_top fba_site_170 fba_top_170; do \
+		signoff run signoff/$$config.toml --release -j 8 --out $(BUILD)/signoff-release/$$config || status=1; \
+	done; exit $$status

@@ -1,4 +1,223 @@
+set block_db [ord::get_db_block]
+set root_net [[$block_db findBTerm core_clk] getNet]
+
+# registers that take an SRAM's read data, through the buffers that repair put on the way
+proc capture_registers {sram} {
+    set found {}
+    set queue {}
+    foreach iterm [$sram getITerms] {
+        if {[regexp {^[AB]_DOUT\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {$inst eq $sram || [$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_*df* $cell]} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+                lappend queue [[$inst findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]] getNet]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# each SRAM and its capture registers leave the register tree, and get a branch of their own once it is built
+set branches {}
+foreach sram [insts_of_masters {RM_IHPSG13_*}] {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+            lappend pins $iterm
+        }
+    }
+    set captures [capture_registers $sram]
+    set clock_pins [concat $pins [lmap inst $captures {$inst findITerm CLK}]]
+    foreach iterm $clock_pins {
+        if {[$iterm getNet] ne $root_net} {
+            error "clock: [[$iterm getInst] getName] is not clocked by core_clk directly"
+        }
+        $iterm disconnect
+    }
+    lappend branches [list $sram $pins $captures]
+}
+
 # the kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     {*}[tool_options clock_tree_synthesis]
+detailed_placement
+read_constraints 1
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+    return [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc clock_buffer {name size x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_$size] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+proc centre {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# the branches are balanced to the mean of the tree's registers
+set tree_pins {}
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > 0.0 && $arrival < 100.0} {
+        lappend tree_pins [get_full_name $pin]
+    }
+}
+set tree_arrival [mean_arrival $tree_pins]
+# nets of the ungated tree, from the clock pin through buffers alone
+set tree_nets {}
+set queue [list $root_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm X] getNet]
+        }
+    }
+}
+
+# a branch: a tap on the tree, from which one buffer clocks the SRAM and two levels clock its capture registers,
+# leaves of up to 8 by position; the two share the tree down to the tap, and the SRAM leads by one buffer's delay
+foreach branch $branches {
+    lassign $branch sram pins captures
+    set name [string map {. _} [$sram getName]]
+
+    set leaves {}
+    set count [expr {int(ceil([llength $captures] / 8.0))}]
+    set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $captures]
+    set size [expr {int(ceil([llength $ordered] / double($count)))}]
+    for {set leaf 0} {$leaf < $count} {incr leaf} {
+        set group [lrange $ordered [expr {$leaf * $size}] [expr {($leaf + 1) * $size - 1}]]
+        set buffer [clock_buffer clock_${name}_leaf_$leaf 8 {*}[centre $group]]
+        foreach inst $group {
+            [$inst findITerm CLK] connect [[$buffer findITerm X] getNet]
+        }
+        lappend leaves $buffer
+    }
+    set driver [clock_buffer clock_${name}_capture 16 {*}[centre $leaves]]
+    foreach leaf $leaves {
+        [$leaf findITerm A] connect [[$driver findITerm X] getNet]
+    }
+    set box [[lindex $pins 0] getBBox]
+    set sram_buffer [clock_buffer clock_${name}_sram 8 [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {[[$sram getBBox] yMin] - [dbu $keep_out] - 4 * [[[lindex [$block_db getRows] 0] getSite] getHeight]}]]
+    foreach iterm $pins {
+        $iterm connect [[$sram_buffer findITerm X] getNet]
+    }
+    set capture_pins [lmap inst $captures {concat [$inst getName]/CLK}]
+    set sram_pin [$sram getName]/[[[lindex $pins 0] getMTerm] getName]
+
+    # the tap: the nearest tree net with room for two loads that brings the capture registers to the tree's mean
+    lassign [centre [list $driver]] x y
+    set taps {}
+    foreach net $tree_nets {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || [llength [$net getITerms]] > 7 || [string match clock_* [$net getName]]} {
+            continue
+        }
+        set source [late_arrival [[$output getInst] getName]/[[$output getMTerm] getName]]
+        if {$source < $tree_arrival - 0.8 || $source > $tree_arrival - 0.15} {
+            continue
+        }
+        lassign [centre [list [$output getInst]]] net_x net_y
+        lappend taps [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    }
+    set best {}
+    foreach entry [lrange [lsort -real -index 1 $taps] 0 11] {
+        set net [lindex $entry 0]
+        [$driver findITerm A] connect $net
+        [$sram_buffer findITerm A] connect $net
+        foreach driver_size {16 8 4} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
+            estimate_parasitics -placement
+            set error [expr {abs([mean_arrival $capture_pins] - $tree_arrival)}]
+            if {$best eq "" || $error < [lindex $best 2]} {
+                set best [list $net $driver_size $error]
+            }
+        }
+        [$driver findITerm A] disconnect
+        [$sram_buffer findITerm A] disconnect
+    }
+    if {$best eq ""} {
+        error "clock: no tap for the branch of [$sram getName]"
+    }
+    lassign $best net driver_size
+    [$driver findITerm A] connect $net
+    [$sram_buffer findITerm A] connect $net
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
+
+    # the sizes: the SRAM's offset inside the window, then the capture registers nearest the tree's mean and the
+    # offset nearest the planned one
+    set chosen {}
+    foreach driver_size {16 8 4} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
+        foreach leaf_size {8 4 2} {
+            foreach leaf $leaves {
+                $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$leaf_size]
+            }
+            foreach sram_size {16 8 4 2} {
+                $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
+                estimate_parasitics -placement
+                set capture_arrival [mean_arrival $capture_pins]
+                set offset [expr {$capture_arrival - [late_arrival $sram_pin]}]
+                if {$offset < [lindex $sram_clock_window 0] || $offset > [lindex $sram_clock_window 1]} {
+                    continue
+                }
+                set error [expr {abs($capture_arrival - $tree_arrival) + abs($offset - $sram_clock_offset)}]
+                if {$chosen eq "" || $error < [lindex $chosen end]} {
+                    set chosen [list $driver_size $leaf_size $sram_size $offset $capture_arrival $error]
+                }
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "clock: no sizes put the offset of [$sram getName] inside $sram_clock_window ns"
+    }
+    lassign $chosen driver_size leaf_size sram_size offset capture_arrival
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
+    foreach leaf $leaves {
+        $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$leaf_size]
+    }
+    $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
+    puts [format "clock: %s from %s, %d capture registers on %d leaves (sg13g2_buf_%s, sg13g2_buf_%s) at %.3f ns against the tree's %.3f ns, SRAM by sg13g2_buf_%s, offset %.3f ns" \
+        [$sram getName] [$net getName] [llength $captures] [llength $leaves] $driver_size $leaf_size $capture_arrival $tree_arrival $sram_size $offset]
+}
+estimate_parasitics -placement

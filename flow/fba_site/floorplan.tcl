@@ -35,14 +35,21 @@ foreach inst $column {
 }
 
 # the core width solves n w^2 + (p - a q) w - a A = 0, so that the row of sites over the top's band meets the die aspect
+# a core that would pass the outline goal is made smaller, and its utilization rises within the tolerance
 set width_terms [expr {2 * $top_margin + 2 * $site_count * $core_margin + ($site_count - 1) * $site_channel}]
 set height_terms [expr {2 * $top_margin + $top_band + 2 * $core_margin}]
 set linear [expr {$width_terms - $die_aspect * $height_terms}]
-set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $site_count * $die_aspect * $core_area)) / (2 * $site_count)}]
-set core_height [expr {$core_area / $core_width}]
-if {$core_height < $column_height} {
-    set core_height $column_height
-    set core_width [expr {$core_area / $core_height}]
+while 1 {
+    set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $site_count * $die_aspect * $core_area)) / (2 * $site_count)}]
+    set core_height [expr {$core_area / $core_width}]
+    if {$core_height < $column_height} {
+        set core_height $column_height
+        set core_width [expr {$core_area / $core_height}]
+    }
+    if {($core_width + 2 * $core_margin + 7 * $site_width) * ($core_height + 2 * $core_margin + $row_height) <= $die_area_max} {
+        break
+    }
+    set core_area [expr {$core_area * 0.998}]
 }
 set core_width [snap [expr {max($core_width, $column_width + $min_channel)}] [expr {7 * $site_width}]]
 set core_height [snap $core_height $row_height]

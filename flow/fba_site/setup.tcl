@@ -14,6 +14,8 @@ set utilization 0.62
 set reserve 0.03
 # the first placement's repair grew the synthesized cells, scan flops in, by this factor
 set placement_growth 1.10
+# the specification's outline goal for the die, in um2
+set die_area_max 818000
 set keep_out 40.0
 set core_margin 7.56
 set min_channel 15.12
@@ -26,6 +28,11 @@ set scan_enable scan_en
 
 # placement
 set place_density 0.70
+
+# clock
+# the SRAM clock pins lead the mean of their capture registers by this much, and by no less or more than the window
+set sram_clock_offset 0.25
+set sram_clock_window {0.22 0.28}
 
 # routing
 set signal_layers Metal2-Metal5
