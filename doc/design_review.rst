@@ -31,7 +31,13 @@ counter or flag can change when it is sampled. The clock plan was worked
 through the skew budget over every sink, the read and the SRAM inputs at slow
 and fast, and the arithmetic of its table. The R4 rows are the faults that
 were shown. The plan was then changed to the branch of section SRAM clocks,
-in which the capture registers are balanced to the tree's mean.
+in which the capture registers are balanced to the tree's mean. The
+readout's selection in the return stage alone then missed at 5.882 ns after
+extraction, so it was split into two steps, and that change was reviewed in
+the same way, through the first and last columns, the changes of group, the
+step from the row counts into the columns, and COLUMNS of 32 to 128. It was
+found to send the right byte in every case, and its two faults are R4-5 and
+R4-6.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +173,13 @@ in which the capture registers are balanced to the tree's mean.
      - "Below the keep-out" holds only for an SRAM placed R0; an MX SRAM has its pins on the far edge, where the capture rows would sit one SRAM height away.
      - Every SRAM is placed R0 with its pins on the south edge, and the capture rows stand in the channel of at least 30 rows south of its keep-out.
      - the floorplan check (macro orientation), and the global placement log, which lists the capture registers placed for each SRAM
+   * - R4-5
+     - low
+     - "Four quarters of 32 counters" had no meaning at COLUMNS below 128: at 96, a column read as the 24th of a quarter of 24 would name a counter that does not exist.
+     - The groups are the 32 columns that bits 6:5 of the column select, and COLUMNS/32 group words are registered; the readout stages advance every cycle, so the group words and the first stage hold the same column.
+     - bench runs on the RTL at both periods (make sim-bench-periods), where every readout is checked against the model
+   * - R4-6
+     - low
+     - The two-step selection was offered as closing timing without a measurement, although its first step still fans the column address out to every counter.
+     - The slack of both steps is measured on the layout and given in the runs record.
+     - flat timing of both levels at 5.882 ns (make timing, GRADE=170), runs record R27

@@ -214,15 +214,25 @@ Readout pipeline
   addresses the banks or the count SRAM's port A, the first stage holds the
   SRAM's access, and the return stage registers the read word at the SRAM
   pins. A byte leaves the return stage into one of four output slots. Column
-  counts have no SRAM, so their word is selected from the first stage's column
-  address over all 128 counters and flags and registered at the return edge,
-  beside the SRAM read words. The byte select and the slot write then follow
-  every section alike. The e7 group register of ``site_count`` serves only the
-  column flags. At 5.882 ns the one-cycle selection from the group register
-  through the 32-way group multiplexer, the lane select and the slot write
-  took 23 cell stages (runs record, R24), which the registered column word
-  splits into two cycles. A readout runs only after the drain sequence, with
-  every counter at rest, so the count is the same whichever edge samples it.
+  counts have no SRAM, so their word is selected in two steps that take the
+  place of the SRAM's access. The columns fall into groups of 32 (bits 6:5 of
+  the column). At the first edge, bits 4:0 of the fetch stage's column select
+  one column in every group, and the group words (COLUMNS/32 of them, four at
+  128 columns) are registered. At the return edge, bits 6:5 of the first
+  stage's column select one group word, which is registered beside the SRAM
+  read words. The readout stages advance every cycle, so the group words and
+  the first stage always hold the same column. The byte select and the slot
+  write then follow every section alike. The e7 group register of
+  ``site_count`` serves only the column flags.
+
+  At 5.882 ns the one-cycle selection from the group register through the
+  32-way group multiplexer, the lane select and the slot write took 23 cell
+  stages (runs record, R24). A selection over all 128 columns in the return
+  stage alone still missed by 0.336 ns after extraction (runs record, R27),
+  because the counters spread over much of the site. The two steps split that
+  selection over two cycles, and the runs record gives the slack of both. A
+  readout runs only after the drain sequence, with every counter at rest, so
+  the count is the same whichever edge samples it.
 
 Zero sweep
 ----------
