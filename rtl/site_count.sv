@@ -42,6 +42,7 @@ module site_count #(
 );
 
   localparam int GROUPS = COLUMNS / 4;
+  localparam int QUARTERS = (COLUMNS + 31) / 32;
 
   // row count word with the flag in bit 8 and the count in bits 7:0
   logic [8:0] read_word;
@@ -71,6 +72,7 @@ module site_count #(
   logic [3:0] group_flag;
   logic [3:0] column_rose;
   logic [2:0] column_rose_total;
+  logic [9:0] quarter_word [QUARTERS];
 
   // port a reads for the m vector and for the readout, port b writes at e6
   // a vector whose row is in flight skips the read, so a read never meets a write to its own row
@@ -169,9 +171,13 @@ module site_count #(
 
   assign column_rose_total = 3'(column_rose[0]) + 3'(column_rose[1]) + 3'(column_rose[2]) + 3'(column_rose[3]);
 
-  // the readout's column word is selected a stage early and registered beside the SRAM read words
+  // the readout's column word in two steps: a column of each quarter at the first edge, from the fetch stage's
+  // address, then the quarter at the return edge, beside the SRAM read words
   always_ff @(posedge clock) begin
-    column_word <= {column_flag[stream_column], column_count[stream_column]};
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      quarter_word[quarter] <= {column_flag[32 * quarter + stream_row[4:0]], column_count[32 * quarter + stream_row[4:0]]};
+    end
+    column_word <= quarter_word[stream_column[6:5]];
   end
 
   // column counters step at e6, flags at e7, a nibble group behind each clock gate
