@@ -51,12 +51,19 @@ its site is 3.78 um shorter than theirs (see Floorplan sizes).
 | fba_site_typ.lib              |                                                              |
 | fba_site_fast.lib             |                                                              |
 +-------------------------------+--------------------------------------------------------------+
-| fba_top_buf.sdc               | constraints of the top, one mode a file, resolved against    |
-| fba_top_dir.sdc               | the routed layout                                            |
+| fba_top_buf.sdc               | constraints of the top at the 155 MHz grade, one mode a      |
+| fba_top_dir.sdc               | file, resolved against the routed layout                     |
 | fba_top_shift.sdc             |                                                              |
 +-------------------------------+--------------------------------------------------------------+
-| fba_site_func.sdc             | constraints of the site, one mode a file, resolved against   |
-| fba_site_shift.sdc            | the routed layout                                            |
+| fba_top_buf_170.sdc           | constraints of the top at the 170 MHz grade, one mode a      |
+| fba_top_dir_170.sdc           | file, resolved against the routed layout                     |
+| fba_top_shift_170.sdc         |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| fba_site_func.sdc             | constraints of the site at the 155 MHz grade, one mode a     |
+| fba_site_shift.sdc            | file, resolved against the routed layout                     |
++-------------------------------+--------------------------------------------------------------+
+| fba_site_func_170.sdc         | constraints of the site at the 170 MHz grade, one mode a     |
+| fba_site_shift_170.sdc        | file, resolved against the routed layout                     |
 +-------------------------------+--------------------------------------------------------------+
 | pin_order.tcl                 | the board pin order                                          |
 +-------------------------------+--------------------------------------------------------------+
@@ -144,8 +151,10 @@ false, because the FIFO is held clear in DIR, and an RTL assertion checks that
 the FIFO is never written in DIR.
 
 CLK_REF's period is one setting, in ``constraints/clock_ref.sdc`` (6.451 ns),
-which ``CLK_REF_PERIOD`` in the environment or on make's command line
-replaces. Every figure that follows it derives from it: the CLK_REF and, in
+which ``CLK_REF_PERIOD`` in the environment replaces. Make's ``GRADE`` (155
+or 170) sets it for the checks, with the nominal period of the mode-switch
+runs (6.4516 or 5.8824 ns), and the flow always reads 5.882 ns, since one
+layout serves both grades. Every figure that follows it derives from it: the CLK_REF and, in
 ``buf``, CORE_CLK clocks, RCLK_LAUNCH and RCLK, the RD, HOLD and ABORT budget
 at 45% of the RCLK period rounded up to the picosecond, the setup
 uncertainties at 3% of each period, the scan and site port budgets that

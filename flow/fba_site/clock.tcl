@@ -69,8 +69,9 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# the buffer is named after its net, which a netlist keeps apart from instance names
 proc clock_buffer {name size x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_$size] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_$size] ${name}_buffer]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create [ord::get_db_block] $name]
