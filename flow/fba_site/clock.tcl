@@ -146,7 +146,8 @@ foreach branch $branches {
     set capture_pins [lmap inst $captures {concat [$inst getName]/CLK}]
     set sram_pin [$sram getName]/[[[lindex $pins 0] getMTerm] getName]
 
-    # the tap: the nearest tree net with room for two loads that brings the capture registers to the tree's mean
+    # taps: the nearest tree nets with room for two loads; the capture side takes no buffer under sg13g2_buf_4,
+    # because the wires of weaker leaves made the routed branch up to 0.2 ns later than the placement estimate
     lassign [centre [list $driver]] x y
     set taps {}
     foreach net $tree_nets {
@@ -161,64 +162,69 @@ foreach branch $branches {
         lassign [centre [list [$output getInst]]] net_x net_y
         lappend taps [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
     }
-    set best {}
-    foreach entry [lrange [lsort -real -index 1 $taps] 0 11] {
-        set net [lindex $entry 0]
-        [$driver findITerm A] connect $net
-        [$sram_buffer findITerm A] connect $net
-        foreach driver_size {16 8 4} {
-            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
-            estimate_parasitics -placement
-            set error [expr {abs([mean_arrival $capture_pins] - $tree_arrival)}]
-            if {$best eq "" || $error < [lindex $best 2]} {
-                set best [list $net $driver_size $error]
-            }
-        }
-        [$driver findITerm A] disconnect
-        [$sram_buffer findITerm A] disconnect
-    }
-    if {$best eq ""} {
-        error "clock: no tap for the branch of [$sram getName]"
-    }
-    lassign $best net driver_size
-    [$driver findITerm A] connect $net
-    [$sram_buffer findITerm A] connect $net
-    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
 
-    # the sizes: the SRAM's offset inside the window, then the capture registers nearest the tree's mean and the
-    # offset nearest the planned one
+    # the sizes and taps tried together: the offset must fall inside the window, and the capture registers' distance
+    # from the tree's mean and the offset's from the planned one are kept smallest; the SRAM hangs from the tap, or
+    # from the net one buffer above it where the tap itself cannot give the offset
     set chosen {}
-    foreach driver_size {16 8 4} {
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
-        foreach leaf_size {8 4 2} {
-            foreach leaf $leaves {
-                $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$leaf_size]
-            }
-            foreach sram_size {16 8 4 2} {
-                $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
-                estimate_parasitics -placement
-                set capture_arrival [mean_arrival $capture_pins]
-                set offset [expr {$capture_arrival - [late_arrival $sram_pin]}]
-                if {$offset < [lindex $sram_clock_window 0] || $offset > [lindex $sram_clock_window 1]} {
+    set offsets {}
+    foreach sram_level {tap above} {
+        foreach entry [lrange [lsort -real -index 1 $taps] 0 11] {
+            set net [lindex $entry 0]
+            set sram_tap $net
+            if {$sram_level eq "above"} {
+                set sram_tap [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+                if {$sram_tap eq "NULL" || [llength [$sram_tap getITerms]] > 7} {
                     continue
                 }
-                set error [expr {abs($capture_arrival - $tree_arrival) + abs($offset - $sram_clock_offset)}]
-                if {$chosen eq "" || $error < [lindex $chosen end]} {
-                    set chosen [list $driver_size $leaf_size $sram_size $offset $capture_arrival $error]
+            }
+            [$driver findITerm A] connect $net
+            [$sram_buffer findITerm A] connect $sram_tap
+            foreach driver_size {16 8} {
+                $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
+                foreach leaf_size {8 4} {
+                    foreach leaf $leaves {
+                        $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$leaf_size]
+                    }
+                    foreach sram_size {16 8 4 2} {
+                        $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
+                        estimate_parasitics -placement
+                        set capture_arrival [mean_arrival $capture_pins]
+                        set offset [expr {$capture_arrival - [late_arrival $sram_pin]}]
+                        lappend offsets $offset
+                        # the SRAM leads the tree's mean by no more than the window either, which bounds the skew
+                        if {$offset < [lindex $sram_clock_window 0] || $offset > [lindex $sram_clock_window 1]
+                                || $capture_arrival - $offset < $tree_arrival - [lindex $sram_clock_window 1]} {
+                            continue
+                        }
+                        set error [expr {abs($capture_arrival - $tree_arrival) + 0.5 * abs($offset - $sram_clock_offset)}]
+                        if {$chosen eq "" || $error < [lindex $chosen end]} {
+                            set chosen [list $net $driver_size $leaf_size $sram_tap $sram_size $offset $capture_arrival $error]
+                        }
+                    }
                 }
             }
+            [$driver findITerm A] disconnect
+            [$sram_buffer findITerm A] disconnect
+        }
+        if {$chosen ne ""} {
+            break
         }
     }
     if {$chosen eq ""} {
-        error "clock: no sizes put the offset of [$sram getName] inside $sram_clock_window ns"
+        set offsets [lsort -real $offsets]
+        error "clock: no tap or sizes put the offset of [$sram getName] inside $sram_clock_window ns (tried [lindex $offsets 0] to [lindex $offsets end] ns)"
     }
-    lassign $chosen driver_size leaf_size sram_size offset capture_arrival
+    lassign $chosen net driver_size leaf_size sram_tap sram_size offset capture_arrival
+    [$driver findITerm A] connect $net
+    [$sram_buffer findITerm A] connect $sram_tap
     $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
     foreach leaf $leaves {
         $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$leaf_size]
     }
     $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
-    puts [format "clock: %s from %s, %d capture registers on %d leaves (sg13g2_buf_%s, sg13g2_buf_%s) at %.3f ns against the tree's %.3f ns, SRAM by sg13g2_buf_%s, offset %.3f ns" \
-        [$sram getName] [$net getName] [llength $captures] [llength $leaves] $driver_size $leaf_size $capture_arrival $tree_arrival $sram_size $offset]
+    puts [format "clock: %s, %d capture registers from %s on %d leaves (sg13g2_buf_%s, sg13g2_buf_%s) at %.3f ns against the tree's %.3f ns, SRAM from %s by sg13g2_buf_%s, offset %.3f ns" \
+        [$sram getName] [llength $captures] [$net getName] [llength $leaves] $driver_size $leaf_size $capture_arrival $tree_arrival \
+        [$sram_tap getName] $sram_size $offset]
 }
 estimate_parasitics -placement

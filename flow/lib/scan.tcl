@@ -187,14 +187,26 @@ proc stitch_scan_chains {chains} {
         set members [lindex $shares $chain]
 
         # every chain ends on a core clock register fed from its own domain, where the scan outputs are timed, and so never on a synchronizer's first stage
-        set end [expr {[llength $members] - 1}]
-        while {$end > 0 && ([dict get $domains [[lindex $members $end] getName]] ne $core_domain
-                || ![fed_within [lindex $members $end] $domains])} {
-            incr end -1
+        # of those, the register nearest the scan output port ends it, so that the output's functional path stays short
+        set port_box [[[ord::get_db_block] findBTerm $scan_out] getBBox]
+        set end -1
+        set nearest 0
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            set inst [lindex $members $index]
+            if {[dict get $domains [$inst getName]] ne $core_domain} {
+                continue
+            }
+            set box [$inst getBBox]
+            set distance [expr {abs([$box xMin] - [$port_box xMin]) + abs([$box yMin] - [$port_box yMin])}]
+            if {($end < 0 || $distance < $nearest) && [fed_within $inst $domains]} {
+                set end $index
+                set nearest $distance
+            }
         }
-        if {$end < [llength $members] - 1} {
-            set members [concat [lrange $members 0 [expr {$end - 1}]] [lrange $members [expr {$end + 1}] end] [list [lindex $members $end]]]
+        if {$end < 0} {
+            error "scan: no core clock register can end the chain to $scan_out"
         }
+        set members [concat [lrange $members 0 [expr {$end - 1}]] [lrange $members [expr {$end + 1}] end] [list [lindex $members $end]]]
 
         set net [port_net $scan_in]
         set previous ""
