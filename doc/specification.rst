@@ -302,6 +302,13 @@ two header beats, after HOLD falls              2              3.1
 data beat from its launch to the queue          3              8.1
 =============================================== ============== ==============
 
+In DIR RCLK rises at its pin half a core cycle before the tester's next launch
+edge only while its latency from the falling FCLK edge at the pins stays
+under half an FCLK period (5 ns). A later RCLK puts the tester's reaction a
+whole cycle later, and a long same-bank run then peaks at 14. The layout keeps
+the RCLK register and the readout's output registers at their pins for this
+reason (section Floorplan).
+
 In BUF a data beat takes 1.55 cycles to the pad register and 1.55 to the FIFO
 write. Its write pointer reaches the second stage of the synchronizer within
 2 cycles, and the beat is read, issued and written to the queue in 3 more.
@@ -370,7 +377,8 @@ Window of a full offer
   The beats still on their way at the fall were captured within 6 FCLK cycles
   less half a core cycle, at most 6 of them. The ends therefore differ by at
   most 13 vectors, and with the take the allowance is 14 vectors, 0.44 a
-  kilocycle over a window of 32,000 cycles. The testbench has seen up to 7.
+  kilocycle over a window of 32,000 cycles. None of these bounds depends on
+  the ratio of FCLK to CORE_CLK, so they hold at both grades. The testbench has seen up to 7.
 
 Longest loop
   A loop sends its data beats and 2 header beats, one an FCLK period of r
@@ -422,13 +430,19 @@ Clocks
 clock       source                        buf         dir         shift
 =========== ============================= =========== =========== ===========
 CLK_REF     port                          6.451 ns    6.451 ns    not used
+                                          (5.882 ns)  (5.882 ns)
 FCLK        port                          10 ns       10 ns       not used
 PCLK        port                          40 ns       40 ns       not used
 SCAN_CLK    port                          not used    not used    40 ns
 CORE_CLK    test mux output in clock_mux  CLK_REF     FCLK        not created
 RCLK_LAUNCH launch divider test mux       12.902 ns   20 ns       not created
+                                          (11.764 ns)
 RCLK        RCLK port                     12.902 ns   20 ns       not created
+                                          (11.764 ns)
 =========== ============================= =========== =========== ===========
+
+The figures in parentheses are those of the 170 MHz grade, which differs from
+the 155 MHz grade in CLK_REF alone. One layout serves both grades.
 
 The clock structure is built from wrapper instances so that the constraints can
 find it by name:
@@ -457,8 +471,10 @@ every other pulse removed, which keeps its edges aligned with CORE_CLK in a
 zero-delay simulation as in silicon. The RCLK register is a flop on CORE_CLK
 fall that takes the divider, so RCLK rises half a core cycle before each
 RCLK_LAUNCH edge in every start state, and the RD outputs change a quarter of an
-RCLK period after RCLK rises at the pin (3.2 ns in BUF, 5 ns in DIR). The
-FPGA's window is 1.0 to 7.096 ns in BUF and 1.0 to 11 ns in DIR. The divider is
+RCLK period after RCLK rises at the pin (3.2 ns in BUF, 2.9 ns at the 170 MHz
+grade, 5 ns in DIR). The FPGA's window is 1.0 to 7.096 ns in BUF, 1.0 to
+6.470 ns at the 170 MHz grade (an RCLK period of 11.764 ns less the 5.294 ns
+setup), and 1.0 to 11 ns in DIR. The divider is
 never held in reset, so RCLK runs through every reset, but it is loaded once in
 the cycle after RST_N is released, which can stretch one low phase of RCLK by a
 core cycle. ``readout_merge`` and ``flow_ctrl`` read the divider as data to
@@ -516,7 +532,9 @@ and the readout leaves. Every site port is on the site's south edge, facing the
 band. FCLK sits near the middle of the south edge, with the FAIL group west of
 it and the RD group east of it. The intake, FIFO and ``beat_issue`` sit above
 the FAIL pins, ``readout_merge`` and ``rclk_gen`` above the RD pins, and
-``clock_mux`` beside FCLK. The APB pins on the north edge reach ``apb_bridge``
+``clock_mux`` beside FCLK. The output registers of RD_D, RD_V, HOLD, ABORT and
+RCLK are placed in the two rows nearest their pins before the rest of the
+top's logic. The APB pins on the north edge reach ``apb_bridge``
 through the channel between sites 1 and 2.
 
 In each site the five SRAMs stand in one column along the east side, unrotated
