@@ -164,8 +164,8 @@ fba_top_FILL_READS :=
 fba_top_FILL_OPTIONS :=
 
 # timing-critical nets: no fill within KEPT_DISTANCE on their own layer, nor within KEPT_COVER on the metal layers beside
-KEPT_DISTANCE := 1.5
-KEPT_COVER := 2.0
+KEPT_DISTANCE := 1.0
+KEPT_COVER := 1.5
 define kept_fill
 $(1)_FILL_READS += $(KEPT)/$(1).nets $(KEPT)/fba_top.nets $(KEPT)/settings $(BUILD)/$(1)/12_finish.def
 $(1)_FILL_OPTIONS += -rd kept_nets=$(KEPT)/$(1).nets -rd routed_def=$(BUILD)/$(1)/12_finish.def -rd routed_lefs="$$($(1)_LEFS)" \

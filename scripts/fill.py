@@ -22,8 +22,9 @@ def along(name, boxes):
     return [box if name in VERTICAL else box[::-1] for box in boxes]
 
 
-# boxes at the kit's 0.42 um fill space, so that the site's Metal2 stays above 35% around the kept nets
-def metal(name, distance=0.5, space=0.42):
+# boxes at the kit's 0.42 um fill space, and as near the drawn metal, so that the site's Metal2 stays above 35%
+# around the kept nets
+def metal(name, distance=0.42, space=0.42):
     number = METALS[name]
     # 2.3 um bars fit between the rails of a row of fill cells
     boxes = along(name, [(4.0, 4.0), (2.3, 4.5), (2.3, 2.3), (1.0, 4.0), (1.0, 1.0)])
