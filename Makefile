@@ -416,17 +416,21 @@ ci-layout-top-170:
 
 # the whole sign-off from a clean checkout: both levels to GDS once, the command at each level for both grades, then
 # the project's own checks and their bad inputs at both grades; the site runs first because the top's levels check
-# reads its report, and the two grades' runs go side by side once the parasitics that both read are extracted
+# reads its report, and the own checks run in chains side by side once the parasitics that they read are extracted
 SIGNOFF_JOBS ?= 6
 # the checks that depend on the period, at the 170 MHz grade; the 155 MHz grade runs every check
 GRADE_CHECKS := timing timing-release sim-mode-switch sim-reset-x sim-delays sim-delays-top sim-mode-switch-fault \
 	sim-reset-x-fault sim-delays-top-case
-.PHONY: signoff signoff-site signoff-top signoff-checks signoff-checks-155 signoff-checks-170 signoff-prepare
+# each chain is one make of its own, so that its delay runs keep their own jobs
+SIGNOFF_CHAINS := "GRADE=155 check-floorplan equivalence timing timing-release sim-mode-switch sim-scan sim-reset-x sim-delays" \
+	"GRADE=155 sim-delays-top sim-delays-top-seeds" "GRADE=155 sim-faults sim-bench-periods" "GRADE=155 antenna-site antenna-case" \
+	"GRADE=155 antenna-top" "GRADE=170 $(GRADE_CHECKS)"
+.PHONY: signoff signoff-site signoff-top signoff-checks signoff-prepare
 signoff: ci-flow
 	$(MAKE) --no-print-directory -j 2 signoff-site-155 signoff-site-170
 	$(MAKE) --no-print-directory -j 2 signoff-top-155 signoff-top-170
 	$(MAKE) --no-print-directory signoff-prepare
-	$(MAKE) --no-print-directory -j 2 signoff-checks-155 signoff-checks-170
+	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory handoff
 
 signoff-site: signoff-site-$(GRADE)
@@ -436,16 +440,18 @@ $(foreach grade,$(GRADES),$(eval signoff-site-$(grade): ; signoff run signoff/fb
 $(foreach grade,$(GRADES),$(eval signoff-top-$(grade): ; signoff run signoff/fba_top$(if $(filter 155,$(grade)),,_$(grade)).toml \
 	-j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fba_top$(if $(filter 155,$(grade)),,_$(grade))))
 
-# what both grades' checks read: the parasitics with and without fill and the kept nets
+# what the checks of both grades read: the parasitics with and without fill and the kept nets
 signoff-prepare:
 	$(MAKE) --no-print-directory -j 6 THREADS=$(THREADS) $(CI_PARASITICS) $(TIMING_FILL_SPEFS) $(KEPT)/fba_top.nets
 
-signoff-checks-155:
-	$(MAKE) --no-print-directory GRADE=155 check-floorplan equivalence timing timing-release sim sim-faults sim-bench-periods antenna \
-		DELAY_TOP_JOBS=4
-
-signoff-checks-170:
-	$(MAKE) --no-print-directory GRADE=170 $(GRADE_CHECKS) DELAY_TOP_JOBS=4
+# every chain runs to its end, and the target fails after them if any failed
+signoff-checks:
+	@status=0; pids=; \
+	for chain in $(SIGNOFF_CHAINS); do \
+		$(MAKE) --no-print-directory $$chain & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 
 # the release bars at both levels and both grades, on the layouts of the last sign-off; nothing may be open
 .PHONY: signoff-release
