@@ -491,10 +491,11 @@ $(addprefix sim-delays-top-,$(DELAY_TOP_CORNERS)): sim-delays-top-%:
 # switch test, which hold start-up, the reset sweep, the spare-row writes and the first mode switches
 DELAY_TOP_CASE_CORNER ?= fast
 DELAY_TOP_CASE_ROOT ?= u_site1.clkbuf_0_core_clk
-# a little later than the hold slack of the top's paths into the site at fast (+0.125 ns on release 1.2's layout), so
-# that the capture edge lands inside the data's change; a whole nanosecond lets the data settle before the late edge,
-# which the testbench sees as a function error but no timing check flags
-DELAY_TOP_CASE_LATE_NS ?= 0.3
+# a little later than the hold slack of the top's paths into the site at fast (+0.272 ns on release 2.0's layout, and
+# +0.125 ns on release 1.2's), so that the capture edge lands inside the data's change; a whole nanosecond lets the
+# data settle before the late edge, which the testbench sees as a function error but no timing check flags, and on
+# release 2.0's layout 0.3 ns flagged only synchronizer inputs
+DELAY_TOP_CASE_LATE_NS ?= 0.5
 # the time-out counts ticks of the run's finest time precision, 1 ps from the testbench's timescale, so 30 us; the
 # status file gives the tick of the last event before it, which the running clocks keep within 10 ns
 DELAY_TOP_CASE_TICKS ?= 30000000
