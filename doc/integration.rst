@@ -425,7 +425,11 @@ die of 583.20 x 1402.38 um. The routed site holds 12,758 cells at 63.1% of its
 core (cells and SRAMs), run R9. The flow sizes the core from each synthesis,
 so release 1.2, whose site synthesizes to fewer cells (9,435 against 9,653), has a site die
 of 583.20 x 1398.60 um (815,664 um2) and 12,775 routed cells at 62.8% of its
-core (run R24).
+core (run R24). Release 2.0's site, synthesized and repaired at 5.882 ns,
+would ask for a larger core, so the floorplan holds the die to the outline
+goal of 818,000 um2: 583.20 x 1394.82 um (813,459 um2), with 14,240 routed
+cells at 64.9% of its core (run R28), inside the floorplan check's
+tolerance.
 
 The top synthesizes to 51,070 um2 of cells with scan flops in. Its clock
 trees, hold cells and the antenna diodes beside the site pins add about 23% by
@@ -434,7 +438,8 @@ synthesized area and a 3% reserve at 68%. That gives 11 rows (41.58 um) along
 the south edge under the sites. The band rows are 67.2% full when routed and
 59.6% when placed (run R9), and the floorplan check judges the routed figure. The die
 is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654), and 2463.36 x 1485.54 um
-(3.659 mm2, aspect 1.658) in release 1.2, whose band rows are 68.2% full. The planned 200 um band and 2,820 x 1,705 um die
+(3.659 mm2, aspect 1.658) in release 1.2, whose band rows are 68.2% full,
+and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in release 2.0. The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
 

@@ -4,7 +4,8 @@ Lorikeet-FBA interface
 This document gives what is seen at the pins and registers of ``fba_top`` and at
 the ports of the site partition ``fba_site``. It is written to verify from.
 Times are in core cycles unless a unit is given. A core cycle is one period of
-CORE_CLK, which is CLK_REF (6.451 ns) in BUF and FCLK (10 ns) in DIR.
+CORE_CLK, which is CLK_REF in BUF (6.451 ns at the 155 MHz grade, 5.882 ns at
+the 170 MHz grade) and FCLK (10 ns) in DIR.
 
 Pins of fba_top
 ---------------
@@ -233,8 +234,9 @@ Pin timing
 
 Static timing covers the pins' windows. The constraints time every board
 interface against the clock at its pin, and flat timing across both levels
-reports the worst slack of each interface in each mode and corner. Run R25
-(``scripts/timing/flat.tcl``, release 1.2) gives the figures below. The testbench runs on
+reports the worst slack of each interface in each mode and corner. Run R28
+(``scripts/timing/flat.tcl``, release 2.0) gives the figures below, at both
+grades where they differ. The testbench runs on
 RTL with zero delays, so it checks only which clock edge moves each output, as
 given at the end of each part.
 
@@ -244,33 +246,38 @@ Readout outputs
 RD_D, RD_V, HOLD and ABORT are launched by the output registers on
 RCLK_LAUNCH. The launch edge is the CORE_CLK rising edge in the middle of the
 RCLK high phase, so the outputs change a quarter of an RCLK period after RCLK
-rises at its pin (3.2 ns in BUF, 5 ns in DIR), before delays. The FPGA samples
+rises at its pin (3.2 ns in BUF, 2.9 ns at 170 MHz, 5 ns in DIR), before
+delays. The FPGA samples
 them on the next RCLK rise with a setup of 45% of the RCLK period and a hold of
 1.0 ns at its pins.
 
-==== ============ ============================== =============== =================
-mode RCLK period  FPGA allows a change           corner          outputs change
-==== ============ ============================== =============== =================
-BUF  12.902 ns    1.0 to 7.096 ns                slow            3.165 to 4.231 ns
-BUF  12.902 ns    1.0 to 7.096 ns                fast            3.154 to 3.826 ns
-DIR  20 ns        1.0 to 11.0 ns                 slow            4.991 to 6.265 ns
-DIR  20 ns        1.0 to 11.0 ns                 fast            4.947 to 5.829 ns
-==== ============ ============================== =============== =================
+========= ============ =================== ======= =================
+mode      RCLK period  FPGA allows a change corner  outputs change
+========= ============ =================== ======= =================
+BUF, 155  12.902 ns    1.0 to 7.096 ns     slow    3.137 to 4.141 ns
+BUF, 155  12.902 ns    1.0 to 7.096 ns     fast    3.133 to 3.785 ns
+BUF, 170  11.764 ns    1.0 to 6.470 ns     slow    2.853 to 3.822 ns
+BUF, 170  11.764 ns    1.0 to 6.470 ns     fast    2.849 to 3.465 ns
+DIR       20 ns        1.0 to 11.0 ns      slow    4.920 to 6.136 ns
+DIR       20 ns        1.0 to 11.0 ns      fast    4.908 to 5.772 ns
+========= ============ =================== ======= =================
 
 Times are after the RCLK rise at its pin. The outputs change no earlier than
 the FPGA's hold point plus the hold slack and no later than the end of its
-window less the setup slack, from the slack of run R25 (release 1.2) below. The slack
+window less the setup slack, from the slack of run R28 (release 2.0) below. The slack
 already includes the constraints' clock uncertainty and on-chip variation, so
 the window is conservative.
 
-==== ====== ============= ============
-mode corner setup slack   hold slack
-==== ====== ============= ============
-BUF  slow   +2.865 ns     +2.165 ns
-BUF  fast   +3.270 ns     +2.154 ns
-DIR  slow   +4.735 ns     +3.991 ns
-DIR  fast   +5.171 ns     +3.947 ns
-==== ====== ============= ============
+========= ====== ============= ============
+mode      corner setup slack   hold slack
+========= ====== ============= ============
+BUF, 155  slow   +2.955 ns     +2.137 ns
+BUF, 155  fast   +3.311 ns     +2.133 ns
+BUF, 170  slow   +2.648 ns     +1.853 ns
+BUF, 170  fast   +3.005 ns     +1.849 ns
+DIR       slow   +4.864 ns     +3.920 ns
+DIR       fast   +5.228 ns     +3.908 ns
+========= ====== ============= ============
 
 In RTL the testbench checks that each of the four outputs changes only at a
 launch edge, which is a rising edge of the core's source clock (CLK_REF in
@@ -288,14 +295,14 @@ edge, with no hold. The same figures hold in BUF and DIR.
 ============== ====== ============= ============
 interface      corner setup slack   hold slack
 ============== ====== ============= ============
-APB inputs     slow   +17.724 ns    +1.540 ns
-APB inputs     fast   +21.066 ns    +1.774 ns
-APB outputs    slow   +17.004 ns    +2.330 ns
-APB outputs    fast   +19.379 ns    +0.887 ns
+APB inputs     slow   +17.172 ns    +1.670 ns
+APB inputs     fast   +20.843 ns    +1.824 ns
+APB outputs    slow   +16.609 ns    +2.392 ns
+APB outputs    fast   +19.228 ns    +0.914 ns
 ============== ====== ============= ============
 
-The outputs therefore change no earlier than 0.887 ns and settle no later than
-4.996 ns after each rising edge of PCLK. In RTL the testbench checks that they
+The outputs therefore change no earlier than 0.914 ns and settle no later than
+5.391 ns after each rising edge of PCLK. In RTL the testbench checks that they
 change only at a rising edge of PCLK, and its master drives every input 2 to
 16 ns after the rising edge.
 
@@ -316,16 +323,16 @@ register nearest the mean arrival, which each layout chooses afresh, rather
 than against its pin, so a tester refers them to the pin by adding that
 arrival.
 Flat timing in shift (``make timing-flat``) prints it with the scan pins'
-slack. Run R25 (release 1.2) gives these figures.
+slack. Run R28 (release 2.0) gives these figures.
 
 ===================================== ============== ==============
 figure                                slow           fast
 ===================================== ============== ==============
-SCAN_CLK pin to reference register    2.694 ns       1.170 ns
-SCAN_IN setup slack                   +19.692 ns     +21.683 ns
-SCAN_IN hold slack                    +5.174 ns      +5.033 ns
-SCAN_OUT setup slack                  +20.250 ns     +21.693 ns
-SCAN_OUT hold slack                   +1.453 ns      +0.448 ns
+SCAN_CLK pin to reference register    2.664 ns       1.162 ns
+SCAN_IN setup slack                   +19.727 ns     +21.588 ns
+SCAN_IN hold slack                    +5.276 ns      +5.089 ns
+SCAN_OUT setup slack                  +20.315 ns     +21.774 ns
+SCAN_OUT hold slack                   +1.138 ns      +0.357 ns
 ===================================== ============== ==============
 
 The shift simulation with delays drives the inputs in two passes, 5.0 ns and
@@ -365,8 +372,9 @@ mode switch               The divider keeps its state across the pause. RCLK
 A release near a rising CLK_REF edge is a race, and E1 is then either that
 edge or the next. ``make timing-release`` gives the window from the recovery
 and removal checks at the synchronizer's first stage, as times of the RST_N
-release after the CLK_REF rise at the pins: 0.278 to 0.916 ns at slow, 0.246
-to 0.645 ns at typical and 0.227 to 0.489 ns at fast (run R25, release 1.2). When RCLK stands high through a switch's pause, the first new
+release after the CLK_REF rise at the pins: 0.390 to 1.050 ns at slow, 0.331
+to 0.744 ns at typical and 0.282 to 0.555 ns at fast, at both grades (run
+R28, release 2.0). When RCLK stands high through a switch's pause, the first new
 CORE_CLK rising edge is a launch edge, so the outputs can change inside that
 long high level, half a new core period before RCLK falls. The FPGA's next
 sample comes 1.5 new core periods after that edge. The pause itself
