@@ -10,7 +10,7 @@ its timing, and the floorplan sizes with their derivation.
 Views
 -----
 
-``make handoff`` builds every view of release 1.2 from a clean checkout into
+``make handoff`` builds every view of release 2.0 from a clean checkout into
 ``build/handoff/``, with a manifest that gives the commit and the checksum of
 each file below. The manifest lists exactly these files. Release 1.2 has the
 pins, pin order and ports of releases 1.0 and 1.1. It is laid out afresh, and
