@@ -16,6 +16,7 @@ TIMING_SITE_MODES ?= func shift
 TIMING_SLACK_LIMIT ?= 0.0
 TIMING_INSERTION_LIMIT ?= 6.0
 TIMING_SKEW_LIMIT ?= 0.6
+TIMING_SRAM_LEAD_WINDOW ?= 0.22 0.28
 TIMING_PULSE_MARGIN ?= 0.0
 
 # wire capacitance that the kept nets are chosen against: the other nets' and the kept nets' own
@@ -81,7 +82,8 @@ timing-flat: $(TIMING_OWN_SPEFS)
 
 timing-clock-tree: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,clock_tree,$(TIMING_CLOCK_MODES),\
-		TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT))
+		TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT) \
+		TIMING_SRAM_LEAD_WINDOW="$(TIMING_SRAM_LEAD_WINDOW)")
 
 timing-duty-cycle: $(TIMING_OWN_SPEFS)
 	$(call timing_sessions,duty_cycle,$(TIMING_CLOCK_MODES),TIMING_PULSE_MARGIN=$(TIMING_PULSE_MARGIN))
@@ -169,7 +171,8 @@ timing-fill: $(TIMING_FILL_SPEFS) $(foreach block,fba_site fba_top,$(call timing
 		$(call timing_fill_session,flat,fba_site,$(mode),$(corner),TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT)) || status=1;)) \
 	$(foreach mode,$(TIMING_CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),\
 		$(call timing_fill_session,clock_tree,fba_top,$(mode),$(corner),\
-			TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT)) || status=1;)) \
+			TIMING_INSERTION_LIMIT=$(TIMING_INSERTION_LIMIT) TIMING_SKEW_LIMIT=$(TIMING_SKEW_LIMIT) \
+			TIMING_SRAM_LEAD_WINDOW="$(TIMING_SRAM_LEAD_WINDOW)") || status=1;)) \
 	exit $$status
 
 # each check on a bad input
