@@ -621,6 +621,14 @@ SRAM clocks
   levels, which includes the SRAM inputs, and the clock tree check over every
   sink judge the result, and the runs record gives the measured figures.
 
+  The clock tree check measures the offset of every SRAM on the extracted
+  layout at the slow and the fast corner, from its read clock pin to the mean
+  arrival of its capture registers, with each arrival taken midway between its
+  early and late value as for the skew. At slow the offset must fall inside
+  the window. At fast, where every delay is about half, it must be positive
+  and no larger than the window's upper bound, because the lower bound comes
+  from the read at slow.
+
 Scan
 ----
 

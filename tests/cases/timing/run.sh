@@ -1,5 +1,5 @@
 #!/bin/sh
-# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, limits tightened below the layout's figures, a layout without fill, an unreadable fill box, and extractions of two levels compared.
+# Each timing check must refuse a bad input: a missing SPEF, parasitics of the wrong level, limits tightened below the layout's figures, an SRAM clock window that the layout's leads miss, a layout without fill, an unreadable fill box, and extractions of two levels compared.
 cd "$(dirname "$0")/../../.."
 make="${MAKE:-make} --no-print-directory -f tools/timing.mk TIMING_MODES=buf TIMING_CLOCK_MODES=buf TIMING_CORNERS=slow"
 site_spef=$($make -s -p -n timing-flat 2>/dev/null | sed -n 's/^TIMING_SPEF_fba_site_slow = //p')
@@ -28,6 +28,8 @@ expect_failure wrong_level_spef '^FAIL read: .* have no parasitics' \
     timing-flat TIMING_SPEF_fba_top_slow="$site_spef"
 expect_failure tight_skew '^FAIL skew buf slow' \
     timing-clock-tree TIMING_SKEW_LIMIT=0.2
+expect_failure narrow_sram_lead '^FAIL sram lead buf slow: .* against 0.30 to 0.36 ns' \
+    timing-clock-tree TIMING_SRAM_LEAD_WINDOW="0.30 0.36"
 expect_failure tight_pulse '^FAIL pulse width u_site0 buf slow' \
     timing-duty-cycle TIMING_PULSE_MARGIN=3.0
 expect_failure unfilled_layout '^fill boxes: ERROR: .* has no fill on Metal1' \
