@@ -228,7 +228,7 @@ check-floorplan-site: $(BUILD)/fba_site/$(FLOORPLAN_STAGE).odb
 	FLOORPLAN_BLOCK=fba_site FLOORPLAN_DEF=$(BUILD)/fba_site/$(FLOORPLAN_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
 check-floorplan-top: $(BUILD)/fba_top/$(FLOORPLAN_STAGE).odb
 	FLOORPLAN_BLOCK=fba_top FLOORPLAN_DEF=$(BUILD)/fba_top/$(FLOORPLAN_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
-check-floorplan-case:
+check-floorplan-case: $(BUILD)/fba_site/12_finish.odb
 	tests/cases/floorplan/run.sh
 
 # feed points of the top's grid for the IR check, written from the routed top into the sign-off configuration

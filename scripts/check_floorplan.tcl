@@ -7,8 +7,8 @@ set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 # targets
 set targets {
-    fba_site {utilization 0.62 utilization_tolerance 0.04 keep_out 40.0 top_layer Metal5 supply_layer TopMetal1 chains 2}
-    fba_top {utilization 0.68 utilization_tolerance 0.04 keep_out 0.0 top_layer Metal5 supply_layer TopMetal2 chains 2
+    fba_site {utilization 0.62 utilization_below 0.04 keep_out 40.0 top_layer Metal5 supply_layer TopMetal1 chains 2}
+    fba_top {utilization 0.68 utilization_below 0.04 keep_out 0.0 top_layer Metal5 supply_layer TopMetal2 chains 2
              channel 30.0 die_area 7.0 aspect 1.6667 aspect_tolerance 0.05 sites 4}
 }
 
@@ -220,7 +220,8 @@ foreach cell $cells {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set goal [dict get $target utilization]
-set tolerance [dict get $target utilization_tolerance]
+# the figure is a ceiling; the floor catches an outline that wastes area
+set floor [expr {$goal - [dict get $target utilization_below]}]
 set setting [expr {[dict exists $settings utilization] ? [dict get $settings utilization] : 0}]
 verdict [expr {abs($setting - $goal) < 1e-6}] "utilization setting" "utilization $setting, target $goal"
 if {$block eq "fba_site"} {
@@ -229,9 +230,9 @@ if {$block eq "fba_site"} {
     lassign $core x0 y0 x1 y1
     set core_area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
     set used [expr {($cell_area + $macro_area) / $core_area}]
-    verdict [expr {abs($used - $goal) <= $tolerance}] "core utilization" \
-        [format "%.1f%% of %.0f um2 core (cells and SRAMs), target %.0f%%; cells fill %.1f%% of the core less SRAMs and keep-outs" \
-            [expr {100 * $used}] $core_area [expr {100 * $goal}] [expr {100 * $cell_area / ($core_area - $taken)}]]
+    verdict [expr {$used <= $goal && $used >= $floor}] "core utilization" \
+        [format "%.2f%% of %.0f um2 core (cells and SRAMs), at most %.0f%% and at least %.0f%%; cells %.0f um2, %.1f%% of the core less SRAMs and keep-outs" \
+            [expr {100 * $used}] $core_area [expr {100 * $goal}] [expr {100 * $floor}] $cell_area [expr {100 * $cell_area / ($core_area - $taken)}]]
 } else {
     set band_top [lindex $die 3]
     foreach inst $macros {
@@ -257,8 +258,9 @@ if {$block eq "fba_site"} {
         }
     }
     set used [expr {$band_area > 0 ? $band_cells / $band_area : 0}]
-    verdict [expr {abs($used - $goal) <= $tolerance}] "band utilization" \
-        [format "%.1f%% of %.0f um2 of band rows, target %.0f%%, %d cells above the band" [expr {100 * $used}] $band_area [expr {100 * $goal}] $outside]
+    verdict [expr {$used <= $goal && $used >= $floor}] "band utilization" \
+        [format "%.2f%% of %.0f um2 of band rows, at most %.0f%% and at least %.0f%%, cells %.0f um2, %d cells above the band" \
+            [expr {100 * $used}] $band_area [expr {100 * $goal}] [expr {100 * $floor}] $band_cells $outside]
 }
 
 # pins
