@@ -327,6 +327,49 @@ handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(S
 	@cat $(HANDOFF)/manifest.txt
 	@python3 scripts/check_handoff.py doc/integration.rst $(HANDOFF)/manifest.txt
 
+# the hand-off read back into a timer, each functional mode at each grade, against the sign-off's worst setup
+# slack at slow; it reads the hand-off as it stands and builds none of it
+# the judged figure takes the parasitics that the sign-off timed, since the hand-off SPEF holds the fill, which the
+# sign-off does not extract; the hand-off SPEF is timed beside it
+READBACK := $(BUILD)/readback
+READBACK_CASES ?= $(foreach grade,$(GRADES),fba_site:func:$(grade) fba_top:buf:$(grade) fba_top:dir:$(grade))
+READBACK_TOLERANCE ?= 0.005
+READBACK_LIBS_fba_site := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)
+READBACK_LIBS_fba_top := $(READBACK_LIBS_fba_site) $(HANDOFF)/fba_site_slow.lib
+grade_suffix = $(if $(filter 155,$(1)),,_$(1))
+$(foreach block,fba_site fba_top,$(eval READBACK_FILL_SPEF_$(block) ?= $(HANDOFF)/$(block)_slow_1p08V_125C.spef) \
+	$(foreach grade,$(GRADES),$(eval READBACK_SPEF_$(block)_$(grade) ?= \
+		$(BUILD)/signoff/$(block)$(call grade_suffix,$(grade))/parasitics/slow_1p08V_125C.spef) \
+	$(foreach mode,$($(block)_MODES),$(eval READBACK_SDC_$(block)_$(mode)_$(grade) ?= \
+		$(HANDOFF)/$(block)_$(mode)$(call grade_suffix,$(grade)).sdc))))
+
+# $(call readback_session,LEVEL,MODE,GRADE)
+# a session passes with exit status 0 and without a warning or error of the timer
+readback_log = $(READBACK)/$(1)_$(2)_$(3).log
+define readback_session
+{ READBACK_LEVEL=$(1) READBACK_MODE=$(2) READBACK_GRADE=$(3) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+READBACK_LIBERTY="$(READBACK_LIBS_$(1))" READBACK_NETLIST=$(HANDOFF)/$(1).v READBACK_SDC=$(READBACK_SDC_$(1)_$(2)_$(3)) \
+READBACK_SPEF=$(READBACK_SPEF_$(1)_$(3)) READBACK_FILL_SPEF=$(READBACK_FILL_SPEF_$(1)) \
+READBACK_REPORT=$(BUILD)/signoff/$(1)$(call grade_suffix,$(3))/report.json \
+sta -no_init -no_splash -exit scripts/timing/readback.tcl > $(call readback_log,$(1),$(2),$(3)) 2>&1; code=$$?; \
+grep -E '^(PASS|FAIL) |^readback ' $(call readback_log,$(1),$(2),$(3)); \
+warned=$$(grep -cE '^(Warning|Error)' $(call readback_log,$(1),$(2),$(3))); \
+test $$warned -eq 0 || echo "FAIL readback $(1) $(2) $(3) slow: $$warned warnings or errors of the timer, log $(call readback_log,$(1),$(2),$(3))"; \
+test $$code -eq 0 || echo "readback $(1) $(2) $(3) slow: exit status $$code, log $(call readback_log,$(1),$(2),$(3))"; \
+test $$code -eq 0 && test $$warned -eq 0; }
+endef
+
+.PHONY: handoff-readback handoff-readback-case
+handoff-readback:
+	@mkdir -p $(READBACK)
+	@status=0; \
+	$(foreach case,$(READBACK_CASES),$(call readback_session,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case)))) || status=1;) \
+	exit $$status
+
+# the read-back on bad inputs
+handoff-readback-case:
+	tests/cases/readback/run.sh
+
 # checks of every landing: lock, testbench at every CLK_REF period, coverage and mutants, the flow at full size,
 # its constraints, floorplan, equivalence, the netlist simulations and the hand-off views
 # the function checks run beside the flow, and the checks of the routed layouts in seven chains side by side
@@ -337,7 +380,7 @@ CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top sim-bench-periods
 CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top ci-layout-site-170 ci-layout-top-170
-CI_CHAIN_timing := timing timing-cases handoff
+CI_CHAIN_timing := timing timing-cases handoff handoff-readback handoff-readback-case
 CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
 CI_CHAIN_delays := sim-delays-top
 CI_CHAIN_antenna := antenna-top
@@ -432,6 +475,7 @@ signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-prepare
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-readback
 
 signoff-site: signoff-site-$(GRADE)
 signoff-top: signoff-top-$(GRADE)

@@ -1,0 +1,30 @@
+#!/bin/sh
+# The hand-off read-back must refuse the other grade's constraints and a missing SPEF.
+cd "$(dirname "$0")/../../.."
+make="${MAKE:-make} --no-print-directory handoff-readback READBACK=build/tests/readback"
+passed=0
+failed=0
+
+expect_failure() {
+    name=$1
+    pattern=$2
+    shift 2
+    log=$($make "$@" 2>&1)
+    status=$?
+    echo "$log" | grep -E '^(FAIL |readback )' | head -3
+    if [ $status -ne 0 ] && echo "$log" | grep -q "$pattern"; then
+        echo "$name: the bad input is caught"
+        passed=$((passed + 1))
+    else
+        echo "$name: the bad input is not caught (exit status $status)"
+        failed=$((failed + 1))
+    fi
+}
+
+expect_failure other_grade_sdc '^FAIL readback fba_site func 155 slow: setup +0.1[0-9]* ns against the sign-off.s +0.667701 ns' \
+    READBACK_CASES=fba_site:func:155 READBACK_SDC_fba_site_func_155=build/handoff/fba_site_func_170.sdc
+expect_failure missing_spef '^FAIL read: cannot read tests/cases/readback/missing.spef' \
+    READBACK_CASES=fba_top:buf:170 READBACK_FILL_SPEF_fba_top=tests/cases/readback/missing.spef
+
+echo "readback cases: $passed passed, $failed failed"
+[ $failed -eq 0 ]
