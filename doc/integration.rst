@@ -75,10 +75,42 @@ of the scan ports from the mean clock arrival at the port registers, through
 the sign-off command's SDC helpers. The hand-off files are written from them
 in a timing session of the routed layout with the slow parasitics, one mode a
 session, so they carry these budgets as numbers and read in any SDC reader
-without the helpers. Read back into a timer with the hand-off netlist, slow
-Liberty and slow SPEF, they give the same worst setup slack as the sign-off
-run of the same layout (+0.758 ns for ``fba_top`` in ``buf`` and +0.158 ns
-for ``fba_site`` in ``func``, run R11, on release 1.0's layouts).
+without the helpers.
+
+``make handoff-readback`` reads the hand-off back into OpenSTA in each
+functional mode at both grades and compares the worst setup slack at slow with
+the sign-off's. Each session reads the hand-off netlist and the mode's SDC of
+the grade, the kit's slow Liberty of the cells and SRAMs and, for the top, the
+site's slow view. The hand-off SPEF holds the fill, which the sign-off does not
+extract, so the compared figure is timed with the parasitics that the sign-off
+read (``build/signoff/<configuration>/parasitics``), and the hand-off SPEF is
+timed beside it. The target fails on a missing file, on an unconstrained
+endpoint other than a clock's source, on any warning or error of the timer and
+on a figure more than 0.005 ns from the sign-off's. ``make
+handoff-readback-case`` gives it the other grade's SDC and a missing SPEF
+(``tests/cases/readback``), and both must fail.
+
+Worst setup slack at slow in ns, from release 2.0's layouts (run R28), as
+``make handoff-readback`` reported it:
+
+======== ====== ===== ========= ======== ========= ============================
+level    mode   grade read back sign-off with fill endpoint
+======== ====== ===== ========= ======== ========= ============================
+fba_site func   155   +0.668    +0.668   +0.667    ``d_read_word[3][11]``
+fba_top  buf    155   +0.965    +0.965   +0.932    ``SCAN_OUT[7]``
+fba_top  dir    155   +1.962    +1.962   +1.847    ``u_site0_antenna_19/A``
+fba_site func   170   +0.116    +0.116   +0.115    ``d_read_word[3][11]``
+fba_top  buf    170   +0.581    +0.581   +0.573    ``beat_valid_q[2]``
+fba_top  dir    170   +1.393    +1.393   +1.278    ``u_site0_antenna_19/A``
+======== ====== ===== ========= ======== ========= ============================
+
+The read-back equals the sign-off's figure to its six decimals except for the
+top in ``buf`` at 155 MHz, which reads 0.4 ps more (+0.965073 against
++0.964656 ns). The hand-off SDC takes the SCAN_OUT budget from the clock pin
+of ``u_apb_bridge.bus_write_q``, while the sign-off's session took it from
+``u_readout_merge.ready_q[2]``, whose clock arrives 0.4 ps earlier. With the
+fill, the path from RST_N to ``u_site0_antenna_19`` in ``dir`` loses 115 ps
+and SCAN_OUT[7] in ``buf`` 33 ps.
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C, minimum RC). Each site timing view is written from its
