@@ -39,6 +39,27 @@ step from the row counts into the columns, and COLUMNS of 32 to 128. It was
 found to send the right byte in every case, and its two faults are R4-5 and
 R4-6.
 
+Release 2.1 recovers area and power with three changes (specification,
+sections Bank pipeline, Readout pipeline and Clocks): the column counters
+step at e7 through one incrementer for each column of the selected group, each
+bank SRAM shares one clock gate with its read-word registers, and the
+readout's column word goes through the e7 group selection. Before the RTL
+change each was reviewed in the same way, against the requirements and the
+changed specification. The counters were worked through back-to-back
+vectors of one group and one column, vectors without a new bit, the flag
+threshold at SPARE_ROWS of 0 and 255 and counts of 255 and 256, CLEAR and
+reset against a vector in flight, and the ABORT bound. The gate was worked
+through a read followed by a write, a readout with gaps, the zero sweep,
+forwarding, the first edges after reset, scan and the skew budget. The
+readout was worked through the first and last columns, a readout paced by
+RD_D, the step from the row counts into the columns, COLUMNS of 32 to 128,
+and a vector, a CLEAR or a reset meeting a readout. The R5 rows are what was
+shown, with each row's cover. Each cover of R5-1 to R5-3 was seen to fail on
+the RTL with the fault put back in: the top's bench runs at 6.451 ns fail 9 of
+11 runs without the new-bit term in the flag, 11 of 11 without the source bit
+in the gate's enable, and 11 of 11 without the sweep start in the counters'
+gate.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 30 26
@@ -183,3 +204,43 @@ R4-6.
      - The two-step selection was offered as closing timing without a measurement, although its first step still fans the column address out to every counter.
      - The slack of both steps is measured on the layout and given in the runs record.
      - flat timing of both levels at 5.882 ns (make timing, GRADE=170), runs record R27
+   * - R5-1
+     - serious
+     - The text set a column's flag when its selected count is at least SPARE_ROWS, for every column of the group. A repeated fail onto a column at exactly SPARE_ROWS (2, with SPARE_COLS 0) would set its flag without a step and raise ABORT, and at SPARE_ROWS 0 the first vector into a group would flag all four columns.
+     - Only a newly set column's flag can rise, when its selected count is at least SPARE_ROWS, which equals a new count over SPARE_ROWS. The RTL's rise term holds the new bit, and the specification now says so.
+     - bench runs on the RTL at both periods (make sim-bench-periods), every flag, total and ABORT against the model; without the new bit, runs abort, pipeline and random fail
+   * - R5-2
+     - serious
+     - The text took the gate's second term from reads of the pipeline alone. A readout read followed by an edge without an access would not be captured, and the return stage would send the previous word.
+     - The R stage takes the readout's bank reads as its source whenever no vector enters it, so its source bit marks every read that must be captured. The specification now says so.
+     - bench runs on the RTL at both periods, every readout against the model with RD_D at half the core rate; without the source bit in the enable every top run fails
+   * - R5-3
+     - minor
+     - If the counters' gate opened only for a CLEAR, counters without a reset would keep their power-up state after RST_N.
+     - Every sweep start opens the gate, the one that a reset starts included.
+     - bench run resets from a random start state (+verilator+rand+reset+2); without the sweep start in the gate every top run fails
+   * - R5-4
+     - note
+     - The bank gate adds a setup check from the bank enable to the gate, which no budget gave.
+     - Measured on the routed site at 5.882 ns: +0.905 to +1.755 ns at slow for the four bank gates, against +0.160 ns for the worst path of the site.
+     - sign-off timing of fba_site_170 (clock gating checks); runs record R30
+   * - R5-5
+     - minor
+     - The group register's second source and its select were not given in the text, only in the review request.
+     - The specification names the D vector's column group at e6 and, while ``running`` of ``site_stream`` is high, bits 6:2 of the item that the fetch stage loads.
+     - bench runs on the RTL at both periods, column counts and flags in every readout
+   * - R5-6
+     - minor
+     - "32-way" and "all 32 groups" hold only at 128 columns, and the group words in the bitmap and row sections were left undefined.
+     - The text says COLUMNS/4 groups, and that the group words loaded outside the column section are never used.
+     - bench runs at COLUMNS = 128 only; other values of COLUMNS were not run
+   * - R5-7
+     - minor
+     - The end of the readout gate's enable was not given, and a gate closed after the last fetch would lose the last column's word.
+     - ``running`` falls when the last byte is taken from the output slots, after the return edge of the last column, and the text says so.
+     - bench runs on the RTL at both periods, the last column of every readout against the model
+   * - R5-8
+     - minor
+     - Wording: a section named that does not exist, the gate placed above the tap, and the list of clock gates without the readout's.
+     - Corrected in the specification.
+     - none needed

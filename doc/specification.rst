@@ -104,8 +104,8 @@ e4     R stage           bank read issued (the SRAM latches the address); row co
 e5     D stage           read word and row count at the SRAM outputs, registered with
                          no logic between DOUT and the register
 e6     write             merged word written to the bank; new row count and row flag
-                         written on port B and registered; column counters step
-e7     flags             column flags, must-repair totals
+                         written on port B and registered
+e7     flags             column counters step, column flags, must-repair totals
 e8     stat_unrepairable registered at the partition boundary
 e9/e10 abort_ctrl        ABORT output register on RCLK_LAUNCH
 ====== ================= ===========================================================
@@ -203,9 +203,17 @@ when the vector leaves M and forwarded from the R or D vector when the row
 matches, whatever the bank, because the two-port SRAM has no same-address
 protection. The new row count is the old count plus the number of newly set
 bits. The row flag is set when the new count exceeds SPARE_COLS and is written
-with the count at e6. The column counters of the newly set columns step at
-e6. At e7 a column flag is set when its count exceeds SPARE_ROWS, and the
-must-repair totals count rows and columns whose flag went from 0 to 1. At e8
+with the count at e6. At e7 the four counters of the vector's column group are
+selected through the group register, which takes the D vector's column group
+at e6, and the counters of its newly set columns step, through one
+incrementer for each column of a group that serves all COLUMNS/4 groups. The group's
+clock gate opens for the e7 vector's group and for every sweep start, the one
+after a reset included. The flag of a newly set column is set at the same edge
+when its new count exceeds SPARE_ROWS, that is when its selected count is at
+least SPARE_ROWS, and the flags of the group's other columns keep their value.
+The must-repair totals count rows and columns whose flag went from 0 to 1. A
+vector of the same group one cycle later selects the counts that the earlier
+vector has just written, so the counters need no forwarding. At e8
 the unrepairable flag is set when the row total exceeds SPARE_ROWS or the column
 total exceeds SPARE_COLS, and it stays set until a reset or CLEAR.
 
@@ -215,23 +223,30 @@ Readout pipeline
   SRAM's access, and the return stage registers the read word at the SRAM
   pins. A byte leaves the return stage into one of four output slots. Column
   counts have no SRAM, so their word is selected in two steps that take the
-  place of the SRAM's access. The columns fall into groups of 32 (bits 6:5 of
-  the column). At the first edge, bits 4:0 of the fetch stage's column select
-  one column in every group, and the group words (COLUMNS/32 of them, four at
-  128 columns) are registered. At the return edge, bits 6:5 of the first
-  stage's column select one group word, which is registered beside the SRAM
-  read words. The readout stages advance every cycle, so the group words and
-  the first stage always hold the same column. The byte select and the slot
-  write then follow every section alike. The e7 group register of
-  ``site_count`` serves only the column flags.
+  place of the SRAM's access, through the e7 group register and its
+  COLUMNS/4-way group selection (32 at 128 columns), which a readout finds
+  free because it runs only with the pipeline drained. While a readout runs
+  (``running`` of ``site_stream``), the group register takes bits 6:2 of the
+  item that the fetch stage loads in place of the D vector's group. In the
+  column section that is the column, and in the other sections the group words
+  are loaded but never used. At the first edge the group's four column
+  words (count and flag) are registered, and at the return edge bits 1:0 of
+  the first stage's column select one of them, which is registered beside the
+  SRAM read words. The readout stages advance every cycle, so the group words
+  and the first stage always hold the same column. The byte select and the
+  slot write then follow every section alike. The four group words and the
+  column word are clocked through a gate that opens while a readout runs,
+  which ends when the last byte is taken from the output slots, after the
+  return edge of the last column.
 
   At 5.882 ns the one-cycle selection from the group register through the
   32-way group multiplexer, the lane select and the slot write took 23 cell
   stages (runs record, R24). A selection over all 128 columns in the return
   stage alone still missed by 0.336 ns after extraction (runs record, R27),
   because the counters spread over much of the site. The two steps split that
-  selection over two cycles, and the runs record gives the slack of both. A
-  readout runs only after the drain sequence, with every counter at rest, so
+  selection over two cycles: the first is the path of the e7 flags, from the
+  group register through the group selection, and the second a 4-way select.
+  A readout runs only after the drain sequence, with every counter at rest, so
   the count is the same whichever edge samples it.
 
 Zero sweep
@@ -483,8 +498,22 @@ know which core edge the output registers take.
 In ``shift`` TEST_MODE selects SCAN_CLK at every clock root and SCAN_EN shifts
 every chain. Every clock gate is a sg13g2_slgcp_1 whose test enable is
 SCAN_EN. Clock gates are used in every mode: the column counters are gated a
-nibble group, the queue and FIFO entries an entry, and the map and spare
-registers a register.
+nibble group, the queue and FIFO entries an entry, the map and spare
+registers a register, each bank SRAM with its read-word registers a bank, and
+the readout's column words one gate.
+
+A bank's gate opens for every access of the bank (its ``A_MEN``) and for the
+edge after a read, at which the read-word registers take the SRAM's output. Its
+enable is the bank's enable ORed with the R stage's source bit of that bank,
+which is set exactly when a read of the bank was issued at the edge that
+loaded the R stage, by a vector or by the readout (the R stage takes the
+readout's bank reads as its source whenever no vector enters it, and a
+readout runs only with the pipeline drained). At other edges neither the SRAM
+nor the read-word registers need a clock: the SRAM is not enabled, and the
+read word is used only when the D stage's source selects it, which the same
+bit decides, for the merge and for the readout's return stage alike. The SRAM and its
+read-word registers share the gate, so that their clock branch keeps the
+SRAM's lead (SRAM clocks).
 
 Synchronizers
 -------------
@@ -572,10 +601,11 @@ SRAM clocks
   the SRAM's data pins, south of its keep-out, before the logic is placed
   around them. Each SRAM and its capture registers get a clock branch of their
   own, built after the tree of the other registers. A branch taps one net of
-  that tree. From the tap, one buffer beside the SRAM drives its clock pins,
+  that tree. A bank's clock gate (section Clocks) stands on the tap. From the
+  tap, or from the gate, one buffer beside the SRAM drives its clock pins,
   and a driver and leaves of up to eight registers drive the capture
   registers. The SRAM and its capture registers thus share the tree down to
-  the tap, and the derate falls only on the one or two buffers beyond it,
+  the tap and the gate below it, and the derate falls only on the one or two buffers beyond it,
   which path pessimism removal does not credit. The tap and the driver's size
   bring the capture registers to the mean arrival of the tree's registers.
 

@@ -59,6 +59,7 @@ module fba_site #(
   logic             range_error;
   logic             busy;
   logic             pipeline_busy;
+  logic [3:0]       bank_clock;
   logic [3:0]       bank_enable;
   logic [3:0]       bank_write;
   logic [3:0]       bank_read;
@@ -84,6 +85,7 @@ module fba_site #(
   logic [3:0]       stream_bank_read;
   logic             stream_count_read;
   logic [7:0]       stream_row;
+  logic [7:0]       stream_next_row;
   logic [6:0]       stream_column;
   logic [31:0]      stream_word;
 
@@ -139,6 +141,7 @@ module fba_site #(
     .clock           (core_clk),
     .reset_n         (reset_n),
     .raw_reset_n     (core_rst_n),
+    .scan_en         (scan_en),
     .clear_request   (reg_clear),
     .stream_running  (stream_running),
     .head_valid      (head_valid),
@@ -150,6 +153,7 @@ module fba_site #(
     .stream_read     (stream_bank_read),
     .stream_row      (stream_row),
     .stream_word     (stream_word),
+    .bank_clock      (bank_clock),
     .bank_enable     (bank_enable),
     .bank_write      (bank_write),
     .bank_read       (bank_read),
@@ -198,6 +202,7 @@ module fba_site #(
     .stream_running      (stream_running),
     .stream_count_read   (stream_count_read),
     .stream_row          (stream_row),
+    .stream_next_row     (stream_next_row),
     .stream_column       (stream_column),
     .row_word            (row_word),
     .column_word         (column_word),
@@ -229,6 +234,7 @@ module fba_site #(
     .bank_read     (stream_bank_read),
     .count_read    (stream_count_read),
     .fetch_row     (stream_row),
+    .next_row      (stream_next_row),
     .column        (stream_column),
     .bank_word     (stream_word),
     .row_word      (row_word),
@@ -261,7 +267,7 @@ module fba_site #(
 
   // bitmap banks and row counts
   bank_ram u_bank0 (
-    .clock      (core_clk),
+    .clock      (bank_clock[0]),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .read       (bank_read[0]),
@@ -271,7 +277,7 @@ module fba_site #(
   );
 
   bank_ram u_bank1 (
-    .clock      (core_clk),
+    .clock      (bank_clock[1]),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .read       (bank_read[1]),
@@ -281,7 +287,7 @@ module fba_site #(
   );
 
   bank_ram u_bank2 (
-    .clock      (core_clk),
+    .clock      (bank_clock[2]),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .read       (bank_read[2]),
@@ -291,7 +297,7 @@ module fba_site #(
   );
 
   bank_ram u_bank3 (
-    .clock      (core_clk),
+    .clock      (bank_clock[3]),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .read       (bank_read[3]),

@@ -4,6 +4,7 @@ module site_bank #(
   input  logic            clock,
   input  logic            reset_n,
   input  logic            raw_reset_n,
+  input  logic            scan_en,
   input  logic            clear_request,
   input  logic            stream_running,
 
@@ -18,6 +19,7 @@ module site_bank #(
   input  logic [7:0]      stream_row,
   output logic [31:0]     stream_word,
 
+  output logic [3:0]      bank_clock,
   output logic [3:0]      bank_enable,
   output logic [3:0]      bank_write,
   output logic [3:0]      bank_read,
@@ -186,7 +188,7 @@ module site_bank #(
   // bank read data, registered straight from the pins
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_word
     if (bank < BANKS) begin : g_used
-      always_ff @(posedge clock) begin
+      always_ff @(posedge bank_clock[bank]) begin
         d_read_word[bank] <= bank_read_data[bank];
       end
     end else begin : g_unused
@@ -225,13 +227,23 @@ module site_bank #(
   assign read_row = stream_running ? stream_row : m_row;
   assign bank_write_data = sweep_active ? 32'h0000_0000 : d_merged_word;
 
+  // one clock gate for each bank and its read-word registers: it opens for an access of the bank and for the edge
+  // after a read, when the read word is taken, and the two share it so that the SRAM's lead over them holds
   for (genvar bank = 0; bank < 4; bank++) begin : g_port
     if (bank < BANKS) begin : g_used
       assign bank_read[bank] = vector_read[bank] | stream_read[bank];
       assign bank_write[bank] = d_write[bank] | sweep_active;
       assign bank_enable[bank] = bank_read[bank] | bank_write[bank];
       assign bank_address[bank] = sweep_active ? sweep_row : (d_write[bank] ? d_row : read_row);
+
+      clock_gate u_gate (
+        .clock       (clock),
+        .enable      (bank_enable[bank] | r_source[bank]),
+        .test_enable (scan_en),
+        .gated_clock (bank_clock[bank])
+      );
     end else begin : g_unused
+      assign bank_clock[bank] = 1'b0;
       assign bank_read[bank] = 1'b0;
       assign bank_write[bank] = 1'b0;
       assign bank_enable[bank] = 1'b0;

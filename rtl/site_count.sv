@@ -24,6 +24,7 @@ module site_count #(
   input  logic        stream_running,
   input  logic        stream_count_read,
   input  logic [7:0]  stream_row,
+  input  logic [7:0]  stream_next_row,
   input  logic [6:0]  stream_column,
   output logic [8:0]  row_word,
   output logic [9:0]  column_word,
@@ -42,7 +43,6 @@ module site_count #(
 );
 
   localparam int GROUPS = COLUMNS / 4;
-  localparam int QUARTERS = (COLUMNS + 31) / 32;
 
   // row count word with the flag in bit 8 and the count in bits 7:0
   logic [8:0] read_word;
@@ -70,9 +70,11 @@ module site_count #(
   logic       column_flag [COLUMNS];
   logic [8:0] group_count [4];
   logic [3:0] group_flag;
+  logic [8:0] group_next [4];
   logic [3:0] column_rose;
   logic [2:0] column_rose_total;
-  logic [9:0] quarter_word [QUARTERS];
+  logic [9:0] group_word [4];
+  logic       word_clock;
 
   // port a reads for the m vector and for the readout, port b writes at e6
   // a vector whose row is in flight skips the read, so a read never meets a write to its own row
@@ -157,39 +159,47 @@ module site_count #(
 
   always_ff @(posedge clock) begin
     step_bits <= d_new_bits;
-    group_index <= d_column_group;
+    group_index <= stream_running ? stream_next_row[6:2] : d_column_group;
   end
 
   assign step_pending = step_valid;
 
-  // one group of four columns for the e7 flags
+  // one group of four columns steps at e7, through one incrementer for each column of the group
+  // count + 1 > spare is count >= spare, which keeps the incrementer off the flag path
   for (genvar column = 0; column < 4; column++) begin : g_select
     assign group_count[column] = column_count[4 * group_index + column];
     assign group_flag[column] = column_flag[4 * group_index + column];
-    assign column_rose[column] = step_valid & step_bits[column] & !group_flag[column] & (group_count[column] > {1'b0, spare_rows});
+    assign group_next[column] = group_count[column] + 9'd1;
+    assign column_rose[column] = step_valid & step_bits[column] & !group_flag[column] & (group_count[column] >= {1'b0, spare_rows});
   end
 
   assign column_rose_total = 3'(column_rose[0]) + 3'(column_rose[1]) + 3'(column_rose[2]) + 3'(column_rose[3]);
 
-  // the readout's column word in two steps: a column of each quarter at the first edge, from the fetch stage's
-  // address, then the quarter at the return edge, beside the SRAM read words
-  always_ff @(posedge clock) begin
-    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-      quarter_word[quarter] <= {column_flag[32 * quarter + stream_row[4:0]], column_count[32 * quarter + stream_row[4:0]]};
+  // the readout's column word in two steps through the e7 group selection, which the drained pipeline leaves free:
+  // the group is loaded at the fetch edge, its four words are registered at the first edge, and the first stage's
+  // column among them at the return edge, beside the SRAM read words
+  clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (stream_running),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    for (int column = 0; column < 4; column++) begin
+      group_word[column] <= {group_flag[column], group_count[column]};
     end
-    column_word <= quarter_word[stream_column[6:5]];
+    column_word <= group_word[stream_column[1:0]];
   end
 
-  // column counters step at e6, flags at e7, a nibble group behind each clock gate
+  // column counters and flags step at e7, a nibble group behind each clock gate
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic step_here;
-    logic flag_here;
     logic group_enable;
     logic group_clock;
 
-    assign step_here = d_valid & (d_column_group == 5'(group));
-    assign flag_here = step_valid & (group_index == 5'(group));
-    assign group_enable = sweep_start | step_here | flag_here;
+    assign step_here = step_valid & (group_index == 5'(group));
+    assign group_enable = sweep_start | step_here;
 
     clock_gate u_gate (
       .clock       (clock),
@@ -201,18 +211,16 @@ module site_count #(
     for (genvar column = 0; column < 4; column++) begin : g_column
       logic [8:0] count;
       logic       flag;
-      logic [8:0] count_next;
-
-      // the late new bit only selects between the count and its increment
-      assign count_next = count + 9'd1;
 
       always_ff @(posedge group_clock) begin
         if (sweep_start) begin
           count <= 9'd0;
           flag <= 1'b0;
         end else begin
-          count <= (step_here & d_new_bits[column]) ? count_next : count;
-          flag <= flag | (flag_here & column_rose[column]);
+          if (step_bits[column]) begin
+            count <= group_next[column];
+          end
+          flag <= flag | column_rose[column];
         end
       end
 

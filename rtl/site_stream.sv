@@ -15,6 +15,7 @@ module site_stream #(
   output logic [3:0]  bank_read,
   output logic        count_read,
   output logic [7:0]  fetch_row,
+  output logic [7:0]  next_row,
   output logic [6:0]  column,
   input  logic [31:0] bank_word,
   input  logic [8:0]  row_word,
@@ -157,6 +158,8 @@ module site_stream #(
     return_lane <= first_lane;
     return_last <= first_last;
   end
+
+  assign next_row = index;
 
   // returned byte
   always_comb begin
