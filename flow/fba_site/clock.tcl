@@ -29,7 +29,31 @@ proc capture_registers {sram} {
     return [lsort -unique $found]
 }
 
-# each SRAM and its capture registers leave the register tree, and get a branch of their own once it is built
+# the clock gate that an SRAM shares with its capture registers, which must clock them alone
+proc branch_gate {pins captures} {
+    set net [[lindex $pins 0] getNet]
+    if {$net eq $::root_net} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$net eq "NULL" || $driver eq "NULL" || ![string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} {
+        error "clock: [[[lindex $pins 0] getInst] getName] is clocked neither by core_clk nor by a clock gate"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set wanted [concat $pins [lmap inst $captures {$inst findITerm CLK}]]
+    if {[lsort $loads] ne [lsort $wanted]} {
+        error "clock: the gate [[$driver getInst] getName] clocks other registers than the SRAM and its capture registers"
+    }
+    return [$driver getInst]
+}
+
+# each SRAM and its capture registers, or the clock gate that they share, leave the register tree, and get a
+# branch of their own once it is built
 set branches {}
 foreach sram [insts_of_masters {RM_IHPSG13_*}] {
     set pins {}
@@ -39,19 +63,24 @@ foreach sram [insts_of_masters {RM_IHPSG13_*}] {
         }
     }
     set captures [capture_registers $sram]
-    set clock_pins [concat $pins [lmap inst $captures {$inst findITerm CLK}]]
+    set gate [branch_gate $pins $captures]
+    if {$gate eq ""} {
+        set clock_pins [concat $pins [lmap inst $captures {$inst findITerm CLK}]]
+    } else {
+        set clock_pins [list [$gate findITerm CLK]]
+    }
     foreach iterm $clock_pins {
         if {[$iterm getNet] ne $root_net} {
             error "clock: [[$iterm getInst] getName] is not clocked by core_clk directly"
         }
         $iterm disconnect
     }
-    lappend branches [list $sram $pins $captures]
+    lappend branches [list $sram $pins $captures $gate]
 }
 
 # the kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
     {*}[tool_options clock_tree_synthesis]
 detailed_placement
 read_constraints 1
@@ -116,9 +145,10 @@ while {[llength $queue]} {
 }
 
 # a branch: a tap on the tree, from which one buffer clocks the SRAM and two levels clock its capture registers,
-# leaves of up to 8 by position; the two share the tree down to the tap, and the SRAM leads by one buffer's delay
+# leaves of up to 8 by position; the two share the tree down to the tap, and the SRAM leads by one buffer's delay;
+# a clock gate of the branch stands on the tap, and the SRAM buffer and the capture driver hang from its output
 foreach branch $branches {
-    lassign $branch sram pins captures
+    lassign $branch sram pins captures gate
     set name [string map {. _} [$sram getName]]
 
     set leaves {}
@@ -146,9 +176,20 @@ foreach branch $branches {
     set capture_pins [lmap inst $captures {concat [$inst getName]/CLK}]
     set sram_pin [$sram getName]/[[[lindex $pins 0] getMTerm] getName]
 
+    # a gate delays both sides, so its taps may lie further up the tree; its weak output leaves the SRAM buffer
+    # too little lead over the capture driver, which may therefore hang from a buffer of its own behind the gate
+    lassign [centre [list $driver]] x y
+    set tap_reach [expr {$gate eq "" ? 0.8 : 1.2}]
+    if {$gate ne ""} {
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        set gate_net [[$gate findITerm GCLK] getNet]
+        [$sram_buffer findITerm A] connect $gate_net
+        set delay [clock_buffer clock_${name}_delay 4 $x $y]
+        [$delay findITerm A] connect $gate_net
+    }
+
     # taps: the nearest tree nets with room for two loads; the capture side takes no buffer under sg13g2_buf_4,
     # because the wires of weaker leaves made the routed branch up to 0.2 ns later than the placement estimate
-    lassign [centre [list $driver]] x y
     set taps {}
     foreach net $tree_nets {
         set output [$net getFirstOutput]
@@ -156,20 +197,31 @@ foreach branch $branches {
             continue
         }
         set source [late_arrival [[$output getInst] getName]/[[$output getMTerm] getName]]
-        if {$source < $tree_arrival - 0.8 || $source > $tree_arrival - 0.15} {
+        if {$source < $tree_arrival - $tap_reach || $source > $tree_arrival - 0.15} {
             continue
         }
         lassign [centre [list [$output getInst]]] net_x net_y
         lappend taps [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
     }
 
-    # the sizes and taps tried together: the offset must fall inside the window, and the capture registers' distance
-    # from the tree's mean and the offset's from the planned one are kept smallest; the SRAM hangs from the tap, or
-    # from the net one buffer above it where the tap itself cannot give the offset
+    # the sizes and taps tried together: the offset must fall inside the window less the margin, and the capture
+    # registers' distance from the tree's mean and the offset's from the planned one are kept smallest; the SRAM
+    # hangs from the tap, or from the net one buffer above it where the tap itself cannot give the offset
+    set low [expr {[lindex $sram_clock_window 0] + $sram_clock_margin}]
+    set high [expr {[lindex $sram_clock_window 1] - $sram_clock_margin}]
     set chosen {}
     set offsets {}
-    foreach sram_level {tap above} {
-        foreach entry [lrange [lsort -real -index 1 $taps] 0 11] {
+    foreach sram_level [expr {$gate eq "" ? {tap above} : {direct delayed}}] {
+        if {$gate ne ""} {
+            [$driver findITerm A] connect [expr {$sram_level eq "direct" ? $gate_net : [[$delay findITerm X] getNet]}]
+        }
+        set size_pairs {}
+        foreach delay_size [expr {$sram_level eq "delayed" ? {16 8 4} : {{}}}] {
+            foreach driver_size {16 8 4} {
+                lappend size_pairs $delay_size $driver_size
+            }
+        }
+        foreach entry [lrange [lsort -real -index 1 $taps] 0 15] {
             set net [lindex $entry 0]
             set sram_tap $net
             if {$sram_level eq "above"} {
@@ -178,9 +230,16 @@ foreach branch $branches {
                     continue
                 }
             }
-            [$driver findITerm A] connect $net
-            [$sram_buffer findITerm A] connect $sram_tap
-            foreach driver_size {16 8} {
+            if {$gate eq ""} {
+                [$driver findITerm A] connect $net
+                [$sram_buffer findITerm A] connect $sram_tap
+            } else {
+                [$gate findITerm CLK] connect $net
+            }
+            foreach {delay_size driver_size} $size_pairs {
+                if {$delay_size ne ""} {
+                    $delay swapMaster [[ord::get_db] findMaster sg13g2_buf_$delay_size]
+                }
                 $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
                 foreach leaf_size {8 4} {
                     foreach leaf $leaves {
@@ -192,20 +251,25 @@ foreach branch $branches {
                         set capture_arrival [mean_arrival $capture_pins]
                         set offset [expr {$capture_arrival - [late_arrival $sram_pin]}]
                         lappend offsets $offset
-                        # the SRAM leads the tree's mean by no more than the window either, which bounds the skew
-                        if {$offset < [lindex $sram_clock_window 0] || $offset > [lindex $sram_clock_window 1]
-                                || $capture_arrival - $offset < $tree_arrival - [lindex $sram_clock_window 1]} {
+                        # the SRAM leads the tree's mean by no more than the window and margin either, which bounds the skew
+                        if {$offset < $low || $offset > $high
+                                || $capture_arrival - $offset < $tree_arrival - [lindex $sram_clock_window 1] - $sram_clock_margin} {
                             continue
                         }
                         set error [expr {abs($capture_arrival - $tree_arrival) + 0.5 * abs($offset - $sram_clock_offset)}]
                         if {$chosen eq "" || $error < [lindex $chosen end]} {
-                            set chosen [list $net $driver_size $leaf_size $sram_tap $sram_size $offset $capture_arrival $error]
+                            set chosen [list $sram_level $net $delay_size $driver_size $leaf_size $sram_tap $sram_size \
+                                $offset $capture_arrival $error]
                         }
                     }
                 }
             }
-            [$driver findITerm A] disconnect
-            [$sram_buffer findITerm A] disconnect
+            if {$gate eq ""} {
+                [$driver findITerm A] disconnect
+                [$sram_buffer findITerm A] disconnect
+            } else {
+                [$gate findITerm CLK] disconnect
+            }
         }
         if {$chosen ne ""} {
             break
@@ -213,18 +277,33 @@ foreach branch $branches {
     }
     if {$chosen eq ""} {
         set offsets [lsort -real $offsets]
-        error "clock: no tap or sizes put the offset of [$sram getName] inside $sram_clock_window ns (tried [lindex $offsets 0] to [lindex $offsets end] ns)"
+        error "clock: no tap or sizes put the offset of [$sram getName] inside $low to $high ns (tried [lindex $offsets 0] to [lindex $offsets end] ns)"
     }
-    lassign $chosen net driver_size leaf_size sram_tap sram_size offset capture_arrival
-    [$driver findITerm A] connect $net
-    [$sram_buffer findITerm A] connect $sram_tap
+    lassign $chosen sram_level net delay_size driver_size leaf_size sram_tap sram_size offset capture_arrival
+    if {$gate eq ""} {
+        [$driver findITerm A] connect $net
+        [$sram_buffer findITerm A] connect $sram_tap
+    } else {
+        [$gate findITerm CLK] connect $net
+        set sram_tap $gate_net
+        if {$sram_level eq "direct"} {
+            [$driver findITerm A] connect $gate_net
+            set delay_net [[$delay findITerm X] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+        } else {
+            [$driver findITerm A] connect [[$delay findITerm X] getNet]
+            $delay swapMaster [[ord::get_db] findMaster sg13g2_buf_$delay_size]
+        }
+    }
     $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$driver_size]
     foreach leaf $leaves {
         $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$leaf_size]
     }
     $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
-    puts [format "clock: %s, %d capture registers from %s on %d leaves (sg13g2_buf_%s, sg13g2_buf_%s) at %.3f ns against the tree's %.3f ns, SRAM from %s by sg13g2_buf_%s, offset %.3f ns" \
-        [$sram getName] [llength $captures] [$net getName] [llength $leaves] $driver_size $leaf_size $capture_arrival $tree_arrival \
-        [$sram_tap getName] $sram_size $offset]
+    puts [format "clock: %s, %d capture registers from %s%s on %d leaves (sg13g2_buf_%s, sg13g2_buf_%s) at %.3f ns against the tree's %.3f ns, SRAM from %s by sg13g2_buf_%s, offset %.3f ns" \
+        [$sram getName] [llength $captures] [$net getName] \
+        [expr {$gate eq "" ? "" : " through [$gate getName][expr {$sram_level eq {delayed} ? " and sg13g2_buf_$delay_size" : {}}]"}] \
+        [llength $leaves] $driver_size $leaf_size $capture_arrival $tree_arrival [$sram_tap getName] $sram_size $offset]
 }
 estimate_parasitics -placement

@@ -55,6 +55,13 @@ set core_width [snap [expr {max($core_width, $column_width + $min_channel)}] [ex
 set core_height [snap $core_height $row_height]
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
+
+# a held outline takes the place of the derived one, and the utilization figure becomes a ceiling on the cells
+if {[llength $die_outline]} {
+    lassign $die_outline die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -16,6 +16,8 @@ set reserve 0.03
 set placement_growth 1.10
 # the specification's outline goal for the die, in um2
 set die_area_max 818000
+# release 2.0's outline is held, as the top's row of sites and its band are built on it
+set die_outline {583.20 1394.82}
 set keep_out 40.0
 set core_margin 7.56
 set min_channel 15.12
@@ -33,6 +35,8 @@ set place_density 0.70
 # the SRAM clock pins lead the mean of their capture registers by this much, and by no less or more than the window
 set sram_clock_offset 0.25
 set sram_clock_window {0.22 0.28}
+# the routed offsets came out up to 0.012 ns under the placement estimate that chose the branch (R28)
+set sram_clock_margin 0.015
 
 # routing
 set signal_layers Metal2-Metal5
