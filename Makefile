@@ -332,6 +332,9 @@ handoff: gds $(foreach block,fba_site fba_top,$(BUILD)/$(block)/12_finish.v) $(S
 # the judged figure takes the parasitics that the sign-off timed, since the hand-off SPEF holds the fill, which the
 # sign-off does not extract; the hand-off SPEF is timed beside it
 READBACK := $(BUILD)/readback
+# the sign-off run of each configuration that the read-back is held against (% is the configuration's name)
+READBACK_SIGNOFF ?= $(BUILD)/signoff/%
+readback_signoff = $(subst %,$(1),$(READBACK_SIGNOFF))
 READBACK_CASES ?= $(foreach grade,$(GRADES),fba_site:func:$(grade) fba_top:buf:$(grade) fba_top:dir:$(grade))
 READBACK_TOLERANCE ?= 0.005
 READBACK_LIBS_fba_site := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)
@@ -339,7 +342,7 @@ READBACK_LIBS_fba_top := $(READBACK_LIBS_fba_site) $(HANDOFF)/fba_site_slow.lib
 grade_suffix = $(if $(filter 155,$(1)),,_$(1))
 $(foreach block,fba_site fba_top,$(eval READBACK_FILL_SPEF_$(block) ?= $(HANDOFF)/$(block)_slow_1p08V_125C.spef) \
 	$(foreach grade,$(GRADES),$(eval READBACK_SPEF_$(block)_$(grade) ?= \
-		$(BUILD)/signoff/$(block)$(call grade_suffix,$(grade))/parasitics/slow_1p08V_125C.spef) \
+		$(call readback_signoff,$(block)$(call grade_suffix,$(grade)))/parasitics/slow_1p08V_125C.spef) \
 	$(foreach mode,$($(block)_MODES),$(eval READBACK_SDC_$(block)_$(mode)_$(grade) ?= \
 		$(HANDOFF)/$(block)_$(mode)$(call grade_suffix,$(grade)).sdc))))
 
@@ -350,7 +353,7 @@ define readback_session
 { READBACK_LEVEL=$(1) READBACK_MODE=$(2) READBACK_GRADE=$(3) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
 READBACK_LIBERTY="$(READBACK_LIBS_$(1))" READBACK_NETLIST=$(HANDOFF)/$(1).v READBACK_SDC=$(READBACK_SDC_$(1)_$(2)_$(3)) \
 READBACK_SPEF=$(READBACK_SPEF_$(1)_$(3)) READBACK_FILL_SPEF=$(READBACK_FILL_SPEF_$(1)) \
-READBACK_REPORT=$(BUILD)/signoff/$(1)$(call grade_suffix,$(3))/report.json \
+READBACK_REPORT=$(call readback_signoff,$(1)$(call grade_suffix,$(3)))/report.json \
 sta -no_init -no_splash -exit scripts/timing/readback.tcl > $(call readback_log,$(1),$(2),$(3)) 2>&1; code=$$?; \
 grep -E '^(PASS|FAIL) |^readback ' $(call readback_log,$(1),$(2),$(3)); \
 warned=$$(grep -cE '^(Warning|Error)' $(call readback_log,$(1),$(2),$(3))); \
@@ -380,7 +383,7 @@ CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top sim-bench-periods
 CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top ci-layout-site-170 ci-layout-top-170
-CI_CHAIN_timing := timing timing-cases handoff handoff-readback handoff-readback-case
+CI_CHAIN_timing := timing timing-cases handoff ci-handoff-readback ci-handoff-readback-case
 CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
 CI_CHAIN_delays := sim-delays-top
 CI_CHAIN_antenna := antenna-top
@@ -456,6 +459,13 @@ ci-layout-site-170:
 
 ci-layout-top-170:
 	signoff run signoff/fba_top_170.toml --only constrained,sdc,exceptions,slack --out $(CI_OUT)/fba_top_170.layout -j 8
+
+# the hand-off read back against CI's own sign-off runs of the layouts
+ci-handoff-readback: ci-layout-site ci-layout-top ci-layout-site-170 ci-layout-top-170 handoff
+	$(MAKE) --no-print-directory handoff-readback READBACK_SIGNOFF='$(CI_OUT)/%.layout'
+
+ci-handoff-readback-case: ci-handoff-readback
+	READBACK_SIGNOFF='$(CI_OUT)/%.layout' tests/cases/readback/run.sh
 
 # the whole sign-off from a clean checkout: both levels to GDS once, the command at each level for both grades, then
 # the project's own checks and their bad inputs at both grades; the site runs first because the top's levels check

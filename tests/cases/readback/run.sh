@@ -21,7 +21,7 @@ expect_failure() {
     fi
 }
 
-expect_failure other_grade_sdc '^FAIL readback fba_site func 155 slow: setup +0.1[0-9]* ns against the sign-off.s +0.667701 ns' \
+expect_failure other_grade_sdc '^FAIL readback fba_site func 155 slow: setup .* ns against the sign-off.s .* ns, more than' \
     READBACK_CASES=fba_site:func:155 READBACK_SDC_fba_site_func_155=build/handoff/fba_site_func_170.sdc
 expect_failure missing_spef '^FAIL read: cannot read tests/cases/readback/missing.spef' \
     READBACK_CASES=fba_top:buf:170 READBACK_FILL_SPEF_fba_top=tests/cases/readback/missing.spef
