@@ -186,11 +186,16 @@ module site_bank #(
   end
 
   // bank read data, registered straight from the pins
+  // each bank's word is a register of its own, as the banks are clocked apart
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_word
     if (bank < BANKS) begin : g_used
+      logic [31:0] read_word;
+
       always_ff @(posedge bank_clock[bank]) begin
-        d_read_word[bank] <= bank_read_data[bank];
+        read_word <= bank_read_data[bank];
       end
+
+      assign d_read_word[bank] = read_word;
     end else begin : g_unused
       logic [31:0] unused_read_data;
 

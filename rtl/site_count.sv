@@ -73,7 +73,7 @@ module site_count #(
   logic [8:0] group_next [4];
   logic [3:0] column_rose;
   logic [2:0] column_rose_total;
-  logic [9:0] group_word [4];
+  logic [3:0][9:0] group_word;
   logic       word_clock;
 
   // port a reads for the m vector and for the readout, port b writes at e6
