@@ -57,3 +57,40 @@ puts "clock: [llength $early_nets] nets of the pad registers' trees built again"
 clock_tree_synthesis -clk_nets $early_nets -no_insertion_delay -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     {*}[tool_options clock_tree_synthesis]
+
+# the four site clock pins arrive together, since the sites' own insertion is the same; the tree builder can hang one
+# site's leaf a buffer level above the others' (0.21 ns early on the first layout of release 2.1), so an early site
+# gets buffers in front of its leaf until it is within a tenth of a buffer of the latest
+detailed_placement
+read_constraints 1 0
+estimate_parasitics -placement
+
+proc site_pin_arrival {site} {
+    return [get_property [get_pins $site/core_clk] arrival_max_rise]
+}
+
+set sites [lsort [lmap inst [$block_db getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
+set latest [tcl::mathfunc::max {*}[lmap site $sites {site_pin_arrival $site}]]
+foreach site $sites {
+    set added 0
+    while {$latest - [site_pin_arrival $site] > 0.04 && $added < 3} {
+        set leaf_input [[[[$block_db findInst $site] findITerm core_clk] getNet] getFirstOutput]
+        set leaf [$leaf_input getInst]
+        set parent [[$leaf findITerm A] getNet]
+        set box [$leaf getBBox]
+        set name clock_[string map {/ _} $site]_balance_$added
+        set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block_db $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$leaf findITerm A] connect $net
+        [$buffer findITerm X] connect $net
+        detailed_placement
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "clock: %s core_clk at %.3f ns against the latest site's %.3f ns, %d buffers added" $site \
+        [site_pin_arrival $site] $latest $added]
+}
