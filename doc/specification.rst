@@ -642,8 +642,12 @@ SRAM clocks
   A layout built at 5.882 ns with the branches in place is repaired against
   these paths.
 
-  The planned offset is 0.25 ns, built between 0.22 and 0.28 ns for every
-  SRAM, and the clock stage stops when no sizes put it inside that window. By
+  The planned offset is 0.25 ns, built between 0.235 and 0.265 ns for every
+  SRAM, 0.015 ns inside the window because release 2.0's routed offsets came
+  out up to 0.012 ns under the placement estimate that chose them, and the
+  clock stage stops when no sizes put it there. Behind a bank's gate the
+  capture driver may hang from a buffer of its own, which the gate's weak
+  output needs to give the SRAM its lead. By
   the table this leaves 0.1 ns on each read at slow, and the skew comes to
   about 0.55 ns. At fast the SRAM's clock-to-data (about 1.7 ns) less the
   offset still exceeds the capture register's hold. The clock stage reports
