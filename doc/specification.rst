@@ -647,7 +647,16 @@ SRAM clocks
   out up to 0.012 ns under the placement estimate that chose them, and the
   clock stage stops when no sizes put it there. Behind a bank's gate the
   capture driver may hang from a buffer of its own, which the gate's weak
-  output needs to give the SRAM its lead. By
+  output needs to give the SRAM its lead. The gate itself hangs from a buffer
+  at the tap, so that its wire does not slow the tree's registers below the
+  tap.
+
+  Because the SRAM pins are the earliest sinks, the skew is the offset plus
+  the latest register's lag behind the mean. After the branches, the clock
+  stage hangs a leaf whose registers arrive more than 0.08 ns after the mean
+  from an earlier net of the tree nearby (or its parent buffer, where the
+  leaf finds none), moves a register still late onto the nearest leaf with
+  room that arrives at the mean, and removes the buffers left without loads. By
   the table this leaves 0.1 ns on each read at slow, and the skew comes to
   about 0.55 ns. At fast the SRAM's clock-to-data (about 1.7 ns) less the
   offset still exceeds the capture register's hold. The clock stage reports
@@ -669,7 +678,10 @@ Scan
 Flops are swapped for scan flops after the floorplan and stitched by location
 after the first global placement. Each site has two chains and the top two, on
 SCAN_IN[9:0] and SCAN_OUT[9:0]. A lockup latch is placed where a chain changes
-clock domain, and no chain ends on a synchronizer's first stage.
+clock domain, and no chain ends on a synchronizer's first stage. Each chain
+ends on the core clock register nearest its scan output, taken from whichever
+chain's share holds it, because the scan outputs are also timed in the
+functional modes and a share can lie half a site away from its port.
 
 Size
 ----

@@ -178,14 +178,17 @@ foreach branch $branches {
 
     # a gate delays both sides, so its taps may lie further up the tree; its weak output leaves the SRAM buffer
     # too little lead over the capture driver, which may therefore hang from a buffer of its own behind the gate
+    # the gate hangs from a buffer at the tap, whose small input keeps the gate's wire off the tree's registers
     lassign [centre [list $driver]] x y
-    set tap_reach [expr {$gate eq "" ? 0.8 : 1.2}]
+    set tap_reach [expr {$gate eq "" ? 0.8 : 1.4}]
     if {$gate ne ""} {
         $gate setLocation [expr {round($x)}] [expr {round($y)}]
         set gate_net [[$gate findITerm GCLK] getNet]
         [$sram_buffer findITerm A] connect $gate_net
         set delay [clock_buffer clock_${name}_delay 4 $x $y]
         [$delay findITerm A] connect $gate_net
+        set tap_buffer [clock_buffer clock_${name}_tap 8 $x $y]
+        [$gate findITerm CLK] connect [[$tap_buffer findITerm X] getNet]
     }
 
     # taps: the nearest tree nets with room for two loads; the capture side takes no buffer under sg13g2_buf_4,
@@ -221,7 +224,7 @@ foreach branch $branches {
                 lappend size_pairs $delay_size $driver_size
             }
         }
-        foreach entry [lrange [lsort -real -index 1 $taps] 0 15] {
+        foreach entry [lrange [lsort -real -index 1 $taps] 0 31] {
             set net [lindex $entry 0]
             set sram_tap $net
             if {$sram_level eq "above"} {
@@ -234,7 +237,9 @@ foreach branch $branches {
                 [$driver findITerm A] connect $net
                 [$sram_buffer findITerm A] connect $sram_tap
             } else {
-                [$gate findITerm CLK] connect $net
+                set box [[[$net getFirstOutput] getInst] getBBox]
+                $tap_buffer setLocation [$box xMin] [$box yMin]
+                [$tap_buffer findITerm A] connect $net
             }
             foreach {delay_size driver_size} $size_pairs {
                 if {$delay_size ne ""} {
@@ -268,7 +273,7 @@ foreach branch $branches {
                 [$driver findITerm A] disconnect
                 [$sram_buffer findITerm A] disconnect
             } else {
-                [$gate findITerm CLK] disconnect
+                [$tap_buffer findITerm A] disconnect
             }
         }
         if {$chosen ne ""} {
@@ -284,7 +289,9 @@ foreach branch $branches {
         [$driver findITerm A] connect $net
         [$sram_buffer findITerm A] connect $sram_tap
     } else {
-        [$gate findITerm CLK] connect $net
+        set box [[[$net getFirstOutput] getInst] getBBox]
+        $tap_buffer setLocation [$box xMin] [$box yMin]
+        [$tap_buffer findITerm A] connect $net
         set sram_tap $gate_net
         if {$sram_level eq "direct"} {
             [$driver findITerm A] connect $gate_net
@@ -303,7 +310,142 @@ foreach branch $branches {
     $sram_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$sram_size]
     puts [format "clock: %s, %d capture registers from %s%s on %d leaves (sg13g2_buf_%s, sg13g2_buf_%s) at %.3f ns against the tree's %.3f ns, SRAM from %s by sg13g2_buf_%s, offset %.3f ns" \
         [$sram getName] [llength $captures] [$net getName] \
-        [expr {$gate eq "" ? "" : " through [$gate getName][expr {$sram_level eq {delayed} ? " and sg13g2_buf_$delay_size" : {}}]"}] \
+        [expr {$gate eq "" ? "" : " through a buffer, [$gate getName][expr {$sram_level eq {delayed} ? " and sg13g2_buf_$delay_size" : {}}]"}] \
         [llength $leaves] $driver_size $leaf_size $capture_arrival $tree_arrival [$sram_tap getName] $sram_size $offset]
+}
+estimate_parasitics -placement
+
+# leaves whose registers the tree builder left far after the tree's mean hang from an earlier net nearby, or else
+# their parent buffer does, so that the ungated tree's sinks stay within the skew that the SRAM branches leave
+set late_limit 0.08
+
+proc earlier_net {inst lateness exclude} {
+    set wanted [expr {[late_arrival [$inst getName]/A] - $lateness}]
+    lassign [centre [list $inst]] x y
+    set best {}
+    foreach candidate $::tree_nets {
+        set output [$candidate getFirstOutput]
+        if {$candidate in $exclude || $output eq "NULL" || [llength [$candidate getITerms]] > 8
+                || [string match clock_* [$candidate getName]]} {
+            continue
+        }
+        set source [late_arrival [[$output getInst] getName]/[[$output getMTerm] getName]]
+        if {abs($source - $wanted) > 0.1} {
+            continue
+        }
+        # a branch's tap keeps its load, on which the branch's offset was chosen
+        if {[llength [lsearch -all -glob [lmap iterm [$candidate getITerms] {[$iterm getInst] getName}] clock_*]]} {
+            continue
+        }
+        lassign [centre [list [$output getInst]]] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $candidate $distance]
+        }
+    }
+    return [lindex $best 0]
+}
+
+foreach net $tree_nets {
+    if {![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set before [mean_arrival $pins]
+    set lateness [expr {$before - $tree_arrival}]
+    if {$lateness < $late_limit} {
+        continue
+    }
+    set moved [[$net getFirstOutput] getInst]
+    set parent [[$moved findITerm A] getNet]
+    set target [earlier_net $moved $lateness [list $net $parent]]
+    if {$target eq "" && [$parent getFirstOutput] ne "NULL"} {
+        set moved [[$parent getFirstOutput] getInst]
+        set target [earlier_net $moved $lateness [list $net $parent [[$moved findITerm A] getNet]]]
+    }
+    if {$target ne ""} {
+        [$moved findITerm A] connect $target
+        estimate_parasitics -placement
+        puts [format "clock: %s moved to %s, the %d registers of %s from %.3f to %.3f ns against the tree's %.3f ns" \
+            [$moved getName] [$target getName] [llength $pins] [$net getName] $before [mean_arrival $pins] $tree_arrival]
+    }
+}
+
+# registers still late move to the nearest leaf with room whose registers arrive at the tree's mean
+set on_time {}
+foreach net $tree_nets {
+    if {![string match clknet_leaf_* [$net getName]] || [llength [$net getITerms]] > 8} {
+        continue
+    }
+    set pins [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    if {[llength $pins] && abs([mean_arrival $pins] - $tree_arrival) < 0.05} {
+        lappend on_time $net
+    }
+}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival - $tree_arrival < $late_limit + 0.04} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    lassign [centre [list [$iterm getInst]]] x y
+    set best {}
+    foreach candidate $on_time {
+        if {[llength [$candidate getITerms]] > 8} {
+            continue
+        }
+        lassign [centre [list [[$candidate getFirstOutput] getInst]]] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < [dbu 150.0] && ($best eq "" || $distance < [lindex $best 1])} {
+            set best [list $candidate $distance]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "clock: %s at %.3f ns against the tree's %.3f ns finds no leaf with room" $name $arrival $tree_arrival]
+        continue
+    }
+    $iterm connect [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "clock: %s moved from %s to %s, from %.3f to %.3f ns" $name [$net getName] [[lindex $best 0] getName] \
+        $arrival [get_property $pin arrival_max_rise]]
+}
+
+# buffers that the moves left without loads go, up the tree
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block_db getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+    if {$removed} {
+        puts "clock: $removed tree buffers without loads removed"
+    }
 }
 estimate_parasitics -placement

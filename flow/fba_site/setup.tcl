@@ -47,3 +47,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # extracted parasitics at sign-off ran 0.3 ns worse than the routed estimate on the counter-to-stream path
 set setup_margin 0.35
 set hold_margin 0.10
+# on the routed layout's extracted wires at the rules' nominal corner; the sign-off's slow corner takes wire
+# capacitance 12% higher, and nets routed round an SRAM lost 0.09 ns to it (R30)
+set routed_setup_margin 0.25

@@ -180,6 +180,33 @@ proc stitch_scan_chains {chains} {
         }
     }
 
+    # the eligible register nearest each scan output joins that output's chain, from whichever share holds it, because
+    # a chain's share can lie far from its port (half a site away for the second chain)
+    set taken {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set port_box [[[ord::get_db_block] findBTerm [lindex $chains $chain 1]] getBBox]
+        set best {}
+        for {set from 0} {$from < $count} {incr from} {
+            foreach inst [lindex $shares $from] {
+                if {$inst in $taken || [dict get $domains [$inst getName]] ne $core_domain || ![fed_within $inst $domains]} {
+                    continue
+                }
+                set box [$inst getBBox]
+                set distance [expr {abs([$box xMin] - [$port_box xMin]) + abs([$box yMin] - [$port_box yMin])}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list $inst $from $distance]
+                }
+            }
+        }
+        if {$best ne ""} {
+            lassign $best inst from
+            lappend taken $inst
+            set source [lindex $shares $from]
+            lset shares $from [lsearch -all -inline -not -exact $source $inst]
+            lset shares $chain [concat [lindex $shares $chain] [list $inst]]
+        }
+    }
+
     set high_net ""
     set latches 0
     for {set chain 0} {$chain < $count} {incr chain} {
