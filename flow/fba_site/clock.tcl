@@ -180,7 +180,7 @@ foreach branch $branches {
     # too little lead over the capture driver, which may therefore hang from a buffer of its own behind the gate
     # the gate hangs from a buffer at the tap, whose small input keeps the gate's wire off the tree's registers
     lassign [centre [list $driver]] x y
-    set tap_reach [expr {$gate eq "" ? 0.8 : 1.4}]
+    set tap_reach [expr {$gate eq "" ? 1.2 : 2.0}]
     if {$gate ne ""} {
         $gate setLocation [expr {round($x)}] [expr {round($y)}]
         set gate_net [[$gate findITerm GCLK] getNet]
@@ -224,7 +224,7 @@ foreach branch $branches {
                 lappend size_pairs $delay_size $driver_size
             }
         }
-        foreach entry [lrange [lsort -real -index 1 $taps] 0 31] {
+        foreach entry [lrange [lsort -real -index 1 $taps] 0 63] {
             set net [lindex $entry 0]
             set sram_tap $net
             if {$sram_level eq "above"} {
@@ -261,7 +261,7 @@ foreach branch $branches {
                                 || $capture_arrival - $offset < $tree_arrival - [lindex $sram_clock_window 1] - $sram_clock_margin} {
                             continue
                         }
-                        set error [expr {abs($capture_arrival - $tree_arrival) + 0.5 * abs($offset - $sram_clock_offset)}]
+                        set error [expr {abs($capture_arrival - $tree_arrival - $sram_capture_lag) + 0.5 * abs($offset - $sram_clock_offset)}]
                         if {$chosen eq "" || $error < [lindex $chosen end]} {
                             set chosen [list $sram_level $net $delay_size $driver_size $leaf_size $sram_tap $sram_size \
                                 $offset $capture_arrival $error]

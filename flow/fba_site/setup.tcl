@@ -37,6 +37,9 @@ set sram_clock_offset 0.25
 set sram_clock_window {0.22 0.28}
 # the routed offsets came out up to 0.012 ns under the placement estimate that chose the branch (R28)
 set sram_clock_margin 0.015
+# the capture registers are aimed this much after the tree's mean, where a gated branch's five stages from the tap
+# can reach; behind the gates they came 0.12 to 0.34 ns late, and one branch at the mean left the skew at 0.660 ns (R30)
+set sram_capture_lag 0.2
 
 # routing
 set signal_layers Metal2-Metal5
