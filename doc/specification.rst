@@ -607,7 +607,12 @@ SRAM clocks
   registers. The SRAM and its capture registers thus share the tree down to
   the tap and the gate below it, and the derate falls only on the one or two buffers beyond it,
   which path pessimism removal does not credit. The tap and the driver's size
-  bring the capture registers to the mean arrival of the tree's registers.
+  bring the capture registers 0.2 ns after the mean arrival of the tree's
+  registers. A gated branch has five stages from the tap to the capture
+  registers, and taps early enough to bring them to the mean lie far from the
+  SRAMs. With every branch near the same lag, no SRAM leads the early
+  registers of the tree, and the paths from the capture registers, which
+  start 0.2 ns later, are covered by the repair at 5.882 ns.
 
   The SRAM clock pins lead the mean arrival of their capture registers by a
   planned offset, which the leaves' and the SRAM buffer's sizes set. Its lower
@@ -627,11 +632,14 @@ SRAM clocks
   ================================================ =========
 
   The upper bound comes from the skew limit and from the SRAM inputs. Skew is
-  taken over every CORE_CLK sink of both levels. The capture registers sit at
-  the mean, so the SRAM pins are the earliest sinks, and the skew is the
+  taken over every CORE_CLK sink of both levels. With the capture registers at
+  the mean, the SRAM pins would be the earliest sinks, and the skew the
   offset plus the latest sink's lead over the mean. On release 1.2's layout
   the latest sink was 0.15 ns after the mean of its site's flops and the sites
-  differed by 0.15 ns, which leaves 0.3 ns for the offset. The SRAM's write
+  differed by 0.15 ns, which leaves 0.3 ns for the offset. Release 2.1 aims
+  the capture registers 0.2 ns after the mean, which puts the SRAM pins near
+  the tree's early registers and takes the latest sinks to the capture
+  registers themselves. The SRAM's write
   data, address and enables are launched from registers on the tree, so an
   early SRAM clock takes the offset from their setup and gives it to their
   hold at fast, where the SRAM's hold of up to 0.91 ns binds. On release 1.2's
