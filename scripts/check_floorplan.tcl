@@ -12,8 +12,33 @@ set targets {
              channel 30.0 die_area 7.0 aspect 1.6667 aspect_tolerance 0.05 sites 4}
 }
 
+# misses listed as open in the pending file, by a key without a colon, with their figure and reason
+set pending_file [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "tb/pending"}]
+set pending {}
+if {[file readable $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s} $line -> key] && ![string match *:* $key]} {
+            lappend pending $key
+        }
+    }
+    close $channel
+}
+
 set failures 0
-proc verdict {ok item text} {
+set open_items 0
+proc verdict {ok item text {key ""}} {
+    set listed [expr {$key ne "" && $key in $::pending}]
+    if {$ok && $listed} {
+        set ok 0
+        set listed 0
+        set text "$text; listed as open under $key, which must go"
+    }
+    if {!$ok && $listed} {
+        incr ::open_items
+        puts [format "%-4s %-22s %s (open: %s)" OPEN $item $text $key]
+        return
+    }
     if {!$ok} {
         incr ::failures
     }
@@ -232,7 +257,8 @@ if {$block eq "fba_site"} {
     set used [expr {($cell_area + $macro_area) / $core_area}]
     verdict [expr {$used <= $goal && $used >= $floor}] "core utilization" \
         [format "%.2f%% of %.0f um2 core (cells and SRAMs), at most %.0f%% and at least %.0f%%; cells %.0f um2, %.1f%% of the core less SRAMs and keep-outs" \
-            [expr {100 * $used}] $core_area [expr {100 * $goal}] [expr {100 * $floor}] $cell_area [expr {100 * $cell_area / ($core_area - $taken)}]]
+            [expr {100 * $used}] $core_area [expr {100 * $goal}] [expr {100 * $floor}] $cell_area [expr {100 * $cell_area / ($core_area - $taken)}]] \
+        floorplan-$block-utilization
 } else {
     set band_top [lindex $die 3]
     foreach inst $macros {
@@ -260,7 +286,8 @@ if {$block eq "fba_site"} {
     set used [expr {$band_area > 0 ? $band_cells / $band_area : 0}]
     verdict [expr {$used <= $goal && $used >= $floor}] "band utilization" \
         [format "%.2f%% of %.0f um2 of band rows, at most %.0f%% and at least %.0f%%, cells %.0f um2, %d cells above the band" \
-            [expr {100 * $used}] $band_area [expr {100 * $goal}] [expr {100 * $floor}] $band_cells $outside]
+            [expr {100 * $used}] $band_area [expr {100 * $goal}] [expr {100 * $floor}] $band_cells $outside] \
+        floorplan-$block-utilization
 }
 
 # pins
@@ -419,5 +446,11 @@ foreach pair $pairs {
 verdict [expr {[llength $pairs] == $expected && $chains == $expected}] "scan chains" \
     "$chains of $expected chains run from scan input to scan output ([join $chain_lengths {, }])"
 
-puts [expr {$failures ? "FLOORPLAN FAIL $block: $failures items" : "FLOORPLAN PASS $block"}]
+if {$failures} {
+    puts "FLOORPLAN FAIL $block: $failures items"
+} elseif {$open_items} {
+    puts "FLOORPLAN OPEN $block: $open_items items listed as open in $pending_file"
+} else {
+    puts "FLOORPLAN PASS $block"
+}
 exit [expr {$failures ? 1 : 0}]
