@@ -48,7 +48,7 @@ foreach port $early_clock_ports {
 # CORE_CLK runs from the mux beside FCLK to the four site pins and the band's registers, balanced against the sites' own insertion
 # the kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 300 \
     {*}[tool_options clock_tree_synthesis]
 
 # the pad registers stay near the FCLK root, as the FAIL inputs' 1.0 ns of hold allows no more insertion there

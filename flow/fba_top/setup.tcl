@@ -41,9 +41,10 @@ set layer_rc {Metal5 {6.84051E-04 2.07E-04}}
 # repair
 # extracted parasitics at sign-off ran up to 1.1 ns worse than the routed estimate on the FIFO read path
 set setup_margin 0.8
-# the routed repair mends hold on the extracted wires, so placement and the tree keep half the margin that they
-# used to; at 0.10 ns the band's hold cells varied from 90 to 150 between layouts (R30)
-set hold_margin 0.05
+# the routed repair mends hold on the extracted wires with its own margin, so placement and the tree pad only what
+# misses; at 0.10 ns the band's hold cells varied from 90 to 150 between layouts (R30)
+set hold_margin 0.0
+set routed_hold_margin 0.05
 # on the routed layout's extracted wires at the rules' nominal corner; the sign-off's slow corner takes wire
 # capacitance 12% higher, and nets routed round an SRAM lost 0.09 ns to it (R30)
 set routed_setup_margin 0.25
