@@ -7,19 +7,19 @@ fba_site,bench_same_bank_full_offer_vectors_per_kcycle,500
 fba_site,bench_same_bank_steady_vectors_per_kcycle,500
 fba_site,bench_same_bank_vectors_per_kcycle,507
 fba_site,bench_site_vectors_per_kcycle,1000
-fba_site,cell_area_um2,253062
+fba_site,cell_area_um2,227845
 fba_site,core_area_um2,783449
 fba_site,die_area_um2,813459
 fba_site,excepted_endpoints,476
 fba_site,exceptions,8
-fba_site,hold_slack_ns,0.085804
+fba_site,hold_slack_ns,0.099742
 fba_site,max_delays_ns,46.451
 fba_site,period_ns,6.451
-fba_site,power_mw,7.53003
-fba_site,setup_slack_ns,0.667701
-fba_site,synth_cells,10515
-fba_site,timed_endpoints,5318
-fba_site,wire_length_um,1.0007e+06
+fba_site,power_mw,7.06026
+fba_site,setup_slack_ns,0.717834
+fba_site,synth_cells,7470
+fba_site,timed_endpoints,5328
+fba_site,wire_length_um,853031
 fba_site_170,bench_buf_hold_loop_queue_peak,7
 fba_site_170,bench_buf_phase_end_ns,141955
 fba_site_170,bench_buf_phase_start_ns,57099
@@ -28,19 +28,19 @@ fba_site_170,bench_same_bank_full_offer_vectors_per_kcycle,500
 fba_site_170,bench_same_bank_steady_vectors_per_kcycle,500
 fba_site_170,bench_same_bank_vectors_per_kcycle,507
 fba_site_170,bench_site_vectors_per_kcycle,1000
-fba_site_170,cell_area_um2,253062
+fba_site_170,cell_area_um2,227845
 fba_site_170,core_area_um2,783449
 fba_site_170,die_area_um2,813459
 fba_site_170,excepted_endpoints,476
 fba_site_170,exceptions,8
-fba_site_170,hold_slack_ns,0.085804
+fba_site_170,hold_slack_ns,0.099742
 fba_site_170,max_delays_ns,45.882
 fba_site_170,period_ns,5.882
-fba_site_170,power_mw,8.21589
-fba_site_170,setup_slack_ns,0.115701
-fba_site_170,synth_cells,10515
-fba_site_170,timed_endpoints,5318
-fba_site_170,wire_length_um,1.0007e+06
+fba_site_170,power_mw,7.8428
+fba_site_170,setup_slack_ns,0.165835
+fba_site_170,synth_cells,7470
+fba_site_170,timed_endpoints,5328
+fba_site_170,wire_length_um,853031
 fba_top,bench_buf_hold_loop_queue_peak,9
 fba_top,bench_buf_phase_end_ns,140735
 fba_top,bench_buf_phase_start_ns,57499
@@ -49,19 +49,19 @@ fba_top,bench_same_bank_full_offer_vectors_per_kcycle,500
 fba_top,bench_same_bank_steady_vectors_per_kcycle,500
 fba_top,bench_same_bank_vectors_per_kcycle,507
 fba_top,bench_site_vectors_per_kcycle,1000
-fba_top,cell_area_um2,63823.3
+fba_top,cell_area_um2,63781.6
 fba_top,core_area_um2,3.48045e+06
 fba_top,die_area_um2,3.65011e+06
 fba_top,excepted_endpoints,1109
 fba_top,exceptions,36
-fba_top,hold_slack_ns,0.109103
+fba_top,hold_slack_ns,0.08137
 fba_top,max_delays_ns,56.451
 fba_top,period_ns,6.451
-fba_top,power_mw,34.4306
-fba_top,setup_slack_ns,0.964656
-fba_top,synth_cells,1795
+fba_top,power_mw,35.722
+fba_top,setup_slack_ns,1.03999
+fba_top,synth_cells,1779
 fba_top,timed_endpoints,3276
-fba_top,wire_length_um,424797
+fba_top,wire_length_um,442621
 fba_top_170,bench_buf_hold_loop_queue_peak,7
 fba_top_170,bench_buf_phase_end_ns,141955
 fba_top_170,bench_buf_phase_start_ns,57099
@@ -70,16 +70,16 @@ fba_top_170,bench_same_bank_full_offer_vectors_per_kcycle,500
 fba_top_170,bench_same_bank_steady_vectors_per_kcycle,500
 fba_top_170,bench_same_bank_vectors_per_kcycle,507
 fba_top_170,bench_site_vectors_per_kcycle,1000
-fba_top_170,cell_area_um2,63823.3
+fba_top_170,cell_area_um2,63781.6
 fba_top_170,core_area_um2,3.48045e+06
 fba_top_170,die_area_um2,3.65011e+06
 fba_top_170,excepted_endpoints,1109
 fba_top_170,exceptions,36
-fba_top_170,hold_slack_ns,0.109103
+fba_top_170,hold_slack_ns,0.08137
 fba_top_170,max_delays_ns,55.882
 fba_top_170,period_ns,5.882
-fba_top_170,power_mw,34.6877
-fba_top_170,setup_slack_ns,0.581293
-fba_top_170,synth_cells,1795
+fba_top_170,power_mw,35.974
+fba_top_170,setup_slack_ns,0.718926
+fba_top_170,synth_cells,1779
 fba_top_170,timed_endpoints,3276
-fba_top_170,wire_length_um,424797
+fba_top_170,wire_length_um,442621
