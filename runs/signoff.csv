@@ -57,7 +57,7 @@ fba_top,exceptions,36
 fba_top,hold_slack_ns,0.08137
 fba_top,max_delays_ns,56.451
 fba_top,period_ns,6.451
-fba_top,power_mw,35.722
+fba_top,power_mw,32.5918
 fba_top,setup_slack_ns,1.03999
 fba_top,synth_cells,1779
 fba_top,timed_endpoints,3276

@@ -75,8 +75,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the site's own run at the same grade, whose power each copy counts
 [[macro]]
 name = "fba_site"
+report = "build/signoff/fba_site_170/report.json"
 lef = "build/fba_site/fba_site.lef"
 gds = "build/fba_site/fba_site.gds"
 lib = { slow = "build/fba_site/fba_site_slow.lib", typical = "build/fba_site/fba_site_typ.lib", fast = "build/fba_site/fba_site_fast.lib" }
