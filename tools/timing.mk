@@ -105,8 +105,9 @@ $(call scan_arrival_file,%): scripts/timing/scan_arrival.tcl $(TIMING_WINDOW_REA
 	@$(MAKE) -s --no-print-directory $(TIMING_SPEF_fba_site_$*) $(TIMING_SPEF_fba_top_$*)
 	@$(call timing_session,scan_arrival,shift,$*,TIMING_ARRIVAL_OUT=$@)
 
+# the windows are not removed first, since the chip's delay runs of another chain read them at the same time; a
+# window is made again when the layouts or the script change
 timing-release:
-	@rm -f $(foreach corner,$(RELEASE_CORNERS),$(call release_window_file,$(corner)))
 	@status=0; $(foreach corner,$(RELEASE_CORNERS),$(MAKE) --no-print-directory $(call release_window_file,$(corner)) || status=1;) \
 	exit $$status
 
