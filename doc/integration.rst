@@ -90,27 +90,26 @@ on a figure more than 0.005 ns from the sign-off's. ``make
 handoff-readback-case`` gives it the other grade's SDC and a missing SPEF
 (``tests/cases/readback``), and both must fail.
 
-Worst setup slack at slow in ns, from release 2.0's layouts (run R28), as
-``make handoff-readback`` reported it:
+Worst setup slack at slow in ns, as ``make handoff-readback`` reported it on
+release 2.1's layouts (run R31) and on release 2.0's (run R28):
 
-======== ====== ===== ========= ======== ========= ============================
-level    mode   grade read back sign-off with fill endpoint
-======== ====== ===== ========= ======== ========= ============================
-fba_site func   155   +0.668    +0.668   +0.667    ``d_read_word[3][11]``
-fba_top  buf    155   +0.965    +0.965   +0.932    ``SCAN_OUT[7]``
-fba_top  dir    155   +1.962    +1.962   +1.847    ``u_site0_antenna_19/A``
-fba_site func   170   +0.116    +0.116   +0.115    ``d_read_word[3][11]``
-fba_top  buf    170   +0.581    +0.581   +0.573    ``beat_valid_q[2]``
-fba_top  dir    170   +1.393    +1.393   +1.278    ``u_site0_antenna_19/A``
-======== ====== ===== ========= ======== ========= ============================
+======== ====== ===== ========= ======== ========= ============================ =========
+level    mode   grade read back sign-off with fill endpoint                     R28
+======== ====== ===== ========= ======== ========= ============================ =========
+fba_site func   155   +0.718    +0.718   +0.714    ``read_word[11]`` of bank 1  +0.668
+fba_top  buf    155   +1.040    +1.040   +1.031    ``scan_lockup/D``            +0.965
+fba_top  dir    155   +1.729    +1.729   +1.711    ``u_site0_antenna_19/A``     +1.962
+fba_site func   170   +0.166    +0.166   +0.162    ``read_word[11]`` of bank 1  +0.116
+fba_top  buf    170   +0.719    +0.719   +0.707    ``u_site0/reg_addr[0]``      +0.581
+fba_top  dir    170   +1.160    +1.160   +1.142    ``u_site0_antenna_19/A``     +1.393
+======== ====== ===== ========= ======== ========= ============================ =========
 
-The read-back equals the sign-off's figure to its six decimals except for the
-top in ``buf`` at 155 MHz, which reads 0.4 ps more (+0.965073 against
-+0.964656 ns). The hand-off SDC takes the SCAN_OUT budget from the clock pin
-of ``u_apb_bridge.bus_write_q``, while the sign-off's session took it from
-``u_readout_merge.ready_q[2]``, whose clock arrives 0.4 ps earlier. With the
-fill, the path from RST_N to ``u_site0_antenna_19`` in ``dir`` loses 115 ps
-and SCAN_OUT[7] in ``buf`` 33 ps.
+On release 2.1's layouts the read-back equals the sign-off's figure in every
+case. On release 2.0's it did too except for the top in ``buf`` at 155 MHz,
+which read 0.4 ps more, because the hand-off SDC took the SCAN_OUT budget from
+another reference register than the sign-off's session. The fill costs the
+path from RST_N to ``u_site0_antenna_19`` in ``dir`` 18 ps on release 2.1's
+top (115 ps on release 2.0's).
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C, minimum RC). Each site timing view is written from its
@@ -460,8 +459,12 @@ of 583.20 x 1398.60 um (815,664 um2) and 12,775 routed cells at 62.8% of its
 core (run R24). Release 2.0's site, synthesized and repaired at 5.882 ns,
 would ask for a larger core, so the floorplan holds the die to the outline
 goal of 818,000 um2: 583.20 x 1394.82 um (813,459 um2), with 14,240 routed
-cells at 64.9% of its core (run R28), inside the floorplan check's
-tolerance.
+cells at 64.9% of its core (run R28). Release 2.1 holds that outline
+(``die_outline`` in ``flow/fba_site/setup.tcl``) in place of one sized from
+the placed cells, whose smaller core came out 63.0% full after routing
+(runs record, R30). Its site holds 11,040 routed cells, 227,845 um2,
+at 61.68% of the core (run R31), under the specification's 62%, which
+the floorplan check now takes as a ceiling.
 
 The top synthesizes to 51,070 um2 of cells with scan flops in. Its clock
 trees, hold cells and the antenna diodes beside the site pins add about 23% by
@@ -471,7 +474,8 @@ the south edge under the sites. The band rows are 67.2% full when routed and
 59.6% when placed (run R9), and the floorplan check judges the routed figure. The die
 is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654), and 2463.36 x 1485.54 um
 (3.659 mm2, aspect 1.658) in release 1.2, whose band rows are 68.2% full,
-and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in release 2.0. The planned 200 um band and 2,820 x 1,705 um die
+and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in releases 2.0 and 2.1,
+whose band rows are 68.5% and 68.00% full (runs R28 and R31). The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
 
