@@ -428,8 +428,18 @@ define delay_top_judged
 		fi; \
 		echo "$@: $$verdict in $$(( $$(date +%s) - begun )) s"; \
 	} > $(SIM_BUILD)/delays/result_$(1).txt 2>&1; \
-	cat $(SIM_BUILD)/delays/result_$(1).txt; test $$verdict = PASS
+	cat $(SIM_BUILD)/delays/result_$(1).txt; \
+	key="$@$(GRADE_SUFFIX)"; listed=$$(grep -c "^$$key " $(DELAY_PENDING) 2>/dev/null); \
+	if [ -n "$$listed" ] && [ "$$listed" != 0 ] && [ $$verdict = PASS ]; then \
+		echo "$@: FAIL, listed as open under $$key in $(DELAY_PENDING), which must go"; false; \
+	elif [ -n "$$listed" ] && [ "$$listed" != 0 ]; then \
+		echo "$@: OPEN, listed under $$key in $(DELAY_PENDING)"; \
+	else \
+		test $$verdict = PASS; \
+	fi
 endef
+# a run whose miss stands in the pending file under its target name (with the grade's suffix) is reported as open
+DELAY_PENDING ?= tb/pending
 
 delay_top_name = top_$(subst -,_,$(1))
 delay_top_sdf_file = $(SIM_BUILD)/delays/top_$(call delay_top_corner,$(1)).sdf
