@@ -14,6 +14,7 @@ module beat_fifo (
   input  logic        clear_errors,
   output logic [16:0] read_data,
   output logic        empty,
+  output logic        write_closed,
   output logic        hold,
   output logic        overflow
 );
@@ -33,6 +34,7 @@ module beat_fifo (
   logic [16:0] entry_word [DEPTH];
 
   logic        read_clear;
+  logic        write_clear_sync;
   logic [4:0]  write_gray_sync;
   logic [4:0]  write_binary_sync;
   logic [4:0]  level;
@@ -58,6 +60,15 @@ module beat_fifo (
     .reset_n  (read_reset_n),
     .data_in  (clear),
     .data_out (read_clear)
+  );
+
+  // write side state for HOLD
+  // the write side stays in reset and cleared while FCLK stands still, so HOLD waits until it takes beats
+  sync_cell #(.RESET_VALUE(1'b1)) u_write_state_sync (
+    .clock    (read_clock),
+    .reset_n  (read_reset_n),
+    .data_in  (write_clear),
+    .data_out (write_clear_sync)
   );
 
   // pointer synchronizers
@@ -179,6 +190,7 @@ module beat_fifo (
     end
   end
 
+  assign write_closed = write_clear_sync;
   assign hold = hold_q;
   assign overflow = overflow_q;
 

@@ -66,6 +66,7 @@ module fba_top (
   logic            retimed_first;
   logic [16:0]     fifo_data;
   logic            fifo_empty;
+  logic            fifo_closed;
   logic            fifo_read;
   logic            fifo_hold;
   logic            fifo_overflow;
@@ -195,6 +196,7 @@ module fba_top (
     .clear_errors   (site_clear),
     .read_data      (fifo_data),
     .empty          (fifo_empty),
+    .write_closed   (fifo_closed),
     .hold           (fifo_hold),
     .overflow       (fifo_overflow)
   );
@@ -230,6 +232,7 @@ module fba_top (
     .header_mask    (header_mask),
     .fifo_hold      (fifo_hold),
     .fifo_empty     (fifo_empty),
+    .fifo_closed    (fifo_closed),
     .issue_busy     (issue_busy),
     .cmd_clear      (cmd_clear),
     .cmd_readout    (cmd_readout),

@@ -8,6 +8,7 @@ module flow_ctrl (
   input  logic [3:0] header_mask,
   input  logic       fifo_hold,
   input  logic       fifo_empty,
+  input  logic       fifo_closed,
   input  logic       issue_busy,
   input  logic       cmd_clear,
   input  logic       cmd_readout,
@@ -40,6 +41,7 @@ module flow_ctrl (
   logic       all_idle;
   logic       operation_done;
   logic       site_hold;
+  logic       write_hold;
   logic       hold_next;
   state_t     state_q;
   operation_t operation_q;
@@ -134,8 +136,10 @@ module flow_ctrl (
   // HOLD
   // the register moves only at core edges that RCLK_LAUNCH does not take, and the output register samples a settled value.
   // In BUF the sites' hold levels only stop beat_issue, so that the FIFO's beats count as work when HOLD falls.
+  // In BUF HOLD also waits for the FIFO's write side, which leaves reset and clear only on FCLK edges.
   assign site_hold = direct_mode && |(stat_hold & header_mask);
-  assign hold_next = (state_q != IDLE) || fifo_hold || site_hold || cmd_clear || cmd_readout || switch_request_sync;
+  assign write_hold = !direct_mode && fifo_closed;
+  assign hold_next = (state_q != IDLE) || fifo_hold || site_hold || write_hold || cmd_clear || cmd_readout || switch_request_sync;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

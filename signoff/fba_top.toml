@@ -111,8 +111,8 @@ scheme = "synchroniser"
 from = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_apb_bridge.core_ready_q", "u_apb_bridge.mode_write_request_q", "u_mode_ctrl.acknowledge_q",
         "u_beat_fifo.write_gray_q", "u_beat_fifo.read_gray_q", "u_beat_fifo.overflow_toggle_q",
         "u_mode_ctrl.request_q", "u_mode_ctrl.applied_q", "u_mode_ctrl.busy_q", "u_mode_ctrl.fast_enable_q",
-        "u_mode_ctrl.fifo_clear_q", "u_flow_ctrl.drained_q"]
-reason = "register request and acknowledge, core reset state, mode write request and acknowledge, FIFO Gray pointers and overflow toggle, switch request, applied mode, switch busy, FCLK gate enable, FIFO clear and drained level, each through a two-flop sync_cell"
+        "u_mode_ctrl.fifo_clear_q", "u_flow_ctrl.drained_q", "u_beat_fifo.u_write_clear_sync.stage2_q"]
+reason = "register request and acknowledge, core reset state, mode write request and acknowledge, FIFO Gray pointers and overflow toggle, switch request, applied mode, switch busy, FCLK gate enable, FIFO clear, the FIFO write side's clear level and drained level, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
