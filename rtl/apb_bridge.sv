@@ -155,9 +155,6 @@ module apb_bridge (
       ready_q <= 1'b0;
       slverr_q <= 1'b0;
       rdata_q <= 8'd0;
-      held_addr_q <= 8'd0;
-      held_wdata_q <= 8'd0;
-      held_write_q <= 1'b0;
       mode_write_waiting_q <= 1'b0;
       mode_write_request_q <= 1'b0;
     end else begin
@@ -169,9 +166,6 @@ module apb_bridge (
       if (transfer_start) begin
         started_q <= 1'b1;
         if (core_register) begin
-          held_addr_q <= paddr;
-          held_wdata_q <= pwdata;
-          held_write_q <= pwrite;
           waiting_q <= 1'b1;
         end else if (mode_write) begin
           mode_write_waiting_q <= 1'b1;
@@ -207,8 +201,18 @@ module apb_bridge (
     end
   end
 
+  // held request
+  // no reset, and no load during PRESETn, because the core side can still take a request that PRESETn cut short
+  always_ff @(posedge pclk) begin
+    if (transfer_start && core_register && preset_n) begin
+      held_addr_q <= paddr;
+      held_wdata_q <= pwdata;
+      held_write_q <= pwrite;
+    end
+  end
+
   // held mode value
-  // no reset, so that PRESETn cannot change the value while a request that it cut short is still crossing
+  // no reset, for the same reason
   always_ff @(posedge pclk) begin
     if (mode_raise) begin
       mode_write_value_q <= pwdata[0];

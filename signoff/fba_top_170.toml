@@ -121,7 +121,7 @@ reason = "register request and acknowledge, core reset state, mode write request
 scheme = "qualified"
 from = ["u_apb_bridge.held_addr_q", "u_apb_bridge.held_wdata_q", "u_apb_bridge.held_write_q", "u_apb_bridge.read_data_q",
         "u_apb_bridge.mode_write_value_q", "u_beat_fifo.g_entry[*].word_q"]
-reason = "register address, write data and read data are held behind the request and acknowledge handshake, the written mode behind the mode write request, and FIFO entries behind the Gray write pointer"
+reason = "register address, write data and direction are held behind the request and acknowledge handshake with no reset and no load during PRESETn, so a request that PRESETn cuts short still finds them, read data is held behind the acknowledge, the written mode behind the mode write request, and FIFO entries behind the Gray write pointer"
 
 [[crossing]]
 scheme = "static"
