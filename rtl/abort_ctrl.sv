@@ -1,4 +1,5 @@
 module abort_ctrl (
+  input  logic       rst_n,
   input  logic       rclk_launch,
   input  logic       reset_n,
   input  logic [3:0] unrepairable,
@@ -16,6 +17,7 @@ module abort_ctrl (
     end
   end
 
-  assign abort = abort_q;
+  // RST_N also forces ABORT low beside its pin, as it does HOLD and RD_V in rclk_gen
+  assign abort = abort_q && rst_n;
 
 endmodule

@@ -281,6 +281,7 @@ module fba_top (
   );
 
   abort_ctrl u_abort_ctrl (
+    .rst_n        (RST_N),
     .rclk_launch  (rclk_launch),
     .reset_n      (output_reset_n),
     .unrepairable (stat_unrepairable),

@@ -106,10 +106,13 @@ module rclk_gen (
     end
   end
 
+  // reset levels at the pins
+  // RST_N also forces HOLD and RD_V beside their pins, because its path through the reset synchronizers and
+  // register resets is not timed and the interface bounds it
   assign launch_phase = !phase_q;
   assign rd_data = rd_data_q;
-  assign rd_valid = rd_valid_q;
-  assign hold_out = hold_out_q;
+  assign rd_valid = rd_valid_q && rst_n;
+  assign hold_out = hold_out_q || !rst_n;
   assign rclk = rclk_q;
 
 endmodule

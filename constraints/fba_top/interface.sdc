@@ -29,7 +29,8 @@ set_input_delay -clock FCLK -min 1.0 $fail_inputs
 
 # readout, HOLD and ABORT, against the forwarded RCLK at its pin
 set readout_outputs [get_ports {RD_D[*] RD_V HOLD ABORT}]
-set_output_delay -clock RCLK -max [expr {ceil(450.0 * $rclk_period) / 1000.0}] $readout_outputs
+set readout_setup [expr {ceil(450.0 * $rclk_period) / 1000.0}]
+set_output_delay -clock RCLK -max $readout_setup $readout_outputs
 set_output_delay -clock RCLK -min -1.0 $readout_outputs
 
 # APB, against PCLK at its pin
@@ -56,3 +57,6 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 set_max_delay -ignore_clock_latency $clk_ref_period -from [get_ports {RST_N PRESETn}]
 # the release is timed by the synchronizers, so the pins have no hold check
 set_false_path -hold -from [get_ports {RST_N PRESETn}]
+# RST_N forces HOLD high and RD_V and ABORT low through a gate beside each pin, within 5 ns of its fall.
+# The timer takes the readout output delay off a bound that ends on these ports, so the bound adds it back.
+set_max_delay -ignore_clock_latency [expr {5.0 + $readout_setup}] -from [get_ports RST_N] -to [get_ports {HOLD RD_V ABORT}]

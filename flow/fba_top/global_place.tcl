@@ -5,15 +5,45 @@ set row_site [[lindex [$block_db getRows] 0] getSite]
 set row_height [microns [$row_site getHeight]]
 set site_width [microns [$row_site getWidth]]
 
+# the register behind a readout pin
+# an inverter from synthesis may stand between a set register and its pin, and the RST_N gate between HOLD, RD_V or
+# ABORT and theirs; the gate's input that leads back to a port is passed over
+proc output_register {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+            return $driver
+        }
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set source [$iterm getNet]
+            while {[$source getFirstOutput] ne "NULL"
+                   && [regexp {^sg13g2_(buf|inv)_} [[[[$source getFirstOutput] getInst] getMaster] getName]]} {
+                set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+            }
+            if {[llength [$source getBTerms]] == 0} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        if {$next eq "NULL"} {
+            return "NULL"
+        }
+        set driver [$next getFirstOutput]
+    }
+    return "NULL"
+}
+
 set outputs {}
 foreach port [concat [lmap bit {7 6 5 4 3 2 1 0} {string cat RD_D\[ $bit \]}] RD_V HOLD ABORT RCLK] {
     set bterm [$block_db findBTerm $port]
-    # an inverter from synthesis may stand between a set register and its pin
-    set driver [[$bterm getNet] getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL" || ![string match sg13g2_*df* [[[$driver getInst] getMaster] getName]]} {
+    set driver [output_register [$bterm getNet]]
+    if {$driver eq "NULL"} {
         error "output registers: $port is not driven by a register"
     }
     set box [$bterm getBBox]
