@@ -104,6 +104,11 @@ Outputs are driven straight from registers. While the site is in reset,
 the registers without the site's reset synchronizer, and a pulse while
 ``core_clk`` stands still clears them as one taken with the clock running.
 
+Register accesses can follow one another in consecutive cycles, and each is
+answered in the cycle after its own ``reg_sel``. ``reg_clear`` and
+``reg_stream`` must be pulsed only while no vector is arriving, queued or in
+the pipeline, or while a sweep or readout runs.
+
 Fail stream
 -----------
 
@@ -151,7 +156,7 @@ for more than those 4 beats is outside this specification.
 HOLD is high in each of these cases:
 
 * any reset is asserted, and until the zero sweep that follows it has ended;
-* in BUF, the input FIFO holds 7 or more beats, counted on CORE_CLK;
+* in BUF, the input FIFO holds 6 or more beats, as seen on CORE_CLK;
 * in DIR, an enabled site's queue holds 7 or more vectors;
 * a CLEAR, a readout or a mode switch is in progress, from the register write
   that requests it until it ends.
@@ -282,8 +287,8 @@ DIR       fast   +5.228 ns     +3.908 ns
 In RTL the testbench checks that each of the four outputs changes only at a
 launch edge, which is a rising edge of the core's source clock (CLK_REF in
 BUF, FCLK in DIR) with RCLK high. Each output must change at least once in
-each mode. An RST_N assertion and the soft reset change RD_V and ABORT at
-once, and those changes are excluded.
+each mode. An RST_N assertion changes RD_D, RD_V, HOLD and ABORT at once,
+and the soft reset RD_D, RD_V and ABORT. Those changes are excluded.
 
 APB
 ~~~
@@ -425,7 +430,9 @@ HEADER_MASK reads 0 after RST_N or the soft reset, until a header arrives.
 A MODE write completes only when ``mode_ctrl`` has taken the written value, so
 it has wait states, and a completed MODE write always starts its switch when the
 value differs from the applied mode. MODE bit 2 reads 1 from the first read
-after such a write until the switch ends.
+after such a write until the switch ends. After a MODE write that starts no
+switch, bit 2 can read 1 in reads whose setup phase is sampled up to three
+PCLK cycles after the write completes.
 
 Site registers
 --------------
@@ -492,6 +499,10 @@ MODE write                     4             7             4
 CMD, CORE_STATUS, HEADER_MASK, 6             7 (BUF),      5 (BUF), 6 (DIR)
 site registers                               8 (DIR)
 ============================== ============= ============= =====================
+
+A transfer whose setup phase is sampled at the second or third rising edge
+after the release waits no longer than this table gives, and from the fourth
+edge the first table applies.
 
 While RST_N is low a transfer to a CORE_CLK register or a MODE write waits
 with no bound, and it completes as given in section Resets.
@@ -566,9 +577,11 @@ mode and never starts a switch.
 
 A switch raises HOLD, waits for the tester to stop and the core to drain,
 moves CORE_CLK to the other source, clears the FIFO pointers, changes the beat
-source and releases HOLD. CORE_CLK and therefore RCLK pause for a few cycles
-during the switch, and no pulse of CORE_CLK is shorter than half a CLK_REF
-period. In DIR, FCLK must run without a pause.
+source and releases HOLD. Between a switch and the kept switch that follows
+it, HOLD can fall for a few cycles, and beats sent then are taken. CORE_CLK
+and therefore RCLK pause for a few cycles during the switch, and no pulse of
+CORE_CLK is shorter than half a CLK_REF period. In DIR, FCLK must run without
+a pause.
 
 Resets
 ------
