@@ -133,9 +133,10 @@ Superseded write
   cycle later with both vectors' bits. A dropped write does not block a read.
 
 With these rules a run of vectors on one bank and one word issues at one a
-cycle. A run on one bank in which every vector changes word issues two vectors
-in four cycles, one extra cycle a vector. A run such as A, A, B, B, C, C on one
-bank issues at one a cycle, because each pair's first write is superseded.
+cycle. A run on one bank in which each vector's word differs from those of
+the two vectors before it issues two vectors in four cycles, one extra cycle a
+vector. A run such as A, A, B, B, C, C on one bank issues at one a cycle,
+because each pair's first write is superseded.
 
 Steady rate
   The testbench measures these rates at the pins over a steady window, from a
@@ -179,16 +180,19 @@ Full offer
   kilocycle. Each site must accept exactly 500 vectors a kilocycle, within the
   allowance of half the window's cycles (1 in DIR, 14 in BUF), with at least as
   many HOLD pauses as the window holds longest loops of section Flow control,
-  less one, a queue peak no higher than that of one loop, and no overflow.
+  less one, a queue peak no higher than the peak derived there (13 in DIR, 9
+  in BUF), and no overflow.
   Since a site idles only for lack of work, a site that lost a cycle in a
   pause, or served more slowly, would show 499 or less. The figure
   ``same_bank_full_offer_vectors_per_kcycle`` is the lowest site in DIR.
 
   One HOLD loop is also run on site 0 alone from an empty queue, at one vector
   a beat, starting at each phase of RCLK (2 in DIR, 16 in BUF), with the
-  tester sending all 4 beats after HOLD. Each case must show one pause, no
-  overflow and a queue peak no higher than that of section Flow control (13 in
-  DIR, 9 in BUF). In DIR the worst case must equal it. In BUF it must reach
+  tester sending all 4 beats after HOLD and then ending the burst. A pause is
+  one stop of the tester. In BUF HOLD can fall and rise again while the last
+  beats cross the FIFO, which adds no pause because the burst has ended. Each
+  case must show one pause, no overflow and a queue peak no higher than the
+  derived one. In DIR the worst case must equal it. In BUF it must reach
   the threshold of 7, and the worst case is the recorded figure
   ``buf_hold_loop_queue_peak`` (9 at 6.451 ns).
 
@@ -357,8 +361,9 @@ Rising
 
   The BUF peak of 9 needs beats waiting in the FIFO when the queue falls
   below its threshold. At 5.882 ns the tester's beats outrun the sites by
-  less, and the queue settles at 7, with two reads against each pair of
-  takes, so one loop and a full offer both peak at 7.
+  less, and one loop from an empty queue peaks at 7, where the queue settles
+  with two reads against each pair of takes. A full offer in BUF begins its
+  loops with beats still in the FIFO and peaks at up to 9 at both grades.
 
 Window of a full offer
   The testbench counts a full offer's vectors at the pins between RCLK rises
