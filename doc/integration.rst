@@ -205,8 +205,10 @@ Board conditions
 * APB timing is 16 ns of input delay, 2 ns of hold and 18 ns of output delay
   against PCLK.
 * FCLK runs without a pause whenever DIR is requested or applied.
-  In BUF it runs for at least one rising edge after the edge that captures
-  the last beat. The FIFO takes a beat only at the next edge, so a beat left
+  In BUF it can stand still, also through a reset and its release, and then
+  HOLD stays high until FCLK has given four rising edges (interface, section
+  Resets). In BUF it runs for at least one rising edge after the edge that
+  captures the last beat. The FIFO takes a beat only at the next edge, so a beat left
   in the pad register is missed by a readout and lands in the bitmap after a
   CLEAR.
 

@@ -156,6 +156,8 @@ for more than those 4 beats is outside this specification.
 HOLD is high in each of these cases:
 
 * any reset is asserted, and until the zero sweep that follows it has ended;
+* in BUF, the FIFO's write side is in reset or cleared, as seen on CORE_CLK.
+  It leaves both only at FCLK edges (section Resets);
 * in BUF, the input FIFO holds 6 or more beats, as seen on CORE_CLK;
 * in DIR, an enabled site's queue holds 7 or more vectors;
 * a CLEAR, a readout or a mode switch is in progress, from the register write
@@ -256,16 +258,16 @@ delays. The FPGA samples
 them on the next RCLK rise with a setup of 45% of the RCLK period and a hold of
 1.0 ns at its pins.
 
-========= ============ =================== ======= =================
-mode      RCLK period  FPGA allows a change corner  outputs change
-========= ============ =================== ======= =================
-BUF, 155  12.902 ns    1.0 to 7.096 ns     slow    3.137 to 4.141 ns
-BUF, 155  12.902 ns    1.0 to 7.096 ns     fast    3.133 to 3.785 ns
-BUF, 170  11.764 ns    1.0 to 6.470 ns     slow    2.853 to 3.822 ns
-BUF, 170  11.764 ns    1.0 to 6.470 ns     fast    2.849 to 3.465 ns
-DIR       20 ns        1.0 to 11.0 ns      slow    4.920 to 6.136 ns
-DIR       20 ns        1.0 to 11.0 ns      fast    4.908 to 5.772 ns
-========= ============ =================== ======= =================
+========= ============ ==================== ======= =================
+mode      RCLK period  FPGA allows a change corner   outputs change
+========= ============ ==================== ======= =================
+BUF, 155  12.902 ns    1.0 to 7.096 ns      slow    3.137 to 4.141 ns
+BUF, 155  12.902 ns    1.0 to 7.096 ns      fast    3.133 to 3.785 ns
+BUF, 170  11.764 ns    1.0 to 6.470 ns      slow    2.853 to 3.822 ns
+BUF, 170  11.764 ns    1.0 to 6.470 ns      fast    2.849 to 3.465 ns
+DIR       20 ns        1.0 to 11.0 ns       slow    4.920 to 6.136 ns
+DIR       20 ns        1.0 to 11.0 ns       fast    4.908 to 5.772 ns
+========= ============ ==================== ======= =================
 
 Times are after the RCLK rise at its pin. The outputs change no earlier than
 the FPGA's hold point plus the hold slack and no later than the end of its
@@ -504,6 +506,11 @@ A transfer whose setup phase is sampled at the second or third rising edge
 after the release waits no longer than this table gives, and from the fourth
 edge the first table applies.
 
+The second table assumes that no mode switch runs. A switch can run through
+PRESETn and the soft reset, and its pause of CORE_CLK adds to their figures
+what it adds at rest in the first table, at most 4 PCLK cycles for a switch
+to DIR and 2 for a switch to BUF. No switch runs after RST_N.
+
 While RST_N is low a transfer to a CORE_CLK register or a MODE write waits
 with no bound, and it completes as given in section Resets.
 
@@ -605,25 +612,35 @@ random value until PRESETn clears it. After RST_N or the soft reset is released
 the sites sweep their SRAMs, and HOLD falls at most 300 core cycles after the
 release. RCLK keeps running through every reset.
 
+In BUF, FCLK can stand still through a reset and its release. The FIFO's write
+side then stays in reset and cleared until FCLK runs, and HOLD stays high
+until the fourth rising FCLK edge after the release. HOLD falls at most 7
+core cycles after that edge, or 300 core cycles after the release if that is
+later. As at any other time, the tester sends its first beat only after it
+has sampled HOLD low on RCLK, and then at any FCLK edge.
+
 Under TEST_MODE, RST_N and PRESETn reach their registers around the
 synchronizers, so they are also released at once. A reset takes effect without
 a clock edge, so RST_N pulsed under TEST_MODE while SCAN_CLK stands still leaves
 every register that RST_N clears at its reset value, and the outputs at the
 levels below while it is low.
 
-RST_N reaches the output registers through the reset tree without a clock
-edge, so the levels below hold from at most 5 ns after RST_N falls. While a
-reset is asserted:
+RST_N forces HOLD high and RD_V and ABORT low through a gate beside each pin,
+so these levels hold from at most 5 ns after RST_N falls. The output
+registers are reset too and keep the levels after RST_N rises, until the
+synchronizers release. While a reset is asserted:
 
 * HOLD is high, and FAIL_V is ignored;
-* RD_V is low and ABORT is low;
+* RD_D is 0, and RD_V and ABORT are low;
 * RCLK runs (in BUF from CLK_REF; after RST_N the mux starts on CLK_REF);
 * an APB access to a CORE_CLK register waits with PREADY low and completes
   when the core has left reset, against the reset state. An access to a PCLK
   register completes at once.
 
 PRESETn ends an APB transfer in progress without a response, and a write in
-progress may or may not take effect. After PRESETn alone the MODE request
+progress may or may not take effect. A core-register access that PRESETn cuts
+short is performed as the master sent it or not at all, because the bridge
+keeps its address, data and direction through PRESETn. After PRESETn alone the MODE request
 reads 0, the applied mode is kept and no switch starts. After RST_N alone the
 MODE request keeps its value, the applied mode is BUF and no switch starts
 until MODE is written. An access to a CORE_CLK register that RST_N meets
@@ -666,8 +683,8 @@ soft reset (32 PCLK cycles, self-timed)
   The core's ready level must fall at the PCLK side before the soft reset
   ends, so that no request enters a core that has not left reset. It falls
   at once and crosses in two PCLK edges, so the logic needs 3 PCLK cycles.
-  The RD_V and ABORT registers reset at once, and the HOLD register takes
-  the reset HOLD at the next launch edge. The timer runs 32 cycles
+  The RD_D, RD_V and ABORT registers reset at once, and the HOLD register
+  takes the reset HOLD at the next launch edge. The timer runs 32 cycles
   (1280 ns), and the rest is margin. Writing SOFT_RESET while it runs does
   not restart it.
 

@@ -297,8 +297,14 @@ registered comparison of its queue level with 7. In BUF the FIFO stands
 between the tester and the sites. There HOLD is raised by the FIFO's hold
 register, the registered comparison with 6 of the FIFO level seen on CORE_CLK
 through the Gray pointer synchronizer, and ``stat_hold`` only stops
-``beat_issue`` from reading the FIFO. The drain sequence raises HOLD in both
-modes. ``flow_ctrl`` takes the mode from the synchronizer that ``beat_issue``
+``beat_issue`` from reading the FIFO. In BUF HOLD is also raised while the
+FIFO's write side is in reset or cleared. That side leaves both only at FCLK
+edges, and its clear level, which resets to cleared, returns to CORE_CLK
+through a ``sync_cell`` that also resets to cleared. HOLD therefore stays high
+after a reset or a switch to BUF until FCLK has run and the write side takes
+beats, because FCLK can stand still in BUF and the first beats sent when it
+starts would otherwise meet the intake in reset. The drain sequence raises
+HOLD in both modes. ``flow_ctrl`` takes the mode from the synchronizer that ``beat_issue``
 uses to choose its source, so both act on the same mode. The HOLD register of
 ``flow_ctrl`` resets to 1, so HOLD is high in every reset, while the FIFO's
 hold register resets to 0 and the synchronized mode to BUF. Release 1.0 used a
@@ -536,15 +542,22 @@ mode write acknowledge                             CLK_REF     PCLK
 switch request                                     CLK_REF     CORE_CLK
 drained                                            CORE_CLK    CLK_REF
 FIFO clear                                         CLK_REF     FCLK, CORE_CLK
+FIFO write side cleared                            FCLK        CORE_CLK
 applied mode                                       CLK_REF     CORE_CLK, PCLK
 FCLK gate enable                                   CLK_REF     FCLK
 soft reset                                         PCLK        all reset_sync
 ================================================== =========== ===========
 
-Register data (address, write data, read data, written mode) crosses as held
-data qualified by the synchronized handshake. The read data register and the
-held mode value have no reset, so that a reset on the far side cannot change
-them while an acknowledge crosses.
+Register data (address, write data, direction, read data, written mode)
+crosses as held data qualified by the synchronized handshake. None of these
+registers has a reset, and the held address, data and direction do not load
+while PRESETn is asserted, so that a reset on one side cannot change them
+while the other side can still take them. A request that PRESETn cuts short
+can still be in the core's synchronizer for two core edges, and the core then
+performs the access as the master sent it. No other register that one
+domain's reset clears is read as data by another domain. The other crossings
+are single levels through synchronizers, and both sides of the FIFO are reset
+from one source.
 
 Resets
 ------
@@ -555,7 +568,11 @@ HOLD register. Each site has its own ``reset_sync`` on ``core_clk``. PRESETn
 drives the PCLK synchronizer alone. The clock mux comes up on CLK_REF with the
 CLK_REF gate on. The RCLK dividers are never reset. The HOLD output register is
 set by RST_N and otherwise takes ``flow_ctrl``'s HOLD, which is high while the
-core is in reset.
+core is in reset. RST_N also drives a gate beside each of the HOLD, RD_V and
+ABORT pins, which forces their reset levels without passing a synchronizer or
+a register, because the interface bounds them at 5 ns after RST_N falls and a
+path through a register's reset is not timed. The top's constraints bound the
+path from RST_N to the three pins in BUF and DIR.
 
 Floorplan
 ---------
