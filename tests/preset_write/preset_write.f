@@ -1,0 +1,1 @@
+tests/preset_write/preset_write_tb.sv
