@@ -72,8 +72,11 @@ endef
 
 # the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
 .PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
-	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault
+	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-reset-cases sim-fclk-start \
+	sim-preset-write
 sim: sim-mode-switch sim-scan sim-reset-x sim-delays sim-delays-top sim-delays-top-seeds
+# directed reset cases on the RTL, which need no layout
+sim-reset-cases: sim-fclk-start sim-preset-write
 
 # mode switches on the netlist
 sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
@@ -134,6 +137,16 @@ sim-reset-x-rtl-%:
 sim-reset-x-netlist-%:
 	$(call simulate,reset_x_netlist_$*,RESET X,tests/reset_x/reset_x.f,$(RESET_X_TOP) $(RESET_X_SITE) $(SIM_MODELS),\
 		reset_x_tb,--seed $(SIM_SEED) +seed=$(SIM_SEED) +order=$* +period_ns=$(SIM_PERIOD_NS))
+
+# a burst at the first HOLD low after RST_N and after the soft reset, with FCLK still through the release
+sim-fclk-start:
+	$(call simulate,fclk_start,FCLK START,tests/fclk_start/fclk_start.f,$(SIM_RTL) $(SIM_MODELS),fclk_start_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+
+# PRESETn swept over the handshake of core register writes, against the accesses of the core's register bus
+sim-preset-write:
+	$(call simulate,preset_write,PRESET WRITE,tests/preset_write/preset_write.f,$(SIM_RTL) $(SIM_MODELS),preset_write_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
 # each check on a bad input
 sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case sim-bench-fault \
