@@ -1,6 +1,7 @@
 module apb_bridge (
   input  logic            pclk,
   input  logic            preset_n,
+  input  logic            timer_reset_n,
   input  logic            psel,
   input  logic            penable,
   input  logic            pwrite,
@@ -224,22 +225,31 @@ module apb_bridge (
     if (!preset_n) begin
       mode_request_q <= 1'b0;
       mode_pending_q <= 2'd0;
-      soft_active_q <= 1'b0;
-      soft_count_q <= 5'd0;
     end else begin
       if (mode_pending_q != 2'd0) begin
         mode_pending_q <= mode_pending_q - 2'd1;
-      end
-      if (soft_active_q) begin
-        soft_count_q <= soft_count_q + 5'd1;
-        if (soft_count_q == 5'd31) begin
-          soft_active_q <= 1'b0;
-        end
       end
       if (transfer_done && mode_write) begin
         mode_request_q <= pwdata[0];
         // MODE reads busy until the busy level of mode_ctrl has crossed
         mode_pending_q <= 2'd3;
+      end
+    end
+  end
+
+  // soft reset timer
+  // reset by RST_N and not by PRESETn, because it drives the core resets: PRESETn would cut the soft reset
+  // short, down to a runt pulse where it meets the write that starts it
+  always_ff @(posedge pclk or negedge timer_reset_n) begin
+    if (!timer_reset_n) begin
+      soft_active_q <= 1'b0;
+      soft_count_q <= 5'd0;
+    end else begin
+      if (soft_active_q) begin
+        soft_count_q <= soft_count_q + 5'd1;
+        if (soft_count_q == 5'd31) begin
+          soft_active_q <= 1'b0;
+        end
       end
       if (transfer_done && pwrite && (paddr == ADDRESS_SOFT_RESET) && pwdata[0] && !soft_active_q) begin
         soft_active_q <= 1'b1;
