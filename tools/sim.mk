@@ -148,9 +148,25 @@ sim-preset-write:
 	$(call simulate,preset_write,PRESET WRITE,tests/preset_write/preset_write.f,$(SIM_RTL) $(SIM_MODELS),preset_write_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
+# the reset cases on the RTL with a mend taken out again by a patch from tests/cases/reset_cases
+# $(call patched_rtl,PATCH) makes the copy and gives its file list
+patched_rtl = $(shell rm -rf $(SIM_BUILD)/faults/$(1) && mkdir -p $(SIM_BUILD)/faults/$(1) && cp -r rtl $(SIM_BUILD)/faults/$(1)/ \
+	&& patch -s -d $(SIM_BUILD)/faults/$(1) -p1 < tests/cases/reset_cases/$(1).patch && echo ok)
+patched_sources = $(if $(filter ok,$(call patched_rtl,$(1))),$(patsubst rtl/%,$(SIM_BUILD)/faults/$(1)/rtl/%,$(SIM_RTL)),\
+	$(SIM_BUILD)/faults/$(1)/patch-failed)
+
+.PHONY: sim-reset-cases-fault
+sim-reset-cases-fault:
+	$(call expect_failure,fclk_start_hold_ignores_write_side,FCLK START,tests/fclk_start/fclk_start.f,\
+		$(call patched_sources,hold_ignores_write_side) $(SIM_MODELS),fclk_start_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+	$(call expect_failure,preset_write_held_request_cleared,PRESET WRITE,tests/preset_write/preset_write.f,\
+		$(call patched_sources,held_request_cleared) $(SIM_MODELS),preset_write_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+
 # each check on a bad input
 sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case sim-bench-fault \
-	sim-bench-periods-case
+	sim-bench-periods-case sim-reset-cases-fault
 
 # every run of the benches that the design descriptions give, on the RTL at each CLK_REF period, with the run's
 # plusargs and +period_ns last as the sign-off gives them; a run passes with exit status 0, BENCH PASS as its last
