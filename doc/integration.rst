@@ -205,9 +205,11 @@ Board conditions
 * APB timing is 16 ns of input delay, 2 ns of hold and 18 ns of output delay
   against PCLK.
 * FCLK runs without a pause whenever DIR is requested or applied.
-  In BUF it can stand still, also through a reset and its release, and then
-  HOLD stays high until FCLK has given four rising edges (interface, section
-  Resets). In BUF it runs for at least one rising edge after the edge that
+  In BUF it can stand still, also through a reset and its release and after
+  a switch to BUF, but HOLD then stays high until FCLK has given four rising
+  edges (interface, section Resets). A tester that waits for HOLD low before
+  it starts FCLK must therefore run FCLK, with FAIL_V low, after every reset
+  release and every switch to BUF. In BUF it runs for at least one rising edge after the edge that
   captures the last beat. The FIFO takes a beat only at the next edge, so a beat left
   in the pad register is missed by a readout and lands in the bitmap after a
   CLEAR.
@@ -238,11 +240,11 @@ over two cycles. The periods of RCLK are those of BUF and DIR.
 Reset sequence
 ~~~~~~~~~~~~~~
 
-At power-up PRESETn must be asserted before RST_N is released. The soft
-reset register ``soft_active_q`` in ``apb_bridge`` is cleared only by
-PRESETn, and while it is set it holds the core reset source
-(``core_reset_source_n`` in ``fba_top``) low, so without PRESETn the core may
-stay in reset for up to 32 PCLK cycles after RST_N rises. RST_N must be held
+The soft reset register ``soft_active_q`` in ``apb_bridge``, which holds the
+core reset source (``core_reset_source_n`` in ``fba_top``) low while it is
+set, is cleared by RST_N alone, at once, and released through a synchronizer
+on PCLK. RST_N therefore also settles it at power-up, and PRESETn neither ends
+nor shortens a soft reset. RST_N must be held
 low for at least 100 ns and PRESETn for at least 2 PCLK cycles. Both are
 released through a synchronizer in each domain, and the constraints give their
 release a bound of one core period (one SCAN_CLK period in shift).

@@ -163,6 +163,9 @@ HOLD is high in each of these cases:
 * a CLEAR, a readout or a mode switch is in progress, from the register write
   that requests it until it ends.
 
+HOLD falls when none of these cases holds, so a fall that another section
+gives can wait for FCLK in BUF.
+
 In BUF a site whose queue holds 7 or more vectors stops the reading of the
 FIFO and does not raise HOLD itself, so HOLD rises once the FIFO has filled
 behind it. After HOLD falls the work still held in the FIFO and the queues
@@ -580,11 +583,12 @@ The applied mode is BUF after RST_N. Writing MODE starts a switch when the
 written mode differs from the applied one. A write during a switch is kept in
 the request, and a switch to it starts when the running switch ends, if it
 then differs from the applied mode. PRESETn alone never changes the applied
-mode and never starts a switch.
+mode and starts no switch of its own (section Resets).
 
 A switch raises HOLD, waits for the tester to stop and the core to drain,
 moves CORE_CLK to the other source, clears the FIFO pointers, changes the beat
-source and releases HOLD. Between a switch and the kept switch that follows
+source and releases HOLD. After a switch to BUF, HOLD falls only once FCLK has
+run and the FIFO's write side takes beats (section HOLD). Between a switch and the kept switch that follows
 it, HOLD can fall for a few cycles, and beats sent then are taken. CORE_CLK
 and therefore RCLK pause for a few cycles during the switch, and no pulse of
 CORE_CLK is shorter than half a CLK_REF period. In DIR, FCLK must run without
@@ -599,16 +603,17 @@ reset            clears                         does not clear                mi
 RST_N            CLK_REF, FCLK and CORE_CLK     PCLK logic                    100 ns
                  logic, all sites, applied
                  mode, clock mux, HOLD
-PRESETn          PCLK logic: MODE request,      everything else               2 PCLK cycles
-                 SOFT_RESET, the APB handshake
+PRESETn          PCLK logic: MODE request, the  everything else               2 PCLK cycles
+                 APB handshake
 soft core reset  FCLK and CORE_CLK logic, all   mode, clock mux, RCLK, HOLD   self-timed,
                  sites                          register, PCLK logic          32 PCLK cycles
 ================ ============================== ============================= ==================
 
 Every reset is asserted asynchronously and released through a synchronizer in
-each clock domain and in each site. At power-up PRESETn must be asserted before
-RST_N is released, because the soft reset timer is PCLK logic and holds a
-random value until PRESETn clears it. After RST_N or the soft reset is released
+each clock domain and in each site. RST_N also clears the soft reset timer,
+which is PCLK logic, through a synchronizer on PCLK, and PRESETn leaves it
+alone, so a soft reset always runs its 32 PCLK cycles unless RST_N ends it.
+After RST_N or the soft reset is released
 the sites sweep their SRAMs, and HOLD falls at most 300 core cycles after the
 release. RCLK keeps running through every reset.
 
@@ -641,7 +646,9 @@ PRESETn ends an APB transfer in progress without a response, and a write in
 progress may or may not take effect. A core-register access that PRESETn cuts
 short is performed as the master sent it or not at all, because the bridge
 keeps its address, data and direction through PRESETn. After PRESETn alone the MODE request
-reads 0, the applied mode is kept and no switch starts. After RST_N alone the
+reads 0, the applied mode is kept and no switch starts, except that a MODE
+write that PRESETn cuts short after its request has reached ``mode_ctrl``
+still starts its switch, while the request reads 0. After RST_N alone the
 MODE request keeps its value, the applied mode is BUF and no switch starts
 until MODE is written. An access to a CORE_CLK register that RST_N meets
 completes with the value read before the reset if its acknowledge has reached
@@ -674,7 +681,11 @@ PRESETn (2 PCLK cycles)
   The bridge needs no clock edge to clear. A handshake that PRESETn cuts short
   recovers by itself, because the acknowledge synchronizers reset to
   acknowledged and a new request waits until the far side's true level has
-  crossed. Two PCLK cycles make sure that an APB master whose reset is
+  crossed. The held address, data and direction keep their values through
+  PRESETn and load again only at the third PCLK edge after it, at least
+  160 ns after PRESETn falls, while a request that it cut short leaves the
+  core's synchronizer within two core edges, or 153 ns when it meets a
+  switch's pause of CORE_CLK. Two PCLK cycles make sure that an APB master whose reset is
   sampled on PCLK sees PRESETn low at one rising edge at least, whatever its
   phase, and so ends its transfer with the bridge. The second cycle is
   margin.

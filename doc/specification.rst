@@ -44,10 +44,10 @@ beat_issue     CORE_CLK source select, header decode, address generator, site
                         delivery
 flow_ctrl      CORE_CLK HOLD, the drain sequence for CLEAR, readout and mode switch,
                         the reset sweep wait
-abort_ctrl     RCLK     ABORT output register
+abort_ctrl     RCLK     ABORT output register and its RST_N gate
 readout_merge  CORE_CLK site order and byte timing of the readout
-rclk_gen       CORE_CLK RCLK_LAUNCH divider, RCLK register, RD, HOLD and ABORT
-                        output registers
+rclk_gen       CORE_CLK RCLK_LAUNCH divider, RCLK register, RD and HOLD output
+                        registers, RST_N gates of HOLD and RD_V
 apb_bridge     PCLK,    APB slave, PCLK registers, soft reset timer, handshake onto
                CORE_CLK the CORE_CLK register bus
 mode_ctrl      CLK_REF  applied mode and the switch sequence
