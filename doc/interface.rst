@@ -682,10 +682,10 @@ PRESETn (2 PCLK cycles)
   recovers by itself, because the acknowledge synchronizers reset to
   acknowledged and a new request waits until the far side's true level has
   crossed. The held address, data and direction keep their values through
-  PRESETn and load again only at the third PCLK edge after it, at least
-  160 ns after PRESETn falls, while a request that it cut short leaves the
-  core's synchronizer within two core edges, or 153 ns when it meets a
-  switch's pause of CORE_CLK. Two PCLK cycles make sure that an APB master whose reset is
+  PRESETn and load again only from the third PCLK edge after it, no earlier
+  than 153 ns after PRESETn falls. A request that PRESETn cut short has left
+  the core's synchronizer by then, within two core edges, or within 144 ns
+  when it meets a switch's pause of CORE_CLK. Two PCLK cycles make sure that an APB master whose reset is
   sampled on PCLK sees PRESETn low at one rising edge at least, whatever its
   phase, and so ends its transfer with the bridge. The second cycle is
   margin.
