@@ -10,6 +10,13 @@ module preset_write_tb;
   localparam bit [7:0] REGISTER_ADDRESS [REGISTERS] = '{8'h90, 8'hB1, 8'hCD, 8'hF0};
   localparam string REGISTER_NAME [REGISTERS] = '{"site 0 SPARE_ROWS", "site 1 SPARE_COLS", "site 2 XOR_LO",
                                                   "site 3 SPARE_ROWS"};
+  localparam bit [7:0] ADDRESS_SOFT_RESET = 8'h02;
+  localparam int SOFT_CYCLES = 32;
+  localparam int SOFT_EDGES_BEFORE = 2;
+  localparam int SOFT_EDGES_AFTER = 34;
+  localparam int SOFT_OFFSETS = 4;
+  localparam realtime SOFT_OFFSET [SOFT_OFFSETS] = '{0.0, 0.2, APB_PERIOD / 2.0, APB_PERIOD - 0.2};
+  localparam realtime PULSE_TOLERANCE = 1.0;
 
   logic [15:0] FAIL_D = '0;
   logic FAIL_V = 1'b0;
@@ -303,6 +310,139 @@ module preset_write_tb;
     current[index] = readback;
   endtask
 
+  // soft reset under PRESETn
+  realtime soft_start = -1.0;
+  realtime pulse_fall = 0.0;
+  bit pulse_open = 1'b0;
+  bit soft_started = 1'b0;
+  string soft_case = "outside the soft reset pass";
+  string first_soft_fault = "";
+  int soft_errors = 0;
+  int soft_runs = 0;
+  int soft_resets = 0;
+  int edge_resets = 0;
+  int core_pulses = 0;
+  int wrong_pulses = 0;
+  int active_reads = 0;
+
+  function automatic void soft_fail(string what);
+    soft_errors++;
+    if (first_soft_fault == "")
+      first_soft_fault = $sformatf("at %0.3f ns: %s", $realtime, what);
+    fail(what);
+  endfunction
+
+  // every core reset pulse while RST_N is high must come from a SOFT_RESET write and last its full length
+  always @(negedge dut.core_reset_source_n) begin : pulse_start
+    if (RST_N === 1'b1) begin
+      pulse_open = 1'b1;
+      pulse_fall = $realtime;
+      if (soft_start >= 0.0 && $realtime >= soft_start - PULSE_TOLERANCE && $realtime <= soft_start + PULSE_TOLERANCE)
+        soft_started = 1'b1;
+      else
+        soft_fail($sformatf("a core reset pulse that no SOFT_RESET write started (%s)", soft_case));
+    end
+  end
+
+  always @(posedge dut.core_reset_source_n) begin : pulse_end
+    realtime width;
+    if (pulse_open) begin
+      pulse_open = 1'b0;
+      width = $realtime - pulse_fall;
+      core_pulses++;
+      if (width < SOFT_CYCLES * APB_PERIOD - PULSE_TOLERANCE || width > SOFT_CYCLES * APB_PERIOD + PULSE_TOLERANCE) begin
+        wrong_pulses++;
+        soft_fail($sformatf("a core reset pulse of %0.3f ns (%0.2f PCLK cycles) from the soft reset, %s", width,
+                            width / APB_PERIOD, soft_case));
+      end
+    end
+  end
+
+  // one SOFT_RESET write with PRESETn asserted at the given edge and offset from the edge that completes it
+  task automatic soft_run(int edge_number, realtime offset);
+    realtime drive;
+    realtime write_edge;
+    realtime sampled;
+    bit [7:0] data;
+    bit [7:0] value;
+    bit completed;
+    bit write_completed;
+    bit expected;
+    int index;
+    drive = $urandom_range(2000, 16000) / 1000.0;
+    soft_case = $sformatf("PRESETn at %0.1f ns from the edge that completes the SOFT_RESET write",
+                          edge_number * APB_PERIOD + offset);
+    soft_started = 1'b0;
+    @(posedge PCLK);
+    write_edge = $realtime + 2.0 * APB_PERIOD;
+    soft_start = write_edge;
+    fork
+      apb_transfer(1'b1, ADDRESS_SOFT_RESET, 8'h01, drive, data, write_completed);
+      begin
+        // an offset of 0 drops PRESETn in the time step of the edge itself
+        repeat (edge_number + SOFT_EDGES_BEFORE) @(posedge PCLK);
+        if (offset > 0.0)
+          #(offset);
+        PRESETn = 1'b0;
+        #(PRESETN_LENGTH);
+        PRESETn = 1'b1;
+      end
+    join
+    soft_runs++;
+    if (write_completed && !soft_started)
+      soft_fail($sformatf("a completed SOFT_RESET write started no soft reset, %s", soft_case));
+    if (soft_started) begin
+      soft_resets++;
+      if (edge_number == 0 && offset == 0.0)
+        edge_resets++;
+      for (int i = 0; i < REGISTERS; i++)
+        current[i] = 8'h00;
+    end
+
+    // SOFT_RESET reads 1 up to the end of the 32 cycles
+    // the bridge takes the read value at the edge before the one that completes the read
+    for (int read = 0; read < 40; read++) begin
+      @(posedge PCLK);
+      apb_transfer(1'b0, ADDRESS_SOFT_RESET, 8'h00, 5.0, data, completed);
+      if (!completed) begin
+        soft_fail($sformatf("a SOFT_RESET read did not complete, %s", soft_case));
+        break;
+      end
+      sampled = $realtime - 5.0 - APB_PERIOD;
+      expected = soft_started && sampled > write_edge + PULSE_TOLERANCE
+                 && sampled < write_edge + SOFT_CYCLES * APB_PERIOD + PULSE_TOLERANCE;
+      if (data !== {7'd0, expected})
+        soft_fail($sformatf("SOFT_RESET reads 0x%02h %0.1f PCLK cycles after the write, %s", data,
+                            (sampled - write_edge) / APB_PERIOD, soft_case));
+      if (expected)
+        active_reads++;
+      else
+        break;
+    end
+    if (pulse_open)
+      soft_fail($sformatf("the core resets are still asserted after SOFT_RESET reads 0, %s", soft_case));
+
+    // a core register after the soft reset
+    index = soft_runs % REGISTERS;
+    @(posedge PCLK);
+    apb_transfer(1'b0, REGISTER_ADDRESS[index], 8'h00, 5.0, data, completed);
+    if (!completed || data !== current[index])
+      soft_fail($sformatf("%s reads 0x%02h (completed %b) after the soft reset, 0x%02h expected, %s", REGISTER_NAME[index],
+                          data, completed, current[index], soft_case));
+    value = next_value(index, soft_runs);
+    @(posedge PCLK);
+    apb_transfer(1'b1, REGISTER_ADDRESS[index], value, 5.0, data, completed);
+    if (!completed)
+      soft_fail($sformatf("a write of 0x%02h to %s did not complete, %s", value, REGISTER_NAME[index], soft_case));
+    @(posedge PCLK);
+    apb_transfer(1'b0, REGISTER_ADDRESS[index], 8'h00, 5.0, data, completed);
+    if (!completed || data !== value)
+      soft_fail($sformatf("%s reads 0x%02h (completed %b) after a write of 0x%02h, %s", REGISTER_NAME[index], data,
+                          completed, value, soft_case));
+    current[index] = value;
+    soft_start = -1.0;
+  endtask
+
   initial begin : main
     realtime drive;
     realtime offset;
@@ -360,10 +500,23 @@ module preset_write_tb;
         fail($sformatf("%s reads 0x%02h, 0x%02h when last read", REGISTER_NAME[i], value, current[i]));
     end
 
+    // PRESETn swept over the soft reset, from 2 cycles before the edge that completes its write to 34 after
+    for (int edge_number = -SOFT_EDGES_BEFORE; edge_number <= SOFT_EDGES_AFTER; edge_number++)
+      for (int point = 0; point < SOFT_OFFSETS; point++)
+        soft_run(edge_number, SOFT_OFFSET[point]);
+    $display("soft reset pass done at %0.1f us: %0d runs, %0d soft resets", $realtime / 1000.0, soft_runs, soft_resets);
+    if (edge_resets == 0)
+      soft_fail("no soft reset started with PRESETn at the edge that completes its write");
+    if (active_reads == 0)
+      soft_fail("no SOFT_RESET read came after PRESETn while the soft reset ran");
+
     $display("traffic: %0d writes under PRESETn, %0d completed, %0d cut short and performed, %0d cut short and dropped",
              runs, completed_writes, cut_performed, cut_dropped);
     $display("traffic: %0d register bus accesses, %0d that no transfer started, %0d repeated", accesses,
              foreign_accesses, repeated_accesses);
+    $display("pulses: %0d soft resets in %0d SOFT_RESET writes under PRESETn, %0d core reset pulses, %0d not %0d PCLK cycles long",
+             soft_resets, soft_runs, core_pulses, wrong_pulses, SOFT_CYCLES);
+    $display("pulses: %0d SOFT_RESET reads after PRESETn while the soft reset ran", active_reads);
     if (cut_performed + cut_dropped == 0)
       fail("PRESETn cut no write short");
     if (errors == 0) begin
@@ -372,6 +525,10 @@ module preset_write_tb;
       $display("PRESET WRITE FAIL: %0d register bus accesses that no transfer started, the first %s (%0d errors)",
                foreign_accesses, first_foreign, errors);
       $error("PRESETn write check failed");
+    end else if (soft_errors != 0) begin
+      $display("PRESET WRITE FAIL: soft reset under PRESETn, %0d of %0d errors, the first %s", soft_errors, errors,
+               first_soft_fault);
+      $error("PRESETn soft reset check failed");
     end else begin
       $display("PRESET WRITE FAIL: %0d errors", errors);
       $error("PRESETn write check failed");
