@@ -143,7 +143,8 @@ sim-fclk-start:
 	$(call simulate,fclk_start,FCLK START,tests/fclk_start/fclk_start.f,$(SIM_RTL) $(SIM_MODELS),fclk_start_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
-# PRESETn swept over the handshake of core register writes, against the accesses of the core's register bus
+# PRESETn swept over the handshake of core register writes, against the accesses of the core's register bus, and over
+# the soft reset, against the length of every core reset pulse
 sim-preset-write:
 	$(call simulate,preset_write,PRESET WRITE,tests/preset_write/preset_write.f,$(SIM_RTL) $(SIM_MODELS),preset_write_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
@@ -162,6 +163,9 @@ sim-reset-cases-fault:
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 	$(call expect_failure,preset_write_held_request_cleared,PRESET WRITE,tests/preset_write/preset_write.f,\
 		$(call patched_sources,held_request_cleared) $(SIM_MODELS),preset_write_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+	$(call expect_failure,preset_write_timer_on_presetn,PRESET WRITE,tests/preset_write/preset_write.f,\
+		$(call patched_sources,timer_on_presetn) $(SIM_MODELS),preset_write_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
 # each check on a bad input
