@@ -60,6 +60,23 @@ the RTL with the fault put back in: the top's bench runs at 6.451 ns fail 9 of
 in the gate's enable, and 11 of 11 without the sweep start in the counters'
 gate.
 
+Release 2.2 mends three defects with changes to the flow control and the
+reset structure (specification, sections Flow control, Synchronizers and
+Resets): in BUF HOLD waits until the FIFO's write side has left reset and
+clear, the bridge keeps its held address, data and direction through
+PRESETn, and RST_N forces HOLD, RD_V and ABORT through a gate beside each
+pin. The changed RTL was reviewed in the same way, against the requirements,
+the specification and the interface. It was worked through FCLK standing
+still through an RST_N release and a soft reset, with FCLK starting before,
+at and after the end of the sweep at each RCLK phase, FCLK running as
+before, a soft reset in DIR, switches in both directions and kept switches,
+CLEAR and readout, PRESETn at every point of a core-register handshake, in a
+switch's pause of CORE_CLK and with the other resets, the levels at the pins
+on either edge of RST_N and under TEST_MODE, four-state reset, and the 5 ns
+bound and the readout window with the gates. The R6 rows are what was shown.
+R6-3 to R6-5 were there before the change and came out of the search for
+registers that one domain's reset clears while another domain uses them.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 30 26
@@ -244,3 +261,33 @@ gate.
      - Wording: a section named that does not exist, the gate placed above the tap, and the list of clock gates without the readout's.
      - Corrected in the specification.
      - none needed
+   * - R6-1
+     - serious
+     - A tester that waits for HOLD low before it starts FCLK never sees HOLD fall after a release of RST_N or of the soft reset, or after a switch to BUF, with FCLK standing still, because HOLD now waits for the FIFO's write side, which leaves reset and clear only at FCLK edges.
+     - The interface (sections HOLD, Resets and Modes) and the integration notes (Board conditions) say that HOLD stays high until the fourth rising FCLK edge after the release and falls at most 7 core cycles after it, so such a tester must run FCLK with FAIL_V low after every release and every switch to BUF.
+     - make sim-fclk-start (RST_N release and soft reset in BUF with FCLK still, the tester starting FCLK idle when HOLD stays high); the switch to BUF with FCLK stopping is not run
+   * - R6-2
+     - minor
+     - No test covered the lost first burst: the top testbench and the four-state reset run keep FCLK running.
+     - tests/fclk_start sends a burst at the first FCLK edge after HOLD falls and checks every site's bitmap in a readout.
+     - make sim-fclk-start; it fails on the RTL without the write-side term (make sim-reset-cases-fault)
+   * - R6-3
+     - serious
+     - PRESETn cleared the soft reset timer, whose level drives the resets of the core, the intake, the readout registers and the sites. PRESETn meeting the PCLK edge that starts a soft reset gave those resets a runt pulse below the reset pins' minimum width, after which each synchronizer could release on its own (the FIFO's read side reset and its write side not), and PRESETn later in the soft reset cut it short.
+     - RST_N alone resets the timer, through a reset_sync of its own on PCLK, so the soft reset always runs 32 PCLK cycles.
+     - make sim-preset-write (PRESETn swept over a soft reset, every core reset pulse 32 PCLK cycles); it fails on the RTL with the timer on PRESETn (make sim-reset-cases-fault)
+   * - R6-4
+     - minor
+     - RST_N in DIR clears the mux select at once while FCLK is high, so CORE_CLK falls early and its high phase is cut short, and the RCLK register and its divider, which no reset reaches, can see the short pulse.
+     - None in release 2.2. The mux select would have to follow RST_N in the order of a switch, which is a change to the clock mux that this release does not make. HOLD is forced high within 5 ns of RST_N through its gate, whatever RCLK does.
+     - none; found by reasoning and not simulated (README, Open)
+   * - R6-5
+     - minor
+     - A MODE write that PRESETn cuts short after its request has reached mode_ctrl's synchronizer still starts its switch, while MODE bit 0 reads 0, against the interface's "no switch starts" after PRESETn.
+     - The interface (sections Modes and Resets) states the case, which is a write in progress taking effect.
+     - none; the top testbench applies PRESETn only after MODE writes have completed
+   * - R6-6
+     - note
+     - A short PRESETn that meets a switch's pause of CORE_CLK leaves about 10 ns between the cut request leaving the core's synchronizer and the held registers' first reload.
+     - The interface (section Resets, Minimum lengths) gives both figures.
+     - make sim-preset-write sweeps PRESETn over transfers at rest only; not run in a switch
