@@ -264,7 +264,7 @@ registers that one domain's reset clears while another domain uses them.
    * - R6-1
      - serious
      - A tester that waits for HOLD low before it starts FCLK never sees HOLD fall after a release of RST_N or of the soft reset, or after a switch to BUF, with FCLK standing still, because HOLD now waits for the FIFO's write side, which leaves reset and clear only at FCLK edges.
-     - The interface (sections HOLD, Resets and Modes) and the integration notes (Board conditions) say that HOLD stays high until the fourth rising FCLK edge after the release and falls at most 7 core cycles after it, so such a tester must run FCLK with FAIL_V low after every release and every switch to BUF.
+     - The interface (sections HOLD, Resets and Modes) and the integration notes (Board conditions) say that HOLD stays high until the fourth rising FCLK edge after the release and falls at most 6 core cycles after it, so such a tester must run FCLK with FAIL_V low after every release and every switch to BUF.
      - make sim-fclk-start (RST_N release and soft reset in BUF with FCLK still, the tester starting FCLK idle when HOLD stays high); the switch to BUF with FCLK stopping is not run
    * - R6-2
      - minor

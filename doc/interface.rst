@@ -619,7 +619,7 @@ release. RCLK keeps running through every reset.
 
 In BUF, FCLK can stand still through a reset and its release. The FIFO's write
 side then stays in reset and cleared until FCLK runs, and HOLD stays high
-until the fourth rising FCLK edge after the release. HOLD falls at most 7
+until the fourth rising FCLK edge after the release. HOLD falls at most 6
 core cycles after that edge, or 300 core cycles after the release if that is
 later. As at any other time, the tester sends its first beat only after it
 has sampled HOLD low on RCLK, and then at any FCLK edge.
