@@ -170,9 +170,7 @@ In BUF a site whose queue holds 7 or more vectors stops the reading of the
 FIFO and does not raise HOLD itself, so HOLD rises once the FIFO has filled
 behind it. After HOLD falls the work still held in the FIFO and the queues
 covers the tester's restart of the burst, so a full offer keeps every site
-busy. Release 1.0 raised HOLD at 4 vectors or beats in both modes, and a full
-offer of same-bank vectors left the sites idle for a few cycles in every
-pause.
+busy.
 
 The site queue holds 16 vectors and the FIFO 16 beats. The derivation of
 depth and thresholds is given in the specification, section Flow control. An

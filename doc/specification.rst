@@ -307,10 +307,7 @@ starts would otherwise meet the intake in reset. The drain sequence raises
 HOLD in both modes. ``flow_ctrl`` takes the mode from the synchronizer that ``beat_issue``
 uses to choose its source, so both act on the same mode. The HOLD register of
 ``flow_ctrl`` resets to 1, so HOLD is high in every reset, while the FIFO's
-hold register resets to 0 and the synchronized mode to BUF. Release 1.0 used a
-threshold of 4 in the queue and in the FIFO and raised HOLD from ``stat_hold``
-in both modes, and a full offer left the site idle for 4 to 5 cycles in every
-pause.
+hold register resets to 0 and the synchronized mode to BUF.
 
 The loop is counted in core cycles from the edge at which a level crosses its
 threshold. In BUF an FCLK period is 1.55 core cycles.
