@@ -420,7 +420,7 @@ address  name         access content
 0x10     CMD          W      bit 0 CLEAR, bit 1 READOUT; reads 0
 0x11     CORE_STATUS  R      bit 0 BUSY (a CLEAR, readout or sweep runs),
                              bit 1 FIFO_OVERFLOW, bit 2 ABORT,
-                             bit 3 HOLD as driven to the pin
+                             bit 3 HOLD, from the HOLD output register
 0x12     HEADER_MASK  R      site mask of the header in force
 0x80+32s site s       RW     site registers, s = 0 to 3 (below)
 ======== ============ ====== ==================================================

@@ -3,7 +3,8 @@ module abort_ctrl (
   input  logic       rclk_launch,
   input  logic       reset_n,
   input  logic [3:0] unrepairable,
-  output logic       abort
+  output logic       abort,
+  output logic       abort_level
 );
 
   logic abort_q;
@@ -19,5 +20,6 @@ module abort_ctrl (
 
   // RST_N also forces ABORT low beside its pin, as it does HOLD and RD_V in rclk_gen
   assign abort = abort_q && rst_n;
+  assign abort_level = abort_q;
 
 endmodule

@@ -88,6 +88,8 @@ module fba_top (
   logic            cmd_readout;
   logic            core_busy;
   logic            hold;
+  logic            hold_level;
+  logic            abort_level;
   logic            site_clear;
   logic            site_stream;
 
@@ -286,6 +288,7 @@ module fba_top (
     .rd_data             (RD_D),
     .rd_valid            (RD_V),
     .hold_out            (HOLD),
+    .hold_level          (hold_level),
     .rclk                (RCLK)
   );
 
@@ -294,7 +297,8 @@ module fba_top (
     .rclk_launch  (rclk_launch),
     .reset_n      (output_reset_n),
     .unrepairable (stat_unrepairable),
-    .abort        (ABORT)
+    .abort        (ABORT),
+    .abort_level  (abort_level)
   );
 
   // registers
@@ -327,8 +331,8 @@ module fba_top (
     .cmd_readout            (cmd_readout),
     .core_busy              (core_busy),
     .fifo_overflow          (fifo_overflow),
-    .abort                  (ABORT),
-    .hold                   (HOLD),
+    .abort                  (abort_level),
+    .hold                   (hold_level),
     .header_mask            (header_mask)
   );
 

@@ -14,6 +14,7 @@ module rclk_gen (
   output logic [7:0] rd_data,
   output logic       rd_valid,
   output logic       hold_out,
+  output logic       hold_level,
   output logic       rclk
 );
 
@@ -113,6 +114,7 @@ module rclk_gen (
   assign rd_data = rd_data_q;
   assign rd_valid = rd_valid_q && rst_n;
   assign hold_out = hold_out_q || !rst_n;
+  assign hold_level = hold_out_q;
   assign rclk = rclk_q;
 
 endmodule
