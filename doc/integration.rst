@@ -134,7 +134,8 @@ from FCLK, whose path into the core tree is longer. The inputs (FAIL_D,
 FAIL_V and the APB pins) have the same setup and hold in both views. The
 layout tool writes the top's views without the exceptions that name
 ``-through`` or ``-to``, which in both modes are the bounds and false paths
-between the top's clock domains, and warns that a view may then be tighter
+between the top's clock domains and the bound from RST_N to HOLD, RD_V and
+ABORT, and warns that a view may then be tighter
 than the constraints. The site's views are written without that warning.
 
 First clock-to-output in ns, at the first point of each table (clock
