@@ -91,25 +91,22 @@ handoff-readback-case`` gives it the other grade's SDC and a missing SPEF
 (``tests/cases/readback``), and both must fail.
 
 Worst setup slack at slow in ns, as ``make handoff-readback`` reported it on
-release 2.1's layouts (run R31) and on release 2.0's (run R28):
+release 2.2's layouts (run R33), with release 2.1's (run R31) beside it:
 
-======== ====== ===== ========= ======== ========= ============================ =========
-level    mode   grade read back sign-off with fill endpoint                     R28
-======== ====== ===== ========= ======== ========= ============================ =========
-fba_site func   155   +0.718    +0.718   +0.714    ``read_word[11]`` of bank 1  +0.668
-fba_top  buf    155   +1.040    +1.040   +1.031    ``scan_lockup/D``            +0.965
-fba_top  dir    155   +1.729    +1.729   +1.711    ``u_site0_antenna_19/A``     +1.962
-fba_site func   170   +0.166    +0.166   +0.162    ``read_word[11]`` of bank 1  +0.116
-fba_top  buf    170   +0.719    +0.719   +0.707    ``u_site0/reg_addr[0]``      +0.581
-fba_top  dir    170   +1.160    +1.160   +1.142    ``u_site0_antenna_19/A``     +1.393
-======== ====== ===== ========= ======== ========= ============================ =========
+======== ====== ===== ========= ======== ========= ============================== =========
+level    mode   grade read back sign-off with fill endpoint                       R31
+======== ====== ===== ========= ======== ========= ============================== =========
+fba_site func   155   +0.718    +0.718   +0.714    ``read_word[11]`` of bank 1    +0.718
+fba_top  buf    155   +0.823    +0.823   +0.818    ``u_write_state_sync`` stage 1 +1.040
+fba_top  dir    155   +1.513    +1.513   +1.461    HOLD, from RST_N               +1.729
+fba_site func   170   +0.166    +0.166   +0.162    ``read_word[11]`` of bank 1    +0.166
+fba_top  buf    170   +0.254    +0.254   +0.249    ``u_write_state_sync`` stage 1 +0.719
+fba_top  dir    170   +1.038    +1.038   +0.969    ``u_core_reset_sync`` stage 1  +1.160
+======== ====== ===== ========= ======== ========= ============================== =========
 
-On release 2.1's layouts the read-back equals the sign-off's figure in every
-case. On release 2.0's it did too except for the top in ``buf`` at 155 MHz,
-which read 0.4 ps more, because the hand-off SDC took the SCAN_OUT budget from
-another reference register than the sign-off's session. The fill costs the
-path from RST_N to ``u_site0_antenna_19`` in ``dir`` 18 ps on release 2.1's
-top (115 ps on release 2.0's).
+On release 2.2's layouts the read-back equals the sign-off's figure in every
+case. The top's worst path in ``buf`` is the FIFO write side's clear level
+into its synchronizer on CORE_CLK, a crossing bounded by one core period.
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C, minimum RC). Each site timing view is written from its
@@ -139,30 +136,33 @@ ABORT, and warns that a view may then be tighter
 than the constraints. The site's views are written without that warning.
 
 First clock-to-output in ns, at the first point of each table (clock
-transition 0, load 6.3 fF), earliest to latest over the bits, from the views
-written by ``make handoff``. The clock is CLK_REF in BUF and FCLK in DIR.
+transition 0 and the table's smallest load), earliest to latest over the bits,
+from the views that ``make handoff`` wrote in run R33. The clock is CLK_REF in
+BUF and FCLK in DIR.
 
 ====== ==== ===== =============== =============== ===============
 output mode edge  slow            typical         fast
 ====== ==== ===== =============== =============== ===============
-RCLK   buf  fall  4.092 to 4.115  2.581 to 2.589  1.699 to 1.706
-RCLK   dir  fall  4.779 to 4.802  2.991 to 3.000  1.956 to 1.962
-RD_D   buf  rise  4.230 to 4.562  2.627 to 2.822  1.731 to 1.850
-RD_D   dir  rise  4.958 to 5.294  3.065 to 3.261  2.005 to 2.124
-RD_V   buf  rise  4.311 to 4.364  2.671 to 2.704  1.758 to 1.777
-RD_V   dir  rise  5.039 to 5.096  3.110 to 3.142  2.032 to 2.051
-HOLD   buf  rise  4.647 to 4.754  2.843 to 2.925  1.858 to 1.896
-HOLD   dir  rise  5.374 to 5.486  3.281 to 3.364  2.133 to 2.170
-ABORT  buf  rise  4.504 to 4.594  2.764 to 2.830  1.810 to 1.841
-ABORT  dir  rise  5.231 to 5.326  3.203 to 3.269  2.084 to 2.116
+RCLK   buf  fall  3.747 to 3.760  2.368 to 2.381  1.567 to 1.572
+RCLK   dir  fall  4.384 to 4.397  2.746 to 2.759  1.804 to 1.809
+RD_D   buf  rise  3.809 to 3.945  2.378 to 2.466  1.574 to 1.632
+RD_D   dir  rise  4.493 to 4.630  2.783 to 2.871  1.827 to 1.885
+RD_V   buf  rise  3.907 to 3.963  2.441 to 2.472  1.617 to 1.635
+RD_V   dir  rise  4.591 to 4.647  2.847 to 2.877  1.870 to 1.888
+HOLD   buf  rise  3.894 to 3.925  2.430 to 2.449  1.607 to 1.621
+HOLD   dir  rise  4.577 to 4.610  2.835 to 2.854  1.860 to 1.874
+ABORT  buf  rise  3.876 to 3.926  2.425 to 2.451  1.607 to 1.624
+ABORT  dir  rise  4.560 to 4.610  2.831 to 2.857  1.861 to 1.877
 ====== ==== ===== =============== =============== ===============
 
-Every output of the DIR view comes 0.69 to 0.73 ns later at slow, 0.41 to
-0.44 ns at typical and 0.26 to 0.27 ns at fast than in the BUF view. This is
+Every output of the DIR view comes 0.64 to 0.69 ns later at slow, 0.38 to
+0.41 ns at typical and 0.24 to 0.26 ns at fast than in the BUF view. This is
 the longer clock tree from the FCLK pin, whose latest insertion at slow is
-4.282 ns in the DIR view against 3.554 ns from CLK_REF in the BUF view. The
-APB outputs (PRDATA, PREADY, PSLVERR) follow PCLK and are the same in both
-views.
+4.478 ns in DIR against 3.818 ns from CLK_REF in BUF (flat timing, run R33).
+The APB outputs (PRDATA, PREADY, PSLVERR) follow PCLK and are the same in both
+views. They also carry the combinational arcs from RST_N through the gates to
+RD_V, HOLD and ABORT, 2.84 to 3.14 ns at slow and 1.05 to 1.17 ns at fast at
+the first point.
 
 Constraints by mode
 -------------------
