@@ -471,9 +471,10 @@ goal of 818,000 um2: 583.20 x 1394.82 um (813,459 um2), with 14,240 routed
 cells at 64.9% of its core (run R28). Release 2.1 holds that outline
 (``die_outline`` in ``flow/fba_site/setup.tcl``) in place of one sized from
 the placed cells, whose smaller core came out 63.0% full after routing
-(runs record, R30). Its site holds 11,040 routed cells, 227,845 um2,
-at 61.68% of the core (run R31), under the specification's 62%, which
-the floorplan check now takes as a ceiling.
+(runs record, R30). Its site, which release 2.2 keeps byte for byte, holds
+11,040 routed cells, 227,845 um2, at 61.68% of the core (runs R31 and R33),
+under the specification's 62%, which the floorplan check takes as a
+ceiling.
 
 The top synthesizes to 51,070 um2 of cells with scan flops in. Its clock
 trees, hold cells and the antenna diodes beside the site pins add about 23% by
@@ -483,8 +484,8 @@ the south edge under the sites. The band rows are 67.2% full when routed and
 59.6% when placed (run R9), and the floorplan check judges the routed figure. The die
 is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654), and 2463.36 x 1485.54 um
 (3.659 mm2, aspect 1.658) in release 1.2, whose band rows are 68.2% full,
-and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in releases 2.0 and 2.1,
-whose band rows are 68.5% and 68.00% full (runs R28 and R31). The planned 200 um band and 2,820 x 1,705 um die
+and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in releases 2.0 to 2.2,
+whose band rows are 68.5%, 68.00% and 68.74% full (runs R28, R31 and R33). The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
 
