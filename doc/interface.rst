@@ -602,9 +602,10 @@ Resets
 ================ ============================== ============================= ==================
 reset            clears                         does not clear                minimum length
 ================ ============================== ============================= ==================
-RST_N            CLK_REF, FCLK and CORE_CLK     PCLK logic                    100 ns
-                 logic, all sites, applied
-                 mode, clock mux, HOLD
+RST_N            CLK_REF, FCLK and CORE_CLK     PCLK logic but the soft       100 ns
+                 logic, all sites, applied      reset timer
+                 mode, clock mux, HOLD, the
+                 soft reset timer (SOFT_RESET)
 PRESETn          PCLK logic: MODE request, the  everything else               2 PCLK cycles
                  APB handshake
 soft core reset  FCLK and CORE_CLK logic, all   mode, clock mux, RCLK, HOLD   self-timed,
