@@ -1,7 +1,7 @@
 module apb_bridge (
   input  logic            pclk,
   input  logic            preset_n,
-  input  logic            timer_reset_n,
+  input  logic            rst_n,
   input  logic            psel,
   input  logic            penable,
   input  logic            pwrite,
@@ -51,6 +51,8 @@ module apb_bridge (
   logic            transfer_done;
   logic            mode_write;
   logic            mode_raise;
+  logic            soft_write;
+  logic            soft_access;
   logic            pclk_register;
   logic            core_register;
   logic [7:0]      pclk_read_data;
@@ -73,6 +75,9 @@ module apb_bridge (
   logic            mode_write_request_q;
   logic            mode_write_value_q;
   logic [1:0]      mode_pending_q;
+  logic            soft_write_waiting_q;
+  logic            timer_running;
+  logic            timer_enable_q;
   logic            soft_active_q;
   logic [4:0]      soft_count_q;
 
@@ -135,6 +140,7 @@ module apb_bridge (
   assign transfer_done = psel && penable && ready_q;
   assign mode_write = pwrite && (paddr == ADDRESS_MODE);
   assign mode_raise = mode_write_waiting_q && !mode_write_request_q && !mode_acknowledge_sync;
+  assign soft_write = pwrite && (paddr == ADDRESS_SOFT_RESET) && pwdata[0];
   assign pclk_register = (paddr == ADDRESS_ID) || (paddr == ADDRESS_MODE) || (paddr == ADDRESS_SOFT_RESET);
   assign core_register = paddr[7] || (paddr == ADDRESS_CMD) || (paddr == ADDRESS_CORE_STATUS) || (paddr == ADDRESS_HEADER_MASK);
 
@@ -158,6 +164,7 @@ module apb_bridge (
       rdata_q <= 8'd0;
       mode_write_waiting_q <= 1'b0;
       mode_write_request_q <= 1'b0;
+      soft_write_waiting_q <= 1'b0;
     end else begin
       if (transfer_done) begin
         started_q <= 1'b0;
@@ -170,6 +177,8 @@ module apb_bridge (
           waiting_q <= 1'b1;
         end else if (mode_write) begin
           mode_write_waiting_q <= 1'b1;
+        end else if (soft_write && !timer_running) begin
+          soft_write_waiting_q <= 1'b1;
         end else begin
           ready_q <= 1'b1;
           slverr_q <= !pclk_register;
@@ -196,6 +205,13 @@ module apb_bridge (
       if (mode_write_waiting_q && mode_write_request_q && mode_acknowledge_sync) begin
         mode_write_request_q <= 1'b0;
         mode_write_waiting_q <= 1'b0;
+        ready_q <= 1'b1;
+        rdata_q <= 8'd0;
+      end
+
+      // a SOFT_RESET write waits while the timer is in reset
+      if (soft_write_waiting_q && timer_running) begin
+        soft_write_waiting_q <= 1'b0;
         ready_q <= 1'b1;
         rdata_q <= 8'd0;
       end
@@ -238,10 +254,22 @@ module apb_bridge (
   end
 
   // soft reset timer
-  // reset by RST_N and not by PRESETn, because it drives the core resets: PRESETn would cut the soft reset
-  // short, down to a runt pulse where it meets the write that starts it
-  always_ff @(posedge pclk or negedge timer_reset_n) begin
-    if (!timer_reset_n) begin
+  // RST_N reaches the timer through a synchronizer and is applied at the clock, so the timer never changes between
+  // PCLK edges and the PRESETn logic can read it. The bridge sees the synchronized level one edge before the timer,
+  // so a write that it completes always finds the timer running at the edge that completes it.
+  sync_cell u_timer_reset_sync (
+    .clock    (pclk),
+    .reset_n  (1'b1),
+    .data_in  (rst_n),
+    .data_out (timer_running)
+  );
+
+  // the start decodes the access phase at the pins and not the bridge's PREADY, which PRESETn clears at once
+  assign soft_access = psel && penable && soft_write;
+
+  always_ff @(posedge pclk) begin
+    timer_enable_q <= timer_running;
+    if (!timer_enable_q) begin
       soft_active_q <= 1'b0;
       soft_count_q <= 5'd0;
     end else begin
@@ -251,7 +279,7 @@ module apb_bridge (
           soft_active_q <= 1'b0;
         end
       end
-      if (transfer_done && pwrite && (paddr == ADDRESS_SOFT_RESET) && pwdata[0] && !soft_active_q) begin
+      if (soft_access && !soft_active_q) begin
         soft_active_q <= 1'b1;
         soft_count_q <= 5'd0;
       end

@@ -41,7 +41,6 @@ module fba_top (
   logic            core_reset_n;
   logic            fast_reset_n;
   logic            pclk_reset_n;
-  logic            pclk_timer_reset_n;
   logic            output_reset_n;
 
   // mode control
@@ -148,14 +147,6 @@ module fba_top (
     .reset_n_in  (PRESETn),
     .test_mode   (TEST_MODE),
     .reset_n_out (pclk_reset_n)
-  );
-
-  // the soft reset timer is PCLK logic that RST_N alone resets
-  reset_sync u_pclk_timer_reset_sync (
-    .clock       (pclk),
-    .reset_n_in  (RST_N),
-    .test_mode   (TEST_MODE),
-    .reset_n_out (pclk_timer_reset_n)
   );
 
   // mode
@@ -305,7 +296,7 @@ module fba_top (
   apb_bridge u_apb_bridge (
     .pclk                   (pclk),
     .preset_n               (pclk_reset_n),
-    .timer_reset_n          (pclk_timer_reset_n),
+    .rst_n                  (RST_N),
     .psel                   (PSEL),
     .penable                (PENABLE),
     .pwrite                 (PWRITE),
