@@ -25,6 +25,8 @@ module mode_ctrl (
     RELEASE  = 3'd6
   } step_t;
 
+  logic       reset_level;
+  logic       reset_delay_q;
   logic       reset_n;
   logic       request_sync;
   logic       acknowledge_q;
@@ -40,12 +42,21 @@ module mode_ctrl (
   step_t      step_q;
   logic [2:0] wait_q;
 
-  reset_sync u_ref_reset_sync (
-    .clock       (clock),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (reset_n)
+  // reset
+  // RST_N is synchronized on both edges and delayed by one more CLK_REF edge. In DIR the select then moves at
+  // least two CLK_REF periods after RST_N falls, once the FCLK gate has shut, and never cuts a pulse short
+  sync_cell u_ref_reset_sync (
+    .clock    (clock),
+    .reset_n  (1'b1),
+    .data_in  (rst_n),
+    .data_out (reset_level)
   );
+
+  always_ff @(posedge clock) begin
+    reset_delay_q <= reset_level;
+  end
+
+  assign reset_n = test_mode ? rst_n : reset_delay_q;
 
   // mode write from PCLK
   sync_cell u_request_sync (
