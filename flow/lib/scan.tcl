@@ -235,6 +235,25 @@ proc stitch_scan_chains {chains} {
         }
         set members [concat [lrange $members 0 [expr {$end - 1}]] [lrange $members [expr {$end + 1}] end] [list [lindex $members $end]]]
 
+        # a lockup latch after a synchronizer's first stage would be a second load on it, so no domain's run ends there
+        for {set index 0} {$index < [llength $members] - 1} {incr index} {
+            set inst [lindex $members $index]
+            set domain [dict get $domains [$inst getName]]
+            if {![regexp {\.stage1_q($|\$)} [$inst getName]] || [dict get $domains [[lindex $members [expr {$index + 1}]] getName]] eq $domain} {
+                continue
+            }
+            set other [expr {$index - 1}]
+            while {$other >= 0 && [dict get $domains [[lindex $members $other] getName]] eq $domain
+                    && [regexp {\.stage1_q($|\$)} [[lindex $members $other] getName]]} {
+                incr other -1
+            }
+            if {$other < 0 || [dict get $domains [[lindex $members $other] getName]] ne $domain} {
+                error "scan: the run of [lindex $domain 0] in the chain to $scan_out holds only first stages"
+            }
+            lset members $index [lindex $members $other]
+            lset members $other $inst
+        }
+
         set net [port_net $scan_in]
         set previous ""
         foreach inst $members {
