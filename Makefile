@@ -369,6 +369,29 @@ handoff-readback:
 	$(foreach case,$(READBACK_CASES),$(call readback_session,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case)))) || status=1;) \
 	exit $$status
 
+# registers that sample a register which another reset can clear while their own reset is released, on the
+# elaborated RTL; the allowed crossing has its reason in the specification (Synchronizers)
+RESET_CROSSINGS_ALLOW := u_rclk_gen.hold_out_q=u_flow_ctrl.hold_q
+RESET_CROSSINGS_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)
+# $(call elaborate,FILES,JSON)
+elaborate = yosys -q -l $(basename $(2)).log -p '$(foreach lib,$(RESET_CROSSINGS_LIBS),read_liberty -lib $(lib);) \
+	read_slang --top fba_top $(1); hierarchy -top fba_top; proc; flatten; opt_clean -purge; write_json $(2)'
+
+# the elaboration takes seconds, so it runs every time
+RESET_CROSSINGS_SOURCES ?= $(call design_files,$(fba_top_DESIGN))
+RESET_CROSSINGS_JSON ?= $(BUILD)/reset_crossings/fba_top.json
+
+.PHONY: reset-crossings reset-crossings-case
+reset-crossings:
+	@mkdir -p $(dir $(RESET_CROSSINGS_JSON))
+	@for file in $(RESET_CROSSINGS_SOURCES); do test -f $$file || { echo "RESET CROSSINGS FAIL: cannot find $$file"; exit 1; }; done
+	$(call elaborate,$(RESET_CROSSINGS_SOURCES),$(RESET_CROSSINGS_JSON))
+	python3 scripts/reset_crossings.py $(addprefix --allow ,$(RESET_CROSSINGS_ALLOW)) $(RESET_CROSSINGS_JSON)
+
+# the check on a soft reset timer that starts on the bridge's PREADY, which PRESETn clears at once
+reset-crossings-case:
+	tests/cases/reset_crossings/run.sh
+
 # the read-back on bad inputs
 handoff-readback-case:
 	tests/cases/readback/run.sh
@@ -379,7 +402,8 @@ handoff-readback-case:
 # once the parasitics that several of them read are extracted; every step runs, and ci fails after them
 CI_OUT := $(BUILD)/ci
 CI_LOGS := $(CI_OUT)/logs
-CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top sim-bench-periods sim-reset-cases
+CI_BESIDE_FLOW := ci-lock ci-function-site ci-function-top sim-bench-periods sim-reset-cases reset-crossings \
+	reset-crossings-case
 CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top ci-layout-site-170 ci-layout-top-170
@@ -476,7 +500,7 @@ GRADE_CHECKS := timing timing-release sim-mode-switch sim-reset-x sim-reset-case
 	sim-mode-switch-fault sim-reset-x-fault sim-reset-cases-fault sim-delays-top-case
 # each chain is one make of its own, so that its delay runs keep their own jobs
 SIGNOFF_CHAINS := "GRADE=155 check-floorplan equivalence timing timing-release sim-mode-switch sim-scan sim-reset-x sim-reset-cases sim-delays" \
-	"GRADE=155 sim-delays-top sim-delays-top-seeds" "GRADE=155 sim-faults sim-bench-periods" "GRADE=155 antenna-site antenna-case" \
+	"GRADE=155 sim-delays-top sim-delays-top-seeds" "GRADE=155 sim-faults sim-bench-periods reset-crossings reset-crossings-case" "GRADE=155 antenna-site antenna-case" \
 	"GRADE=155 antenna-top" "GRADE=170 $(GRADE_CHECKS)"
 .PHONY: signoff signoff-site signoff-top signoff-checks signoff-prepare
 signoff: ci-flow
