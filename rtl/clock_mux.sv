@@ -16,6 +16,7 @@ module clock_mux (
   output logic core_clock
 );
 
+  logic fast_reset_level;
   logic fast_reset_n;
   logic fast_enable_sync;
   logic ref_gated_clock;
@@ -44,12 +45,16 @@ module clock_mux (
   );
 
   // FCLK side enable
-  reset_sync u_fast_reset_sync (
-    .clock       (fast_clock),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (fast_reset_n)
+  // RST_N clears the enable only at an FCLK edge, after a synchronizer, so that it never changes inside the
+  // gate's setup window and the gate shuts at the end of a whole pulse
+  sync_cell u_fast_reset_sync (
+    .clock    (fast_clock),
+    .reset_n  (1'b1),
+    .data_in  (rst_n),
+    .data_out (fast_reset_level)
   );
+
+  assign fast_reset_n = test_mode ? rst_n : fast_reset_level;
 
   sync_cell u_fast_enable_sync (
     .clock    (fast_clock),

@@ -26,7 +26,8 @@ module mode_ctrl (
   } step_t;
 
   logic       reset_level;
-  logic       reset_delay_q;
+  logic [4:0] reset_delay_q;
+  logic       reset_q;
   logic       reset_n;
   logic       request_sync;
   logic       acknowledge_q;
@@ -43,8 +44,9 @@ module mode_ctrl (
   logic [2:0] wait_q;
 
   // reset
-  // RST_N is synchronized on both edges and delayed by one more CLK_REF edge. In DIR the select then moves at
-  // least two CLK_REF periods after RST_N falls, once the FCLK gate has shut, and never cuts a pulse short
+  // RST_N is synchronized on both edges, and its assertion waits five more CLK_REF edges. The FCLK gate, which
+  // takes RST_N at an FCLK edge through its own synchronizer, has shut by then, so the select moves with both
+  // gated clocks low, as in a switch. The release is not delayed.
   sync_cell u_ref_reset_sync (
     .clock    (clock),
     .reset_n  (1'b1),
@@ -53,10 +55,11 @@ module mode_ctrl (
   );
 
   always_ff @(posedge clock) begin
-    reset_delay_q <= reset_level;
+    reset_delay_q <= {reset_delay_q[3:0], reset_level};
+    reset_q <= reset_level || reset_delay_q[4];
   end
 
-  assign reset_n = test_mode ? rst_n : reset_delay_q;
+  assign reset_n = test_mode ? rst_n : reset_q;
 
   // mode write from PCLK
   sync_cell u_request_sync (
