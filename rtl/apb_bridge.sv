@@ -255,8 +255,8 @@ module apb_bridge (
 
   // soft reset timer
   // RST_N reaches the timer through a synchronizer and is applied at the clock, so the timer never changes between
-  // PCLK edges and the PRESETn logic can read it. The bridge sees the synchronized level one edge before the timer,
-  // so a write that it completes always finds the timer running at the edge that completes it.
+  // PCLK edges and the PRESETn logic can read it. The timer clears as soon as the synchronizer shows RST_N, and
+  // starts again one edge after it shows the release, the edge at which the bridge completes a write that waited.
   sync_cell u_timer_reset_sync (
     .clock    (pclk),
     .reset_n  (1'b1),
@@ -269,7 +269,7 @@ module apb_bridge (
 
   always_ff @(posedge pclk) begin
     timer_enable_q <= timer_running;
-    if (!timer_enable_q) begin
+    if (!timer_running) begin
       soft_active_q <= 1'b0;
       soft_count_q <= 5'd0;
     end else begin
@@ -279,7 +279,7 @@ module apb_bridge (
           soft_active_q <= 1'b0;
         end
       end
-      if (soft_access && !soft_active_q) begin
+      if (soft_access && timer_enable_q && !soft_active_q) begin
         soft_active_q <= 1'b1;
         soft_count_q <= 5'd0;
       end

@@ -62,9 +62,10 @@ module mode_ctrl (
   assign reset_n = test_mode ? rst_n : reset_q;
 
   // mode write from PCLK
+  // the handshake has no reset, so that a request taken just before the delayed reset is not taken again after it
   sync_cell u_request_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (mode_write_request),
     .data_out (request_sync)
   );
@@ -77,19 +78,22 @@ module mode_ctrl (
   );
 
   // requested mode
-  // the value is held in PCLK for as long as the request is high, and is taken once per request
+  // the value is held in PCLK for as long as the request is high, and is taken once per request, out of reset only
+  always_ff @(posedge clock) begin
+    if (!request_sync) begin
+      acknowledge_q <= 1'b0;
+    end else if (reset_n) begin
+      acknowledge_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      acknowledge_q <= 1'b0;
       wanted_q <= 1'b0;
       busy_q <= 1'b0;
     end else begin
       if (request_sync && !acknowledge_q) begin
         wanted_q <= mode_write_value;
-        acknowledge_q <= 1'b1;
-      end
-      if (!request_sync) begin
-        acknowledge_q <= 1'b0;
       end
       busy_q <= (step_q != IDLE) || (wanted_q != applied_q);
     end
