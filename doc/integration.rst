@@ -204,7 +204,14 @@ Board conditions
 * The FPGA samples RD_D, RD_V, HOLD and ABORT on RCLK rise, with a setup of 45%
   of the RCLK period and a hold of 1.0 ns at its pins.
 * APB timing is 16 ns of input delay, 2 ns of hold and 18 ns of output delay
-  against PCLK.
+  against PCLK. The inputs keep this timing while PRESETn is asserted and
+  released, as a master whose bus outputs are reset through a synchronizer on
+  PCLK does, because the soft reset timer decodes the access phase at the
+  pins and PRESETn does not reset it.
+* CLK_REF and PCLK run while RST_N is low, also at power-up, and for 160 ns
+  after it falls. ``mode_ctrl`` and the soft reset timer take RST_N at their
+  clock edges, at the eighth rising CLK_REF edge and the third rising PCLK
+  edge after its fall, or one edge later where the fall meets the first.
 * FCLK runs without a pause whenever DIR is requested or applied.
   In BUF it can stand still, also through a reset and its release and after
   a switch to BUF, but HOLD then stays high until FCLK has given four rising
@@ -243,9 +250,11 @@ Reset sequence
 
 The soft reset register ``soft_active_q`` in ``apb_bridge``, which holds the
 core reset source (``core_reset_source_n`` in ``fba_top``) low while it is
-set, is cleared by RST_N alone, at once, and released through a synchronizer
-on PCLK. RST_N therefore also settles it at power-up, and PRESETn neither ends
-nor shortens a soft reset. RST_N must be held
+set, is cleared by RST_N alone, through a synchronizer on PCLK, at the third
+rising PCLK edge after RST_N falls. It therefore changes only at PCLK edges,
+RST_N settles it at power-up once PCLK runs, and PRESETn neither ends nor
+shortens a soft reset. ``mode_ctrl``, which holds the clock mux's select and
+gate enables, takes RST_N in the same way on CLK_REF. RST_N must be held
 low for at least 100 ns and PRESETn for at least 2 PCLK cycles. Both are
 released through a synchronizer in each domain, and the constraints give their
 release a bound of one core period (one SCAN_CLK period in shift).

@@ -501,10 +501,12 @@ first rising PCLK edge after the release, sees at most the following.
 group                          after RST_N   after PRESETn after the soft reset
 ============================== ============= ============= =====================
 ID, SOFT_RESET, MODE read,     0             2             0
-unused addresses below 0x80
+unused addresses below 0x80,
+a SOFT_RESET write of 0
+SOFT_RESET write of 1          3             2             0
 MODE write                     4             7             4
-CMD, CORE_STATUS, HEADER_MASK, 6             7 (BUF),      5 (BUF), 6 (DIR)
-site registers                               8 (DIR)
+CMD, CORE_STATUS, HEADER_MASK, 6, or 8 after  7 (BUF),      5 (BUF), 6 (DIR)
+site registers                 a soft reset  8 (DIR)
 ============================== ============= ============= =====================
 
 A transfer whose setup phase is sampled at the second or third rising edge
@@ -516,12 +518,18 @@ PRESETn and the soft reset, and its pause of CORE_CLK adds to their figures
 what it adds at rest in the first table, at most 4 PCLK cycles for a switch
 to DIR and 2 for a switch to BUF. No switch runs after RST_N.
 
-While RST_N is low a transfer to a CORE_CLK register or a MODE write waits
-with no bound, and it completes as given in section Resets.
+While RST_N is low a transfer to a CORE_CLK register, a MODE write or a write
+of 1 to SOFT_RESET waits with no bound, and it completes as given in section
+Resets.
 
 The bounds follow from the handshake in ``apb_bridge``:
 
 * A PCLK register sets PREADY at T1, so the access phase has no wait state.
+* A write of 1 to SOFT_RESET sets PREADY at T1 only while the soft reset timer
+  runs, as a two-flop synchronizer of RST_N on PCLK shows it. After RST_N that
+  synchronizer shows the release at the second rising edge, or at the third
+  where the release meets the first, so a write whose setup phase is sampled
+  at the first edge sets PREADY at the third or fourth, which gives 3.
 * A CORE_CLK register raises its request at T2. The request passes a
   two-flop synchronizer on CORE_CLK, and the register bus then selects,
   reads and acknowledges, so the acknowledge rises at the fifth core edge
@@ -553,7 +561,10 @@ The bounds follow from the handshake in ``apb_bridge``:
 * During RST_N the core's ready level is low. It rises three core edges after
   the release and crosses to PCLK in two edges, so a transfer whose setup
   phase is sampled at the first edge after the release raises its request
-  at the third or fourth edge, which gives 6. RST_N always leaves BUF.
+  at the third or fourth edge, which gives 6. A soft reset that ran when
+  RST_N fell can hold the core up to 60 ns longer than a 100 ns RST_N, where
+  the timer's synchronizer takes one more edge, which adds up to 2. RST_N
+  always leaves BUF.
 * PRESETn is released through a two-flop synchronizer on PCLK, so the bridge
   starts a transfer at the third rising edge after PRESETn rises, even when
   the master is already in the access phase. The acknowledge synchronizers
@@ -596,6 +607,17 @@ and therefore RCLK pause for a few cycles during the switch, and no pulse of
 CORE_CLK is shorter than half a CLK_REF period. In DIR, FCLK must run without
 a pause.
 
+RST_N returns CORE_CLK to CLK_REF in the order of a switch. In DIR the FCLK
+gate takes RST_N at the second rising FCLK edge after its fall and passes no
+pulse after that edge's, so the FCLK pulses at CORE_CLK end whole. ``mode_ctrl``
+takes RST_N at the eighth rising CLK_REF edge after its fall, moves the select
+to CLK_REF with both gated clocks low, and opens the CLK_REF gate, which passes
+CLK_REF pulses from the next low phase on. The first rising CORE_CLK edge on
+CLK_REF is therefore the ninth rising CLK_REF edge after RST_N falls, and RCLK
+pauses with CORE_CLK. Each of these edges is one later where the fall meets
+the first edge. No pulse is shorter than half a CLK_REF period. In BUF RST_N
+leaves the clock path as it is.
+
 Resets
 ------
 
@@ -613,9 +635,21 @@ soft core reset  FCLK and CORE_CLK logic, all   mode, clock mux, RCLK, HOLD   se
 ================ ============================== ============================= ==================
 
 Every reset is asserted asynchronously and released through a synchronizer in
-each clock domain and in each site. RST_N also clears the soft reset timer,
-which is PCLK logic, through a synchronizer on PCLK, and PRESETn leaves it
-alone, so a soft reset always runs its 32 PCLK cycles unless RST_N ends it.
+each clock domain and in each site, except that ``mode_ctrl`` and the soft
+reset timer see RST_N through a synchronizer on both edges (section Modes for
+the clock mux). RST_N clears the timer, which is PCLK logic, at the third
+rising PCLK edge after it falls, and PRESETn leaves the timer alone, so a soft
+reset always runs its 32 PCLK cycles unless RST_N ends it. A soft reset that
+runs when RST_N falls can therefore hold the core up to 120 ns after the fall,
+20 ns beyond the shortest RST_N. A SOFT_RESET write whose setup phase is
+sampled at the first or second rising PCLK edge after RST_N falls completes at
+once, and no soft reset follows RST_N for it. A write of 1 whose setup phase
+is sampled later while RST_N is low waits with PREADY low. It completes at
+the fourth rising PCLK edge after RST_N is released, and its soft reset starts
+at that edge and runs its 32 PCLK cycles. The core leaves RST_N for those few
+PCLK cycles, with HOLD high, before the soft reset holds it again. Each of
+these edges is one later where the fall or the release of RST_N meets the
+first edge.
 After RST_N or the soft reset is released
 the sites sweep their SRAMs, and HOLD falls at most 300 core cycles after the
 release. RCLK keeps running through every reset.
@@ -631,7 +665,12 @@ Under TEST_MODE, RST_N and PRESETn reach their registers around the
 synchronizers, so they are also released at once. A reset takes effect without
 a clock edge, so RST_N pulsed under TEST_MODE while SCAN_CLK stands still leaves
 every register that RST_N clears at its reset value, and the outputs at the
-levels below while it is low.
+levels below while it is low. The soft reset timer is the exception, as it
+takes RST_N only at clock edges, and TEST_MODE keeps it off the core resets.
+
+At power-up ``mode_ctrl`` holds an unknown state until it takes RST_N at the
+eighth CLK_REF edge, so CORE_CLK is defined only from the ninth rising CLK_REF
+edge of RST_N on. Every partition is in reset meanwhile.
 
 RST_N forces HOLD high and RD_V and ABORT low through a gate beside each pin,
 so these levels hold from at most 5 ns after RST_N falls. The output
@@ -643,7 +682,8 @@ synchronizers release. While a reset is asserted:
 * RCLK runs (in BUF from CLK_REF; after RST_N the mux starts on CLK_REF);
 * an APB access to a CORE_CLK register waits with PREADY low and completes
   when the core has left reset, against the reset state. An access to a PCLK
-  register completes at once.
+  register completes at once, except a write of 1 to SOFT_RESET during RST_N
+  (above).
 
 PRESETn ends an APB transfer in progress without a response, and a write in
 progress may or may not take effect. A core-register access that PRESETn cuts
@@ -658,8 +698,12 @@ completes with the value read before the reset if its acknowledge has reached
 the PCLK side, and is otherwise performed after the reset against the reset
 state. A transfer that starts while the bridge leaves PRESETn completes, with
 wait states.
-The soft reset starts only at the end of the APB write that requests it, so
-no handshake is in flight when it asserts.
+The soft reset timer starts at the first rising PCLK edge of the write's
+access phase at which it runs. It decodes that phase at the APB pins, and
+never reads logic that PRESETn clears, so a SOFT_RESET write that PRESETn cuts
+short starts a whole soft reset or none. That edge completes the write,
+except where the write meets the bridge leaving PRESETn and completes a few
+edges later, and no handshake is in flight when the soft reset asserts.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -670,15 +714,19 @@ register within one CLK_REF period (6.451 ns). The lengths in the table come
 from what each reset must clear beyond that.
 
 RST_N (100 ns)
-  A register or MODE handshake can have its acknowledge in the first stage of
-  the PCLK synchronizer when RST_N falls. The PCLK side then completes the
+  A register handshake can have its acknowledge in the first stage of the
+  PCLK synchronizer when RST_N falls. The PCLK side then completes the
   transfer and drops its request at the second PCLK edge after the fall, at
-  most 80 ns later. RST_N must still hold the core (or ``mode_ctrl``) in reset
-  at that point, or the request synchronizer would take the request again
-  after the release and perform the access a second time. The clock gates
-  take their reset enables in the next low phase of their clocks, within one
-  FCLK period, which lies inside the same 80 ns. With the pin timing this
-  gives 87 ns, and the 100 ns of the specification leave 13 ns of margin.
+  most 80 ns later. RST_N must still hold the core in reset at that point, or
+  the request synchronizer would take the request again after the release and
+  perform the access a second time. The MODE handshake in ``mode_ctrl`` has no
+  reset and takes a request only out of reset, so it takes each request once
+  whatever the length of RST_N. The soft reset timer's synchronizer must see
+  RST_N low at a rising PCLK edge, which a pulse of 80 ns ensures even where
+  the first edge meets the fall. The FCLK gate shuts within 35 ns, and
+  ``mode_ctrl`` takes RST_N at the eighth CLK_REF edge (51.6 ns), both inside
+  the same 80 ns. With the pin timing this gives 87 ns, and the 100 ns of the
+  specification leave 13 ns of margin.
 
 PRESETn (2 PCLK cycles)
   The bridge needs no clock edge to clear. A handshake that PRESETn cuts short
@@ -756,6 +804,13 @@ MODE written during the soft reset           the switch runs after the sweep, an
 CMD written during the soft reset            ignored, as the core is in its sweep
 soft reset in a readout                      RD_V falls at once and no byte follows. HOLD
                                              stays high until the sweep ends
+SOFT_RESET written while RST_N is low        waits, and its soft reset runs its 32 PCLK cycles
+                                             from the fourth PCLK edge after the release
+SOFT_RESET written as RST_N falls            completes at once, and RST_N ends its soft reset
+                                             (section Resets)
+SOFT_RESET write that PRESETn cuts short     a whole soft reset or none
+RST_N asserted in DIR                        CORE_CLK returns to CLK_REF with no short pulse
+                                             (section Modes)
 ============================================ ==================================================
 
 A CMD write and a MODE write are separate APB transfers, so a CLEAR and a
@@ -771,6 +826,8 @@ occur. The order on either side of the meeting is seen, and the same-cycle
 case cannot be told apart from the CLEAR a cycle earlier at the pins.
 
 The pipeline and registers runs of the testbench check the first eight rows,
-and the resets run checks the soft reset in a switch. Every later row, CMD
-written during a readout and the soft reset in a CLEAR or a readout have
-directed checks in the meeting run.
+and the resets run checks the soft reset in a switch. Every later row up to
+the soft reset in a readout, CMD written during a readout and the soft reset
+in a CLEAR or a readout have directed checks in the meeting run. The last four
+rows are checked by directed testbenches of their own (``make
+sim-reset-cases``).

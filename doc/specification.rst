@@ -543,6 +543,8 @@ FIFO write side cleared                            FCLK        CORE_CLK
 applied mode                                       CLK_REF     CORE_CLK, PCLK
 FCLK gate enable                                   CLK_REF     FCLK
 soft reset                                         PCLK        all reset_sync
+RST_N to ``mode_ctrl``                             pin         CLK_REF
+RST_N to the soft reset timer                      pin         PCLK
 ================================================== =========== ===========
 
 Register data (address, write data, direction, read data, written mode)
@@ -551,17 +553,42 @@ registers has a reset, and the held address, data and direction do not load
 while PRESETn is asserted, so that a reset on one side cannot change them
 while the other side can still take them. A request that PRESETn cuts short
 can still be in the core's synchronizer for two core edges, and the core then
-performs the access as the master sent it. No other register that one
-domain's reset clears is read as data by another domain. The other crossings
-are single levels through synchronizers, and both sides of the FIFO are reset
-from one source.
+performs the access as the master sent it. The other crossings are single
+levels through synchronizers, and both sides of the FIFO are reset from one
+source.
+
+A register never samples a register that another reset can clear while its own
+reset is released, apart from synchronizer first stages and one listed
+exception. ``mode_ctrl`` and the soft reset timer take RST_N through the
+synchronizers above and apply it at their clock edges, so neither changes
+between edges. The timer starts on the write's access phase decoded at the APB
+pins, never on the bridge's PREADY, which PRESETn clears at once, and the
+bridge reads the timer directly. The exception is the HOLD output register,
+which only RST_N resets and which takes ``flow_ctrl``'s HOLD, which the soft
+reset sets at once. At the start of a soft reset the register can therefore go
+metastable once, while HOLD rises. Its output path has at least 2.8 ns of
+setup slack (section Pin timing of the interface), which is the time it has to
+settle before the tester samples HOLD, against a resolution time constant of
+tens of picoseconds, and either value it settles to is correct for that RCLK
+edge. Registers without a reset are data that registers with a reset
+qualify. ``make reset-crossings`` lists every such pair on the elaborated RTL
+and fails on any other than this exception.
 
 Resets
 ------
 
 RST_N and the soft reset are combined ahead of the CORE_CLK and FCLK reset
-synchronizers, and RST_N alone drives those of CLK_REF, the clock mux and the
-HOLD register. Each site has its own ``reset_sync`` on ``core_clk``. PRESETn
+synchronizers, and RST_N alone drives that of the HOLD register. The clock
+path and the soft reset timer see RST_N through synchronizers that also delay
+its assertion, so that they change only at their own clock edges. The FCLK
+gate's enable is cleared at the second rising FCLK edge after RST_N falls, so
+the gate shuts at the end of that whole pulse. ``mode_ctrl`` is reset at the
+eighth CLK_REF edge, at least seven CLK_REF periods (41.2 ns at the 170 MHz
+grade) after RST_N falls, by when the FCLK gate has shut even where its
+synchronizer takes one more edge (35 ns). The select therefore returns to
+CLK_REF while both gated clocks are low, as in a switch, and the CLK_REF gate
+opens at the next low phase. The timer is cleared at the third PCLK edge
+after RST_N falls. Each site has its own ``reset_sync`` on ``core_clk``. PRESETn
 drives the PCLK synchronizer alone. The clock mux comes up on CLK_REF with the
 CLK_REF gate on. The RCLK dividers are never reset. The HOLD output register is
 set by RST_N and otherwise takes ``flow_ctrl``'s HOLD, which is high while the
