@@ -107,7 +107,7 @@ reason = "the sites' core_rst_n pins lead to the reset_sync inside each site, wh
 scheme = "reset"
 from = ["RST_N", "PRESETn", "u_apb_bridge.soft_active_q"]
 modes = ["buf", "dir"]
-reason = "RST_N, PRESETn and the soft reset assert asynchronously and are released through a reset_sync in each domain"
+reason = "RST_N, PRESETn and the soft reset assert asynchronously and are released through a reset_sync in each domain; RST_N reaches mode_ctrl, the FCLK gate enable and the soft reset timer through sync_cell synchronizers that apply it at their clock edges"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -53,7 +53,8 @@ set_output_delay {*}$outside -max [expr {0.5 * $core_period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # resets
-# RST_N and PRESETn assert asynchronously and are released through a reset_sync in each domain, so they get a bound of one core period
+# RST_N and PRESETn assert asynchronously and are released through a reset_sync in each domain, and RST_N also enters
+# the synchronizers of mode_ctrl, the FCLK gate's enable and the soft reset timer as data, so they get a bound of one core period
 set_max_delay -ignore_clock_latency $clk_ref_period -from [get_ports {RST_N PRESETn}]
 # the release is timed by the synchronizers, so the pins have no hold check
 set_false_path -hold -from [get_ports {RST_N PRESETn}]
