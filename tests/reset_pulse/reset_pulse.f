@@ -1,0 +1,1 @@
+tests/reset_pulse/reset_pulse_tb.sv
