@@ -12,10 +12,14 @@ module preset_write_tb;
                                                   "site 3 SPARE_ROWS"};
   localparam bit [7:0] ADDRESS_SOFT_RESET = 8'h02;
   localparam int SOFT_CYCLES = 32;
-  localparam int SOFT_EDGES_BEFORE = 2;
-  localparam int SOFT_EDGES_AFTER = 34;
-  localparam int SOFT_OFFSETS = 4;
-  localparam realtime SOFT_OFFSET [SOFT_OFFSETS] = '{0.0, 0.2, APB_PERIOD / 2.0, APB_PERIOD - 0.2};
+  localparam int SOFT_LEAD = 6;
+  localparam int SOFT_EDGES = 18;
+  localparam int SOFT_EDGE [SOFT_EDGES] = '{-5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 31, 32, 33};
+  localparam int SOFT_OFFSETS = 5;
+  localparam realtime SOFT_OFFSET [SOFT_OFFSETS] = '{0.0, 0.2, 13.3, 26.7, APB_PERIOD - 0.2};
+  // a quarter cycle over the 2 cycles of the write runs, so that a PRESETn that falls on an edge rises between two
+  localparam realtime SOFT_PRESETN_LENGTH = 90.0;
+  localparam int SOFT_READS = 45;
   localparam realtime PULSE_TOLERANCE = 1.0;
 
   logic [15:0] FAIL_D = '0;
@@ -311,19 +315,30 @@ module preset_write_tb;
   endtask
 
   // soft reset under PRESETn
-  realtime soft_start = -1.0;
-  realtime pulse_fall = 0.0;
+  bit soft_window = 1'b0;
+  realtime soft_reference = 0.0;
+  realtime presetn_rise = 0.0;
+  int first_access = -1;
   bit pulse_open = 1'b0;
-  bit soft_started = 1'b0;
+  realtime pulse_fall = 0.0;
+  int run_pulses = 0;
+  realtime run_pulse_fall = -1.0;
   string soft_case = "outside the soft reset pass";
   string first_soft_fault = "";
   int soft_errors = 0;
   int soft_runs = 0;
-  int soft_resets = 0;
-  int edge_resets = 0;
+  int soft_completed = 0;
+  int late_completed = 0;
+  int first_after_presetn = 0;
+  int cut_started = 0;
+  int cut_none = 0;
   int core_pulses = 0;
   int wrong_pulses = 0;
   int active_reads = 0;
+  int waited_reads = 0;
+  realtime shortest_pulse = 1.0e9;
+  realtime longest_pulse = 0.0;
+  string soft_map [int];
 
   function automatic void soft_fail(string what);
     soft_errors++;
@@ -332,15 +347,37 @@ module preset_write_tb;
     fail(what);
   endfunction
 
-  // every core reset pulse while RST_N is high must come from a SOFT_RESET write and last its full length
+  // edges of a run, 0 sampling the setup phase of its SOFT_RESET write
+  function automatic int soft_edge(realtime at);
+    return $rtoi($floor((at - soft_reference) / APB_PERIOD + 0.0001)) - SOFT_LEAD;
+  endfunction
+
+  function automatic realtime soft_edge_time(int number);
+    return soft_reference + (number + SOFT_LEAD) * APB_PERIOD;
+  endfunction
+
+  // the first edge with the write's access phase at the pins
+  // the master moves its pins a drive time after the edge, so the values here are those that the edge samples
+  always @(posedge PCLK)
+    if (soft_window && first_access < 0 && PSEL === 1'b1 && PENABLE === 1'b1 && PWRITE === 1'b1
+        && PADDR === ADDRESS_SOFT_RESET && PWDATA[0] === 1'b1)
+      first_access = soft_edge($realtime);
+
+  // every core reset pulse while RST_N is high must come from a SOFT_RESET write, one at most from each, and last
+  // its full length
   always @(negedge dut.core_reset_source_n) begin : pulse_start
     if (RST_N === 1'b1) begin
       pulse_open = 1'b1;
       pulse_fall = $realtime;
-      if (soft_start >= 0.0 && $realtime >= soft_start - PULSE_TOLERANCE && $realtime <= soft_start + PULSE_TOLERANCE)
-        soft_started = 1'b1;
-      else
+      if (!soft_window) begin
         soft_fail($sformatf("a core reset pulse that no SOFT_RESET write started (%s)", soft_case));
+      end else begin
+        run_pulses++;
+        if (run_pulses == 1)
+          run_pulse_fall = $realtime;
+        else
+          soft_fail($sformatf("a second core reset pulse from one SOFT_RESET write, %s", soft_case));
+      end
     end
   end
 
@@ -350,6 +387,10 @@ module preset_write_tb;
       pulse_open = 1'b0;
       width = $realtime - pulse_fall;
       core_pulses++;
+      if (width < shortest_pulse)
+        shortest_pulse = width;
+      if (width > longest_pulse)
+        longest_pulse = width;
       if (width < SOFT_CYCLES * APB_PERIOD - PULSE_TOLERANCE || width > SOFT_CYCLES * APB_PERIOD + PULSE_TOLERANCE) begin
         wrong_pulses++;
         soft_fail($sformatf("a core reset pulse of %0.3f ns (%0.2f PCLK cycles) from the soft reset, %s", width,
@@ -358,69 +399,137 @@ module preset_write_tb;
     end
   end
 
-  // one SOFT_RESET write with PRESETn asserted at the given edge and offset from the edge that completes it
+  // one SOFT_RESET write with PRESETn asserted at the given edge and offset
   task automatic soft_run(int edge_number, realtime offset);
     realtime drive;
-    realtime write_edge;
-    realtime sampled;
+    realtime returned;
+    realtime read_sampled [$];
+    bit [7:0] read_value [$];
     bit [7:0] data;
     bit [7:0] value;
     bit completed;
     bit write_completed;
-    bit expected;
+    bit started;
+    int start;
+    int done;
+    int expected_done;
+    int release_edge;
     int index;
+    string outcome;
     drive = $urandom_range(2000, 16000) / 1000.0;
-    soft_case = $sformatf("PRESETn at %0.1f ns from the edge that completes the SOFT_RESET write",
+    soft_case = $sformatf("PRESETn %0.1f ns after the edge that samples the setup phase of the SOFT_RESET write",
                           edge_number * APB_PERIOD + offset);
-    soft_started = 1'b0;
+    run_pulses = 0;
+    run_pulse_fall = -1.0;
+    first_access = -1;
     @(posedge PCLK);
-    write_edge = $realtime + 2.0 * APB_PERIOD;
-    soft_start = write_edge;
+    soft_reference = $realtime;
+    soft_window = 1'b1;
     fork
-      apb_transfer(1'b1, ADDRESS_SOFT_RESET, 8'h01, drive, data, write_completed);
+      begin
+        repeat (SOFT_LEAD - 1) @(posedge PCLK);
+        apb_transfer(1'b1, ADDRESS_SOFT_RESET, 8'h01, drive, data, write_completed);
+        returned = $realtime;
+      end
       begin
         // an offset of 0 drops PRESETn in the time step of the edge itself
-        repeat (edge_number + SOFT_EDGES_BEFORE) @(posedge PCLK);
+        repeat (SOFT_LEAD + edge_number) @(posedge PCLK);
         if (offset > 0.0)
           #(offset);
         PRESETn = 1'b0;
-        #(PRESETN_LENGTH);
+        #(SOFT_PRESETN_LENGTH);
         PRESETn = 1'b1;
+        presetn_rise = $realtime;
       end
     join
     soft_runs++;
-    if (write_completed && !soft_started)
-      soft_fail($sformatf("a completed SOFT_RESET write started no soft reset, %s", soft_case));
-    if (soft_started) begin
-      soft_resets++;
-      if (edge_number == 0 && offset == 0.0)
-        edge_resets++;
-      for (int i = 0; i < REGISTERS; i++)
-        current[i] = 8'h00;
-    end
 
-    // SOFT_RESET reads 1 up to the end of the 32 cycles
-    // the bridge takes the read value at the edge before the one that completes the read
-    for (int read = 0; read < 40; read++) begin
+    // SOFT_RESET reads, each taking its value at the edge before the one that completes it
+    for (int read = 0; read < SOFT_READS; read++) begin
+      realtime begun;
       @(posedge PCLK);
+      begun = $realtime;
       apb_transfer(1'b0, ADDRESS_SOFT_RESET, 8'h00, 5.0, data, completed);
       if (!completed) begin
         soft_fail($sformatf("a SOFT_RESET read did not complete, %s", soft_case));
         break;
       end
-      sampled = $realtime - 5.0 - APB_PERIOD;
-      expected = soft_started && sampled > write_edge + PULSE_TOLERANCE
-                 && sampled < write_edge + SOFT_CYCLES * APB_PERIOD + PULSE_TOLERANCE;
-      if (data !== {7'd0, expected})
-        soft_fail($sformatf("SOFT_RESET reads 0x%02h %0.1f PCLK cycles after the write, %s", data,
-                            (sampled - write_edge) / APB_PERIOD, soft_case));
-      if (expected)
-        active_reads++;
-      else
+      if ($realtime - 5.0 - begun > 2.0 * APB_PERIOD + PULSE_TOLERANCE)
+        waited_reads++;
+      read_sampled.push_back($realtime - 5.0 - APB_PERIOD);
+      read_value.push_back(data);
+      if (data === 8'h00 && !pulse_open)
         break;
     end
     if (pulse_open)
       soft_fail($sformatf("the core resets are still asserted after SOFT_RESET reads 0, %s", soft_case));
+    if (read_value.size() == 0 || read_value[read_value.size() - 1] !== 8'h00)
+      soft_fail($sformatf("SOFT_RESET never read 0 after the write, %s", soft_case));
+
+    // a whole soft reset from the first edge of the access phase, or none without one
+    started = (run_pulses != 0);
+    start = started ? soft_edge(run_pulse_fall) : -100;
+    if (started && (run_pulse_fall - soft_edge_time(start) > PULSE_TOLERANCE))
+      soft_fail($sformatf("the core resets asserted %0.1f ns after a PCLK edge, %s", run_pulse_fall - soft_edge_time(start),
+                          soft_case));
+    if (first_access >= 0 && !started)
+      soft_fail($sformatf("the write's access phase at edge %0d started no soft reset, %s", first_access, soft_case));
+    if (first_access < 0 && started)
+      soft_fail($sformatf("a soft reset at edge %0d from a write that had no access phase, %s", start, soft_case));
+    if (first_access >= 0 && started && start != first_access)
+      soft_fail($sformatf("the soft reset started at edge %0d, the access phase at edge %0d, %s", start, first_access,
+                          soft_case));
+
+    // a completed write started its soft reset at the edge that completes it, unless the bridge was still leaving
+    // PRESETn at its setup phase, which its 2-flop synchronizer ends at the third edge after the release
+    done = soft_edge(returned - drive);
+    release_edge = soft_edge(presetn_rise) + 1;
+    expected_done = 1;
+    if (presetn_rise < soft_edge_time(0) && release_edge + 3 > expected_done)
+      expected_done = release_edge + 3;
+    if (write_completed) begin
+      soft_completed++;
+      outcome = (done == 1) ? "done" : $sformatf("done+%0d", done - 1);
+      if (!started)
+        soft_fail($sformatf("a completed SOFT_RESET write started no soft reset, %s", soft_case));
+      if (done != expected_done)
+        soft_fail($sformatf("the SOFT_RESET write completed at edge %0d, edge %0d expected, %s", done, expected_done,
+                            soft_case));
+      if (started && start != done) begin
+        late_completed++;
+        if (done != expected_done || presetn_rise >= soft_edge_time(0))
+          soft_fail($sformatf("the soft reset started at edge %0d and the write completed at edge %0d, %s", start,
+                              done, soft_case));
+      end
+      if (release_edge == 0 && presetn_rise < soft_edge_time(0) && done == 3)
+        first_after_presetn++;
+    end else if (started) begin
+      cut_started++;
+      outcome = "started";
+    end else begin
+      cut_none++;
+      outcome = "none";
+    end
+    if (!soft_map.exists(edge_number))
+      soft_map[edge_number] = "";
+    soft_map[edge_number] = {soft_map[edge_number], " ", outcome};
+
+    // SOFT_RESET reads 1 from the edge after the start up to the edge that ends the soft reset
+    foreach (read_sampled[i]) begin
+      bit expected;
+      int sampled;
+      sampled = soft_edge(read_sampled[i]);
+      expected = started && sampled > start && sampled <= start + SOFT_CYCLES;
+      if (read_value[i] !== {7'd0, expected})
+        soft_fail($sformatf("SOFT_RESET reads 0x%02h with its value taken at edge %0d, the soft reset from edge %0d, %s",
+                            read_value[i], sampled, start, soft_case));
+      if (expected)
+        active_reads++;
+    end
+    if (started)
+      for (int i = 0; i < REGISTERS; i++)
+        current[i] = 8'h00;
+    soft_window = 1'b0;
 
     // a core register after the soft reset
     index = soft_runs % REGISTERS;
@@ -440,7 +549,6 @@ module preset_write_tb;
       soft_fail($sformatf("%s reads 0x%02h (completed %b) after a write of 0x%02h, %s", REGISTER_NAME[index], data,
                           completed, value, soft_case));
     current[index] = value;
-    soft_start = -1.0;
   endtask
 
   initial begin : main
@@ -500,23 +608,37 @@ module preset_write_tb;
         fail($sformatf("%s reads 0x%02h, 0x%02h when last read", REGISTER_NAME[i], value, current[i]));
     end
 
-    // PRESETn swept over the soft reset, from 2 cycles before the edge that completes its write to 34 after
-    for (int edge_number = -SOFT_EDGES_BEFORE; edge_number <= SOFT_EDGES_AFTER; edge_number++)
+    // PRESETn swept over the SOFT_RESET write, from before its setup phase to the end of its soft reset, on and
+    // either side of every edge
+    foreach (SOFT_EDGE[i])
       for (int point = 0; point < SOFT_OFFSETS; point++)
-        soft_run(edge_number, SOFT_OFFSET[point]);
-    $display("soft reset pass done at %0.1f us: %0d runs, %0d soft resets", $realtime / 1000.0, soft_runs, soft_resets);
-    if (edge_resets == 0)
-      soft_fail("no soft reset started with PRESETn at the edge that completes its write");
-    if (active_reads == 0)
-      soft_fail("no SOFT_RESET read came after PRESETn while the soft reset ran");
+        soft_run(SOFT_EDGE[i], SOFT_OFFSET[point]);
+    $display("soft reset pass done at %0.1f us: %0d runs, %0d soft resets", $realtime / 1000.0, soft_runs,
+             soft_completed + cut_started);
+    foreach (SOFT_EDGE[i])
+      $display("soft reset with PRESETn at edge %0d, offsets %0.1f to %0.1f ns:%s", SOFT_EDGE[i], SOFT_OFFSET[0],
+               SOFT_OFFSET[SOFT_OFFSETS - 1], soft_map[SOFT_EDGE[i]]);
+    if (soft_completed == 0 || cut_started == 0 || cut_none == 0)
+      soft_fail($sformatf("the sweep missed an outcome: %0d completed, %0d cut short with a soft reset, %0d with none",
+                          soft_completed, cut_started, cut_none));
+    if (first_after_presetn == 0)
+      soft_fail("no SOFT_RESET write set up at the first edge after PRESETn completed");
+    if (active_reads == 0 || waited_reads == 0)
+      soft_fail($sformatf("%0d SOFT_RESET reads while the soft reset ran, %0d with wait states after PRESETn",
+                          active_reads, waited_reads));
 
     $display("traffic: %0d writes under PRESETn, %0d completed, %0d cut short and performed, %0d cut short and dropped",
              runs, completed_writes, cut_performed, cut_dropped);
     $display("traffic: %0d register bus accesses, %0d that no transfer started, %0d repeated", accesses,
              foreign_accesses, repeated_accesses);
-    $display("pulses: %0d soft resets in %0d SOFT_RESET writes under PRESETn, %0d core reset pulses, %0d not %0d PCLK cycles long",
-             soft_resets, soft_runs, core_pulses, wrong_pulses, SOFT_CYCLES);
-    $display("pulses: %0d SOFT_RESET reads after PRESETn while the soft reset ran", active_reads);
+    $display("pulses: %0d SOFT_RESET writes under PRESETn, %0d completed, %0d cut short with a whole soft reset, %0d with none",
+             soft_runs, soft_completed, cut_started, cut_none);
+    $display("pulses: %0d completed after their soft reset started, as the bridge left PRESETn, %0d of them set up at the first edge after it",
+             late_completed, first_after_presetn);
+    $display("pulses: %0d core reset pulses, %0d not %0d PCLK cycles long, from %0.3f to %0.3f ns", core_pulses,
+             wrong_pulses, SOFT_CYCLES, shortest_pulse, longest_pulse);
+    $display("pulses: %0d SOFT_RESET reads after PRESETn while the soft reset ran, %0d reads with wait states", active_reads,
+             waited_reads);
     if (cut_performed + cut_dropped == 0)
       fail("PRESETn cut no write short");
     if (errors == 0) begin

@@ -1,0 +1,1 @@
+tests/soft_reset/soft_reset_tb.sv
