@@ -73,10 +73,10 @@ endef
 # the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
 .PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
 	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-reset-cases sim-fclk-start \
-	sim-preset-write
-sim: sim-mode-switch sim-scan sim-reset-x sim-delays sim-delays-top sim-delays-top-seeds
+	sim-preset-write sim-soft-reset sim-reset-pulse sim-reset-pulse-netlist
+sim: sim-mode-switch sim-reset-pulse-netlist sim-scan sim-reset-x sim-delays sim-delays-top sim-delays-top-seeds
 # directed reset cases on the RTL, which need no layout
-sim-reset-cases: sim-fclk-start sim-preset-write
+sim-reset-cases: sim-fclk-start sim-preset-write sim-soft-reset sim-reset-pulse
 
 # mode switches on the netlist
 sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
@@ -149,6 +149,23 @@ sim-preset-write:
 	$(call simulate,preset_write,PRESET WRITE,tests/preset_write/preset_write.f,$(SIM_RTL) $(SIM_MODELS),preset_write_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
+# SOFT_RESET written at rest, around the fall and the release of RST_N and through RST_N, against the core reset
+# pulse, SOFT_RESET, HOLD and the core accesses after it
+sim-soft-reset:
+	$(call simulate,soft_reset,SOFT RESET,tests/soft_reset/soft_reset.f,$(SIM_RTL) $(SIM_MODELS),soft_reset_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+
+# RST_N swept over the FCLK and CLK_REF phases in DIR, through switches and in BUF, with the pulses at the site
+# clock pins, on the RTL and on the netlists; the pulse bound is half the grade's nominal period, as in the mode switches
+sim-reset-pulse:
+	$(call simulate,reset_pulse,RESET PULSE,tests/reset_pulse/reset_pulse.f,$(SIM_RTL) $(SIM_MODELS),reset_pulse_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
+
+sim-reset-pulse-netlist:
+	$(call simulate,reset_pulse_netlist,RESET PULSE,tests/reset_pulse/reset_pulse.f,\
+		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),reset_pulse_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
+
 # the reset cases on the RTL with a mend taken out again by a patch from tests/cases/reset_cases
 # $(call patched_rtl,PATCH) makes the copy and gives its file list
 patched_rtl = $(shell rm -rf $(SIM_BUILD)/faults/$(1) && mkdir -p $(SIM_BUILD)/faults/$(1) && cp -r rtl $(SIM_BUILD)/faults/$(1)/ \
@@ -167,6 +184,15 @@ sim-reset-cases-fault:
 	$(call expect_failure,preset_write_timer_on_presetn,PRESET WRITE,tests/preset_write/preset_write.f,\
 		$(call patched_sources,timer_on_presetn) $(SIM_MODELS),preset_write_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+	$(call expect_failure,soft_reset_write_lost,SOFT RESET,tests/soft_reset/soft_reset.f,\
+		$(call patched_sources,soft_reset_write_lost) $(SIM_MODELS),soft_reset_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+	$(call expect_failure,reset_pulse_select_reset_at_once,RESET PULSE,tests/reset_pulse/reset_pulse.f,\
+		$(call patched_sources,select_reset_at_once) $(SIM_MODELS),reset_pulse_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
+	$(call expect_failure,reset_pulse_fast_gate_cleared_at_once,RESET PULSE,tests/reset_pulse/reset_pulse.f,\
+		$(call patched_sources,fast_gate_cleared_at_once) $(SIM_MODELS),reset_pulse_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
 
 # each check on a bad input
 sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case sim-bench-fault \
