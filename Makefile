@@ -408,7 +408,7 @@ CI_FLOW := ci-flow ci-parasitics
 CI_CHAINS := signoff timing sim delays antenna checks
 CI_CHAIN_signoff := ci-early-site ci-early-top ci-layout-site ci-layout-top ci-layout-site-170 ci-layout-top-170
 CI_CHAIN_timing := timing timing-cases handoff ci-handoff-readback ci-handoff-readback-case
-CI_CHAIN_sim := sim-mode-switch sim-scan sim-reset-x sim-delays sim-faults
+CI_CHAIN_sim := sim-mode-switch sim-reset-pulse-netlist sim-scan sim-reset-x sim-delays sim-faults
 CI_CHAIN_delays := sim-delays-top
 CI_CHAIN_antenna := antenna-top
 CI_CHAIN_checks := antenna-site antenna-case equivalence check-floorplan fill-case
@@ -496,10 +496,10 @@ ci-handoff-readback-case: ci-handoff-readback
 # reads its report, and the own checks run in chains side by side once the parasitics that they read are extracted
 SIGNOFF_JOBS ?= 6
 # the checks that depend on the period, at the 170 MHz grade; the 155 MHz grade runs every check
-GRADE_CHECKS := timing timing-release sim-mode-switch sim-reset-x sim-reset-cases sim-delays sim-delays-top \
+GRADE_CHECKS := timing timing-release sim-mode-switch sim-reset-pulse-netlist sim-reset-x sim-reset-cases sim-delays sim-delays-top \
 	sim-mode-switch-fault sim-reset-x-fault sim-reset-cases-fault sim-delays-top-case
 # each chain is one make of its own, so that its delay runs keep their own jobs
-SIGNOFF_CHAINS := "GRADE=155 check-floorplan equivalence timing timing-release sim-mode-switch sim-scan sim-reset-x sim-reset-cases sim-delays" \
+SIGNOFF_CHAINS := "GRADE=155 check-floorplan equivalence timing timing-release sim-mode-switch sim-reset-pulse-netlist sim-scan sim-reset-x sim-reset-cases sim-delays" \
 	"GRADE=155 sim-delays-top sim-delays-top-seeds" "GRADE=155 sim-faults sim-bench-periods reset-crossings reset-crossings-case" "GRADE=155 antenna-site antenna-case" \
 	"GRADE=155 antenna-top" "GRADE=170 $(GRADE_CHECKS)"
 .PHONY: signoff signoff-site signoff-top signoff-checks signoff-prepare
