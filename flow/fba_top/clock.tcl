@@ -45,6 +45,25 @@ foreach port $early_clock_ports {
     lappend early_nets {*}[clock_cone [[$block_db findBTerm $port] getNet] [concat $late_nets $early_nets]]
 }
 
+# of these, the nets that a clock gate drives straight into registers
+set gated_nets {}
+foreach name $early_nets {
+    set net [$block_db findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_s?lgcp_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set registers 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^sg13g2_s?d[fl]} [[[$iterm getInst] getMaster] getName]]} {
+            set registers 0
+        }
+    }
+    if {$registers} {
+        lappend gated_nets $name
+    }
+}
+
 # CORE_CLK runs from the mux beside FCLK to the four site pins and the band's registers, balanced against the sites' own insertion
 # the kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -56,6 +75,15 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 puts "clock: [llength $early_nets] nets of the pad registers' trees built again"
 clock_tree_synthesis -clk_nets $early_nets -no_insertion_delay -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    {*}[tool_options clock_tree_synthesis]
+
+# behind each FIFO entry gate the entry's 17 registers lie along the FIFO's bits, up to 200 um apart, and a tree of
+# 60 um clusters under a sg13g2_buf_16 gave each entry six leaves of two or three registers. These nets are built
+# once more with leaves of up to 8 over 200 um and a root of the leaves' size. The chains keep each gate's registers
+# together, so the skew between entry branches costs no scan hold cells.
+puts "clock: [llength $gated_nets] nets behind clock gates built again"
+clock_tree_synthesis -clk_nets $gated_nets -no_insertion_delay -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
     {*}[tool_options clock_tree_synthesis]
 
 # the four site clock pins arrive together, since the sites' own insertion is the same; the tree builder can hang one

@@ -9,7 +9,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_
 # floorplan
 set utilization 0.68
 set reserve 0.03
-# the routed cells over the synthesized ones, scan flops in: the clock tree, hold cells and antenna diodes
+# the routed cells over the synthesized ones, scan flops in: the clock tree, hold cells and repair buffers
 set placement_growth 1.23
 set pin_pitch_south 30.0
 set pin_pitch_north 10.08
@@ -19,6 +19,9 @@ set scan_chains {{SCAN_IN[8] SCAN_OUT[8]} {SCAN_IN[9] SCAN_OUT[9]}}
 # the cell whose output clocks the core; chains start and end on its domain (empty: the largest domain)
 set scan_core_clock u_clock_mux.u_test_core.u_cell
 set scan_enable SCAN_EN
+# the FIFO entries each have a clock gate, and a chain that hops between their branches needs a hold cell at each
+# hop, so each gate's registers stay together in a chain
+set scan_group_gated 1
 
 # clock trees
 set core_clock_cell u_clock_mux.u_test_core.u_cell
@@ -39,8 +42,12 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set layer_rc {Metal5 {6.84051E-04 2.07E-04}}
 
 # repair
-# extracted parasitics at sign-off ran up to 1.1 ns worse than the routed estimate on the FIFO read path
-set setup_margin 0.8
+# with Metal5 at its extracted figure, the placed and clocked estimates read the worst paths no better than the
+# sign-off does (+0.47 against +0.65 ns in run R34), and 0.8 ns left that +0.65 ns unused at the end
+set setup_margin 0.5
+# the global routes read the FIFO read path 0.4 to 1.1 ns worse than the extraction, so their repair takes only paths
+# more than 0.3 ns short, and the routed repair's margin on extracted wires covers the rest
+set global_route_setup_margin -0.3
 # the routed repair mends hold on the extracted wires with its own margin, so placement and the tree pad only what
 # misses; at 0.10 ns the band's hold cells varied from 90 to 150 between layouts (R30)
 set hold_margin 0.0

@@ -161,6 +161,17 @@ proc stitch_scan_chains {chains} {
     foreach inst [serpentine $flops] {
         dict lappend by_domain [dict get $domains [$inst getName]] $inst
     }
+
+    # a block may keep the registers of each clock gate together, so that neighbours in a chain share a clock branch
+    if {[info exists ::scan_group_gated] && $::scan_group_gated} {
+        foreach domain [dict keys $by_domain] {
+            set groups {}
+            foreach inst [dict get $by_domain $domain] {
+                dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+            dict set by_domain $domain [concat {*}[dict values $groups]]
+        }
+    }
     set sizes [lsort -integer -decreasing -index 1 [lmap {domain members} $by_domain {list $domain [llength $members]}]]
     set core_domain [lindex $sizes 0 0]
     if {$::scan_core_clock ne ""} {
