@@ -1,0 +1,1 @@
+tests/mode_reset/mode_reset_tb.sv
