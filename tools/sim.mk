@@ -73,10 +73,10 @@ endef
 # the per-seed and per-order targets are pattern rules, so they stay out of .PHONY
 .PHONY: sim sim-mode-switch sim-mode-switch-rtl sim-scan sim-scan-site sim-scan-top sim-reset-x sim-reset-x-rtl \
 	sim-reset-x-netlist sim-faults sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-reset-cases sim-fclk-start \
-	sim-preset-write sim-soft-reset sim-reset-pulse sim-reset-pulse-netlist
+	sim-preset-write sim-soft-reset sim-reset-pulse sim-reset-pulse-netlist sim-mode-reset
 sim: sim-mode-switch sim-reset-pulse-netlist sim-scan sim-reset-x sim-delays sim-delays-top sim-delays-top-seeds
 # directed reset cases on the RTL, which need no layout
-sim-reset-cases: sim-fclk-start sim-preset-write sim-soft-reset sim-reset-pulse
+sim-reset-cases: sim-fclk-start sim-preset-write sim-soft-reset sim-reset-pulse sim-mode-reset
 
 # mode switches on the netlist
 sim-mode-switch: $(addprefix sim-mode-switch-seed-,$(MODE_SWITCH_SEEDS))
@@ -166,6 +166,12 @@ sim-reset-pulse-netlist:
 		$(MODE_SWITCH_TOP) $(MODE_SWITCH_SITE) $(SIM_MODELS),reset_pulse_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
 
+# a MODE write of DIR in BUF with RST_N swept over its handshake, against mode_ctrl taking each request once and the
+# mode after the release
+sim-mode-reset:
+	$(call simulate,mode_reset,MODE RESET,tests/mode_reset/mode_reset.f,$(SIM_RTL) $(SIM_MODELS),mode_reset_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
+
 # the reset cases on the RTL with a mend taken out again by a patch from tests/cases/reset_cases
 # $(call patched_rtl,PATCH) makes the copy and gives its file list
 patched_rtl = $(shell rm -rf $(SIM_BUILD)/faults/$(1) && mkdir -p $(SIM_BUILD)/faults/$(1) && cp -r rtl $(SIM_BUILD)/faults/$(1)/ \
@@ -193,6 +199,9 @@ sim-reset-cases-fault:
 	$(call expect_failure,reset_pulse_fast_gate_cleared_at_once,RESET PULSE,tests/reset_pulse/reset_pulse.f,\
 		$(call patched_sources,fast_gate_cleared_at_once) $(SIM_MODELS),reset_pulse_tb,\
 		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(MODE_SWITCH_PERIOD_NS))
+	$(call expect_failure,mode_reset_request_taken_twice,MODE RESET,tests/mode_reset/mode_reset.f,\
+		$(call patched_sources,mode_request_taken_twice) $(SIM_MODELS),mode_reset_tb,\
+		--seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS))
 
 # each check on a bad input
 sim-faults: sim-mode-switch-fault sim-scan-fault sim-reset-x-fault sim-delays-case sim-delays-top-case sim-bench-fault \
