@@ -77,6 +77,23 @@ bound and the readout window with the gates. The R6 rows are what was shown.
 R6-3 to R6-5 were there before the change and came out of the search for
 registers that one domain's reset clears while another domain uses them.
 
+Release 2.3 changes the soft reset timer and the clock mux's reset
+(specification, sections Synchronizers and Resets): the timer and
+``mode_ctrl`` take RST_N through synchronizers that apply it at their clock
+edges, the timer starts on the access phase at the APB pins, and the FCLK
+gate's enable clears at an FCLK edge. The changed RTL was reviewed in the same
+way, against the requirements, the specification and the interface. It was
+worked through RST_N in DIR at every phase of FCLK and CLK_REF, with FCLK
+stopped high or low and against each step of a switch in both directions,
+SOFT_RESET writes at every PCLK edge around the fall and the release of RST_N,
+PRESETn at every point of the write, a second write during a soft reset,
+PRESETn and RST_N together, power-up from an unknown state and the wait-state
+figures, partly in small RTL simulations. R7-1 gives the two defects of the
+release 2.2 timer that the change mends. The other R7 rows are what the review
+showed, R7-5 being found while its fixes were worked through. ``make reset-crossings``
+then searched the whole RTL for registers that sample a register which another
+reset can clear, and found only the listed HOLD register.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 30 26
@@ -274,13 +291,13 @@ registers that one domain's reset clears while another domain uses them.
    * - R6-3
      - serious
      - PRESETn cleared the soft reset timer, whose level drives the resets of the core, the intake, the readout registers and the sites. PRESETn meeting the PCLK edge that starts a soft reset gave those resets a runt pulse below the reset pins' minimum width, after which each synchronizer could release on its own (the FIFO's read side reset and its write side not), and PRESETn later in the soft reset cut it short.
-     - RST_N alone resets the timer, through a reset_sync of its own on PCLK, so the soft reset always runs 32 PCLK cycles.
+     - RST_N alone resets the timer, so the soft reset always runs 32 PCLK cycles unless RST_N ends it. Release 2.3 moves that reset to a synchronizer applied at PCLK edges (rows R7-1 and R7-4).
      - make sim-preset-write (PRESETn swept over a soft reset, every core reset pulse 32 PCLK cycles); it fails on the RTL with the timer on PRESETn (make sim-reset-cases-fault)
    * - R6-4
      - minor
      - RST_N in DIR clears the mux select at once while FCLK is high, so CORE_CLK falls early and its high phase is cut short, and the RCLK register and its divider, which no reset reaches, can see the short pulse.
-     - None in release 2.2. The mux select would have to follow RST_N in the order of a switch, which is a change to the clock mux that this release does not make. HOLD is forced high within 5 ns of RST_N through its gate, whatever RCLK does.
-     - none; found by reasoning and not simulated (README, Open)
+     - Mended in release 2.3 (rows R7-2 and R7-3): the select follows RST_N in the order of a switch.
+     - make sim-reset-pulse on the RTL and the netlists; it fails on the RTL with mode_ctrl's reset at once (make sim-reset-cases-fault)
    * - R6-5
      - minor
      - A MODE write that PRESETn cuts short after its request has reached mode_ctrl's synchronizer still starts its switch, while MODE bit 0 reads 0, against the interface's "no switch starts" after PRESETn.
@@ -291,3 +308,33 @@ registers that one domain's reset clears while another domain uses them.
      - A short PRESETn that meets a switch's pause of CORE_CLK leaves about 10 ns between the cut request leaving the core's synchronizer and the held registers' first reload.
      - The interface (section Resets, Minimum lengths) gives both figures.
      - make sim-preset-write sweeps PRESETn over transfers at rest only; not run in a switch
+   * - R7-1
+     - serious
+     - The release 2.2 timer was in reset through an asynchronous-assert reset_sync while RST_N was low and for two PCLK edges after the release, while the bridge completed a SOFT_RESET write at once, so such a write started no soft reset. It also started on transfer_done, whose ready_q PRESETn clears at once, so PRESETn at the completing edge could leave the timer metastable and give the core resets a runt.
+     - The timer takes RST_N through a two-flop synchronizer applied at PCLK edges, the bridge holds a write of 1 while the synchronizer shows RST_N, and the start decodes the access phase at the pins.
+     - make sim-soft-reset (writes at rest, around the fall and the release of RST_N and through it) and make sim-preset-write (PRESETn over the write); they fail on the release 2.2 timer and on a timer that PRESETn resets (make sim-reset-cases-fault); make reset-crossings and its bad input
+   * - R7-2
+     - serious
+     - The FCLK gate's enable synchronizer was cleared at once by RST_N, so its output could change inside the clock gate's setup window before an FCLK rise and cut that pulse short. With the select moving at the third CLK_REF edge, the gate shut only about 0.5 ns before it at the 170 MHz grade, and not at all for an FCLK high phase above 5 ns.
+     - The enable synchronizer's reset comes from a two-flop synchronizer of RST_N on FCLK, so the enable clears after an FCLK rise and the gate shuts at the end of that pulse, within 35 ns. mode_ctrl takes RST_N at the eighth CLK_REF edge, at least 41.2 ns after the fall at the 170 MHz grade.
+     - make sim-reset-pulse checks the order (the last FCLK pulse at the second FCLK edge, the first CLK_REF pulse at the ninth CLK_REF edge); the setup window itself is not simulated, and the enable now changes only after FCLK edges, where the clock-gating check of the timing runs times it
+   * - R7-3
+     - minor
+     - At power-up mode_ctrl runs from an unknown state until it takes RST_N at its delayed reset, and can move the select while the CLK_REF gate passes a high phase, so CORE_CLK can carry short pulses in the first CLK_REF periods of RST_N.
+     - The interface (section Resets) says that CORE_CLK is defined from the ninth rising CLK_REF edge of RST_N at power-up. Every partition is in reset meanwhile.
+     - none needed; the four-state reset runs start from an unknown state and pass
+   * - R7-4
+     - serious
+     - With the timer cleared at the fourth PCLK edge after RST_N fell, a write sampled at the second edge started the timer at the third. With a 100 ns RST_N that was after the release, so the core resets were released for up to 19 ns and then held for one PCLK cycle. A soft reset running when RST_N fell also held the core up to 60 ns past the release, and the first core access then waited 7 against the interface's 6.
+     - The timer clears at the edge after its synchronizer shows RST_N and starts only one edge after it shows the release. The interface states the hold past a 100 ns RST_N (up to 60 ns where the synchronizer takes one more edge) and gives 8 for that first access.
+     - make sim-soft-reset (writes sampled at the first, second and third edges after RST_N falls, RST_N in a soft reset)
+   * - R7-5
+     - serious
+     - With mode_ctrl's reset delayed to the eighth CLK_REF edge, mode_ctrl could still acknowledge a MODE request after RST_N fell. The PCLK side then dropped the request up to about 170 ns after the fall, after a 100 ns RST_N had released mode_ctrl, which took it a second time and started a switch after RST_N that no write had asked for.
+     - mode_ctrl's request synchronizer and acknowledge register have no reset, and the acknowledge rises only while mode_ctrl is out of reset, so each request is taken once. The interface (sections APB registers and Resets) gives the outcome of a MODE write that RST_N meets.
+     - make sim-mode-reset (RST_N of 100 ns, 131 ns and 1 us swept over a MODE write's handshake, each request taken once, a switch after RST_N only for a request taken after it); it fails on the RTL with the handshake reset again (make sim-reset-cases-fault)
+   * - R7-6
+     - minor
+     - Documents: the TEST_MODE statement in section Resets was false for the timer, which takes RST_N only at clock edges, and the RST_N length derivation gave the old edge counts.
+     - Both corrected in the interface.
+     - none needed

@@ -435,11 +435,14 @@ read 0. PRDATA is 0 in the cycle that completes a write, to any address.
 HEADER_MASK reads 0 after RST_N or the soft reset, until a header arrives.
 
 A MODE write completes only when ``mode_ctrl`` has taken the written value, so
-it has wait states, and a completed MODE write always starts its switch when the
-value differs from the applied mode. MODE bit 2 reads 1 from the first read
-after such a write until the switch ends. After a MODE write that starts no
-switch, bit 2 can read 1 in reads whose setup phase is sampled up to three
-PCLK cycles after the write completes.
+it has wait states, and a completed MODE write starts its switch when the
+value differs from the applied mode, unless RST_N resets ``mode_ctrl`` after it
+has taken the value (section Resets). ``mode_ctrl`` takes each write once. MODE
+bit 2 reads 1 from the first read after such a write until the switch ends.
+After a MODE write that starts no switch, bit 2 can read 1 in reads whose setup
+phase is sampled up to three PCLK cycles after the write completes, and after
+RST_N in reads whose setup phase is sampled up to the second PCLK edge after
+the release, where RST_N ended a switch.
 
 Site registers
 --------------
@@ -693,7 +696,11 @@ reads 0, the applied mode is kept and no switch starts, except that a MODE
 write that PRESETn cuts short after its request has reached ``mode_ctrl``
 still starts its switch, while the request reads 0. After RST_N alone the
 MODE request keeps its value, the applied mode is BUF and no switch starts
-until MODE is written. An access to a CORE_CLK register that RST_N meets
+until MODE is written. A MODE write that ``mode_ctrl`` has taken before it
+takes RST_N, at the eighth CLK_REF edge, completes and starts no switch after
+RST_N, even where the write completes after the release. One that it has not
+yet taken waits and is taken once ``mode_ctrl`` leaves reset, and its switch
+then runs. An access to a CORE_CLK register that RST_N meets
 completes with the value read before the reset if its acknowledge has reached
 the PCLK side, and is otherwise performed after the reset against the reset
 state. A transfer that starts while the bridge leaves PRESETn completes, with
@@ -809,6 +816,8 @@ SOFT_RESET written while RST_N is low        waits, and its soft reset runs its 
 SOFT_RESET written as RST_N falls            completes at once, and RST_N ends its soft reset
                                              (section Resets)
 SOFT_RESET write that PRESETn cuts short     a whole soft reset or none
+MODE written as RST_N falls                  taken once; a switch follows RST_N only where
+                                             mode_ctrl takes the write after leaving reset
 RST_N asserted in DIR                        CORE_CLK returns to CLK_REF with no short pulse
                                              (section Modes)
 ============================================ ==================================================
@@ -828,6 +837,6 @@ case cannot be told apart from the CLEAR a cycle earlier at the pins.
 The pipeline and registers runs of the testbench check the first eight rows,
 and the resets run checks the soft reset in a switch. Every later row up to
 the soft reset in a readout, CMD written during a readout and the soft reset
-in a CLEAR or a readout have directed checks in the meeting run. The last four
+in a CLEAR or a readout have directed checks in the meeting run. The last five
 rows are checked by directed testbenches of their own (``make
 sim-reset-cases``).
