@@ -49,19 +49,19 @@ fba_top,bench_same_bank_full_offer_vectors_per_kcycle,500
 fba_top,bench_same_bank_steady_vectors_per_kcycle,500
 fba_top,bench_same_bank_vectors_per_kcycle,506
 fba_top,bench_site_vectors_per_kcycle,1000
-fba_top,cell_area_um2,64146.3
+fba_top,cell_area_um2,62669.4
 fba_top,core_area_um2,3.48045e+06
 fba_top,die_area_um2,3.65011e+06
-fba_top,excepted_endpoints,1121
+fba_top,excepted_endpoints,1053
 fba_top,exceptions,37
-fba_top,hold_slack_ns,0.127958
+fba_top,hold_slack_ns,0.117785
 fba_top,max_delays_ns,81.257
 fba_top,period_ns,6.451
-fba_top,power_mw,32.9644
-fba_top,setup_slack_ns,0.82288
-fba_top,synth_cells,1795
-fba_top,timed_endpoints,3249
-fba_top,wire_length_um,444811
+fba_top,power_mw,33.1351
+fba_top,setup_slack_ns,0.818801
+fba_top,synth_cells,1816
+fba_top,timed_endpoints,3223
+fba_top,wire_length_um,427716
 fba_top_170,bench_buf_hold_loop_queue_peak,7
 fba_top_170,bench_buf_phase_end_ns,141955
 fba_top_170,bench_buf_phase_start_ns,57099
@@ -70,16 +70,16 @@ fba_top_170,bench_same_bank_full_offer_vectors_per_kcycle,500
 fba_top_170,bench_same_bank_steady_vectors_per_kcycle,500
 fba_top_170,bench_same_bank_vectors_per_kcycle,503
 fba_top_170,bench_site_vectors_per_kcycle,1000
-fba_top_170,cell_area_um2,64146.3
+fba_top_170,cell_area_um2,62669.4
 fba_top_170,core_area_um2,3.48045e+06
 fba_top_170,die_area_um2,3.65011e+06
-fba_top_170,excepted_endpoints,1121
+fba_top_170,excepted_endpoints,1053
 fba_top_170,exceptions,37
-fba_top_170,hold_slack_ns,0.127958
+fba_top_170,hold_slack_ns,0.117785
 fba_top_170,max_delays_ns,80.176
 fba_top_170,period_ns,5.882
-fba_top_170,power_mw,35.9145
-fba_top_170,setup_slack_ns,0.25388
-fba_top_170,synth_cells,1795
-fba_top_170,timed_endpoints,3249
-fba_top_170,wire_length_um,444811
+fba_top_170,power_mw,36.1006
+fba_top_170,setup_slack_ns,0.249802
+fba_top_170,synth_cells,1816
+fba_top_170,timed_endpoints,3223
+fba_top_170,wire_length_um,427716
