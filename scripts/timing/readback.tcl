@@ -57,12 +57,19 @@ if {[catch {
             lappend sources [get_full_name $pin]
         }
     }
+    # a synchronizer's first stage that takes RST_N as data has no clock at its start, and the bound of its
+    # set_max_delay is its check, so an endpoint with a path of finite slack counts as constrained
     set unconstrained {}
     foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
         foreach name [lrange $finding 1 end] {
-            if {$name ni $sources} {
-                lappend unconstrained $name
+            if {$name in $sources} {
+                continue
             }
+            set path [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+            if {$path ne "" && [get_property $path slack] < 1e30} {
+                continue
+            }
+            lappend unconstrained $name
         }
     }
 

@@ -26,5 +26,19 @@ expect_failure other_grade_sdc '^FAIL readback fba_site func 155 slow: setup .* 
 expect_failure missing_spef '^FAIL read: cannot read tests/cases/readback/missing.spef' \
     READBACK_CASES=fba_top:buf:170 READBACK_FILL_SPEF_fba_top=tests/cases/readback/missing.spef
 
+# the top's SDC with RST_N's bound taken out, which leaves the first stages of the synchronizers that take RST_N as
+# data without a check
+mkdir -p build/tests/readback
+python3 - build/handoff/fba_top_buf.sdc build/tests/readback/no_reset_bound.sdc <<'SCRIPT'
+import re, sys
+text = open(sys.argv[1]).read()
+bound = re.compile(r'set_max_delay -ignore_clock_latency\\\n    -from \[list \[get_ports \{PRESETn\}\]\\\n +\[get_ports \{RST_N\}\]\] [0-9.]+\n')
+if not bound.search(text):
+    sys.exit('no bound from RST_N in ' + sys.argv[1])
+open(sys.argv[2], 'w').write(bound.sub('', text))
+SCRIPT
+expect_failure no_reset_bound '^FAIL readback fba_top buf 155 slow: 3 unconstrained endpoints' \
+    READBACK_CASES=fba_top:buf:155 READBACK_SDC_fba_top_buf_155=build/tests/readback/no_reset_bound.sdc
+
 echo "readback cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
