@@ -10,7 +10,7 @@ its timing, and the floorplan sizes with their derivation.
 Views
 -----
 
-``make handoff`` builds every view of release 2.0 from a clean checkout into
+``make handoff`` builds every view of the release from a clean checkout into
 ``build/handoff/``, with a manifest that gives the commit and the checksum of
 each file below. The manifest lists exactly these files. Release 1.2 has the
 pins, pin order and ports of releases 1.0 and 1.1. It is laid out afresh, and
@@ -91,20 +91,20 @@ handoff-readback-case`` gives it the other grade's SDC and a missing SPEF
 (``tests/cases/readback``), and both must fail.
 
 Worst setup slack at slow in ns, as ``make handoff-readback`` reported it on
-release 2.2's layouts (run R33), with release 2.1's (run R31) beside it:
+release 2.3's layouts (run R35), with release 2.1's (run R31) beside it:
 
 ======== ====== ===== ========= ======== ========= ============================== =========
 level    mode   grade read back sign-off with fill endpoint                       R31
 ======== ====== ===== ========= ======== ========= ============================== =========
 fba_site func   155   +0.718    +0.718   +0.714    ``read_word[11]`` of bank 1    +0.718
-fba_top  buf    155   +0.823    +0.823   +0.818    ``u_write_state_sync`` stage 1 +1.040
-fba_top  dir    155   +1.513    +1.513   +1.461    HOLD, from RST_N               +1.729
+fba_top  buf    155   +0.819    +0.819   +0.799    ``u_write_state_sync`` stage 1 +1.040
+fba_top  dir    155   +2.435    +2.435   +2.424    ``retimed_first_q`` reset      +1.729
 fba_site func   170   +0.166    +0.166   +0.162    ``read_word[11]`` of bank 1    +0.166
-fba_top  buf    170   +0.254    +0.254   +0.249    ``u_write_state_sync`` stage 1 +0.719
-fba_top  dir    170   +1.038    +1.038   +0.969    ``u_core_reset_sync`` stage 1  +1.160
+fba_top  buf    170   +0.250    +0.250   +0.230    ``u_write_state_sync`` stage 1 +0.719
+fba_top  dir    170   +2.435    +2.435   +2.424    ``retimed_first_q`` reset      +1.160
 ======== ====== ===== ========= ======== ========= ============================== =========
 
-On release 2.2's layouts the read-back equals the sign-off's figure in every
+On release 2.3's layouts the read-back equals the sign-off's figure in every
 case. The top's worst path in ``buf`` is the FIFO write side's clear level
 into its synchronizer on CORE_CLK, a crossing bounded by one core period.
 
@@ -137,31 +137,31 @@ than the constraints. The site's views are written without that warning.
 
 First clock-to-output in ns, at the first point of each table (clock
 transition 0 and the table's smallest load), earliest to latest over the bits,
-from the views that ``make handoff`` wrote in run R33. The clock is CLK_REF in
+from the views that ``make handoff`` wrote in run R35. The clock is CLK_REF in
 BUF and FCLK in DIR.
 
 ====== ==== ===== =============== =============== ===============
 output mode edge  slow            typical         fast
 ====== ==== ===== =============== =============== ===============
-RCLK   buf  fall  3.747 to 3.760  2.368 to 2.381  1.567 to 1.572
-RCLK   dir  fall  4.384 to 4.397  2.746 to 2.759  1.804 to 1.809
-RD_D   buf  rise  3.809 to 3.945  2.378 to 2.466  1.574 to 1.632
-RD_D   dir  rise  4.493 to 4.630  2.783 to 2.871  1.827 to 1.885
-RD_V   buf  rise  3.907 to 3.963  2.441 to 2.472  1.617 to 1.635
-RD_V   dir  rise  4.591 to 4.647  2.847 to 2.877  1.870 to 1.888
-HOLD   buf  rise  3.894 to 3.925  2.430 to 2.449  1.607 to 1.621
-HOLD   dir  rise  4.577 to 4.610  2.835 to 2.854  1.860 to 1.874
-ABORT  buf  rise  3.876 to 3.926  2.425 to 2.451  1.607 to 1.624
-ABORT  dir  rise  4.560 to 4.610  2.831 to 2.857  1.861 to 1.877
+RCLK   buf  fall  4.115 to 4.139  2.601 to 2.613  1.716 to 1.723
+RCLK   dir  fall  4.737 to 4.761  2.968 to 2.981  1.943 to 1.950
+RD_D   buf  rise  3.964 to 4.160  2.479 to 2.593  1.658 to 1.723
+RD_D   dir  rise  4.639 to 4.837  2.880 to 2.994  1.906 to 1.971
+RD_V   buf  rise  4.124 to 4.179  2.577 to 2.609  1.719 to 1.738
+RD_V   dir  rise  4.799 to 4.854  2.978 to 3.010  1.967 to 1.986
+HOLD   buf  rise  4.055 to 4.083  2.535 to 2.552  1.693 to 1.706
+HOLD   dir  rise  4.730 to 4.760  2.936 to 2.953  1.941 to 1.954
+ABORT  buf  rise  4.394 to 4.488  2.731 to 2.786  1.812 to 1.844
+ABORT  dir  rise  5.069 to 5.168  3.132 to 3.186  2.059 to 2.092
 ====== ==== ===== =============== =============== ===============
 
-Every output of the DIR view comes 0.64 to 0.69 ns later at slow, 0.38 to
-0.41 ns at typical and 0.24 to 0.26 ns at fast than in the BUF view. This is
+Every output of the DIR view comes 0.62 to 0.68 ns later at slow, 0.37 to
+0.40 ns at typical and 0.23 to 0.25 ns at fast than in the BUF view. This is
 the longer clock tree from the FCLK pin, whose latest insertion at slow is
-4.478 ns in DIR against 3.818 ns from CLK_REF in BUF (flat timing, run R33).
+4.627 ns in DIR against 3.933 ns from CLK_REF in BUF (flat timing, run R35).
 The APB outputs (PRDATA, PREADY, PSLVERR) follow PCLK and are the same in both
 views. They also carry the combinational arcs from RST_N through the gates to
-RD_V, HOLD and ABORT, 2.84 to 3.14 ns at slow and 1.05 to 1.17 ns at fast at
+RD_V, HOLD and ABORT, 0.94 to 1.26 ns at slow and 0.38 to 0.49 ns at fast at
 the first point.
 
 Constraints by mode
@@ -276,19 +276,19 @@ add it to the constraints' delays.
 ==================================== ============== ==============
 ns after a SCAN_CLK rise at its pin  slow           fast
 ==================================== ============== ==============
-SCAN_CLK at the reference register   2.61 to 2.91   1.16 to 1.30
-SCAN_IN may change from              7.61           6.16
-SCAN_IN settled by                   18.91          17.30
-SCAN_OUT valid from                  26.61          25.16
-SCAN_OUT held until                  42.91          41.30
+SCAN_CLK at the reference register   2.48 to 2.77   1.07 to 1.20
+SCAN_IN may change from              7.48           6.07
+SCAN_IN settled by                   18.77          17.20
+SCAN_OUT valid from                  26.48          25.07
+SCAN_OUT held until                  42.77          41.20
 ==================================== ============== ==============
 
-The window that holds at both corners is SCAN_IN driven from 7.6 ns to
-17.3 ns after a SCAN_CLK rising edge at its pin, and SCAN_OUT strobed from
-26.7 ns after that edge up to the next rising edge. A tester that drives
-SCAN_IN 5.0 ns after the pin edge is outside the constraints by up to 2.6 ns,
-although the same session gives 5.22 ns (slow) and 5.04 ns (fast) of hold
-slack at SCAN_IN[0] with the constrained delay.
+The window that holds at both corners is SCAN_IN driven from 7.5 ns to
+17.2 ns after a SCAN_CLK rising edge at its pin, and SCAN_OUT strobed from
+26.5 ns after that edge up to the next rising edge. A tester that drives
+SCAN_IN 5.0 ns after the pin edge is outside the constraints by up to 2.5 ns,
+although the same session gives 5.20 ns (slow) and 5.05 ns (fast) of hold
+slack at SCAN_IN with the constrained delay.
 
 In the functional modes SCAN_IN and SCAN_EN are timed against CORE_CLK, with
 0.2 ns to 2.58 ns of input delay in BUF and 0.2 ns to 4.0 ns in DIR, and
@@ -480,21 +480,22 @@ goal of 818,000 um2: 583.20 x 1394.82 um (813,459 um2), with 14,240 routed
 cells at 64.9% of its core (run R28). Release 2.1 holds that outline
 (``die_outline`` in ``flow/fba_site/setup.tcl``) in place of one sized from
 the placed cells, whose smaller core came out 63.0% full after routing
-(runs record, R30). Its site, which release 2.2 keeps byte for byte, holds
-11,040 routed cells, 227,845 um2, at 61.68% of the core (runs R31 and R33),
+(runs record, R30). Its site, which releases 2.2 and 2.3 keep byte for byte, holds
+11,040 routed cells, 227,845 um2, at 61.68% of the core (runs R31, R33 and R35),
 under the specification's 62%, which the floorplan check takes as a
 ceiling.
 
 The top synthesizes to 51,070 um2 of cells with scan flops in. Its clock
-trees, hold cells and the antenna diodes beside the site pins add about 23% by
+trees, hold cells and repair buffers add about 23% by
 the end of routing (run R6), so the band is sized for 1.23 times the
 synthesized area and a 3% reserve at 68%. That gives 11 rows (41.58 um) along
 the south edge under the sites. The band rows are 67.2% full when routed and
 59.6% when placed (run R9), and the floorplan check judges the routed figure. The die
 is 2463.36 x 1489.32 um (3.669 mm2, aspect 1.654), and 2463.36 x 1485.54 um
 (3.659 mm2, aspect 1.658) in release 1.2, whose band rows are 68.2% full,
-and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in releases 2.0 to 2.2,
-whose band rows are 68.5%, 68.00% and 68.74% full (runs R28, R31 and R33). The planned 200 um band and 2,820 x 1,705 um die
+and 2463.36 x 1481.76 um (3.650 mm2, aspect 1.662) in releases 2.0 to 2.3,
+whose band rows are 68.5%, 68.00%, 68.74% and 67.37% full (runs R28, R31, R33
+and R35). The planned 200 um band and 2,820 x 1,705 um die
 assumed 20,000 cells at the top and 23,000 a site, which the design does not
 have.
 

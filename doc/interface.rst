@@ -242,8 +242,8 @@ Pin timing
 
 Static timing covers the pins' windows. The constraints time every board
 interface against the clock at its pin, and flat timing across both levels
-reports the worst slack of each interface in each mode and corner. Run R33
-(``scripts/timing/flat.tcl``, release 2.2) gives the figures below, at both
+reports the worst slack of each interface in each mode and corner. Run R35
+(``scripts/timing/flat.tcl``, release 2.3) gives the figures below, at both
 grades where they differ. The testbench runs on
 RTL with zero delays, so it checks only which clock edge moves each output, as
 given at the end of each part.
@@ -262,29 +262,29 @@ them on the next RCLK rise with a setup of 45% of the RCLK period and a hold of
 ========= ============ ==================== ======= =================
 mode      RCLK period  FPGA allows a change corner   outputs change
 ========= ============ ==================== ======= =================
-BUF, 155  12.902 ns    1.0 to 7.096 ns      slow    3.142 to 3.996 ns
-BUF, 155  12.902 ns    1.0 to 7.096 ns      fast    3.136 to 3.745 ns
-BUF, 170  11.764 ns    1.0 to 6.470 ns      slow    2.857 to 3.677 ns
-BUF, 170  11.764 ns    1.0 to 6.470 ns      fast    2.852 to 3.425 ns
-DIR       20 ns        1.0 to 11.0 ns       slow    4.961 to 6.026 ns
-DIR       20 ns        1.0 to 11.0 ns       fast    4.926 to 5.745 ns
+BUF, 155  12.902 ns    1.0 to 7.096 ns      slow    2.907 to 4.153 ns
+BUF, 155  12.902 ns    1.0 to 7.096 ns      fast    3.068 to 3.805 ns
+BUF, 170  11.764 ns    1.0 to 6.470 ns      slow    2.622 to 3.834 ns
+BUF, 170  11.764 ns    1.0 to 6.470 ns      fast    2.783 to 3.485 ns
+DIR       20 ns        1.0 to 11.0 ns       slow    4.733 to 6.193 ns
+DIR       20 ns        1.0 to 11.0 ns       fast    4.864 to 5.810 ns
 ========= ============ ==================== ======= =================
 
 Times are after the RCLK rise at its pin. The outputs change no earlier than
 the FPGA's hold point plus the hold slack and no later than the end of its
-window less the setup slack, from the slack of run R33 (release 2.2) below. The slack
+window less the setup slack, from the slack of run R35 (release 2.3) below. The slack
 already includes the constraints' clock uncertainty and on-chip variation, so
 the window is conservative.
 
 ========= ====== ============= ============
 mode      corner setup slack   hold slack
 ========= ====== ============= ============
-BUF, 155  slow   +3.100 ns     +2.142 ns
-BUF, 155  fast   +3.351 ns     +2.136 ns
-BUF, 170  slow   +2.793 ns     +1.857 ns
-BUF, 170  fast   +3.045 ns     +1.852 ns
-DIR       slow   +4.974 ns     +3.961 ns
-DIR       fast   +5.255 ns     +3.926 ns
+BUF, 155  slow   +2.943 ns     +1.907 ns
+BUF, 155  fast   +3.291 ns     +2.068 ns
+BUF, 170  slow   +2.636 ns     +1.622 ns
+BUF, 170  fast   +2.985 ns     +1.783 ns
+DIR       slow   +4.807 ns     +3.733 ns
+DIR       fast   +5.190 ns     +3.864 ns
 ========= ====== ============= ============
 
 In RTL the testbench checks that each of the four outputs changes only at a
@@ -294,7 +294,7 @@ each mode. An RST_N assertion changes RD_D, RD_V, HOLD and ABORT at once,
 and the soft reset RD_D, RD_V and ABORT. Those changes are excluded.
 
 The path from the fall of RST_N through the gates to HOLD, RD_V and ABORT
-takes at most 3.489 ns at slow and 1.299 ns at fast (run R33), against the
+takes at most 1.524 ns at slow and 0.608 ns at fast (run R35), against the
 5 ns of section Resets.
 
 APB
@@ -307,14 +307,14 @@ edge, with no hold. The same figures hold in BUF and DIR.
 ============== ====== ============= ============
 interface      corner setup slack   hold slack
 ============== ====== ============= ============
-APB inputs     slow   +17.829 ns    +1.565 ns
-APB inputs     fast   +21.102 ns    +1.765 ns
-APB outputs    slow   +17.064 ns    +2.415 ns
-APB outputs    fast   +19.408 ns    +0.939 ns
+APB inputs     slow   +16.804 ns    +1.685 ns
+APB inputs     fast   +20.813 ns    +1.809 ns
+APB outputs    slow   +16.962 ns    +2.527 ns
+APB outputs    fast   +19.279 ns    +1.014 ns
 ============== ====== ============= ============
 
-The outputs therefore change no earlier than 0.939 ns and settle no later than
-4.936 ns after each rising edge of PCLK. In RTL the testbench checks that they
+The outputs therefore change no earlier than 1.014 ns and settle no later than
+5.038 ns after each rising edge of PCLK. In RTL the testbench checks that they
 change only at a rising edge of PCLK, and its master drives every input 2 to
 16 ns after the rising edge.
 
@@ -335,16 +335,16 @@ register nearest the mean arrival, which each layout chooses afresh, rather
 than against its pin, so a tester refers them to the pin by adding that
 arrival.
 Flat timing in shift (``make timing-flat``) prints it with the scan pins'
-slack. Run R33 (release 2.2) gives these figures.
+slack. Run R35 (release 2.3) gives these figures.
 
 ===================================== ============== ==============
 figure                                slow           fast
 ===================================== ============== ==============
-SCAN_CLK pin to reference register    2.525 ns       1.087 ns
-SCAN_IN setup slack                   +19.534 ns     +21.611 ns
-SCAN_IN hold slack                    +5.172 ns      +5.030 ns
-SCAN_OUT setup slack                  +20.546 ns     +21.843 ns
-SCAN_OUT hold slack                   +1.225 ns      +0.428 ns
+SCAN_CLK pin to reference register    2.475 ns       1.073 ns
+SCAN_IN setup slack                   +19.523 ns     +21.518 ns
+SCAN_IN hold slack                    +5.196 ns      +5.046 ns
+SCAN_OUT setup slack                  +20.455 ns     +21.845 ns
+SCAN_OUT hold slack                   +1.203 ns      +0.434 ns
 ===================================== ============== ==============
 
 The shift simulation with delays drives the inputs in two passes, 5.0 ns and
@@ -384,9 +384,9 @@ mode switch               The divider keeps its state across the pause. RCLK
 A release near a rising CLK_REF edge is a race, and E1 is then either that
 edge or the next. ``make timing-release`` gives the window from the recovery
 and removal checks at the synchronizer's first stage, as times of the RST_N
-release against the CLK_REF rise at the pins, negative before it: -0.704 to
-+0.037 ns at slow, -0.286 to +0.175 ns at typical and -0.076 to +0.224 ns at
-fast, at both grades (run R33, release 2.2). When RCLK stands high through a switch's pause, the first new
+release against the CLK_REF rise at the pins, negative before it: +1.179 to
++1.766 ns at slow, +0.816 to +1.186 ns at typical and +0.607 to +0.854 ns at
+fast, at both grades (run R35, release 2.3). When RCLK stands high through a switch's pause, the first new
 CORE_CLK rising edge is a launch edge, so the outputs can change inside that
 long high level, half a new core period before RCLK falls. The FPGA's next
 sample comes 1.5 new core periods after that edge. The pause itself

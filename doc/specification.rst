@@ -726,11 +726,11 @@ SRAM clocks
   and no larger than the window's upper bound, because the lower bound comes
   from the read at slow.
 
-  On the site's layout of releases 2.1 and 2.2 the routed offsets are 0.232
+  On the site's layout of releases 2.1 to 2.3 the routed offsets are 0.232
   to 0.266 ns at slow and 0.093 to 0.108 ns at fast over the 20 SRAMs, the
   capture registers arrive 0.17 to 0.29 ns after the tree's mean by the clock
-  stage's estimate, and the skew over both levels is 0.454 ns at slow with
-  release 2.2's top (run R33).
+  stage's estimate, and the skew over both levels is 0.466 ns at slow with
+  release 2.3's top (run R35).
 
 Scan
 ----
