@@ -317,7 +317,7 @@ reset can clear, and found only the listed HOLD register.
      - serious
      - The FCLK gate's enable synchronizer was cleared at once by RST_N, so its output could change inside the clock gate's setup window before an FCLK rise and cut that pulse short. With the select moving at the third CLK_REF edge, the gate shut only about 0.5 ns before it at the 170 MHz grade, and not at all for an FCLK high phase above 5 ns.
      - The enable synchronizer's reset comes from a two-flop synchronizer of RST_N on FCLK, so the enable clears after an FCLK rise and the gate shuts at the end of that pulse, within 35 ns. mode_ctrl takes RST_N at the eighth CLK_REF edge, at least 41.2 ns after the fall at the 170 MHz grade.
-     - make sim-reset-pulse checks the order (the last FCLK pulse at the second FCLK edge, the first CLK_REF pulse at the ninth CLK_REF edge); the setup window itself is not simulated, and the enable now changes only after FCLK edges, where the clock-gating check of the timing runs times it
+     - make sim-reset-pulse checks the order (the last FCLK pulse at the second FCLK edge, the first CLK_REF pulse at the ninth CLK_REF edge); the setup window itself is not simulated, and the enable now changes only just after FCLK rises, as it does in a switch
    * - R7-3
      - minor
      - At power-up mode_ctrl runs from an unknown state until it takes RST_N at its delayed reset, and can move the select while the CLK_REF gate passes a high phase, so CORE_CLK can carry short pulses in the first CLK_REF periods of RST_N.
