@@ -359,11 +359,18 @@ A divider toggles at every CORE_CLK rising edge and is never reset. RCLK is
 the divider registered on the CORE_CLK falling edge, so it runs at half the
 core rate with a 50% duty cycle, and the launch edges are the CORE_CLK rising
 edges in the middle of its high phases. RCLK keeps running through every
-reset.
+reset, except that it pauses with CORE_CLK after RST_N falls in DIR.
 
 ========================= =====================================================
 event                     first RCLK edges afterwards
 ========================= =====================================================
+RST_N asserted            No effect in BUF. In DIR the last RCLK edge is at
+                          the falling FCLK edge after the second rising FCLK
+                          edge after the fall, and RCLK then holds its level
+                          until the falling CLK_REF edge after the ninth
+                          rising CLK_REF edge after the fall (section Modes).
+                          With FCLK at 100 MHz the level lasts 29.8 to
+                          46.3 ns, or 25.0 to 40.9 ns at the 170 MHz grade.
 RST_N release             Number the rising CLK_REF edges after the release
                           E1, E2 and so on. The divider's reset synchronizer
                           lets go at E2 and the divider is loaded at E3. RCLK
@@ -617,9 +624,9 @@ takes RST_N at the eighth rising CLK_REF edge after its fall, moves the select
 to CLK_REF with both gated clocks low, and opens the CLK_REF gate, which passes
 CLK_REF pulses from the next low phase on. The first rising CORE_CLK edge on
 CLK_REF is therefore the ninth rising CLK_REF edge after RST_N falls, and RCLK
-pauses with CORE_CLK. Each of these edges is one later where the fall meets
-the first edge. No pulse is shorter than half a CLK_REF period. In BUF RST_N
-leaves the clock path as it is.
+pauses with CORE_CLK (section RCLK phase). Each of these edges is one later
+where the fall meets the first edge. No pulse is shorter than half a CLK_REF
+period. In BUF RST_N leaves the clock path as it is.
 
 Resets
 ------
@@ -655,7 +662,7 @@ these edges is one later where the fall or the release of RST_N meets the
 first edge.
 After RST_N or the soft reset is released
 the sites sweep their SRAMs, and HOLD falls at most 300 core cycles after the
-release. RCLK keeps running through every reset.
+release. Section RCLK phase gives RCLK's edges through each reset.
 
 In BUF, FCLK can stand still through a reset and its release. The FIFO's write
 side then stays in reset and cleared until FCLK runs, and HOLD stays high
@@ -682,7 +689,8 @@ synchronizers release. While a reset is asserted:
 
 * HOLD is high, and FAIL_V is ignored;
 * RD_D is 0, and RD_V and ABORT are low;
-* RCLK runs (in BUF from CLK_REF; after RST_N the mux starts on CLK_REF);
+* RCLK runs, except for its pause after RST_N falls in DIR (section RCLK
+  phase);
 * an APB access to a CORE_CLK register waits with PREADY low and completes
   when the core has left reset, against the reset state. An access to a PCLK
   register completes at once, except a write of 1 to SOFT_RESET during RST_N

@@ -498,7 +498,8 @@ RCLK period after RCLK rises at the pin (3.2 ns in BUF, 2.9 ns at the 170 MHz
 grade, 5 ns in DIR). The FPGA's window is 1.0 to 7.096 ns in BUF, 1.0 to
 6.470 ns at the 170 MHz grade (an RCLK period of 11.764 ns less the 5.294 ns
 setup), and 1.0 to 11 ns in DIR. The divider is
-never held in reset, so RCLK runs through every reset, but it is loaded once in
+never held in reset, so RCLK runs whenever CORE_CLK runs, through every reset
+(interface, section RCLK phase), but it is loaded once in
 the cycle after RST_N is released, which can stretch one low phase of RCLK by a
 core cycle. ``readout_merge`` and ``flow_ctrl`` read the divider as data to
 know which core edge the output registers take.
